@@ -202,7 +202,11 @@ def judge(rows, path, layers, order, cuts, grid, vias, have_def):
             entry = layers[lower]
             width = wire_width(grid, lower, start, end) if have_def else entry["min_width_um"]
             if width is None:
-                results.append((place, lower, milliamperes, None, "on no grid wire"))
+                # A cell or macro pin, not a grid wire: its width is unknown here,
+                # so it is judged at the layer's minimum width, a bound.
+                width = entry["min_width_um"]
+                results.append((place, lower, milliamperes, entry["limit_dc_ma"] * width,
+                                f"{width:g} um (minimum width, on no grid wire)"))
                 continue
             basis = f"{width:g} um wide" + ("" if have_def else " (minimum width)")
             results.append((place, lower, milliamperes, entry["limit_dc_ma"] * width, basis))
@@ -217,7 +221,8 @@ def judge(rows, path, layers, order, cuts, grid, vias, have_def):
             continue
         key = nearest_via(binned, cut, start, end)
         if key is None:
-            results.append((place, cut, milliamperes, None, "on no grid via"))
+            # Not a grid via: judged as a single cut, a bound.
+            results.append((place, cut, milliamperes, layers[cut]["limit_dc_ma"], "1 cut (on no grid via)"))
             continue
         through[key][0] += milliamperes
         through[key][1] = through[key][1] or place
@@ -278,12 +283,12 @@ def main():
     for place, layer, current, limit, basis in results:
         entry = summary[layer]
         if limit is None:
-            entry[3] += 1
             continue
         entry[0] += 1
+        entry[3] += "on no grid" in basis
         if entry[2] is None or current / limit > entry[1]:
             entry[1], entry[2] = current / limit, place
-    print(f"{'Layer':<18} {'Judged':>8} {'Worst':>8} {'Not judged':>11}  Worst at")
+    print(f"{'Layer':<18} {'Judged':>8} {'Worst':>8} {'Pin stubs':>11}  Worst at")
     for layer, (count, worst, place, skipped) in sorted(summary.items()):
         print(f"{layer:<18} {count:>8} {worst:>7.1%} {skipped:>11}  {place or '-'}")
 
@@ -292,8 +297,18 @@ def main():
         print(f"EXCESS {place} {layer} {current:.4g} mA, limit {limit:.4g} mA ({basis})")
     skipped = sum(1 for result in results if result[3] is None)
     if skipped:
-        print(f"note: {skipped} segments lie on no grid wire or via of the DEF (macro or cell pins) and are not judged")
-    judged = len(results) - skipped
+        print(f"EM FAIL {skipped} segments have no limit")
+        return 1
+    bounded = sum(1 for result in results if "on no grid" in result[4])
+    if bounded:
+        print(f"note: {bounded} segments lie on no grid wire or via of the DEF (cell and macro pins)"
+              " and are judged at the layer's minimum width or as one cut")
+    for title, chosen in (("grid wires and vias", [r for r in results if "on no grid" not in r[4]]),
+                          ("pin stubs (bound)", [r for r in results if "on no grid" in r[4]])):
+        if chosen:
+            worst = max(chosen, key=lambda r: r[2] / r[3])
+            print(f"worst on {title}: {worst[2] / worst[3]:.1%} of the halved limit, {worst[1]} at {worst[0]}")
+    judged = len(results)
     if excess:
         print(f"EM FAIL {len(excess)} of {judged} wire segments and vias exceed half of the DC current limit")
         return 1
