@@ -30,6 +30,10 @@ utl::teeStringBegin
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 set route_messages [utl::teeStringEnd]
 
+# The report file is kept for later incremental routes, which overwrite it:
+# keep the first route's report apart.
+file copy -force $::env(REPORT_DIR)/congestion.rpt $::env(REPORT_DIR)/congestion_groute.rpt
+
 # Overflow
 # The router ends its rounds once every gcell edge over its derated capacity
 # still has free tracks (GRT-9010), so a few such edges may stay. The flow
