@@ -11,12 +11,11 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Clock nets
-# Trunks take the grade's double-width rule on Metal4 and Metal5. Leaves keep
-# off Metal2, where the pins of the queue's read multiplexers crowd it, and
-# reach their flip-flops by via stacks.
+# Trunks take the grade's double-width rule on Metal4 and Metal5, leaves the
+# signal layers above Metal1.
 set trunk_rule   bru_clock_trunk
 set trunk_layers $clock_layers
-set leaf_layers  Metal3-Metal5
+set leaf_layers  Metal2-Metal5
 
 # Cells
 set diode_cell   sg13g2_antennanp
