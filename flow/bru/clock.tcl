@@ -6,7 +6,7 @@
 # Leaves drive eight sinks at most, the fanout limit of the cell library.
 set leaf_fanout 8
 set tree_skew   0.15
-clock_tree_synthesis -sink_clustering_size $leaf_fanout -max_skew $tree_skew -apply_ndr none
+source $::env(PNR_HOOKS)/clock_tree.tcl
 
 # Root buffers
 # Each root buffer is put in line with its clock port on the west edge, so

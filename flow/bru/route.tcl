@@ -17,6 +17,9 @@ set trunk_rule   bru_clock_trunk
 set trunk_layers $clock_layers
 set leaf_layers  Metal2-Metal5
 
+# Extraction rules
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 # Cells
 set diode_cell   sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -10,11 +10,7 @@ proc flow_fail {message} {
 # Constraints that match nothing
 proc check_constraints_matched {messages} {
   set unmatched {}
-  foreach line [split $messages "\n"] {
-    if {[regexp {not found|does nothing|matches nothing} $line]} {
-      lappend unmatched [string trim $line]
-    }
-  }
+  source $::env(PNR_HOOKS)/unmatched_constraints.tcl
   if {[llength $unmatched] > 0} {
     flow_fail "constraints match nothing:\n  [join $unmatched "\n  "]"
   }

@@ -17,7 +17,7 @@ source $::env(BLOCK_DIR)/eco.tcl
 set_propagated_clock [all_clocks]
 
 # Extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(PNR_HOOKS)/extract_timing.tcl
 
 # Failing hold endpoints
 # Each endpoint is taken once, at the corner where its slack is lowest.
@@ -83,14 +83,14 @@ detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-check_wiring
+source $::env(PNR_HOOKS)/check_wiring.tcl
 check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt
 
 write_db  $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def
 
 # Hold after the ECO
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(PNR_HOOKS)/extract_timing.tcl
 foreach corner $eco_corners {
   report_checks -from [get_ports $eco_ports] -path_delay min -corner $corner -group_path_count 10 \
     -format end > $::env(REPORT_DIR)/eco_hold_$corner.rpt

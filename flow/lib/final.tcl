@@ -21,7 +21,7 @@ check_macros_legal
 check_supplies_connected {VDD VSS}
 
 # Route checks
-check_wiring
+source $::env(PNR_HOOKS)/check_wiring.tcl
 drt::check_drc -output_file $::env(REPORT_DIR)/final_drc.rpt
 check_antennas -report_file $::env(REPORT_DIR)/final_antenna.rpt
 
@@ -30,6 +30,6 @@ write_db  $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def
 
 # Reports on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(PNR_HOOKS)/extract_timing.tcl
 write_timing_reports final
 write_corner_reports final

@@ -19,7 +19,7 @@ proc write_timing_reports {prefix} {
   puts $listing [format "%-9s %-60s %s" slack_ns startpoint endpoint]
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -sort_by_slack -slack_max 0] {
     puts $listing [format "%-9.3f %-60s %s" [expr {[$path slack] * 1e9}] \
-      [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+      [get_full_name [get_property $path startpoint]] [get_full_name [$path pin]]]
   }
   close $listing
 

@@ -90,5 +90,5 @@ proc localize_tie_nets {} {
     odb::dbInst_destroy $inst
   }
   utl::info FLW 40 "[llength $carriers] buffers and inverters removed from tie nets, [llength $moves] pins back on tie cells"
-  repair_tie_fanout
+  source $::env(PNR_HOOKS)/tie_fanout.tcl
 }
