@@ -14,8 +14,10 @@ not reported. From run 3 on, hold is the worst of the slow and fast corners
 capacity. DRC is the router's count after detailed routing. Area is the
 placed design area, macros included, and n/r means not recorded. Run 3a is
 the first routed layout, before the tie-cell, port-buffer and scan-port hold
-fixes that run 3 carries. Each CI run repeats run 2's flow through global
-placement on its own commit; those repeats are not listed.
+fixes that run 3 carries. Run 4's overflow was read on its rebuild at commit
+5dbccb1, and the areas of runs 5 to 5c at global route. Each CI run repeats
+run 2's flow through global placement on its own commit; those repeats are
+not listed.
 
 =====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
 Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Overflow  DRC    Area (um2)     Util.  Record
@@ -24,7 +26,11 @@ Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Ove
 2      2026-12-20  a8ce907   detailed placement   +0.842    0        n/a     n/a       n/a    2,399,511      53%    :doc:`01_trial_placement`
 3a     2026-12-20  (trial)   GDS, sign-off parts  n/r       n/r      -0.144  n/r       0      n/r            n/r    :doc:`04_routing`
 3      2026-12-20  e47bae2   GDS                  +0.885    0        +0.100  4 tracks  0      2,450,169      54%    :doc:`04_routing`
-4      2026-12-20  ebc9930   hold ECO, GDS        +0.880    0        +0.100  n/r       0      2,452,220      54%    :doc:`05_signoff`
+4      2026-12-20  ebc9930   hold ECO, GDS        +0.880    0        +0.100  6 tracks  0      2,452,220      54%    :doc:`05_signoff`
+5      2026-12-20  (trial)   route                +0.849    0        +0.100  1 track   0      2,445,198      54%    :doc:`06_global_route`
+5a     2026-12-20  (trial)   route                +0.772    0        +0.100  2 tracks  0      2,447,851      54%    :doc:`06_global_route`
+5b     2026-12-20  a0c57d3   hold ECO, GDS        +0.864    0        +0.100  0         0      2,445,198      54%    :doc:`06_global_route`
+5c     2026-12-20  (trial)   route                +0.865    0        +0.100  2 tracks  0      2,445,198      54%    :doc:`06_global_route`
 =====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
