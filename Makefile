@@ -41,6 +41,12 @@ LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
+# Views by sign-off corner
+VIEW_CORNERS        := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LIB_slow_1p08V_125C := $(LIB_SLOW)
+LIB_typ_1p20V_25C   := $(LIB_TYP)
+LIB_fast_1p32V_m40C := $(LIB_FAST)
+
 # Cell and SRAM layouts for the GDS merge
 GDS_FILES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
@@ -87,6 +93,15 @@ ROUTE_STAMP     := $(call stamp,route,$(LAYOUT_THREADS) $(LIB_FAST),$(LAYOUT_COM
 FINAL_STAMP     := $(call stamp,final,$(LAYOUT_THREADS) $(LIB_FAST),$(LAYOUT_COMMON) $(FLOW_LIB)/final.tcl $(BLOCK_DIR)/route.tcl)
 ECO_STAMP       := $(call stamp,eco,$(LAYOUT_THREADS) $(LIB_FAST) $(LIB_TYP),$(FLOW_COMMON) $(SDC_SHIFT) $(FLOW_LIB)/eco.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/route.tcl)
 
+# The view stages time one corner or mode each and run side by side, so each
+# takes THREADS. Their pattern rules name the stamps views_func, views_shift
+# and views_CORNER.
+VIEW_STAMP         := $(call stamp,views,$(THREADS) $(LIB_SLOW),$(FLOW_LIB)/views.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl)
+VIEW_MODE_STAMPS   := $(call stamp,views_func,$(THREADS) $(LIB_SLOW) $(SDC_FUNC),$(SDC_FILES) $(FLOW_LIB)/views_sdc.tcl) \
+                      $(call stamp,views_shift,$(THREADS) $(LIB_SLOW) $(SDC_SHIFT),$(SDC_FILES) $(SDC_SHIFT) $(FLOW_LIB)/views_sdc.tcl)
+VIEW_CORNER_COMMON := $(SDC_FILES) $(FLOW_LIB)/views_corner.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/views.tcl
+VIEW_CORNER_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(call stamp,views_$(corner),$(THREADS) $(LIB_$(corner)),$(VIEW_CORNER_COMMON)))
+
 # ============================================================================
 # Stage settings
 # ============================================================================
@@ -100,13 +115,16 @@ export GRADE_DIR HOLD_MARGIN
 export SDC_FILE  = $(SDC_FUNC)
 export REPORT_DIR = $(REPORTS)
 
+# The tool include defines rules of its own, so the default goal is named.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place picture check-floorplan equiv ci-flow ci-equiv \
+.PHONY: all synth floorplan global place picture views check-floorplan equiv ci-flow ci-equiv \
         ci-early ci-floorplan ci-signoff ci-generated ci ci-scan ci-utilization \
         check-scan check-reset-x check-utilization grade-report signoff model grade clean
 
-all: place
+all: gds views
 
 # ============================================================================
 # Synthesis
@@ -221,6 +239,56 @@ $(BUILD)/final.gds: $(BUILD)/eco.def flow/merge_gds.py
 	klayout -b -r flow/merge_gds.py -rd def_file=$< -rd output=$@ \
 	  -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)" -rd layermap=$(PLATFORM_DIR)/sg13g2.map \
 	  2>&1 | tee $(BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The views are read from the ECO database, as the GDS is, and leave it
+# unchanged. Each corner's parasitics and timing model come from a session of
+# its own, because with several corners loaded the fast model can take the
+# slow corner's clock-to-output delays. 'make -j4 views' runs the sessions
+# side by side.
+VIEWS      := $(BUILD)/views
+MODEL_SDC  := $(BUILD)/views_sdc/$(notdir $(SDC_FUNC))
+SDC_func   := $(SDC_FUNC)
+SDC_shift  := $(SDC_SHIFT)
+
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib)
+
+# Abstract and netlist
+$(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef ;
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/eco.odb $(VIEW_STAMP)
+	mkdir -p $(VIEWS)
+	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN) \
+	  $(PNR_RUN) $(FLOW_LIB)/views.tcl 2>&1 | tee $(BUILD)/logs/views.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Constraints of each mode, read on the slow corner's parasitics
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/eco.odb $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef $(BUILD)/stamps/views_%
+	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_$* SPEF_FILE=$(word 2,$^) SDC_FILE=$(SDC_$*) \
+	  $(PNR_RUN) $(FLOW_LIB)/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Functional constraints without the input drivers
+# The timing models leave out the sg13g2_buf_4 that the constraints put on
+# every input, because the top times its own drivers. The constraints source
+# the boundary and grade files from their own folder, so all are copied.
+$(MODEL_SDC): $(SDC_FILES)
+	mkdir -p $(dir $@)
+	cp $(sort $(SDC_FILES)) $(dir $@)
+	grep -v '^set_driving_cell' $(dir $(SDC_FUNC))bru_common.sdc > $(dir $@)bru_common.sdc
+	! grep -n set_driving_cell $(dir $@)*.sdc $(dir $@)*.tcl
+
+# Parasitics and timing model of each corner
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/eco.odb $(MODEL_SDC) $(BUILD)/stamps/views_%
+	mkdir -p $(VIEWS)
+	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_$* VIEW_CORNER=$* SDC_FILE=$(MODEL_SDC) LIB_FILES="$(LIB_$*)" \
+	  $(PNR_RUN) $(FLOW_LIB)/views_corner.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; \
+	  exit $${PIPESTATUS[0]}
 
 # ============================================================================
 # Pictures and checks

@@ -17,28 +17,45 @@ and the floorplan in :doc:`spec`, section 6.
 1 Abstract
 ==========
 
-The abstract is a LEF view of the routed block. Its outline is set at the
-first full layout from the measured cell area, and is estimated at
-3965.76 um x 1005.48 um. Signals use Metal1 to Metal5 inside the block and
-TopMetal2 is left free for the chip. The block's supply pins are the
-TopMetal1 straps, which run north and south across the whole block, so the
-chip's TopMetal2 straps reach them with TopVia2 anywhere along the strip.
-Metal1 to Metal5 are obstructed over the whole outline except at the pins.
+The abstract (``bru.lef``) is a LEF view of the routed block after the hold
+ECO. Its outline is the die of the block's DEF, and the core lies 7.68 um
+inside it at the west and east edges and 7.56 um at the north and south
+edges. Both are listed below, with coordinates from the lower left corner of
+the die.
 
-The pins are placed by edge as listed below. Every signal pin of an interface
-lies on the edge that faces the neighbour it connects to.
+=====  ========================  ==================================
+Area   Size                      Lower left, upper right
+=====  ========================  ==================================
+Die    4251.84 um x 1077.30 um   (0, 0), (4251.84, 1077.30)
+Core   4236.48 um x 1062.18 um   (7.68, 7.56), (4244.16, 1069.74)
+=====  ========================  ==================================
 
-=====  =====================================  =====  ========================================
-Edge   Interfaces                             Pins   Position
-=====  =====================================  =====  ========================================
-North  ingress stream                         81     over the I/O channel, Metal4
-South  egress stream, descriptor port         170    under the I/O channel, Metal4
-West   APB, clocks, resets, scan              103    over the central band, Metal3
-=====  =====================================  =====  ========================================
+Signals use Metal1 to Metal5 inside the block, and TopMetal2 is left free
+for the chip. The abstract obstructs each layer from Metal1 to TopMetal1
+with one rectangle over the whole outline, and the pin shapes lie inside
+these rectangles. The chip therefore crosses the block on TopMetal2 only.
+The supply pins are the block's TopMetal1 straps, 56 for VDD and 56 for VSS,
+each 3.28 um wide and repeated every 75.6 um, which run north and south
+across the core. The chip's TopVia2 can reach them anywhere along the strip.
+Every input pin carries its gate area and the cumulative antenna ratios
+reached inside the block, and every output pin its diffusion area, so
+antennas across the edge can be checked at the chip.
 
-The I/O channel is the gap between the context and label SRAMs and the bank
-SRAMs, which lies at about 1.5 mm to 2.3 mm from the west edge at the
-estimated outline. The final pin positions are in the delivered LEF.
+The 354 signal pins lie on the outline by edge as listed below. Every signal
+pin of an interface lies on the edge that faces the neighbour it connects to.
+
+=====  =====================================  =====  ======  ==========================
+Edge   Interfaces                             Pins   Layer   Pin centres
+=====  =====================================  =====  ======  ==========================
+North  ingress stream                         81     Metal4  x = 1558.6 um to 1635.4 um
+South  egress stream, descriptor port         170    Metal4  x = 1558.6 um to 1827.4 um
+West   APB, clocks, resets, scan              103    Metal3  y = 295.3 um to 836.2 um
+=====  =====================================  =====  ======  ==========================
+
+The north and south pins lie over the I/O channel between the context and
+label SRAMs and the bank SRAMs, which runs from x = 1517.7 um to 1867.7 um.
+The abstract was read back and compared with the DEF. Its outline and all 356
+pins, VDD and VSS included, match shape for shape.
 
 
 2 Supplies
@@ -121,20 +138,132 @@ chip must tie ``scan_en`` and ``test_mode`` to 0.
 ==============
 
 The hand-off views are built from the repository by its Makefile and are
-listed below. Those that depend on a run not yet made are marked in the
-README with their state.
+listed below. ``make gds`` merges the GDS and ``make views`` writes the
+abstract, netlist, parasitics, timing models and constraints. Both read the
+routed layout after the hold ECO and leave it unchanged. The README gives
+the sign-off state of that layout.
 
-========================  ====================================================
-View                      Content
-========================  ====================================================
-GDS                       routed block, merged with the kit's cell and SRAM
-                          layouts
-LEF                       abstract: outline, pins, obstructions and supply pins
-Netlist                   routed Verilog netlist with scan chains
-SPEF                      extracted parasitics of the routed block
-Liberty                   timing model at the space grade, one per corner
-SDC                       constraints of the functional and scan shift modes
-Grade setup script        derives the space grade from the installed kit
-Grade report              DC current on the grid against the halved limits,
-                          and the layer and width of every clock trunk
-========================  ====================================================
+==================  ===========================  ==========================================
+View                File                         Content
+==================  ===========================  ==========================================
+GDS                 ``final.gds``                routed block, merged with the kit's cell
+                                                 and SRAM layouts
+LEF                 ``bru.lef``                  abstract (section 1)
+Netlist             ``bru.v``                    routed netlist with the scan chains
+SPEF                ``bru_<corner>.spef``        extracted parasitics of each corner
+Liberty             ``bru_<corner>.lib``         timing model of each corner at the space
+                                                 grade
+SDC                 ``bru_func.sdc``,            constraints of the functional and scan
+                    ``bru_shift.sdc``            shift modes
+Grade setup script  ``grade/derive_grade.py``    derives the space grade from the
+                                                 installed kit
+Grade report        ``grade_results.txt``        DC current on the grid against the halved
+                                                 limits, and the layer and width of every
+                                                 clock trunk (``make grade-report``)
+==================  ===========================  ==========================================
+
+The GDS is written to ``build/bru/``, the grade report to
+``build/bru/reports/`` and the other views to ``build/bru/views/``.
+
+The corners are those of sign-off. They are listed below with the
+extraction corner of their SPEF and the grade's derates in their timing
+model.
+
+===================  =======  ===========================  ============
+Corner               RC       Late derate (cells, nets)    Early derate
+===================  =======  ===========================  ============
+slow_1p08V_125C      max      1.10, 1.05                   0.95
+typ_1p20V_25C        nominal  1.10, 1.05                   0.95
+fast_1p32V_m40C      min      1.05, 1.05                   0.95
+===================  =======  ===========================  ============
+
+The kit has no fast view of its SRAMs at -40 C, so the fast corner pairs the
+fast_1p32V_m40C cells with the SRAMs' fast_1p32V_m55C view. The fast timing
+model is therefore an estimate on every path through an SRAM.
+
+6.1 Netlist
+-----------
+
+``bru.v`` is written without supply connections and serves simulation and
+timing. It contains 69,134 instances, among them the 12,788 scan flip-flops
+of the eight chains, the eight SRAM macros, the six delay cells of the hold
+ECO and the four antenna diodes. The 153,009 filler cells have no pins and
+are left out. A netlist for LVS at the chip must add the VDD and VSS ports.
+
+6.2 Parasitics
+--------------
+
+The extraction rules of the flow are nominal only. Each corner's file is
+extracted with them, and the unit line of the file (``*C_UNIT``) carries
+the corner's factor on every capacitance: 1.12 at rc max, 1.00 at nominal
+and 0.88 at rc min. This is the spread of the kit's max and min rule sets,
+and sign-off applies the same factors. Resistance is the same at every
+corner.
+
+Each file holds 69,710 nets. The other 41 nets of the netlist have a driver
+and no load, and so no wire. They are the 32 read outputs of port A of
+``u_dsc_ram``, which only writes, and the outputs of nine clock leaf buffers
+that were left without a load.
+
+6.3 Timing models
+-----------------
+
+Each corner's model is written in a layout session of its own, with only
+that corner's libraries and parasitics loaded. The models are written from
+the functional constraints with the corner's derates, but without the
+``sg13g2_buf_4`` that the constraints put on every input, because the top
+times its own drivers.
+
+The arcs contain the block's clock trees, the derates and the corner's
+parasitics. The clock uncertainty is not in the arcs and counts only in the
+minimum period of each clock (7.894 ns for core_clk at the slow corner,
+which is the period less the worst internal slack). The top must therefore
+apply its own uncertainty to the paths through the block's pins, and must
+leave the block out of its own derates, which the arcs already carry. Each
+clock pin has a minimum and a maximum clock tree path. These give the
+insertion delay that the top's clock tree must allow for.
+
+The models cover the functional mode only. ``scan_en`` and ``test_mode`` are
+held at 0, so they and ``scan_in`` have no arcs. ``scan_out`` keeps its
+clock-to-output arcs, because exceptions given with ``-to`` or ``-through``
+are left out of the model, the false path to ``scan_out`` among them.
+``core_rst_n`` and ``preset_n`` have a setup arc and no hold arc. Each
+clock-to-output arc is written twice, with the early delays in the group
+that has an ``sdf_cond``, so a timer takes the early group for hold and the
+late group for setup.
+
+The arcs below were read from each model in OpenSTA at an input slew of
+0.1 ns and a load of 20 fF. The clocks were propagated for the first three
+columns, so that the insertion delay counts, and ideal for the last, which
+the timer then reports as the macro clock tree delay. Every figure is
+smaller at the fast corner than at the slow one.
+
+================  =================  ==============  =============  ==================
+Corner            core_clk to        s_axis_tvalid   s_axis_tvalid  core_clk tree,
+                  m_axis_tvalid      setup           hold           min to max
+================  =================  ==============  =============  ==================
+slow_1p08V_125C   3.405 ns           0.905 ns        1.377 ns       1.687 to 2.080 ns
+typ_1p20V_25C     2.086 ns           0.566 ns        0.871 ns       1.060 to 1.282 ns
+fast_1p32V_m40C   1.324 ns           0.324 ns        0.532 ns       0.698 to 0.833 ns
+================  =================  ==============  =============  ==================
+
+6.4 Constraints
+---------------
+
+``bru_func.sdc`` and ``bru_shift.sdc`` are written by the timer after it has
+read the committed constraints of each mode on the slow corner's parasitics.
+They are not copies, because the committed files source the sign-off
+command's port budget procedures and two files beside them, and choose the
+register that the port budgets count from while they are read. The written
+files stand alone. They hold the clocks and their uncertainty, the case
+analysis of the mode, the port delays, drivers and loads of section 4, the
+slow corner's derates and limits, and the exceptions. The reasons for the
+exceptions are given in the committed files only.
+
+The port delays count from the clock pin of one register near the mean
+insertion delay of each tree. These are
+``u_egress.u_queue.g_entry[57].value[12]$_DFF_P_`` for core_clk and
+``u_apb.prdata[29]$_DFFE_PP0P_`` for pclk. Read alone with the netlist and
+the slow corner's SPEF in OpenSTA, ``bru_func.sdc`` gave a worst setup slack
+of +0.802 ns and a worst hold slack of +0.266 ns, and ``bru_shift.sdc`` gave
++1.462 ns and +0.226 ns.

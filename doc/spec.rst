@@ -409,7 +409,9 @@ remaining 481 um go to the I/O channel, which carries both streams and holds
 the parser, CRC, aligner and egress output. The floorplan script computes the
 outline in the same way from the synthesized netlist, with the scan
 flip-flops counted at their own size, and the die adds a margin of 16 sites
-east and west and two rows north and south.
+east and west and two rows north and south. From the netlist of the frozen
+RTL it gives a core of 8,826 sites by 281 rows (4236.48 um x 1062.18 um) and
+a die of 4251.84 um x 1077.30 um.
 
 6.2 Macros
 ----------

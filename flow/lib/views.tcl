@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# views.tcl : abstract and netlist of the routed block
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+
+# Kit views, slow corner
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_INPUT_DB)
+
+source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/route.tcl
+
+# Abstract
+# Each layer that the block uses, TopMetal1 included, is obstructed over the
+# whole outline, so the chip crosses the block on TopMetal2 only.
+write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUTPUT).lef
+
+# Netlist
+# Filler cells have no pins and are left out. The antenna diodes stay.
+write_verilog -remove_cells $filler_cells $::env(STAGE_OUTPUT).v

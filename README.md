@@ -49,7 +49,7 @@ The targets of the statement of work are listed against the measured results.
 The cell count is 1.7 times the plan's estimate, mostly in the context
 pipeline (12,710 cells), the completion queue of 128 entries (7,819) and aging
 (6,654); [runs/01_trial_placement.rst](runs/01_trial_placement.rst) has the
-breakdown. The outline is sized from the measured area, 4.26 mm by 1.08 mm.
+breakdown. The outline is sized from the measured area, 4.25 mm by 1.08 mm.
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
 
@@ -92,7 +92,10 @@ whole sign-off and then the checks that the sign-off command doesn't make
 results). Other targets: `synth`, `floorplan`, `global`, `place`, `cts`,
 `route`, `final`, `gds`, `picture`, `equiv`, `grade` (the space grade from
 the kit), `grade-report`, `check-trunks`, and `model` (the Murphi models,
-outside CI; needs Debian's `rumur`).
+outside CI; needs Debian's `rumur`). `make -j4 views` writes the hand-off
+views from the routed layout into `build/bru/views/`: the abstract, the
+netlist, SPEF and Liberty for each corner, and the SDC of both modes (see
+[doc/integration.rst](doc/integration.rst), section 6).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD,
 Yosys, Verilator, KLayout, Python 3, and the synthesis, layout, simulation and
