@@ -154,7 +154,8 @@ rings             pop of a reserved ring, ring full with packets in flight, resp
                   low, every ring, empty pops, ``dsc_nonempty``
 aging             expiry of a quiet context, survival of a touched one, ticks inside long
                   fragments, many contexts over many ticks, restart of the tick count, every
-                  one of the 512 contexts expiring and surviving
+                  one of the 512 contexts expiring and surviving, expiry of packets opened at
+                  the full fragment rate and the sequence state kept through it
 labels            three labels on one way-0 set, colliding pairs, way 0 priority, misses,
                   aliasing, a moved label, table accesses at the full lookup rate, lookups
                   answering after the packet is stored
@@ -306,6 +307,12 @@ aging 7        AGE_PERIOD 2,400: a start on every one of the 512 contexts in ran
 aging 8        AGE_PERIOD 2,400: every context, in two halves of 256, sends five two-word
                fragments in sweeps with two idle cycles after each fragment, so it is touched
                every 1,024 cycles: none expires, 128 packets per half are delivered
+aging 9        AGE_PERIOD 2,400: 16 contexts complete a first sequence packet, then 40
+               contexts send labelled two-word starts back to back and 20 of them a two-word
+               continuation, so that many contexts are in the pipeline at once, and none is
+               ended: all 40 expire (EXPIRED polled), the 60 fragments that follow are
+               DROP_IDLE, and a new packet on each context passes, except four sequence
+               packets whose number is wrong (CHECK)
 labels 1       three 6-byte labels on one way-0 set and two 3-byte labels on another, all
                loaded and found, in full and fragmented packets
 labels 2       one tag in both ways with different routes: way 0 wins
@@ -436,3 +443,7 @@ The following are not checked:
   testbench holds both low.
 * The number of APB wait states, which the specification leaves open, so a
   change that only adds or removes wait states passes.
+* The seventh slot of the context pipeline. A slot can be taken again at the
+  earliest 12 cycles after it was taken (after a labelled two-word start), and
+  fragments enter at most every two cycles, so no more than six slots are ever
+  busy.

@@ -1201,6 +1201,68 @@ def run_aging():
         case.send([frames[step] for step in range(5) for frames in packets], gap=2)
         case.settle()
     case.check_counters()
+
+    # labelled starts of 40 contexts at the full fragment rate, left open: all of them expire
+    case.note(9)
+    period = 2400
+    case.apb_write(0x008, period)
+    case.load_random_labels(8)
+    contexts = rng.sample(range(512), 40)
+    numbered = contexts[:16]
+
+    # a first sequence packet on 16 of them
+    history = []
+    for index in numbered:
+        history += two_word_frames(case, index >> 3, index & 7, rng.randint(12, 20), use_crc=False)
+    case.send(history)
+    case.settle()
+
+    # starts back to back, then continuations of half of them, no end
+    packets = []
+    for index in contexts:
+        kind, label = rng.choice(case.label_pool)
+        ptype = rng.choice([b"", b"\x08\x00"])
+        first = rng.randint(max(len(ptype) + len(label) + 1, 5), 12)
+        middle, last = rng.randint(7, 14), rng.randint(7, 14)
+        use_crc = index not in numbered
+        trailer = 4 if use_crc else 1
+        alpdu = Alpdu(bytes(rng.randrange(256) for _ in range(first + middle + last - len(ptype) - len(label) - trailer)),
+                      label, kind, ptype)
+        sequence = case.sequence_for(index)
+        packets.append([(index >> 3, frame) for frame in fragmented(alpdu, index & 7, [first, middle], use_crc, sequence)])
+    opened = [frames[0] for frames in packets] + [frames[1] for frames in packets[:20]]
+    late = [frames[1] for frames in packets[20:]] + [frames[2] for frames in packets]
+    assert all(9 <= len(data) <= 16 for _, data in opened + late)
+    case.send(opened)
+    case.cmd(OP_WAIT_SENT)
+    for index in contexts:
+        case.model.expire(index)
+    case.poll(COUNTER_BASE + 4 * EVENTS.index("EXPIRED"), 3 * period + 2000)
+    case.check_counters()
+
+    # what arrives after the expiry meets IDLE contexts
+    idle_before = case.model.counters[EVENTS.index("DROP_IDLE")]
+    case.send(late)
+    assert case.model.counters[EVENTS.index("DROP_IDLE")] == idle_before + 60
+    case.settle()
+
+    # new packets on the same contexts; the expected sequence numbers survived the expiry
+    check_before = case.model.counters[EVENTS.index("DROP_CHECK")]
+    wrong = numbered[:4]
+    fresh = []
+    for index in contexts:
+        if index in wrong:
+            alpdu = case.random_alpdu(rng.randint(15, 20), 2, "none")
+            sequence = case.model.contexts[index].sequence ^ 0x5A
+            fresh.append([(index >> 3, frame) for frame in fragmented(alpdu, index & 7, [8], False, sequence)])
+        else:
+            fresh.append(two_word_frames(case, index >> 3, index & 7, rng.randint(12, 20), rng.choice([0, 1, 2]), "none",
+                                         index not in numbered))
+    case.send(interleave(case, fresh))
+    assert case.model.counters[EVENTS.index("DROP_CHECK")] == check_before + len(wrong)
+    case.settle()
+    case.check_counters()
+
     case.apb_write(0x008, 0)
     closing(case)
     return case
