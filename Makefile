@@ -340,10 +340,11 @@ grade-report: $(BUILD)/eco.def
 	$(GRADE_CHECK) $<
 
 # Whole sign-off of the routed block, then the checks it doesn't make
+# SIGNOFF_ARGS=--record renews the run's figures in runs/signoff.csv.
 # The checks are called directly rather than through a sub-make, so that
 # 'make -n signoff' prints the sign-off run instead of starting it.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml; status=$$?; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(SCAN_CHECK) build/signoff/$(DESIGN)/layout/final.v || status=1; \
 	$(RESET_CHECK) || status=1; \
 	$(UTIL_CHECK) $(BUILD)/eco.def || status=1; \
