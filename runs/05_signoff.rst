@@ -115,3 +115,61 @@ than a change asked for after hand-off.
 
 RTL freeze is declared at commit ebc9930. Later RTL changes name the report,
 review or failing test that asks for them.
+
+6 Run S4, whole sign-off of the ECO layout
+==========================================
+
+Run S4 ran ``make signoff`` from an empty build folder at commit 5dbccb1,
+which rebuilt the layout of commit ebc9930 with its hold ECO (the same
+eco.def and GDS, byte for byte, as every later build of the flow up to this
+record). All groups ran in both modes and at the three corners, DRC with the
+extra rule sets included (5,446 s). The worst slack of each mode and corner
+is listed below, in ns.
+
+=====  ================  ========  ======
+Mode   Corner            Setup     Hold
+=====  ================  ========  ======
+func   slow_1p08V_125C   +0.824    +0.305
+func   typ_1p20V_25C     +2.521    +0.148
+func   fast_1p32V_m40C   +3.146    +0.033
+shift  slow_1p08V_125C   +1.489    +0.248
+shift  typ_1p20V_25C     +3.988    +0.139
+shift  fast_1p32V_m40C   +5.488    +0.033
+=====  ================  ========  ======
+
+Twenty-eight groups passed, among them DRC (0 markers in the main, well and
+six extra rule sets), LVS (12 of 12), static IR drop (0.051% on VDD, 0.038%
+on VSS), crossings (9 of 9), gate-level simulation (24 of 24), coverage
+(99.1% lines, 98.6% branches), equivalence and the RTL comparison. The
+mutation score stayed open at 25 of 30, as listed in ``signoff/pending``.
+The verdict was FAIL, for one check only:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for bru: run once with --record, and commit it
+   SIGNOFF FAIL bru (not signed off): 28 passed; failed: record; open: mutants
+
+The record check holds a run's main figures to ``runs/signoff.csv``, which
+no run had written yet. ``make signoff`` now passes ``SIGNOFF_ARGS`` to the
+command, and run S5 repeats the whole run with ``--record``.
+
+DRC ran without the kit's density rules, which the configuration leaves
+off, because the block carries no metal fill. The own checks after the run
+passed: all eight chains shifted their pattern (7 x 1,807 to 1,808 and 133
+flip-flops), no control output was unknown after reset, cells and macros fill
+54.5% of the core, and both grade results are within limits (worst grid
+segment 18.1% of the halved DC limit, worst pin stub at most 43.9% judged at
+minimum width, 932 clock trunk nets on Metal4 and Metal5 at 0.40 um).
+
+7 Run B4, bench groups after the new aging note
+===============================================
+
+The aging run gained a note that expires contexts opened at the full
+fragment rate (commit 3348a7b). The bench, coverage, mutation and gate-level
+groups were run again on that commit with the S4 layout. The bench (16 of
+16), coverage and gate-level simulation (24 of 24) passed with the same
+figures. The mutation draw was the same, and the score stayed 25 of 30: the
+drawn fault on the slot pins acts on slot 6, which no run takes. A variant of the
+same fault on slot 5, planted in a copy of the RTL, had passed every run
+before the note and is caught by it.

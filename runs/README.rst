@@ -41,10 +41,13 @@ Run    Date        Commit    Check                       Result                 
 B1     2026-12-20  ca32c64   bench at WB_DEPTH 2 and 3   2 fails the figures, 3 passes                 :doc:`02_write_buffer_depth`
 B2     2026-12-20  a8ce907   mutants                     18 of 30 caught over all modules (26 needed)  :doc:`03_mutation`
 B3     2026-12-20  b7b8e5d   mutants                     25 of 30 over all, 20 of 20 control           :doc:`03_mutation`
+B4     2026-12-20  3348a7b   bench, coverage, mutants,   25 of 30 over all, 20 of 20 control; bench,   :doc:`05_signoff`
+                             gate level                  coverage and gate level pass
 =====  ==========  ========  ==========================  ============================================  ==================================
 
-Sign-off runs are listed below. S1 is a whole run in both modes; S2 reran the
-groups that the last RTL fixes touch, on the layout rebuilt from that commit.
+Sign-off runs are listed below. S1 and S4 are whole runs in both modes. S2
+reran the groups that the last RTL fixes touch, on the layout rebuilt from
+that commit, and S3 the layout groups on the ECO layout.
 
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
 Run    Date        Commit    Groups               Setup slow  Hold (worst)    Failed                         Record
@@ -56,4 +59,6 @@ S2     2026-12-20  ebc9930   function, logic,     +0.824      -0.046 (shift)  sl
 S3     2026-12-20  ebc9930   slack, routing,      +0.824      +0.033 (func)   none                           :doc:`05_signoff`
                              placement, antenna,
                              electrical, on ECO
+S4     2026-12-20  5dbccb1   all, both modes      +0.824      +0.033 (func)   record (no runs/signoff.csv);  :doc:`05_signoff`
+                                                                                   mutants open
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================

@@ -10,14 +10,15 @@ payload processor places four copies.
 
 ![Routed BRU, commit ebc9930](doc/images/bru_routed.png)
 
-**Status: not signed off.** The block is routed, and a whole sign-off run in
-both modes finished every group but DRC, which was still running when these
-figures were written. RTL freeze is declared at commit ebc9930. The figures
-below come from the whole sign-off run S1 on commit 91a2b90, from run S2 on
-the layout rebuilt from commit ebc9930, and from run S3 on that layout after
-the hold ECO (see [runs/](runs/README.rst)). The open items are listed under
-Closed and open below, and the failing checks with their figures in
-`signoff/pending`.
+**Status: not signed off.** The whole sign-off run S4 (`make signoff` from an
+empty build at commit 5dbccb1, both modes, three corners, DRC with the extra
+rules) passed 28 groups on the final layout, which is commit ebc9930's with
+its hold ECO. Its verdict was FAIL on the record check alone, because no run
+had yet written the figures file `runs/signoff.csv`, and the mutation score
+stayed open at 25 of 30 (`signoff/pending`). RTL freeze is declared at commit
+ebc9930. Unless a row names another run, the figures below come from S4
+(see [runs/](runs/README.rst)). Every later build of the flow, up to the
+commit of this README, gave the same eco.def and GDS byte for byte.
 
 ## Targets and results
 
@@ -25,26 +26,26 @@ The targets of the statement of work are listed against the measured results.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.913 ns (S1), +0.824 ns (S2, S3) | S1 to S3 | met |
-| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | func +0.033 ns at fast; shift -0.046 ns before the ECO, +0.033 ns after | S2, S3 | met after the ECO |
-| pclk | 40 MHz, asynchronous | timed in `func`, crossings bounded at 8.0 ns | S1 | met |
-| Scan shift | 20 MHz, eight chains | shift mode timed; chains 7 x 1,808 to 1,809 and 133 flushed in simulation | S1, `make check-scan` | met |
+| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.824 ns (func), +1.489 ns (shift) | S4 | met |
+| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | func +0.033 ns, shift +0.033 ns (fast corner); shift was -0.046 ns before the hold ECO (S2) | S4 | met |
+| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S4 | met |
+| Scan shift | 20 MHz, eight chains | shift mode timed; chains 7 x 1,807 to 1,808 and 133 flip-flops shifted in simulation | S4, `make check-scan` | met |
 | Ingress words per cycle | >= 1.0 | 1.0 | bench `workload` | met |
 | Egress words per cycle | >= 1.0 | 1.0 | bench `workload` | met |
 | Cycles per fragment | <= 2.0 | 2.0 | bench `frag_rate` | met |
 | End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
-| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S1, S2 | met |
-| Static IR drop | 3% per rail | 0.04% VDD, 0.06% VSS, fed at the block's TopMetal1 pins | S1 | met |
-| DC current on the grid (grade result 1) | half the LEF limits | worst 19.9% of the halved limit (Metal1) | S1, `make grade-report` | met |
-| Clock trunks (grade result 2) | Metal4 and Metal5, double width | 698 trunk nets, Metal4 60.9 mm and Metal5 76.5 mm, all 0.40 um | S1, `make grade-report` | met |
-| DRC, LVS | no marker, no waiver | LVS 12 of 12; DRC: the main front- and back-end decks, wells and five of six extra rule sets found 0 markers, one extra rule set was still running at landing | S1 | open: DRC not finished |
-| Utilization | 52% start | 52% sized, 54.4% routed | run 3 | met |
-| Cells | about 32,000 (plan estimate); ceiling 64,000 | 54,817 after synthesis | run 2 | over the plan's estimate, under the ceiling |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S4 | met |
+| Static IR drop | 3% per rail | 0.051% VDD, 0.038% VSS, fed at the block's TopMetal1 pins | S4 | met |
+| DC current on the grid (grade result 1) | half the LEF limits | worst grid segment 18.1% of the halved limit (Metal1); cell and macro pin stubs at most 43.9%, judged at minimum width | S4, `make grade-report` | met |
+| Clock trunks (grade result 2) | Metal4 and Metal5, double width | 932 trunk nets, Metal4 64.7 mm and Metal5 78.4 mm, all 0.40 um | S4, `make grade-report` | met |
+| DRC, LVS | no marker, no waiver | DRC 0 markers (main, well and extra rule sets; density rules not run, no metal fill in the block); LVS 12 of 12 | S4 | met |
+| Utilization | 52% start | 52% sized, 54.5% routed | S4, `make check-utilization` | met |
+| Cells | about 32,000 (plan estimate); ceiling 64,000 | 54,729 after synthesis (54,817 in run 2, before the last RTL fixes); 69,126 placed, with tie, clock tree and repair cells | S4 | over the plan's estimate, under the ceiling |
 | Write-buffer depth | 2 to 6, planned 4 | 3 (least depth that holds the figures) | run B1 | set |
-| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | S1, S2 | met |
-| Gate-level simulation | every run, random starts | 24 of 24 after the label-tag fix | S2 | met |
-| Coverage | 90% lines and branches | passes | S1 | met |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30; control 20 of 20 | S1 | open, in `signoff/pending` |
+| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | S4 | met |
+| Gate-level simulation | every run, random starts | 24 of 24 | S4, B4 | met |
+| Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | S4, B4 | met |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30; control 20 of 20 | S4, B4 | open, in `signoff/pending` |
 
 The cell count is 1.7 times the plan's estimate, mostly in the context
 pipeline (12,710 cells), the completion queue of 128 entries (7,819) and aging
@@ -63,12 +64,19 @@ RTL (frozen at ebc9930), testbench with the four figures met, constraints by
 mode with the space grade derived from the kit, synthesis, floorplan, power
 grid, scan, placement, clock tree, routing and GDS, and both grade results.
 
-Open: the mutation score (25 of 30, in `signoff/pending`), the last extra
-DRC rule set of run S1, which had not finished when this was written, so S1
-has no verdict, and a whole
-sign-off run on the final layout (commit ebc9930 with the ECO): DRC, LVS, the
-grid, IR drop and the scan shift simulation were last run on the layout of
-commit 91a2b90.
+Open:
+
+- The mutation score, 25 of 30 against 26 (in `signoff/pending`). The five
+  survivors change nothing that a legal stimulus can see at the ports.
+- The record check of S4, which failed only because `runs/signoff.csv` had
+  not been written. Run S5 repeats the whole run with `--record`.
+- Global routing ends 6 tracks over the derated capacity, one track on each
+  of 6 gcell edges that still have free tracks. Detailed routing ends with 0
+  violations. The trials of
+  [runs/06_global_route.rst](runs/06_global_route.rst) reached 0 only at the
+  cost of the clock trunk grade.
+- The block carries no metal fill, and the kit's density rules were not run.
+  Fill and density are left to the chip.
 
 ## Building and testing
 
