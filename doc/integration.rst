@@ -165,6 +165,10 @@ Grade report        ``grade_results.txt``        DC current on the grid against 
 The GDS is written to ``build/bru/``, the grade report to
 ``build/bru/reports/`` and the other views to ``build/bru/views/``.
 
+The GDS holds filler cells in every free site but no metal fill. The kit's
+density rules were therefore not run on the block, and the chip's fill must
+cover the block's outline on every metal layer before density is checked.
+
 The corners are those of sign-off. They are listed below with the
 extraction corner of their SPEF and the grade's derates in their timing
 model.
