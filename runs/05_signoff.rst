@@ -166,7 +166,7 @@ minimum width, 932 clock trunk nets on Metal4 and Metal5 at 0.40 um).
 ===============================================
 
 The aging run gained a note that expires contexts opened at the full
-fragment rate (commit 3348a7b). The bench, coverage, mutation and gate-level
+fragment rate (commit f616c81). The bench, coverage, mutation and gate-level
 groups were run again on that commit with the S4 layout. The bench (16 of
 16), coverage and gate-level simulation (24 of 24) passed with the same
 figures. The mutation draw was the same, and the score stayed 25 of 30: the

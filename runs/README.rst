@@ -41,7 +41,7 @@ Run    Date        Commit    Check                       Result                 
 B1     2026-12-20  ca32c64   bench at WB_DEPTH 2 and 3   2 fails the figures, 3 passes                 :doc:`02_write_buffer_depth`
 B2     2026-12-20  a8ce907   mutants                     18 of 30 caught over all modules (26 needed)  :doc:`03_mutation`
 B3     2026-12-20  b7b8e5d   mutants                     25 of 30 over all, 20 of 20 control           :doc:`03_mutation`
-B4     2026-12-20  3348a7b   bench, coverage, mutants,   25 of 30 over all, 20 of 20 control; bench,   :doc:`05_signoff`
+B4     2026-12-20  f616c81   bench, coverage, mutants,   25 of 30 over all, 20 of 20 control; bench,   :doc:`05_signoff`
                              gate level                  coverage and gate level pass
 =====  ==========  ========  ==========================  ============================================  ==================================
 
