@@ -1,10 +1,10 @@
 .. =============================================================================
-.. 05_signoff.rst : first whole sign-off run and the RTL freeze
+.. 05_signoff.rst : whole sign-off runs and the RTL freeze
 .. =============================================================================
 
-##########################################
-Runs S1 and S2: sign-off, and RTL freeze
-##########################################
+##################################################
+Runs S1 to S5: sign-off, and RTL freeze
+##################################################
 
 1 Run S1, whole sign-off
 ========================
@@ -173,3 +173,25 @@ figures. The mutation draw was the same, and the score stayed 25 of 30: the
 drawn fault on the slot pins acts on slot 6, which no run takes. A variant of the
 same fault on slot 5, planted in a copy of the RTL, had passed every run
 before the note and is caught by it.
+
+8 Run S5, whole sign-off with the record
+========================================
+
+Run S5 repeated the whole run from an empty build folder with
+``make signoff SIGNOFF_ARGS=--record`` at commit fc987ec, whose bench holds
+the new aging note. The layout was again the same, byte for byte, and every
+figure equalled S4's: setup +0.824 ns (func, slow) and +1.489 ns (shift,
+slow), hold +0.033 ns in both modes at the fast corner, IR drop 0.051% and
+0.038%, 0 DRC markers (5,890 s), LVS 12 of 12, coverage 99.1% and 98.6%,
+57.2 mW. The command wrote the run's main figures to ``runs/signoff.csv``,
+which is committed as it wrote it.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5890 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bru (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The verdict is OPEN: everything that failed is on the pending list, which
+holds the mutation score alone. The own checks after the run passed, with
+the figures of S4.

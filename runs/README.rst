@@ -45,9 +45,11 @@ B4     2026-12-20  f616c81   bench, coverage, mutants,   25 of 30 over all, 20 o
                              gate level                  coverage and gate level pass
 =====  ==========  ========  ==========================  ============================================  ==================================
 
-Sign-off runs are listed below. S1 and S4 are whole runs in both modes. S2
+Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
 reran the groups that the last RTL fixes touch, on the layout rebuilt from
-that commit, and S3 the layout groups on the ECO layout.
+that commit, and S3 the layout groups on the ECO layout. ``signoff.csv`` in
+this folder holds the main figures of S5 as the sign-off command wrote them
+(``make signoff SIGNOFF_ARGS=--record``), and later runs are held to them.
 
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
 Run    Date        Commit    Groups               Setup slow  Hold (worst)    Failed                         Record
@@ -61,4 +63,6 @@ S3     2026-12-20  ebc9930   slack, routing,      +0.824      +0.033 (func)   no
                              electrical, on ECO
 S4     2026-12-20  5dbccb1   all, both modes      +0.824      +0.033 (func)   record (no runs/signoff.csv);  :doc:`05_signoff`
                                                                                    mutants open
+S5     2026-12-21  fc987ec   all, both modes,     +0.824      +0.033 (func)   none; mutants open (OPEN)      :doc:`05_signoff`
+                             --record
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
