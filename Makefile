@@ -96,10 +96,10 @@ ECO_STAMP       := $(call stamp,eco,$(LAYOUT_THREADS) $(LIB_FAST) $(LIB_TYP),$(F
 # The view stages time one corner or mode each and run side by side, so each
 # takes THREADS. Their pattern rules name the stamps views_func, views_shift
 # and views_CORNER.
-VIEW_STAMP         := $(call stamp,views,$(THREADS) $(LIB_SLOW),$(FLOW_LIB)/views.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl)
-VIEW_MODE_STAMPS   := $(call stamp,views_func,$(THREADS) $(LIB_SLOW) $(SDC_FUNC),$(SDC_FILES) $(FLOW_LIB)/views_sdc.tcl) \
-                      $(call stamp,views_shift,$(THREADS) $(LIB_SLOW) $(SDC_SHIFT),$(SDC_FILES) $(SDC_SHIFT) $(FLOW_LIB)/views_sdc.tcl)
-VIEW_CORNER_COMMON := $(SDC_FILES) $(FLOW_LIB)/views_corner.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/views.tcl
+VIEW_STAMP         := $(call stamp,views,$(THREADS) $(LIB_SLOW),$(FLOW_LIB)/views.tcl $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl)
+VIEW_MODE_STAMPS   := $(call stamp,views_func,$(THREADS) $(LIB_SLOW) $(SDC_FUNC),$(SDC_FILES) $(FLOW_LIB)/views_sdc.tcl $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl) \
+                      $(call stamp,views_shift,$(THREADS) $(LIB_SLOW) $(SDC_SHIFT),$(SDC_FILES) $(SDC_SHIFT) $(FLOW_LIB)/views_sdc.tcl $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl)
+VIEW_CORNER_COMMON := $(SDC_FILES) $(FLOW_LIB)/views_corner.tcl $(FLOW_LIB)/setup.tcl $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/views.tcl
 VIEW_CORNER_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(call stamp,views_$(corner),$(THREADS) $(LIB_$(corner)),$(VIEW_CORNER_COMMON)))
 
 # ============================================================================
@@ -267,7 +267,7 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/eco.odb $(VIEW_STAMP)
 
 # Constraints of each mode, read on the slow corner's parasitics
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/eco.odb $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef $(BUILD)/stamps/views_%
-	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_$* SPEF_FILE=$(word 2,$^) SDC_FILE=$(SDC_$*) \
+	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_$* STAGE_INPUT_SPEF=$(word 2,$^) SDC_FILE=$(SDC_$*) \
 	  $(PNR_RUN) $(FLOW_LIB)/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; \
 	  exit $${PIPESTATUS[0]}
 

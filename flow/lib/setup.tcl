@@ -23,6 +23,11 @@ if {[info exists ::env(STAGE_INPUT_DB)]} {
 # Block settings
 source $::env(BLOCK_DIR)/setup.tcl
 
+# Parasitics, where a stage reads the constraints on extracted wires
+if {[info exists ::env(STAGE_INPUT_SPEF)]} {
+  read_spef $::env(STAGE_INPUT_SPEF)
+}
+
 # Constraints
 # Warnings of the constraint reader are kept, because a constraint that
 # matches nothing must stop the flow.

@@ -2,18 +2,8 @@
 # views.tcl : abstract and netlist of the routed block
 # ----------------------------------------------------------------------------
 
-set_thread_count $::env(THREADS)
-
-# Kit views, slow corner
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(STAGE_INPUT_DB)
-
-source $::env(BLOCK_DIR)/setup.tcl
+set ::clock_tree_built 1
+source $::env(FLOW_LIB)/setup.tcl
 source $::env(BLOCK_DIR)/route.tcl
 
 # Abstract

@@ -2,22 +2,18 @@
 # views_corner.tcl : parasitics and timing model of one corner
 # ----------------------------------------------------------------------------
 
-set_thread_count $::env(THREADS)
-
-# Kit views of the corner
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(STAGE_INPUT_DB)
-
-source $::env(BLOCK_DIR)/setup.tcl
-source $::env(BLOCK_DIR)/route.tcl
 source $::env(BLOCK_DIR)/views.tcl
 set corner $::env(VIEW_CORNER)
 set output $::env(STAGE_OUTPUT)
+
+# Kit views of the corner, and the functional constraints at its grade
+# The copy of the constraints has no driving cells on the inputs, because
+# the model would count the neighbour's buffer into every arc. The role picks
+# the grade's derates as the constraints are read.
+set ::env(SIGNOFF_ROLE) [dict get $view_roles $corner]
+set ::clock_tree_built 1
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(BLOCK_DIR)/route.tcl
 
 # Parasitics
 extract_parasitics -ext_model_file $extraction_rules
@@ -42,13 +38,6 @@ close $nominal
 close $scaled
 file delete $output.nominal.spef
 read_spef $output.spef
-
-# Functional constraints at the corner's grade
-# The copy of the constraints has no driving cells on the inputs, because
-# the model would count the neighbour's buffer into every arc.
-set ::env(SIGNOFF_ROLE) [dict get $view_roles $corner]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Timing model
