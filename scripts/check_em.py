@@ -275,36 +275,29 @@ def main():
             writer = csv.writer(stream)
             writer.writerow(["place", "layer", "current_ma", "limit_ma", "ratio", "basis"])
             for place, layer, current, limit, basis in results:
-                writer.writerow([place, layer, f"{current:.6g}", "" if limit is None else f"{limit:.6g}",
-                                 "" if limit is None else f"{current / limit:.4f}", basis])
+                writer.writerow([place, layer, f"{current:.6g}", f"{limit:.6g}", f"{current / limit:.4f}", basis])
 
     # Summary by layer
     summary = defaultdict(lambda: [0, 0.0, None, 0])
+    stubs = [result for result in results if "on no grid" in result[4]]
     for place, layer, current, limit, basis in results:
         entry = summary[layer]
-        if limit is None:
-            continue
         entry[0] += 1
         entry[3] += "on no grid" in basis
         if entry[2] is None or current / limit > entry[1]:
             entry[1], entry[2] = current / limit, place
     print(f"{'Layer':<18} {'Judged':>8} {'Worst':>8} {'Pin stubs':>11}  Worst at")
-    for layer, (count, worst, place, skipped) in sorted(summary.items()):
-        print(f"{layer:<18} {count:>8} {worst:>7.1%} {skipped:>11}  {place or '-'}")
+    for layer, (count, worst, place, stub_count) in sorted(summary.items()):
+        print(f"{layer:<18} {count:>8} {worst:>7.1%} {stub_count:>11}  {place or '-'}")
 
-    excess = [result for result in results if result[3] is not None and result[2] > result[3]]
+    excess = [result for result in results if result[2] > result[3]]
     for place, layer, current, limit, basis in excess:
         print(f"EXCESS {place} {layer} {current:.4g} mA, limit {limit:.4g} mA ({basis})")
-    skipped = sum(1 for result in results if result[3] is None)
-    if skipped:
-        print(f"EM FAIL {skipped} segments have no limit")
-        return 1
-    bounded = sum(1 for result in results if "on no grid" in result[4])
-    if bounded:
-        print(f"note: {bounded} segments lie on no grid wire or via of the DEF (cell and macro pins)"
+    if stubs:
+        print(f"note: {len(stubs)} segments lie on no grid wire or via of the DEF (cell and macro pins)"
               " and are judged at the layer's minimum width or as one cut")
     for title, chosen in (("grid wires and vias", [r for r in results if "on no grid" not in r[4]]),
-                          ("pin stubs (bound)", [r for r in results if "on no grid" in r[4]])):
+                          ("pin stubs (bound)", stubs)):
         if chosen:
             worst = max(chosen, key=lambda r: r[2] / r[3])
             print(f"worst on {title}: {worst[2] / worst[3]:.1%} of the halved limit, {worst[1]} at {worst[0]}")
