@@ -3,7 +3,7 @@
 .. =============================================================================
 
 ###########################################
-Runs 5 to 5c: global route overflow trials
+Runs 5 to 5d: global route overflow trials
 ###########################################
 
 1 Starting point
@@ -42,7 +42,12 @@ Run    Change from run 4                                   Overflow  WNS      Ho
 5a     run 5, placement density 0.60 to 0.55               2 tracks  +0.772   +0.100    worse, longer wires
 5b     run 5, clock leaves on Metal3 to Metal5             0         +0.864   +0.100    clock trunk grade check fails
 5c     run 5, clock leaves on Metal3 and Metal4            2 tracks  +0.865   +0.100    worse
+5d     routability-driven timing placement                 6 tracks  +0.880   +0.100    no change
 =====  ==================================================  ========  =======  ========  ============================================
+
+Run 5d asked the timing-driven global placement to look at routes as well.
+Its routability phase never started, and the layout came out the same as
+run 4's, down to the congestion report byte for byte.
 
 Run 5b went on through the hold ECO (4 delay cells) to GDS, and the slack,
 electrical, routing, antenna, placement, structure, clocks, parasitics,

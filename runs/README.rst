@@ -15,9 +15,10 @@ capacity. DRC is the router's count after detailed routing. Area is the
 placed design area, macros included, and n/r means not recorded. Run 3a is
 the first routed layout, before the tie-cell, port-buffer and scan-port hold
 fixes that run 3 carries. Run 4's overflow was read on its rebuild at commit
-5dbccb1, and the areas of runs 5 to 5c at global route. Each CI run repeats
-run 2's flow through global placement on its own commit; those repeats are
-not listed.
+5dbccb1, and the areas of runs 5 to 5d at global route. Each CI run repeats
+run 2's flow through global placement on its own commit, and the builds
+behind runs S4 and S5 and the checks of later flow changes rebuilt run 4
+byte for byte; those repeats are not listed.
 
 =====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
 Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Overflow  DRC    Area (um2)     Util.  Record
@@ -31,6 +32,7 @@ Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Ove
 5a     2026-12-20  (trial)   route                +0.772    0        +0.100  2 tracks  0      2,447,851      54%    :doc:`06_global_route`
 5b     2026-12-20  a0c57d3   hold ECO, GDS        +0.864    0        +0.100  0         0      2,445,198      54%    :doc:`06_global_route`
 5c     2026-12-20  (trial)   route                +0.865    0        +0.100  2 tracks  0      2,445,198      54%    :doc:`06_global_route`
+5d     2026-12-20  (trial)   route                +0.880    0        +0.100  6 tracks  0      2,450,237      54%    :doc:`06_global_route`
 =====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
