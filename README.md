@@ -78,6 +78,10 @@ Open:
   cost of the clock trunk grade.
 - The block carries no metal fill, and the kit's density rules were not run.
   Fill and density are left to the chip.
+- The hand-off views have known limits, given in the integration notes: the
+  SPEF corners scale capacitance only (the kit's extraction rules are
+  nominal), the timing models keep the `scan_out` arcs, and the fast models
+  rest on the SRAMs' -55 C view and are estimates on SRAM paths.
 
 ## Building and testing
 
