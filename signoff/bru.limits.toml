@@ -1,7 +1,7 @@
 # BRU specification limits (statement of work, Targets and Floorplan)
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # ceiling: twice the planned 32,000 cells
+cells = 64000                      # ceiling: twice the first estimate of 32,000 cells
 
 [limits]
 ir_drop_pct = 3                    # static IR drop per rail
@@ -98,3 +98,9 @@ max = 2.0
 [[goal]]
 figure = "bench_eop_to_sop_cycles"
 max = 14
+
+# Outline (Floorplan): cells, scan flip-flops and macros at 52% of the core,
+# sized from the synthesized netlist at RTL freeze; die 4251.84 um x 1077.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 4590000
