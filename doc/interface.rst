@@ -69,11 +69,30 @@ The source must hold ``tkeep`` at all ones on every word but the last, and on
 the last word the enabled bytes must be contiguous from lane 0. Other patterns
 are outside this specification. ``s_axis_tready`` is registered and backed by
 a two-word skid buffer, and the source must accept that it falls at any time.
-It is low while the core domain is in reset or initialising. It also falls
-when a write buffer that the next words need is full, when the label unit
-holds the input for a table access, when an expiry has waited 64 cycles for
-an idle slot, and after a one-word stream packet, because no fragment may
-take less than two cycles.
+It is low while the core domain is in reset or initialising, and otherwise
+falls only for the causes listed below. The first word of a stream packet
+carries the PPDU header, and the later words are its body.
+
+==============================================  ==============  ====================================
+Cause                                           Words held      Until
+==============================================  ==============  ====================================
+a write buffer that the next words need is      every word      the buffer has room
+full (section 9)
+four completed packets wait for their label     every word      one of them has left
+result or for their writes to drain
+three aborted packets wait to return their      every word      one chain has been returned
+cells
+the label unit holds the input for a table      first word      one fragment slot (two cycles)
+access (section 6.3)
+an expiry has waited 64 cycles for an idle      first word      two cycles
+slot (section 7)
+the stream packet before was one word long      first word      one cycle
+fewer than 32 cells are neither taken nor       first word of   an end PPDU or a completed packet
+reserved, and an end PPDU or a completed        a start or      in progress has been dealt with
+packet is in progress                           full PPDU
+==============================================  ==============  ====================================
+
+The one-word rule keeps every fragment at two cycles or more.
 
 1.3 Egress stream
 -----------------
@@ -149,7 +168,7 @@ core_rst_n         in     1      core domain reset, active low, asynchronous
 pclk               in     1      APB clock, 40 MHz (25 ns), asynchronous to core_clk
 preset_n           in     1      APB domain reset, active low, asynchronous
 scan_en            in     1      scan enable, 0 in the functional mode
-test_mode          in     1      bypasses the reset synchronizers, 0 in use
+test_mode          in     1      bypasses the reset synchronizers (section 8.4)
 scan_in            in     8      scan chain inputs, chain 7 on pclk
 scan_out           out    8      scan chain outputs, no functional data
 =================  =====  =====  ==================================================
@@ -246,7 +265,10 @@ number (the last byte of the ALPDU) is compared with the expected value if
 the flag is set, and a difference is a CHECK drop. The expected value then
 becomes the received number plus 1 (mod 256) and the flag is set, even after a
 mismatch and whatever the other checks found. End PPDUs on IDLE or DISCARD
-contexts and malformed end PPDUs leave the sequence state unchanged.
+contexts and malformed end PPDUs leave the sequence state unchanged. So does
+the end of a packet whose fragments carried no ALPDU byte at all, which has
+no received number. Such a packet is always a LENGTH drop, because its
+Total_Length is at least 2.
 
 2.5 Worked example
 ------------------
@@ -557,11 +579,37 @@ STATUS.FREE_CELLS is optional and may read 0. Where it is provided, it reads
 6.3 Access rules
 ----------------
 
-Every register but ID is held in the core domain and reached through a
-request and acknowledge handshake between the clocks, so ``apb_pready``
-comes after a number of wait states that is not fixed. An access to the label
-table also waits for a free cycle of the table, which lookups can withhold for
-at most 32 core_clk cycles before the input is held for one fragment slot.
+An access to ID, or to an unmapped or unaligned address, is answered on pclk
+after exactly one wait state. Every other register is held in the core domain
+and reached through a request and acknowledge handshake between the clocks,
+so its number of wait states varies with the phase of the clocks, within the
+bounds below.
+
+=======================================================  ==========
+Access                                                   Wait states
+=======================================================  ==========
+ID, unmapped or unaligned address                        exactly 1
+CTRL, AGE_PERIOD, STATUS or a counter                    at most 9
+a row of the label table                                 at most 24
+first core access after an APB reset                     16 more
+=======================================================  ==========
+
+The pclk side takes two cycles to raise the request, up to one more while
+the acknowledge of the access before falls, up to three to see the
+acknowledge through its synchronizer and one to give ``apb_pready``. The core
+side takes up to three core_clk cycles to see the request and two to answer a
+register. A table access takes six cycles besides its wait for a free cycle
+of the table. Lookups can withhold that cycle for at most 32 core_clk cycles,
+then the input is held for one fragment slot and the lookups already started
+take up to four more, so the wait is at most 36 cycles. The core side of a
+table access is thus at most 45 core_clk cycles (391 ns, 16 pclk cycles),
+and the access at most 2 + 1 + 16 + 3 + 1 = 23 wait states, rounded up to 24.
+A table access is never granted between the two reads of a lookup, so a
+table access never delays a lookup, and the lookup limit of 8 cycles holds
+while accesses wait. An APB reset can abandon a table access that the core
+still finishes, and the first core access after it waits for that access as
+well. The first access after an APB reset is also subject to section 8.2.
+
 Accesses end as listed below.
 
 =================================================  =======  ===============================
@@ -633,7 +681,10 @@ A core reset alone does the following:
   ``apb_pslverr`` = 1 and no effect.
 
 After release, an initialisation pass writes all 512 contexts to IDLE in 512
-cycles and then sets STATUS.INIT_DONE. Because the source may be in the middle
+cycles and then sets STATUS.INIT_DONE. ``s_axis_tready`` and ``dsc_req_ready``
+rise with the 516th rising edge of core_clk after ``core_rst_n`` rises (three
+edges to leave reset, 512 of initialisation and one to raise them), so the
+first word and the first pop are taken at the 517th. Because the source may be in the middle
 of a stream packet, the ingress words accepted from then on are discarded up
 to and including the first one with ``s_axis_tlast``, and they are not
 counted. The first stream packet after every core reset is therefore lost,
@@ -642,8 +693,13 @@ even when the source starts it cleanly.
 8.2 APB reset
 -------------
 
-``preset_n`` is asserted asynchronously and released synchronously to pclk. A
-reset of the pclk domain alone leaves the core running. An APB transfer in
+``preset_n`` is asserted asynchronously and released synchronously to pclk.
+The pclk domain leaves reset at the second rising edge of pclk after
+``preset_n`` rises, and a transfer whose setup phase is sampled before then is
+answered as if its setup phase came at that edge. An ID read whose setup
+phase follows at once, in the pclk cycle in which ``preset_n`` rises, thus
+ends after exactly 3 wait states, against 1 at any other time. A reset of the
+pclk domain alone leaves the core running. An APB transfer in
 flight is abandoned, and the handshake between the clocks returns to idle on
 both sides. The address, data and direction held for the core have no reset
 and are loaded a pclk cycle before the request rises, so an abandoned write is
@@ -665,10 +721,32 @@ core                descriptor pop               accepted once ready rises, retu
 core                APB to core before           pslverr = 1, no effect
                     INIT_DONE
 core                APB after INIT_DONE          normal, counters read 0, table unchanged
-APB                 APB in the first cycle       normal, with extra wait states until the
-                                                 handshake of an abandoned transfer has closed
+APB                 APB in the first cycle       normal, ID read after exactly 3 wait states,
+                                                 a core access also waits for an abandoned one
 APB                 core streams                 unaffected
 ==================  ===========================  ==============================================
+
+
+8.4 Test mode
+-------------
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block runs as in the
+functional mode, but both reset synchronizers are bypassed, so each reset
+pin acts directly on its own domain. The effects of each pin are listed below.
+
+============  ===============================================  ==============================================
+Pin           Falls                                            Rises
+============  ===============================================  ==============================================
+core_rst_n    core flip-flops reset at once, the four control  core leaves reset at once, ready outputs rise
+              outputs of section 8.1 low before the next edge  with the 513th rising edge of core_clk
+preset_n      pclk flip-flops reset at once, as in the         pclk domain leaves reset at once, the first
+              functional mode                                  ID read ends after 1 wait state
+============  ===============================================  ==============================================
+
+The label table's enables are blocked as ``core_rst_n`` falls and freed as it
+rises, so the table is kept. Everything else is as in sections 8.1 to 8.3.
+Each pin must rise away from the rising edges of its clock, and
+``test_mode`` may change only while both reset pins are high.
 
 
 9 Meeting requests
@@ -695,11 +773,19 @@ given below, or the order is stated to be free. The result rule of section
        answers.
    * - Ingress write and egress read on one bank
      - The egress read wins. The write waits in the bank's write buffer of
-       ``WB_DEPTH`` entries (planned 4) and is done in the next cycle without
-       a read. Data are never lost or reordered.
+       ``WB_DEPTH`` = 3 entries and is done in the next cycle without a read.
+       Data are never lost or reordered.
    * - Write buffer full
      - ``s_axis_tready`` falls until the buffer has room. Ingress is only
        delayed.
+   * - One-word packets leaving back to back while a long PPDU comes in
+     - Every packet begins at word 0 of a cell, and PDU word k of a packet is
+       held in bank k mod 4, so egress reads bank 0 in every cycle of such a
+       run. Ingress writes to bank 0 then wait in its buffer, and
+       ``s_axis_tready`` falls on a body word once exactly ``WB_DEPTH`` words
+       for bank 0 have been taken ahead of the last eight words taken, which
+       are still on their way to the banks. It stays low until egress reads
+       leave bank 0, and rises within the last four cycles of the run.
    * - Packet completion and pending writes
      - A packet enters the completion queue only after every write buffer has
        drained past its last write, so egress never reads a word still in a
@@ -726,7 +812,8 @@ given below, or the order is stated to be free. The result rule of section
        old one, so that every lookup hits one of them.
    * - APB table accesses at the full start rate
      - When lookups leave the table no free cycle for 32 cycles, the input is
-       held for one fragment slot, so the APB access always completes.
+       held for one fragment slot, so the APB access always completes, within
+       24 wait states (section 6.3). Lookups keep their limit of 8 cycles.
    * - CTRL written while a packet is in progress
      - The packet keeps the values taken at its start or full PPDU. A start in
        flight during the write may take either value (order free).

@@ -309,6 +309,10 @@ interface specification or must be.
   is then a CHECK drop too, because the expected number did not move. Taking
   the number in DISCARD also passes every check of the message model
   (1,302,798 states), and avoids that second loss.
+* The end of a packet whose fragments carried no ALPDU byte has no received
+  number, so it leaves the sequence state unchanged and is a LENGTH drop.
+  The message model sends one byte in every fragment and does not reach
+  this case.
 * A lost end costs the next sequence-numbered packet of its context as well,
   even when that packet arrives whole. This follows from the sequence rule
   and is not a fault.

@@ -286,11 +286,14 @@ class Bru:
         whole = bytes(context.data)
         if context.use_crc:
             good = crc32(whole[:-4]) == int.from_bytes(whole[-4:], "big")
-        else:
+        elif whole:
             # The sequence state moves on at every end of a live context, whatever the other checks find.
             received = whole[-1]
             good = not context.sequence_valid or received == context.sequence
             context.sequence, context.sequence_valid = (received + 1) & 0xFF, True
+        else:
+            # No ALPDU byte came, so there is no received number and the sequence state stays.
+            good = True
         if context.received != context.total:
             self.count("DROP_LENGTH")
             return self.abort(context, IDLE)
