@@ -62,7 +62,9 @@ The findings of the first review are listed below.
      - Committed and reserved counts per ring. Pops and ``dsc_nonempty`` use
        the committed count, the full test uses the sum.
      - ``+test=rings``, a pop while ``m_axis_tready`` is held with one packet
-       reserved, and a ring filled to 16 with packets in flight.
+       reserved, a ring filled to 16 with packets in flight, and pops in
+       every cycle across the commit of a descriptor, which never return
+       stale data.
    * - 4
      - An expiry of X is pending while a 200-word continuation of X is in the
        pipeline. The expiry frees the chain and marks X idle, and the later
@@ -112,7 +114,8 @@ The findings of the first review are listed below.
      - Two-way set associative table, both rows read per lookup. Aliasing of
        6-byte labels stated with its probability. APB gets a bounded wait.
      - ``+test=labels``, colliding label pairs in both ways, and APB table
-       writes at the highest start rate.
+       writes and reads against a lookup in every fragment slot, each within
+       the 24 wait states that the specification derives for that load.
    * - 10
      - ``preset_n`` asserts 2 ns after the request rises. The core still sees
        the request and writes a cleared address and data into the label
@@ -131,7 +134,9 @@ The findings of the first review are listed below.
        after reset. The integration notes require the downlink packet memory
        to be reset with the core domain.
      - ``+test=core_reset`` and ``+test=apb_reset``, each reset alone in
-       mid-traffic and an access in the first cycle after it ends.
+       mid-traffic and an access in the first cycle after it ends, in the
+       functional mode and in test mode, with the edge at which the core's
+       ready outputs rise and the wait states of the first APB access.
    * - 12
      - The kit's fast SRAM views are at -55 C, not -40 C, so a flow that picks
        views by corner name times no SRAM hold at the fast corner. The
@@ -149,7 +154,9 @@ The findings of the first review are listed below.
      - Common tie cells. Aging budget 3,600. ``WB_DEPTH`` never below the
        least depth that holds the throughput figures.
      - Cell count by unit at the first synthesis. ``+test=bank_collision``
-       at the chosen depth.
+       at the chosen depth, where one-word packets hold egress on bank 0 and
+       the bench shows from the ports that the buffer fills to exactly
+       ``WB_DEPTH`` words and holds ingress until egress leaves the bank.
 
 
 2 Second review

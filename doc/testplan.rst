@@ -28,7 +28,8 @@ File                            Content
 model/bru_model.py              reference model, CRC-32, label key and hashes, fragment builders
 tests/cases/gen_cases.py        generator of every run's case files
 tests/cases/NAME.cmd.hex        script: APB accesses, releases of fragments, waits, resets, pops
-tests/cases/NAME.in.hex         ingress words with terminal ID, and a mark on each completing word
+tests/cases/NAME.in.hex         ingress words with terminal ID, a mark on each completing word and the banks
+                                each word writes
 tests/cases/NAME.out.hex        expected egress words with ``tdest`` and ``tuser``
 tests/cases/NAME.pkt.hex        expected descriptor of each delivered packet
 tb/bru_tb.sv                    testbench top ``bru_tb``, with the design as ``dut``
@@ -51,6 +52,8 @@ pattern. Every run starts with both resets asserted. ``preset_n`` is released
 first and ``core_rst_n`` eight core_clk cycles later, both between clock
 edges. The testbench then polls STATUS until INIT_DONE is set. The first poll
 must end with ``apb_pslverr``, because it falls within the initialisation.
+``scan_en`` is held at 0. ``test_mode`` is 0 but in the test-mode cases of the
+reset runs, which set it while both reset pins are high.
 
 Stimulus is driven on the falling edge of each clock and the ports are sampled
 on the rising edge, so the testbench and the design never race.
@@ -66,27 +69,37 @@ Port               Driven and checked
 Ingress stream     words released by the script, back to back unless a gap or random idle cycles
                    between words are asked for, a word once offered is held until taken, ``tkeep``
                    all ones but on the last word, whose unused lanes carry noise, ``tuser``
-                   constant over a stream packet but in formats 4
+                   constant over a stream packet but in formats 4, holds of body words timed
+                   against the egress stream in bank_collision 2
 Egress stream      sink always ready, held low or ready at random, as the script sets it, every
                    word compared (data under ``tkeep``, ``tkeep``, ``tlast``, ``tdest``, ``tuser``),
                    valid and data must hold until taken
-Descriptor port    pops from the script or automatic pops of settled rings, every response
-                   compared in order (``dsc_rsp_empty`` and data), response held until taken,
+Descriptor port    pops from the script, pops in every cycle across a commit, or automatic pops of
+                   settled rings, every response compared in order (``dsc_rsp_empty`` and data),
+                   response held until taken,
                    ``dsc_nonempty`` compared with the committed count two cycles after each
                    change, ``dsc_req_ready`` high while ``dsc_rsp_ready`` has been high 8 cycles
 APB                APB3 transfers with wait states, idle between transfers or back to back, read
                    data and ``apb_pslverr`` compared, data 0 with every error, all outputs 0 while
-                   ``preset_n`` is low, registers polled until they hold the expected value
+                   ``preset_n`` is low, registers polled until they hold the expected value, wait
+                   states of every transfer held to the table of the interface specification
+                   (section 6.3), and those of ID and unmapped accesses to exactly 1, or 3 when
+                   the setup phase comes in the pclk cycle in which ``preset_n`` rises
 Resets             ``s_axis_tready``, ``m_axis_tvalid``, ``dsc_req_ready`` and ``dsc_rsp_valid``
-                   low from the third core_clk edge after ``core_rst_n`` falls until 512 cycles
-                   after it rises
+                   low from the third core_clk edge after ``core_rst_n`` falls (the first in test
+                   mode), and low until ``s_axis_tready`` and ``dsc_req_ready`` are both high at
+                   the 517th edge after it rises (the 514th in test mode)
 =================  ==============================================================================
 
 The testbench keeps its own copy of the 32 rings. A descriptor enters it at the
 last-word handshake of its packet, and a pop takes the head at its request
 handshake, so the expected response is known without timing assumptions. The
 automatic pops only take a head that was committed three or more cycles
-earlier, which the interface specification (section 9) guarantees is seen.
+earlier, which the interface specification (section 9) guarantees is seen. A
+pop accepted in the cycle of a commit to its ring, or in the next, may see the
+descriptor or return empty. Such a pop, and every later pop of its ring, is
+judged when its response comes, against the ring as it stood at the pop, and
+``dsc_nonempty`` of that ring is not compared until then.
 
 2.3 Outcomes fixed by construction
 ----------------------------------
@@ -151,20 +164,23 @@ store_full        store fully reserved, loss with the store full, completion que
                   both ready inputs toggling at random, a cell taken from a chain in the
                   cycle it is aborted, chains of interleaved packets, returns after misses
 rings             pop of a reserved ring, ring full with packets in flight, response side held
-                  low, every ring, empty pops, ``dsc_nonempty``
+                  low, every ring, empty pops, ``dsc_nonempty``, pops racing commits
 aging             expiry of a quiet context, survival of a touched one, ticks inside long
                   fragments, many contexts over many ticks, restart of the tick count, every
                   one of the 512 contexts expiring and surviving, expiry of packets opened at
                   the full fragment rate and the sequence state kept through it
 labels            three labels on one way-0 set, colliding pairs, way 0 priority, misses,
-                  aliasing, a moved label, table accesses at the full lookup rate, lookups
-                  answering after the packet is stored
-core_reset        core reset alone in mid-traffic, twice, APB during reset and initialisation,
-                  accesses in the first cycle after reset, label table kept
+                  aliasing, a moved label, table accesses at the full lookup rate within their
+                  bound of wait states, lookups answering after the packet is stored
+core_reset        core reset alone in mid-traffic, twice, and once in test mode, APB during
+                  reset and initialisation, accesses in the first cycle after reset, the edge
+                  at which the ready outputs rise, label table kept
 apb_reset         six APB resets at different points of a table write, with core traffic
-                  running, APB access in the first cycle after each reset
+                  running, and four in test mode, APB access in the first cycle after each
+                  reset with its wait states
 bank_collision    egress draining a backlog while long packets come in, four phase offsets,
-                  in and out words per cycle held at 1.0
+                  in and out words per cycle held at 1.0, and one-word packets holding egress
+                  on bank 0 until the write buffer fills and holds ingress
 ================  ============================================================================
 
 
@@ -280,6 +296,11 @@ rings 2        ring 5 at 15, then three packets behind a held sink: one committe
 rings 3        ring 5 takes packets again after the pops
 rings 4        13 and 6 pops with ``dsc_rsp_ready`` held low: seven accepted, none lost
 rings 5        one packet per ring, popped in reverse order, then empty pops
+rings 6        pops of one ring in every cycle from the first word of a packet for it until
+               after its last-word handshake, for packets of one to four words, four of them
+               behind an older descriptor: pops in the commit cycle and the next see the
+               descriptor or return empty, later ones see it, and the run fails if no pop
+               fell in either cycle
 =============  ==================================================================================
 
 4.4 aging and labels
@@ -325,6 +346,10 @@ labels 7       2,000 two-word full PPDUs, each with a lookup and most of them mi
                access completes because the input is held
 labels 8       one-word full PPDUs with 3-byte labels, found and missing, whose lookup answers
                after the packet is stored
+labels 9       400 two-word PPDUs back to back, each with a lookup (25 starts, 25 full PPDUs
+               found and the rest missing), against 32 chained row writes and read-backs:
+               every table access within 24 wait states, and every full PPDU's first word
+               within its limit of 22 cycles
 =============  ==================================================================================
 
 4.5 Resets and bank collisions
@@ -343,13 +368,42 @@ core_reset 1       backlog at the sink, then a core reset at word 5 of a long fr
                    packet is discarded, new traffic passes, and every loaded row reads back
 core_reset 2       as case 1 with the sink ready at random, and a table write in flight when the
                    reset comes, which is done whole or not at all
+core_reset 3       as case 1 with ``test_mode`` at 1: control outputs low at the first edge after
+                   the pin falls, ready outputs high at the 514th edge after it rises
 apb_reset 1        six resets of pclk, from 3 to 140 ns into a table write, with 80 packets
-                   flowing, the ID read in the first cycle after each, the row holding its old
-                   or new value, and CTRL unchanged
+                   flowing, the ID read in the first cycle after each after exactly 3 wait
+                   states, the row holding its old or new value, and CTRL unchanged
+apb_reset 2        four resets of pclk in test mode, from 5 to 121 ns into a table write, a CTRL
+                   read or the ID read in the first cycle after each, the ID read after 1 wait
+                   state
 bank_collision 1   a backlog of five 1,200 to 1,400-byte packets drains while five 3,000 to
                    3,900-byte packets come in, at four phase offsets, both rates measured over
                    600 cycles
+bank_collision 2   a backlog of 90 one-word packets spread over 32 rings drains while a
+                   1,600-byte continuation comes in, at four alignments of its payload to the
+                   words of the store, see below
 =================  ==============================================================================
+
+
+4.6 Proof of a bank collision
+-----------------------------
+
+In bank_collision 2 every held word is a body word of a continuation PPDU, no
+packet completes or is aborted from the end of the backlog to the end of the
+continuation, and no table access or age tick is pending. By the interface
+specification (section 1.2) only a full write buffer can then hold ingress.
+Each backlog packet is one word long, and every packet begins in bank 0, so
+while they leave back to back egress reads bank 0 in every cycle and no write
+to bank 0 drains. The generator marks each ingress word with the banks that
+its bytes go to. The run fails unless, for each alignment:
+
+* ingress is held for three cycles or more on a body word,
+* one-word packets have left in each of the eight cycles or more before the
+  hold began, so that the streams met on bank 0,
+* exactly ``WB_DEPTH`` = 3 words for bank 0 were taken ahead of the last eight
+  words taken, which are still on their way to the banks when the hold
+  begins, and
+* the hold ends within the last four cycles of the run of one-word packets.
 
 
 5 Review findings and model counterexamples
@@ -363,15 +417,16 @@ Finding    Run and case
 =========  ================================================================================
 1          frag_rate 1 and frag_rate 2
 2          formats 1
-3          rings 1 and rings 2
+3          rings 1, rings 2 and rings 6
 4          aging 2 and aging 5
 5          errors 2, errors 5 and errors 11, store_full 2, aging 3
 7          workload 1 (out_words_per_cycle), rings 4, store_full 5
 8          rings 4
-9          labels 1, labels 4 and labels 6
+9          labels 1, labels 4, labels 6, labels 7 and labels 9
 10         apb_reset 1
-11         core_reset 1 and core_reset 2, apb_reset 1
-13         bank_collision 1 (throughput at the chosen ``WB_DEPTH``)
+11         core_reset 1 to core_reset 3, apb_reset 1 and apb_reset 2
+13         bank_collision 1 (throughput at the chosen ``WB_DEPTH``) and bank_collision 2
+           (the write buffer fills to ``WB_DEPTH`` and holds ingress)
 14         aging 1 and aging 4
 15         frag_rate 3
 16         errors 1, errors 3, errors 4, errors 9 and errors 10
@@ -432,17 +487,19 @@ The following are not checked:
 * The contents of the store when the egress stream holds more than 15 words
   of a stalled packet. The store_full cases assume that a packet of four
   cells held at the sink keeps all of its cells.
-* The exact cycle of a pop racing a commit of the same ring, which the
-  specification leaves free.
+* Which outcome a pop racing a commit of the same ring takes, which the
+  specification leaves free. Both are accepted, and the design was seen to
+  return empty in the commit cycle and the descriptor in the next.
 * Scan shift, which is simulated by a script of its own.
-* Whether each bank collision case really collides, which depends on the
-  phase of the two streams inside the design.
+* Whether the rate cases of bank_collision 1 collide, which depends on the
+  phase of the two streams inside the design. Case 2 is shown to.
 * A label lookup answering at its 8-cycle limit, which cannot be forced from
-  the ports.
-* Logic that acts only in scan shift or with ``test_mode`` high, since the
-  testbench holds both low.
-* The number of APB wait states, which the specification leaves open, so a
-  change that only adds or removes wait states passes.
+  the ports. Lookups are run at the full rate against table accesses in
+  labels 9, where every full PPDU still leaves within 22 cycles.
+* Logic that acts only in scan shift, since the testbench holds ``scan_en``
+  low.
+* Core accesses that end in fewer wait states than their bound, so a change
+  that only removes wait states from them passes.
 * The seventh slot of the context pipeline. A slot can be taken again at the
   earliest 12 cycles after it was taken (after a labelled two-word start), and
   fragments enter at most every two cycles, so no more than six slots are ever

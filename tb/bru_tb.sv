@@ -31,6 +31,11 @@ module bru_tb;
   localparam logic [7:0] OP_WAIT_RELEASE = 8'h14;
   localparam logic [7:0] OP_ARM_WRITE    = 8'h15;
   localparam logic [7:0] OP_APB_POLL     = 8'h16;
+  localparam logic [7:0] OP_TEST_MODE    = 8'h17;
+  localparam logic [7:0] OP_COLLISION    = 8'h18;
+  localparam logic [7:0] OP_POP_RACE     = 8'h19;
+  localparam logic [7:0] OP_RACE_CHECK   = 8'h1A;
+  localparam logic [7:0] OP_HOLD_CHECK   = 8'h1B;
   localparam logic [7:0] OP_INFO         = 8'hFF;
 
   localparam int FIG_IN           = 0;
@@ -54,9 +59,16 @@ module bru_tb;
   localparam int APB_WAIT_LIMIT = 400;
   localparam int INIT_CYCLES    = 512;
   localparam int RESET_EDGES    = 3;
+  localparam int READY_EDGE     = 516;
+  localparam int TEST_EDGES     = 3;
   localparam int END_LATENCY    = 14;
   localparam int FULL_LATENCY   = 22;
   localparam int RESPONSES_HELD = 7;
+  localparam int REGISTER_WAITS  = 9;
+  localparam int TABLE_WAITS     = 24;
+  localparam int ABANDONED_WAITS = 16;
+  localparam int WB_DEPTH        = 3;
+  localparam int IN_FLIGHT       = 8;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -67,6 +79,7 @@ module bru_tb;
   logic pclk        = 1'b0;
   logic core_rst_n  = 1'b0;
   logic preset_n    = 1'b0;
+  logic test_mode   = 1'b0;
 
   // Offsets keep the two clocks free of a common edge pattern.
   initial begin
@@ -149,7 +162,7 @@ module bru_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -159,7 +172,7 @@ module bru_tb;
   // ---------------------------------------------------------------------------
   string        test_name;
   logic [127:0] commands       [MAX_COMMANDS];
-  logic [79:0]  in_words       [MAX_IN];
+  logic [83:0]  in_words       [MAX_IN];
   logic [95:0]  out_words      [MAX_OUT];
   logic [31:0]  descriptors    [MAX_PACKETS];
   int           fragment_start [MAX_FRAGMENTS + 1];
@@ -251,6 +264,16 @@ module bru_tb;
   int   release_pops   = 0;
   int   release_popped = 0;
   logic [32:0] expect_queue [QUEUE_DEPTH];
+  bit   expect_defer [QUEUE_DEPTH];
+  int   expect_beam  [QUEUE_DEPTH];
+  int   expect_cycle [QUEUE_DEPTH];
+  int   ring_unresolved [32];
+  bit   race_armed     = 1'b0;
+  bit   race_go        = 1'b0;
+  int   race_beam      = 0;
+  int   race_left      = 0;
+  int   race_seen [2];
+  int   race_taken [2];
   int   expect_head    = 0;
   int   expect_tail    = 0;
   int   rsp_received   = 0;
@@ -265,7 +288,9 @@ module bru_tb;
   bit reset_mid_traffic   = 1'b0;
   bit skip_pending        = 1'b0;
   int reset_cycle         = 0;
+  int reset_edges         = RESET_EDGES;
   int release_cycle       = -1;
+  int ready_edge          = READY_EDGE;
   int reset_next_fragment = 0;
   int reset_next_packet   = 0;
 
@@ -342,6 +367,9 @@ module bru_tb;
       if (release_popped < release_pops) begin
         release_popped = release_pops;
         chosen = 0;
+      end else if (race_go && race_left > 0) begin
+        chosen = race_beam;
+        race_left--;
       end else if (pop_head < pop_tail) begin
         chosen = pop_queue[pop_head % QUEUE_DEPTH];
         pop_head++;
@@ -373,6 +401,93 @@ module bru_tb;
     return mask;
   endfunction
 
+  // Bank collision monitor
+  bit collision_on    = 1'b0;
+  int collision_first = 0;
+  int collision_end   = 0;
+  int collision_hold  = 0;
+  int collision_run   = 0;
+  int collision_start = -1;
+  int collision_stop  = -1;
+  int collision_words = 0;
+  int collision_left  = -1;
+  int collision_taken = 0;
+
+  task automatic watch_collision();
+    bit one_word;
+    bit body;
+    one_word = m_axis_tvalid && m_axis_tready && m_axis_tlast && out_beat == packet_start[out_packet];
+    collision_run = one_word ? collision_run + 1 : 0;
+    if (collision_start >= 0 && collision_left < 0 && !one_word)
+      collision_left = cycle;
+    body = in_beat >= collision_first + 2 && in_beat < collision_end;
+    if (s_axis_tvalid && !s_axis_tready && body) begin
+      collision_hold++;
+      if (collision_hold == 3 && collision_start < 0) begin
+        collision_start = cycle - 2;
+        collision_words = collision_run;
+        collision_taken = in_beat - collision_first;
+      end
+    end else begin
+      if (collision_start >= 0 && collision_stop < 0 && collision_hold > 0)
+        collision_stop = cycle;
+      collision_hold = 0;
+    end
+  endtask
+
+  // Held words in a body can only come from a full write buffer, a full set of
+  // completion records or queued aborted chains, and the case has no completion
+  // or abort near the hold. One-word packets keep egress on bank 0, and the eight
+  // words taken last are still on their way to the banks when the hold begins.
+  task automatic check_collision();
+    int filled = 0;
+    collision_on = 1'b0;
+    for (int beat = collision_first; beat < collision_first + collision_taken - IN_FLIGHT; beat++)
+      filled += in_words[beat][80];
+    $display("bank collision: %0d words taken, %0d of them for bank 0 before the last %0d, held from cycle %0d to %0d; one-word packets leaving for %0d cycles before the hold and until cycle %0d",
+             collision_taken, filled, IN_FLIGHT, collision_start, collision_stop - 1, collision_words, collision_left - 1);
+    if (collision_start < 0)
+      defer_fail("ingress was never held back while egress read bank 0");
+    else if (collision_words < 8)
+      defer_fail($sformatf("egress left one-word packets %0d cycles before the hold, so the streams did not meet on bank 0",
+                           collision_words));
+    else if (filled != WB_DEPTH)
+      defer_fail($sformatf("ingress held after %0d words for bank 0, where the write buffer holds %0d", filled, WB_DEPTH));
+    else if (collision_stop > collision_left || collision_stop < collision_left - 4)
+      defer_fail($sformatf("ingress released at cycle %0d, but egress left bank 0 at cycle %0d", collision_stop,
+                           collision_left));
+  endtask
+
+  // A pop accepted in the cycle of its ring's commit, or the next, may see the
+  // descriptor or return empty. Such pops, and every later pop of that ring,
+  // are judged when their response comes, against the head as it stood.
+  task automatic resolve_pop(input int slot, input logic [32:0] got);
+    int beam = expect_beam[slot];
+    int offset;
+    logic [32:0] head;
+    ring_unresolved[beam]--;
+    ring_changed[beam] = cycle;
+    expect_queue[slot] = {1'b1, 32'h0};
+    if (ring_count[beam] == 0)
+      return;
+    head   = {1'b0, ring_data[beam][ring_head[beam]]};
+    offset = expect_cycle[slot] - ring_time[beam][ring_head[beam]];
+    if (offset < 0)
+      return;
+    if (offset < 2) begin
+      race_seen[offset]++;
+      if (got != head) begin
+        $display("pop of ring %0d %0d cycles after the commit returned empty", beam, offset);
+        return;
+      end
+      race_taken[offset]++;
+      $display("pop of ring %0d %0d cycles after the commit took the descriptor", beam, offset);
+    end
+    expect_queue[slot] = head;
+    ring_head[beam] = (ring_head[beam] + 1) % RING_DEPTH;
+    ring_count[beam]--;
+  endtask
+
   always @(posedge core_clk) begin
     logic [95:0] expected;
     logic [63:0] mask;
@@ -383,29 +498,13 @@ module bru_tb;
     if (cycle > MAX_CYCLES)
       fail($sformatf("watchdog: run exceeded %0d core_clk cycles", MAX_CYCLES));
 
-    // pops, ahead of commits in the same cycle
-    if (dsc_req_valid && dsc_req_ready) begin
-      req_accepted++;
-      last_accept_cycle = cycle;
-      if (!core_in_reset) begin
-        beam = dsc_req_beam;
-        if (ring_count[beam] == 0) begin
-          response = {1'b1, 32'h0};
-        end else begin
-          response = {1'b0, ring_data[beam][ring_head[beam]]};
-          ring_head[beam] = (ring_head[beam] + 1) % RING_DEPTH;
-          ring_count[beam]--;
-        end
-        ring_changed[beam] = cycle;
-        expect_queue[expect_tail % QUEUE_DEPTH] = response;
-        expect_tail++;
-      end
-    end
     if (rsp_hold && !core_in_reset && (!dsc_rsp_valid || {dsc_rsp_empty, dsc_rsp_data} != rsp_held))
       fail("descriptor response changed or withdrawn before it was taken");
     if (dsc_rsp_valid && dsc_rsp_ready && !core_in_reset) begin
       if (expect_head == expect_tail)
         fail("descriptor response without a pop");
+      if (expect_defer[expect_head % QUEUE_DEPTH])
+        resolve_pop(expect_head % QUEUE_DEPTH, {dsc_rsp_empty, dsc_rsp_data});
       response = expect_queue[expect_head % QUEUE_DEPTH];
       expect_head++;
       rsp_received++;
@@ -423,6 +522,9 @@ module bru_tb;
       req_ready_missed = 1'b1;
       defer_fail("dsc_req_ready low while dsc_rsp_ready has been high for 8 cycles");
     end
+
+    if (collision_on)
+      watch_collision();
 
     // ingress
     if (s_axis_tvalid && s_axis_tready) begin
@@ -481,6 +583,10 @@ module bru_tb;
       fail($sformatf("egress word of packet %0d changed or withdrawn before it was taken", out_packet));
     if (m_axis_tvalid && !out_started && !core_in_reset) begin
       out_started = 1'b1;
+      if (race_armed) begin
+        race_armed = 1'b0;
+        race_go    = 1'b1;
+      end
       if ((latency_window || full_latency_window) && out_packet < mark_count) begin
         latency = cycle - mark_cycle[out_packet];
         if (mark_full[out_packet] && full_latency_window) begin
@@ -526,31 +632,61 @@ module bru_tb;
     out_hold = m_axis_tvalid && !m_axis_tready;
     out_held = {m_axis_tuser, m_axis_tdest, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
 
+    // Pops come after commits, so that a pop in the cycle of a commit to its ring is seen as racing it
+    if (dsc_req_valid && dsc_req_ready) begin
+      req_accepted++;
+      last_accept_cycle = cycle;
+      if (!core_in_reset) begin
+        beam = dsc_req_beam;
+        expect_defer[expect_tail % QUEUE_DEPTH] = 1'b0;
+        if (ring_unresolved[beam] > 0 || (ring_count[beam] > 0 && cycle - ring_time[beam][ring_head[beam]] < 2)) begin
+          expect_defer[expect_tail % QUEUE_DEPTH] = 1'b1;
+          expect_beam[expect_tail % QUEUE_DEPTH]  = beam;
+          expect_cycle[expect_tail % QUEUE_DEPTH] = cycle;
+          ring_unresolved[beam]++;
+        end else if (ring_count[beam] == 0) begin
+          response = {1'b1, 32'h0};
+        end else begin
+          response = {1'b0, ring_data[beam][ring_head[beam]]};
+          ring_head[beam] = (ring_head[beam] + 1) % RING_DEPTH;
+          ring_count[beam]--;
+        end
+        ring_changed[beam] = cycle;
+        expect_queue[expect_tail % QUEUE_DEPTH] = response;
+        expect_tail++;
+      end
+    end
+
     // dsc_nonempty follows the committed count one cycle after each change
     if (!core_in_reset && release_cycle >= 0 && cycle > release_cycle + INIT_CYCLES + 8) begin
       for (int ring = 0; ring < 32; ring++) begin
-        if (cycle - ring_changed[ring] >= 2 && dsc_nonempty[ring] != (ring_count[ring] != 0))
+        if (ring_unresolved[ring] == 0 && cycle - ring_changed[ring] >= 2 && dsc_nonempty[ring] != (ring_count[ring] != 0))
           fail($sformatf("dsc_nonempty[%0d] is %b with %0d committed descriptors", ring, dsc_nonempty[ring],
                          ring_count[ring]));
       end
     end
 
-    // control outputs low through reset and initialisation
-    if ((core_in_reset && cycle >= reset_cycle + RESET_EDGES) ||
-        (!core_in_reset && release_cycle >= 0 && cycle < release_cycle + INIT_CYCLES)) begin
+    // control outputs low through reset and initialisation, and both ready outputs high at its end
+    if ((core_in_reset && cycle >= reset_cycle + reset_edges) ||
+        (!core_in_reset && release_cycle >= 0 && cycle <= release_cycle + ready_edge - 1)) begin
       if (s_axis_tready || m_axis_tvalid || dsc_req_ready || dsc_rsp_valid)
         fail($sformatf("control output high during core reset or initialisation: s_axis_tready %b m_axis_tvalid %b dsc_req_ready %b dsc_rsp_valid %b",
                        s_axis_tready, m_axis_tvalid, dsc_req_ready, dsc_rsp_valid));
     end
+    if (!core_in_reset && release_cycle >= 0 && cycle == release_cycle + ready_edge && !(s_axis_tready && dsc_req_ready))
+      fail($sformatf("s_axis_tready %b and dsc_req_ready %b not both high at core_clk edge %0d after core_rst_n rose",
+                     s_axis_tready, dsc_req_ready, ready_edge + 1));
 
     // reset edges seen at this clock
     if (!core_rst_n && !core_in_reset) begin
       core_in_reset = 1'b1;
       reset_cycle   = cycle;
+      reset_edges   = test_mode ? 0 : RESET_EDGES;
       for (int ring = 0; ring < 32; ring++) begin
-        ring_head[ring]    = 0;
-        ring_count[ring]   = 0;
-        ring_changed[ring] = cycle;
+        ring_head[ring]       = 0;
+        ring_count[ring]      = 0;
+        ring_changed[ring]    = cycle;
+        ring_unresolved[ring] = 0;
       end
       expect_head = expect_tail;
       out_started = 1'b0;
@@ -566,6 +702,7 @@ module bru_tb;
     end else if (core_rst_n && core_in_reset) begin
       core_in_reset = 1'b0;
       release_cycle = cycle;
+      ready_edge    = test_mode ? READY_EDGE - TEST_EDGES : READY_EDGE;
       release_pops++;
     end
   end
@@ -576,6 +713,21 @@ module bru_tb;
   always @(negedge pclk) begin
     if (!preset_n && (apb_pready || apb_pslverr || apb_prdata != 32'h0))
       fail("APB outputs not 0 while preset_n is low");
+  end
+
+  // pclk edges, counted to place each setup phase against the last APB reset
+  int pclk_cycle        = 0;
+  int preset_rise_cycle = -100;
+  bit preset_rise_test  = 1'b0;
+  bit apb_after_reset   = 1'b0;
+
+  always @(posedge pclk)
+    pclk_cycle++;
+
+  always @(posedge preset_n) begin
+    preset_rise_cycle = pclk_cycle;
+    preset_rise_test  = test_mode;
+    apb_after_reset   = 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -590,6 +742,7 @@ module bru_tb;
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit abandoned);
     int waits;
+    int setup_edge;
     bit chain;
     while (apb_busy)
       @(negedge pclk);
@@ -609,6 +762,7 @@ module bru_tb;
       apb_pwrite  = write;
       apb_paddr   = address;
       apb_pwdata  = data;
+      setup_edge  = pclk_cycle + 1;
       @(negedge pclk);
       if (!preset_n) begin
         abandoned = 1'b1;
@@ -626,6 +780,7 @@ module bru_tb;
         end else begin
           read_data = apb_prdata;
           error     = apb_pslverr;
+          check_waits(address, setup_edge, waits);
           if (!chain)
             @(negedge pclk);
         end
@@ -638,6 +793,45 @@ module bru_tb;
       apb_penable = 1'b0;
     end
     apb_busy = 1'b0;
+  endtask
+
+  // ID and unmapped addresses are answered on pclk after one wait state. The
+  // pclk domain leaves reset two edges after preset_n rises (as it rises in
+  // test mode), and a setup phase sampled before then is answered as if it
+  // came at that edge.
+  function automatic bit answered_on_pclk(input logic [11:0] address);
+    if (address[1:0] != 2'b00)
+      return 1'b1;
+    if (address == 12'h000)
+      return 1'b1;
+    return !(address <= 12'h00C || (address >= 12'h100 && address <= 12'h128) || address >= 12'h800);
+  endfunction
+
+  int apb_table_worst    = 0;
+  int apb_register_worst = 0;
+
+  task automatic check_waits(input logic [11:0] address, input int setup_edge, input int waits);
+    int leave;
+    int expected;
+    if (answered_on_pclk(address)) begin
+      leave    = preset_rise_cycle + (preset_rise_test ? 1 : 3);
+      expected = 1 + (leave > setup_edge ? leave - setup_edge : 0);
+      if (waits != expected)
+        defer_fail($sformatf("APB access to 0x%03h took %0d wait states, expected %0d (setup at pclk edge %0d, APB reset released after edge %0d)",
+                             address, waits, expected, setup_edge, preset_rise_cycle));
+      else if (expected != 1)
+        $display("APB access to 0x%03h in the first cycle after the APB reset: %0d wait states", address, waits);
+    end else begin
+      expected = address[11] ? TABLE_WAITS : REGISTER_WAITS;
+      if (address[11] && waits > apb_table_worst)
+        apb_table_worst = waits;
+      if (!address[11] && waits > apb_register_worst)
+        apb_register_worst = waits;
+      if (waits > expected + (apb_after_reset ? ABANDONED_WAITS : 0))
+        defer_fail($sformatf("APB access to 0x%03h took %0d wait states, more than %0d", address, waits,
+                             expected + (apb_after_reset ? ABANDONED_WAITS : 0)));
+      apb_after_reset = 1'b0;
+    end
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
@@ -978,10 +1172,13 @@ module bru_tb;
     if (count != packet_total)
       fail($sformatf("%s.out.hex holds %0d packets, its header says %0d", test_name, count, packet_total));
     for (int ring = 0; ring < 32; ring++) begin
-      ring_head[ring]    = 0;
-      ring_count[ring]   = 0;
-      ring_changed[ring] = 0;
+      ring_head[ring]       = 0;
+      ring_count[ring]      = 0;
+      ring_changed[ring]    = 0;
+      ring_unresolved[ring] = 0;
     end
+    race_seen  = '{0, 0};
+    race_taken = '{0, 0};
     $display("%0d fragments to send, %0d packets to check", fragment_total, packet_total);
 
     // both resets at start
@@ -1020,6 +1217,8 @@ module bru_tb;
           if (!finished) begin
             $display("run %s: %0d fragments sent, %0d packets and %0d descriptor responses checked",
                      test_name, in_fragment, out_packet, rsp_received);
+            $display("APB wait states: at most %0d for a register, %0d for a table row", apb_register_worst,
+                     apb_table_worst);
             $display("BENCH PASS");
             finished = 1'b1;
             $finish;
@@ -1125,6 +1324,40 @@ module bru_tb;
         end
         OP_NOTE:
           $display("case %0d", a);
+        OP_COLLISION: begin
+          collision_first = fragment_start[in_fragment];
+          collision_end   = fragment_start[in_fragment + 1];
+          collision_hold  = 0;
+          collision_run   = 0;
+          collision_start = -1;
+          collision_stop  = -1;
+          collision_words = 0;
+          collision_left  = -1;
+          collision_on    = 1'b1;
+        end
+        OP_HOLD_CHECK:
+          check_collision();
+        OP_POP_RACE: begin
+          wait_pops();
+          race_beam  = int'(a);
+          race_left  = int'(b);
+          race_go    = 1'b0;
+          race_armed = 1'b1;
+        end
+        OP_RACE_CHECK: begin
+          wait (race_go && race_left == 0);
+          race_go = 1'b0;
+          wait_pops();
+          $display("racing pops: %0d in the commit cycle (%0d took the descriptor), %0d in the next (%0d took it)",
+                   race_seen[0], race_taken[0], race_seen[1], race_taken[1]);
+          if (race_seen[0] == 0 || race_seen[1] == 0)
+            defer_fail("no pop was accepted in the cycle of a commit to its ring, or in the next");
+        end
+        OP_TEST_MODE: begin
+          @(negedge core_clk);
+          test_mode = a[0];
+          $display("test_mode %b", test_mode);
+        end
         default:
           fail($sformatf("unknown command %h at %0d", op, pc));
       endcase

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
-from bru_model import (Alpdu, Bru, EVENTS, COUNTER_BASE, LABEL_BASE, ID_VALUE, CELL_BYTES, LABEL_BYTES,  # noqa: E402
+from bru_model import (Alpdu, Bru, EVENTS, LIVE, COUNTER_BASE, LABEL_BASE, ID_VALUE, CELL_BYTES, LABEL_BYTES,  # noqa: E402
                        fragmented, full_ppdu, ppdu_header, label_rows, label_entry, label_sets, label_tag, self_test,
                        stream_words)
 
@@ -23,7 +23,8 @@ OP_SEND, OP_WAIT_SENT, OP_WAIT_OUT, OP_WAIT_CYCLES = 0x04, 0x05, 0x06, 0x07
 OP_SINK, OP_POP, OP_AUTOPOP, OP_CORE_RESET = 0x08, 0x09, 0x0A, 0x0B
 OP_WAIT_INIT, OP_APB_RESET, OP_FIG_BEGIN, OP_FIG_END = 0x0C, 0x0D, 0x0E, 0x0F
 OP_WAIT_BEAT, OP_POP_DRAIN, OP_NONEMPTY, OP_NOTE = 0x10, 0x11, 0x12, 0x13
-OP_WAIT_RELEASE, OP_ARM_WRITE, OP_APB_POLL = 0x14, 0x15, 0x16
+OP_WAIT_RELEASE, OP_ARM_WRITE, OP_APB_POLL, OP_TEST_MODE = 0x14, 0x15, 0x16, 0x17
+OP_COLLISION, OP_POP_RACE, OP_RACE_CHECK, OP_HOLD_CHECK = 0x18, 0x19, 0x1A, 0x1B
 OP_INFO = 0xFF
 
 FIG_IN, FIG_OUT, FIG_FRAG, FIG_LATENCY, FIG_FULL_LATENCY = 0, 1, 2, 3, 4
@@ -54,7 +55,7 @@ class Case:
 
         It is a well-formed full PPDU, so a block that kept it would deliver an extra packet."""
         for tdata, tkeep, tlast in stream_words(full_ppdu(Alpdu(b"\xA5\x5A\xC3", b"", 2, b""))):
-            self.beats.append([0, 63, tlast, tkeep, tdata])
+            self.beats.append([0, 63, tlast, tkeep, tdata, 0])
         self.fragments += 1
 
     # commands
@@ -131,15 +132,51 @@ class Case:
             self.load(label, self.rng.randrange(32), self.rng.randrange(4))
 
     # traffic
+    def banks(self, terminal, data):
+        """Banks that each stream word writes. PDU word k lies in bank k mod 4, because every packet
+        starts at word 0 of a cell and a cell holds 16 words."""
+        data = bytes(data)
+        none = [0] * ((len(data) + 7) // 8)
+        if len(data) < 4 or (data[0] >> 7 and (data[1 if data[0] & 0x40 else 3] >> 1) & 3 == 3):
+            return none
+        start, end = data[0] >> 7, (data[0] >> 6) & 1
+        if start and end:
+            low = data[1] & 7
+            header, offset = 2, 0
+            head = self.model.head_bytes(low >> 1, low & 1)
+            stored = len(data) - header - head
+        else:
+            context = self.model.contexts[(terminal << 3) | (data[1] & 7)]
+            if start:
+                header, offset = 4, 0
+                head = self.model.head_bytes((data[3] >> 1) & 3, data[3] & 1)
+                total, trailer = ((data[2] & 0x7F) << 5) | (data[3] >> 3), 4 if data[2] >> 7 else 1
+            elif context.state == LIVE:
+                header, offset, head = 2, context.received, context.head
+                total, trailer = context.total, 4 if context.use_crc else 1
+            else:
+                return none
+            stored = total - head - trailer
+        masks = []
+        for word in range(0, len(data), 8):
+            mask = 0
+            for place in range(max(word, header), min(word + 8, len(data))):
+                pdu = place - header + offset - head
+                if 0 <= pdu < stored:
+                    mask |= 1 << ((pdu // 8) % 4)
+            masks.append(mask)
+        return masks
+
     def frame(self, terminal, data, later_user=None):
         """Unused lanes of a last word carry noise, and later_user puts another terminal ID after the first word."""
         waiting = len(self.model.queue)
+        masks = self.banks(terminal, data)
         self.model.fragment(terminal, data)
         for index, (tdata, tkeep, tlast) in enumerate(stream_words(data)):
             if tlast and tkeep != 0xFF:
                 tdata |= self.rng.randrange(1 << 64) & ~((1 << (8 * bin(tkeep).count("1"))) - 1)
             user = terminal if index == 0 or later_user is None else later_user
-            self.beats.append([0, user, tlast, tkeep, tdata])
+            self.beats.append([0, user, tlast, tkeep, tdata, masks[index]])
         if len(self.model.queue) > waiting:
             self.model.queue[-1].source = len(self.beats) - 1
         self.fragments += 1
@@ -243,8 +280,8 @@ class Case:
         self.commands.append((OP_END, 0, 0, 0, 0))
         files = {
             "cmd": ["%02x%06x%08x%08x%08x" % command for command in self.commands],
-            "in": ["%020x" % ((mark << 79) | (user << 73) | (last << 72) | (keep << 64) | data)
-                   for mark, user, last, keep, data in self.beats],
+            "in": ["%021x" % ((banks << 80) | (mark << 79) | (user << 73) | (last << 72) | (keep << 64) | data)
+                   for mark, user, last, keep, data, banks in self.beats],
             "out": ["%024x" % ((number << 78) | (beam << 73) | (last << 72) | (keep << 64) | data)
                     for number, beam, last, keep, data in self.out_beats],
             "pkt": ["%08x" % descriptor for descriptor in self.descriptors],
@@ -818,6 +855,7 @@ def run_errors():
     assert case.model.counters[EVENTS.index("DROP_IDLE")] == idle_before + 2
     good(10, 4)
     case.settle()
+
     closing(case)
     return case
 
@@ -1060,6 +1098,22 @@ def run_rings():
     case.cmd(OP_NONEMPTY, 0, 0)
     for beam in (0, 13, 31):
         case.pop(beam, 1)
+
+    # pops in every cycle across the last-word handshake of a packet for the same ring
+    case.note(6)
+    for index in range(12):
+        beam = 16 + index
+        words = 1 + index % 4
+        if index >= 8:
+            case.send([to_beam(beam, rng.randint(10, 60), 60)])
+            case.settle()
+        case.cmd(OP_POP_RACE, beam, words + 6)
+        case.send([to_beam(beam, 8 * words - rng.randint(0, 7), 61)])
+        case.settle()
+        for _ in range(2 if index >= 8 else 1):
+            case.model.pop(beam)
+    case.cmd(OP_RACE_CHECK)
+    case.cmd(OP_NONEMPTY, 0, 0)
     closing(case)
     return case
 
@@ -1417,6 +1471,46 @@ def run_labels():
     for frame in frames[12:]:
         case.send([frame])
         case.settle(20)
+
+    # labelled starts at the full fragment rate, with full PPDUs among them, against chained table
+    # accesses: every access within its bound of wait states, and every lookup within its 8 cycles
+    case.note(9)
+    case.load_random_labels(12)
+    contexts = rng.sample(range(512), 25)
+    starts, ends = [], []
+    for index in contexts:
+        kind, label = rng.choice(case.label_pool)
+        first, last = rng.randint(max(len(label) + 1, 5), 12), rng.randint(7, 14)
+        alpdu = Alpdu(bytes(rng.randrange(256) for _ in range(first + last - len(label) - 4)), label, kind, b"")
+        start, end = fragmented(alpdu, index & 7, [first], True)
+        starts.append((index >> 3, start))
+        ends.append((index >> 3, end))
+    absent = case.random_label(3)
+    case.clear_rows([absent])
+    frames = []
+    for index in range(400):
+        if index % 16 == 0:
+            frames.append(starts[index // 16])
+            continue
+        kind, label = rng.choice(case.label_pool) if index % 16 == 8 else (1, absent)
+        pdu = bytes(rng.randrange(256) for _ in range(rng.randint(max(1, 7 - len(label)), 14 - len(label))))
+        frames.append(case.full_frame(index % 64, Alpdu(pdu, label, kind, b"")))
+    assert all(9 <= len(data) <= 16 for _, data in frames + ends)
+    case.cmd(OP_FIG_BEGIN, FIG_FULL_LATENCY)
+    case.send(frames)
+    case.cmd(OP_WAIT_CYCLES, 20)
+    spare = [row for row in range(512) if row not in case.loaded and row not in written][12:28]
+    pool_tags = {label_tag(label) for _, label in case.label_pool}
+    for step, row in enumerate(spare):
+        value = rng.randrange(1 << 32)
+        if value & 0xFFFFFF in pool_tags:
+            value ^= 1
+        case.apb_write(case.row_address(row), value, chain=True)
+        case.apb_read(case.row_address(row), chain=step < len(spare) - 1)
+    case.cmd(OP_WAIT_SENT)
+    case.cmd(OP_FIG_END, FIG_FULL_LATENCY, 0)
+    case.send(ends)
+    case.settle()
     closing(case)
     return case
 
@@ -1483,6 +1577,39 @@ def run_core_reset():
         for row in sorted(case.loaded):
             case.apb_read(case.row_address(row))
         case.drain_rings()
+
+    # test mode: the reset pin acts on the core at once, in both directions
+    case.note(3)
+    case.cmd(OP_TEST_MODE, 1)
+    frames = []
+    for index in range(8):
+        alpdu = case.random_alpdu(rng.randint(600, 1200), rng.choice([0, 1]))
+        frames += case.packet_frames(index + 20, 4, alpdu, 2, True, least=300, start_least=300)
+    case.sink(SINK_HIGH)
+    trigger = case.fragments + 3
+    case.send(frames)
+    next_fragment, next_packet = case.fragments, len(case.descriptors)
+    case.model.reset_core()
+    case.cmd(OP_CORE_RESET, trigger, 5 | (4 << 16), next_fragment, next_packet)
+    case.cmd(OP_APB_READ, COUNTER_BASE + 4, 0, 0xFFFFFFFF, 1)
+    case.cmd(OP_WAIT_RELEASE)
+    case.cmd(OP_APB_WRITE, case.row_address(spare[0]), 0xDEADBEEF, 1)
+    case.cmd(OP_WAIT_INIT)
+    case.cmd(OP_TEST_MODE, 0)
+    case.check_counters()
+    case.apb_read(0x004, 0)
+    case.clear_counters()
+    case.ctrl(0, 5, 2)
+    frames = []
+    for index in range(6):
+        alpdu = case.random_alpdu(rng.randint(40, 600), rng.choice([0, 1]))
+        frames += case.packet_frames(rng.randrange(64), rng.randrange(8), alpdu, 2, True)
+    case.send(frames)
+    case.settle(100)
+    case.check_counters()
+    for row in spare + sorted(case.loaded):
+        case.apb_read(case.row_address(row))
+    case.drain_rings()
     return case
 
 
@@ -1514,6 +1641,24 @@ def run_apb_reset():
         case.apb_write(case.row_address(row), old)
         case.apb_read(case.row_address(row), old)
         case.apb_read(0x004)
+
+    # test mode: the pclk domain leaves reset as the pin rises, so the first access takes no extra wait
+    case.note(2)
+    case.cmd(OP_TEST_MODE, 1)
+    spare = [row for row in range(512) if row not in case.loaded][6:10]
+    for step, delay in enumerate((5000, 41000, 77000, 121000)):
+        row = spare[step]
+        old = rng.randrange(1 << 32)
+        case.apb_write(case.row_address(row), old)
+        new = rng.randrange(1 << 32)
+        case.cmd(OP_APB_RESET, case.row_address(row), new, delay, 2 + step)
+        if step % 2:
+            case.cmd(OP_APB_READ, 0x004, case.model.apb_read(0x004), 0xFFFFFFFF, 0)
+        case.cmd(OP_APB_READ, 0x000, ID_VALUE, 0xFFFFFFFF, 0)
+        case.cmd(OP_APB_EITHER, case.row_address(row), old, new)
+        case.apb_write(case.row_address(row), old)
+        case.apb_read(case.row_address(row), old)
+    case.cmd(OP_TEST_MODE, 0)
     closing(case)
     return case
 
@@ -1546,6 +1691,34 @@ def run_bank_collision():
         case.cmd(OP_FIG_END, FIG_IN, 0)
         case.cmd(OP_FIG_END, FIG_OUT, 0)
         case.settle(60)
+
+    # egress held on bank 0 by a backlog of one-word packets while a long fragment comes in
+    case.note(2)
+    labels = []
+    for beam in range(32):
+        while True:
+            label = case.random_label(3)
+            if all(row not in case.loaded for row in label_rows(label)):
+                break
+        case.clear_rows([label])
+        case.load(label, beam, 0, way=0)
+        labels.append(label)
+    for phase in range(4):
+        case.sink(SINK_LOW)
+        backlog = [case.full_frame(index % 64, Alpdu(bytes(rng.randrange(256) for _ in range(rng.randint(1, 8))),
+                                                     labels[index % 32], 1, b""))
+                   for index in range(90)]
+        case.send(backlog)
+        alpdu = case.random_alpdu(2900, 2, "none")
+        start, middle, end = fragmented(alpdu, phase, [24 + 2 * phase, 1600], True)
+        case.send([(5, start)])
+        case.cmd(OP_WAIT_SENT)
+        case.cmd(OP_WAIT_CYCLES, 60)
+        case.sink(SINK_HIGH)
+        case.cmd(OP_COLLISION)
+        case.send([(5, middle), (5, end)])
+        case.settle(60)
+        case.cmd(OP_HOLD_CHECK)
     closing(case)
     return case
 
