@@ -56,3 +56,81 @@ No.   Mutant                                                Why no port-level te
                                                             output
 28    seventh context slot never released                   at most six slots are ever busy at the full fragment rate
 ====  ====================================================  =========================================================
+
+
+4 Run B5
+========
+
+Run B5, on commit b3be1b7, followed the new directed cases: each reset pin in
+test mode, the wait states of APB accesses, a lookup in every fragment slot
+against chained table accesses, pops racing commits and one-word packets
+holding egress on bank 0. The command was::
+
+    signoff run signoff/bru.toml --only design,bench,coverage,mutants --out build/signoff/bench -j 4
+
+The report's lines were::
+
+    PASS  bench        16 of 16 items passed, 29 s
+    PASS  coverage     3 of 3 items passed, 30 s
+    all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    fail pending/all: nothing fails under the pending row bru:mutants:all: remove the row
+
+The mutants check took 270 s with four threads, and the twelve runs took
+5.2 s of simulation together. Coverage reached 99.12% of lines and 98.98% of
+branches. The draw is the same as in B3, because neither the RTL nor the seed
+changed.
+
+The results before and after are listed below.
+
+=====================  ============  ============
+Item                   B3            B5
+=====================  ============  ============
+All modules            25 of 30      26 of 30
+Control logic          20 of 20      20 of 20
+Lines, branches        99.1%, 98.6%  99.1%, 99.0%
+Simulation, 12 runs    5.4 s         5.2 s
+=====================  ============  ============
+
+Survivor 21, the APB synchronizer's bypass term with ``async_rst_n`` at 0,
+is now caught by ``+test=apb_reset``. In test mode its first ID read after the
+reset took 3 wait states where the specification now gives 1. Survivor 28, the
+pin count of context slot 6, was caught in a trial of ``labels`` case 9 with
+100 open starts, which held the input while fewer than 32 cells were free. In
+the committed case, with 25 starts, it survives again.
+
+The three other survivors change nothing that a legal stimulus can see at
+the ports. The reasons are listed below.
+
+====  ====================================================  =========================================================
+No.   Mutant                                                Why no legal stimulus at the ports can see it
+====  ====================================================  =========================================================
+12    ``bru_apb``: ``!request`` stuck at 1 in ``start``     ``start`` then also fires with ``request`` high and either
+                                                            ``enable_q`` low or ``fresh`` high. ``fresh`` is cleared
+                                                            by the first start after reset and ``request`` rises only
+                                                            after a start, so the two never meet. ``enable_q`` low
+                                                            with ``select_q`` high is a setup phase, which APB3 allows
+                                                            only after ``apb_pready``, and ``request`` falls at the
+                                                            edge that raises it. The request branch also has priority,
+                                                            and a reload of the held words would copy the address,
+                                                            direction and data that APB3 holds stable.
+16    completion-queue entry 11: clock-gate clock inverted  The entry loads at the falling edge of the cycle in which
+                                                            it is written, half a cycle early, with the same data from
+                                                            flip-flops. It is read only when the read pointer is 11
+                                                            and the write pointer is not, so in a later cycle, and the
+                                                            queue never fills. A core reset restarts both pointers at
+                                                            0, so the entry is written again before it is read.
+22    label SRAM ``A_REN`` stuck at 1                       A write cycle then reads too, and ``A_DOUT`` shows the
+                                                            word written. Its output register is used only in the
+                                                            cycle after a lookup read or a table read, and a table
+                                                            access is granted only in a cycle without a lookup read,
+                                                            so no compare and no read response takes a write cycle's
+                                                            output. ``apb_prdata`` is loaded only for reads.
+28    seventh context slot never released                   see the BRU test plan, section 7
+====  ====================================================  =========================================================
+
+The score meets its bar, so the row ``bru:mutants:all`` was removed from
+``signoff/pending``. Not checked in B5: the gate-level runs of the new cases
+(``gatesim`` was not run) and the case of section 5 below, which came after
+it. The flow was not rerun, because neither the RTL nor the constraints
+changed.
