@@ -258,6 +258,10 @@ errors 13      CRC-32 trailer split at each of the 15 sets of boundaries inside 
                sequence number alone in a one-byte end PPDU and with one PDU byte
 errors 14      end PPDU past Total_Length (LENGTH), then a continuation and an end of the same
                context, both DROP_IDLE, then a good packet
+errors 15      sequence packets whose start, continuation and end carry no ALPDU byte: a
+               LENGTH drop that leaves the sequence state, first on a context never numbered
+               (the next packet is not checked), then after a CRC-32 packet on a numbered
+               context (the next number passes); fails on the design, see section 8
 =============  ==================================================================================
 
 4.3 store_full and rings
@@ -429,7 +433,7 @@ Finding    Run and case
            (the write buffer fills to ``WB_DEPTH`` and holds ingress)
 14         aging 1 and aging 4
 15         frag_rate 3
-16         errors 1, errors 3, errors 4, errors 9 and errors 10
+16         errors 1, errors 3, errors 4, errors 9, errors 10 and errors 15
 17         store_full 3 and store_full 4
 18         labels 1
 19         core_reset 2
@@ -504,3 +508,19 @@ The following are not checked:
   earliest 12 cycles after it was taken (after a labelled two-word start), and
   fragments enter at most every two cycles, so no more than six slots are ever
   busy.
+
+
+8 Misses
+========
+
+The cases below fail on the design and stay in the runs, listed in
+``signoff/pending``.
+
+=============  ==================================================================================
+Case           Miss
+=============  ==================================================================================
+errors 15      After the empty sequence packet on a context never numbered, the next packet,
+               numbered 0x37, is a CHECK drop instead of being delivered, so the run ends at
+               its first mismatch. The design takes the context's last stored byte as the
+               received number when no ALPDU byte came.
+=============  ==================================================================================

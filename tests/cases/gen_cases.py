@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
-from bru_model import (Alpdu, Bru, EVENTS, LIVE, COUNTER_BASE, LABEL_BASE, ID_VALUE, CELL_BYTES, LABEL_BYTES,  # noqa: E402
+from bru_model import (Alpdu, Bru, EVENTS, LIVE, crc32, COUNTER_BASE, LABEL_BASE, ID_VALUE, CELL_BYTES, LABEL_BYTES,  # noqa: E402
                        fragmented, full_ppdu, ppdu_header, label_rows, label_entry, label_sets, label_tag, self_test,
                        stream_words)
 
@@ -856,6 +856,31 @@ def run_errors():
     good(10, 4)
     case.settle()
 
+    # sequence packets whose fragments carry no ALPDU byte: a LENGTH drop that leaves the sequence state
+    case.note(15)
+
+    def empty_packet(terminal, fragment_id, continuations=0):
+        total = rng.randint(10, 40)
+        start = ppdu_header(1, 0, 0, fragment_id) + bytes([total >> 5, ((total & 0x1F) << 3) | (2 << 1) | 1])
+        return [(terminal, frame) for frame in [start] + [ppdu_header(0, 0, 0, fragment_id)] * continuations
+                + [ppdu_header(0, 1, 0, fragment_id)]]
+
+    lengths = case.model.counters[EVENTS.index("DROP_LENGTH")]
+    case.send(empty_packet(11, 1))
+    case.send(case.packet_frames(11, 1, case.random_alpdu(30, 2, "none"), 2, False, sequence=0x37))
+    index = (11 << 3) | 2
+    number = case.sequence_for(index)
+    case.send(case.packet_frames(11, 2, case.random_alpdu(40, 2, "none"), 2, False, sequence=number))
+    while True:
+        alpdu = case.random_alpdu(rng.randint(20, 60), 2, "none")
+        if (crc32(alpdu.pdu) + 1) & 0xFF != (number + 1) & 0xFF:
+            break
+    case.send(case.packet_frames(11, 2, alpdu, 2, True))
+    case.send(empty_packet(11, 2, continuations=1))
+    assert case.model.contexts[index].sequence == (number + 1) & 0xFF
+    case.send(case.packet_frames(11, 2, case.random_alpdu(40, 2, "none"), 3, False))
+    assert case.model.counters[EVENTS.index("DROP_LENGTH")] == lengths + 2
+    case.settle()
     closing(case)
     return case
 
