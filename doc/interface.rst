@@ -585,14 +585,14 @@ and reached through a request and acknowledge handshake between the clocks,
 so its number of wait states varies with the phase of the clocks, within the
 bounds below.
 
-=======================================================  ==========
+=======================================================  ===========
 Access                                                   Wait states
-=======================================================  ==========
+=======================================================  ===========
 ID, unmapped or unaligned address                        exactly 1
 CTRL, AGE_PERIOD, STATUS or a counter                    at most 9
 a row of the label table                                 at most 24
 first core access after an APB reset                     16 more
-=======================================================  ==========
+=======================================================  ===========
 
 The pclk side takes two cycles to raise the request, up to one more while
 the acknowledge of the access before falls, up to three to see the
@@ -684,8 +684,8 @@ After release, an initialisation pass writes all 512 contexts to IDLE in 512
 cycles and then sets STATUS.INIT_DONE. ``s_axis_tready`` and ``dsc_req_ready``
 rise with the 516th rising edge of core_clk after ``core_rst_n`` rises (three
 edges to leave reset, 512 of initialisation and one to raise them), so the
-first word and the first pop are taken at the 517th. Because the source may be in the middle
-of a stream packet, the ingress words accepted from then on are discarded up
+first word and the first pop are taken at the 517th. Because the source may
+be in the middle of a stream packet, the ingress words accepted from then on are discarded up
 to and including the first one with ``s_axis_tlast``, and they are not
 counted. The first stream packet after every core reset is therefore lost,
 even when the source starts it cleanly.
@@ -694,16 +694,16 @@ even when the source starts it cleanly.
 -------------
 
 ``preset_n`` is asserted asynchronously and released synchronously to pclk.
-The pclk domain leaves reset at the second rising edge of pclk after
-``preset_n`` rises, and a transfer whose setup phase is sampled before then is
-answered as if its setup phase came at that edge. An ID read whose setup
-phase follows at once, in the pclk cycle in which ``preset_n`` rises, thus
-ends after exactly 3 wait states, against 1 at any other time. A reset of the
-pclk domain alone leaves the core running. An APB transfer in
-flight is abandoned, and the handshake between the clocks returns to idle on
-both sides. The address, data and direction held for the core have no reset
-and are loaded a pclk cycle before the request rises, so an abandoned write is
-done whole or not at all. While ``preset_n`` is low ``apb_pready``,
+The pclk domain leaves reset with the second rising edge of pclk after
+``preset_n`` rises, so the third edge is the first that it acts on. A transfer
+whose setup phase is sampled before then is answered as if it had been
+sampled at that third edge. An ID read whose setup phase follows at once, in
+the pclk cycle in which ``preset_n`` rises, thus ends after exactly 3 wait
+states, against 1 at any other time. A reset of the pclk domain alone leaves
+the core running. An APB transfer in flight is abandoned, and the handshake
+between the clocks returns to idle on both sides. The address, data and
+direction held for the core have no reset and are loaded a pclk cycle before
+the request rises, so an abandoned write is done whole or not at all. While ``preset_n`` is low ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are 0, and the APB requester must not start
 a transfer.
 

@@ -134,3 +134,23 @@ The score meets its bar, so the row ``bru:mutants:all`` was removed from
 (``gatesim`` was not run) and the case of section 5 below, which came after
 it. The flow was not rerun, because neither the RTL nor the constraints
 changed.
+
+
+5 After the sequence case
+=========================
+
+``errors`` case 15 (BRU test plan, section 8) fails on the design, as
+expected, and the same command on commit 2828179 then gave::
+
+    OPEN  bench        15 of 16 items passed, 24 s
+            fail run/test=errors: BENCH FAIL mismatch: egress packet 163 word 0 ...
+    OPEN  coverage     1 of 2 items passed, 23 s
+            error run: run test=errors of bru_tb does not pass ...
+    OPEN  mutants      0 of 1 items passed, 43 s
+            error run: with no mutant on, run test=errors of bru_tb does not pass ...
+
+Coverage and mutants need every run to pass, so neither can be measured
+until the design keeps the sequence state at an end without ALPDU bytes. Both
+stand in ``signoff/pending`` with their B5 figures, beside the failing run.
+With the sequence end gated by a nonzero received length, in a copy of the
+RTL outside the repository, all twelve runs passed.
