@@ -154,3 +154,8 @@ until the design keeps the sequence state at an end without ALPDU bytes. Both
 stand in ``signoff/pending`` with their B5 figures, beside the failing run.
 With the sequence end gated by a nonzero received length, in a copy of the
 RTL outside the repository, all twelve runs passed.
+
+The gate-level check was then run on the netlist of ``make synth`` at the
+same commit (``--only gatesim``). From three random starts and from all ones,
+eleven runs passed and ``errors`` failed at case 15 as on the RTL. The final
+netlist was not simulated, because no layout was rebuilt for these changes.
