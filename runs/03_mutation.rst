@@ -94,10 +94,7 @@ Simulation, 12 runs    5.4 s         5.2 s
 
 Survivor 21, the APB synchronizer's bypass term with ``async_rst_n`` at 0,
 is now caught by ``+test=apb_reset``. In test mode its first ID read after the
-reset took 3 wait states where the specification now gives 1. Survivor 28, the
-pin count of context slot 6, was caught in a trial of ``labels`` case 9 with
-100 open starts, which held the input while fewer than 32 cells were free. In
-the committed case, with 25 starts, it survives again.
+reset took 3 wait states where the specification now gives 1.
 
 The three other survivors change nothing that a legal stimulus can see at
 the ports. The reasons are listed below.
