@@ -483,7 +483,7 @@ module bru_ctx_pipe #(
           info_next.crc_on       = 1'b1;
           info_next.reserve      = source.reserve;
           info_next.short_length = received_sum != 13'(source.total);
-          info_next.seq_end      = (stage2.kind == T_END) && !source.use_crc;
+          info_next.seq_end      = (stage2.kind == T_END) && !source.use_crc && (received_sum != '0);
         end
       end
 
@@ -886,7 +886,8 @@ module bru_ctx_pipe #(
   assign link_cell  = base_tail;
 
   // Sequence number at an end with a sequence trailer. It moves on at every
-  // well-formed end of a live context, also one dropped for its length.
+  // well-formed end of a live context that received an ALPDU byte, also one
+  // dropped for its length.
   assign seq_received   = last_next;
   assign seq_check      = word5.last && info5.seq_end && !word5.format;
   assign seq_mismatch   = seq_check && base_seq_valid && (seq_received != base_seq);
