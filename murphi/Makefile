@@ -10,7 +10,7 @@ THREADS     ?= 4
 LIMIT       ?= 300
 
 BUILD  := $(abspath $(CURDIR)/../build)/murphi
-MODELS := rle_messages context_pipeline
+MODELS := rle_messages context_pipeline context_slots
 
 .PHONY: all model models faults clean
 .SECONDARY:
@@ -83,6 +83,7 @@ $(eval $(call fault,data_from_header,context_pipeline,FORWARD_DATA_IMAGE,false,d
 $(eval $(call fault,expiry_outside,context_pipeline,EXPIRY_IN_PIPELINE,false,expiry read a stale context))
 $(eval $(call fault,touched_cleared_at_tick,context_pipeline,TOUCHED_CLEARED_PER_VISIT,false,context expired without a full period idle))
 $(eval $(call fault,label_after_writeback,context_pipeline,LABEL_LATENCY_MAX,8,label result arrives after the write-back))
+$(eval $(call fault,occupancy_four,context_slots,OCCUPANCY_LIMIT,4,invariant "context file occupancy over the limit" failed))
 
 clean:
 	rm -rf $(BUILD)
