@@ -399,6 +399,17 @@ ci:
 	[ $$failed -eq 0 ]
 
 # ============================================================================
+# Context slot occupancy
+# ============================================================================
+# The monitor is bound inside the block, so it stays out of the sign-off bench.
+SLOT_LIMIT ?= 5
+
+.PHONY: check-slots
+
+check-slots:
+	$(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/slots --limit $(SLOT_LIMIT)
+
+# ============================================================================
 # Other targets
 # ============================================================================
 model:
