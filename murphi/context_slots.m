@@ -10,9 +10,9 @@ const
   -- busy slots that the invariant allows
   OCCUPANCY_LIMIT : 5;
 
-  -- Cycles from a lookup request to its result in result_ready: parser
-  -- register, two way reads, two compares, result register, plus one.
-  -- SENT counts them down and UNSENT marks a request still in the parser.
+  -- A lookup result shows in result_ready 7 cycles after its request (parser
+  -- register, two way reads, two compares, result register). SENT starts the
+  -- count down to 0 and UNSENT marks a request still in the parser.
   SENT   : 6;
   UNSENT : 7;
 
@@ -374,3 +374,7 @@ end;
 
 invariant "context file occupancy over the limit"
   occupancy() <= OCCUPANCY_LIMIT;
+
+-- slot_ok is never low for want of a slot when an entry could come
+invariant "an entry found no free slot"
+  !init_done | in_frag | hold | victim_found();
