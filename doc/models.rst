@@ -7,12 +7,14 @@ BRU protocol models
 ######################
 
 The RLE reassembly protocol and the context pipeline that carries it were
-model-checked in Murphi before the context RTL was trusted. Two models are
+model-checked in Murphi before the context RTL was trusted. Three models are
 kept in ``murphi/``. The message model follows one terminal through loss,
 restarts, expiry and egress, one fragment at a time. The pipeline model
 follows the context pipeline cycle by cycle, with its tables and only the
 forwarding paths and stalls of the BRU design specification, and compares
-every context read with a model that takes fragments one at a time.
+every context read with a model that takes fragments one at a time. The slot
+model follows the file of contexts in flight that the RTL holds, cycle by
+cycle, and bounds how many of its slots are busy.
 
 ``make model`` (or ``make -C murphi``) generates each verifier with rumur,
 compiles it with ``cc -O2 -mcx16`` and runs it on four threads, with stuck
@@ -21,8 +23,8 @@ fix is switched off by a model constant, and passes only when every variant
 reports its expected error. A run that times out after five minutes, crashes
 or ends without the verifier's summary fails. The generated C, the binaries,
 the logs and the counterexample traces are written to ``build/murphi``. A
-whole run, with generation, compiling and the fault variants, takes under two
-minutes.
+whole run, with generation, compiling and the fault variants, takes about two
+minutes on three threads (``make model THREADS=3``).
 
 
 1 Message model
@@ -71,7 +73,7 @@ Ownership       Every cell has one holder (free, a context or a queue slot).
                 only inside its packet's reservation and only from the free
                 bitmap, and the free count never exceeds the pool.
 Data            A delivered packet is all fragments of one sent packet, in
-                order, with the stated exception of section 4.
+                order, with the stated exception of section 5.
 Order           Packets of one fragment ID leave egress in send order.
 Deadlock        A fragment in a channel can always be received. No state is
                 without an enabled rule, and from every state the traffic can
@@ -189,7 +191,100 @@ Model                  States       Rules fired   Time      Result
 =====================  ===========  ============  ========  =======
 
 
-3 Counterexamples
+3 Slot file model
+=================
+
+3.1 Slot file
+-------------
+
+The RTL keeps every context in flight in a file of seven slots
+(``bru_ctx_pipe``). A fragment or an expiry pins a slot in its decode cycle:
+on a hit the slot that holds its index, on a miss the victim register, which
+holds the lowest slot that was free in the cycle before. The last word of the
+fragment unpins the slot and marks it dirty in the fifth word stage. The
+first word of an accepted start with a label marks its slot pending there,
+until the lookup result shows in ``result_ready``, 7 cycles after the
+request. A slot that is unpinned, dirty and not pending is written back in a
+cycle without a context read, lowest slot first. A slot is busy while it is
+pinned, dirty or pending, and the victim register offers it again two cycles
+after its write-back. The parser takes a header or an expiry only with
+``slot_ok``, which needs a free slot in the cycle before, so the file needs
+one slot more than the most slots that are ever busy at once.
+
+The model ``context_slots.m`` holds these registers cycle by cycle: the pin
+counts, the dirty and pending flags, the victim with its cycle of delay, the
+write-back, the five word stages, the parser's fragment state, hold cycle and
+lookup request, and each lookup from request to result. In each cycle one of
+the choices below is made freely.
+
+* A fragment or an expiry of one, two or three words enters, as a start with
+  a label or as any other fragment, on a hit of any slot or on a miss.
+* A body word is taken.
+* Nothing enters: an ingress gap, a hold of the input for a low store, for
+  table access or for a forced expiry, or a fragment without a slot.
+* The pipeline is frozen, as by a full write buffer, full completion records
+  or a chain return, while write-back and lookups go on.
+* The core is reset, and initialisation then ends at any time.
+
+A fragment longer than three words behaves as a three-word fragment with
+gaps, because its middle words change no slot. Egress and descriptor
+backpressure reach the context pipeline only as these freezes, as holds of
+the input while the store is low, and as starts dropped for a full store,
+which set no pending flag. The model therefore covers them without a sink or
+a ring of its own.
+
+3.2 Abstraction
+---------------
+
+Each simplification below gives the model at least the behaviours of the RTL,
+so a bound that holds in the model holds in the RTL.
+
+* The slots are a scalarset. Free slots are alike, and so are slots ready for
+  write-back, so the lowest slot that the RTL takes and the slot that the
+  model takes give the same states up to a renaming.
+* A hit may land on any slot, also one that was never taken, and a freeze
+  may come in any cycle.
+* A start without a label clears the pending flag of its slot, which can
+  only free the slot sooner, so it enters as any other fragment. Lookups of
+  dropped starts and of full PPDUs touch no slot and are left out.
+* The lookup is followed by a countdown instead of the 8 tags. A tag is
+  claimed again only 8 lookups later, after its result has been taken.
+
+3.3 Checks
+----------
+
+The checks of the slot model are listed below.
+
+==================  ===========================================================
+Property            Check
+==================  ===========================================================
+Occupancy           At most ``OCCUPANCY_LIMIT`` = 5 slots are busy in any
+                    state.
+Free slot           Whenever the parser could take a header or an expiry,
+                    ``slot_ok`` is high.
+Pin count           A pin count never passes 7 or falls below 0, the range of
+                    its 3 bits.
+Deadlock            No state is stuck.
+==================  ===========================================================
+
+3.4 Results
+-----------
+
+The result of ``make model`` on three threads is given below.
+
+=====================  ===========  ============  ========  =======
+Model                  States       Rules fired   Time      Result
+=====================  ===========  ============  ========  =======
+``context_slots``      199,786      2,206,058     29 s      pass
+=====================  ===========  ============  ========  =======
+
+At most five slots are ever busy, so slot 6 is never taken. A bound of four
+fails (section 4, ``occupancy_four``). With ``SLOTS`` = 6 the model explores
+the same 199,786 states and both checks hold, so six slots serve every legal
+input without holding it. With ``SLOTS`` = 5 the free-slot check fails.
+
+
+4 Counterexamples
 =================
 
 Each fault variant below switches off one fix and must fail. The table gives
@@ -207,6 +302,7 @@ Variant                      Constant                         Steps  Error
 ``expiry_outside``           ``EXPIRY_IN_PIPELINE``           6      expiry read a stale context
 ``touched_cleared_at_tick``  ``TOUCHED_CLEARED_PER_VISIT``    7      context expired without a full period idle
 ``label_after_writeback``    ``LABEL_LATENCY_MAX`` = 8        6      label result arrives after the write-back
+``occupancy_four``           ``OCCUPANCY_LIMIT`` = 4          10     invariant of the context file occupancy failed
 ===========================  ===============================  =====  ===============================================
 
 The traces, with the testbench case that covers each, are described below.
@@ -289,10 +385,20 @@ Cycles are decode cycles as in section 2.1.
    more cycles later. Its image is written back in cycle 7 without the
    result, and the plan has nowhere to merge it. Testbench case
    ``+test=frag_rate``, a two-word start immediately followed by its end,
-   with the lookup answering at its 8-cycle limit. See section 4.
+   with the lookup answering at its 8-cycle limit. See section 5.
+
+``occupancy_four``
+   A one-word start with a label misses in cycle 1, and one-word fragments
+   without a label miss in cycles 3, 5, 7 and 9. The start's slot waits for
+   its lookup result until cycle 9. The slot of cycle 3 is ready for
+   write-back in cycle 9, which has a read. In cycle 10 both wait for
+   write-back while the fragments of cycles 5, 7 and 9 still pin theirs, so
+   five slots are busy. Testbench runs ``+test=frag_rate`` and
+   ``+test=aging`` reach five busy slots and slot 5, as ``make check-slots``
+   reports.
 
 
-4 Decisions for the specification
+5 Decisions for the specification
 =================================
 
 Writing the models needed the decisions below. Each is stated in the
@@ -314,7 +420,7 @@ interface specification or must be.
   and is not a fault.
 * The first sequence-numbered packet of a context after reset is not
   checked. If the end before it and its own start are lost, a mix of two
-  packets of the right length is delivered (section 3).
+  packets of the right length is delivered (section 4).
 * The touched bit is set at decode and the live bit in the header phase. A
   visit takes a free entry slot whether or not it expires. A context in
   decode or read at its visit is kept by its touched bit, and one in the
@@ -340,7 +446,7 @@ interface specification or must be.
   result within the data phase.
 
 
-5 What the models leave out
+6 What the models leave out
 ===========================
 
 The message model leaves out byte lengths and offsets (one unit is one cell),
@@ -355,5 +461,9 @@ the cell manager, holds of the input for table access or a late expiry,
 reset and initialisation, and passes over more than two contexts. A longer
 fragment is followed at the earliest after its last word, so its neighbours
 see it at the same relative cycles as a two-word fragment. The model follows
-the registers of the design specification, and a pipeline built another way,
-such as a file of slots for the contexts in flight, needs a model of its own.
+the registers of the design specification. The RTL holds the contexts in
+flight in a file of slots instead, whose forwarding no model checks.
+
+The slot model leaves out context values, indices and forwarding, the cell
+manager, and the cause of each freeze and hold, which it takes in any cycle.
+It shows how many slots are busy, not that a read finds the newest image.

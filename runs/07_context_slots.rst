@@ -1,0 +1,123 @@
+.. =============================================================================
+.. 07_context_slots.rst : occupancy of the context slot file
+.. =============================================================================
+
+#############################################
+Run B5: occupancy of the context slot file
+#############################################
+
+1 Cause
+=======
+
+The context pipeline holds every context in flight in a file of
+``SLOTS`` = 7 slots. Mutant 28 of the sign-off draw (the pin count of slot 6)
+survived runs B3 and B4, because no testbench run takes slot 6. The question
+was whether any legal input can. A slot is busy while it is pinned by a
+fragment or expiry, dirty, or waiting for a label result. The victim register
+takes the lowest slot that was free in the cycle before, so slot 6 is taken
+only when slots 0 to 5 were all busy, and a file needs one slot more than the
+most slots that are busy at once.
+
+Egress and descriptor backpressure reach the context pipeline only as
+freezes (a full write buffer, full completion records, a chain return), as
+holds of the input while the store is low, and as starts dropped for a full
+store, which leave no label result pending. A held descriptor response or
+egress sink stalls no stage of the context pipeline directly.
+
+2 Slot model
+============
+
+The Murphi model ``murphi/context_slots.m`` follows the slot file cycle by
+cycle, with free choice of fragment length, label, hit or miss, ingress gaps,
+input holds, freezes, expiries and core reset, as described in
+BRU protocol models, section 3. ``make model THREADS=3`` gave the lines below.
+
+.. code-block:: text
+
+   context_slots            PASS   199786 states, 2206058 rules fired in 29s. (wall 29 s)
+   occupancy_four           FOUND  invariant "context file occupancy over the limit" failed (10 steps)
+
+The bound of five busy slots holds, and the bound of four fails on a trace of
+ten steps: a one-word start with a label and four one-word fragments, each
+decoded two cycles after the one before. With ``SLOTS`` = 6 the model
+explores the same 199,786 states and ``slot_ok`` is never low when a header
+could be taken. With ``SLOTS`` = 5 that check fails.
+
+3 Slot monitor
+==============
+
+``make check-slots`` binds a monitor into ``bru_ctx_pipe`` and runs the
+twelve testbench runs of ``design.json`` in the simulator. The monitor counts
+the busy slots in every cycle, asserts the bound (``SLOT_LIMIT``, default 5)
+and prints the highest occupancy, the highest slot pinned and the cycles
+without a free slot. The results on commit 22d31c2 are listed below.
+
+==============  ==================  ==================  ==================
+Run             Highest occupancy   Highest slot        Cycles without a
+                                    pinned              free slot
+==============  ==================  ==================  ==================
+workload        4                   3                   0
+frag_rate       5                   5                   0
+latency         1                   0                   0
+formats         3                   2                   0
+errors          4                   3                   0
+store_full      4                   3                   0
+rings           0                   none                0
+aging           5                   5                   0
+labels          1                   1                   0
+core_reset      2                   1                   0
+apb_reset       2                   1                   0
+bank_collision  2                   1                   0
+==============  ==================  ==================  ==================
+
+The testbench already reaches the model's worst case of five busy slots, in
+``frag_rate`` and ``aging``, so no stimulus of its own was needed. With
+``SLOT_LIMIT=4`` the check fails as it must:
+
+.. code-block:: text
+
+   frag_rate        occupancy 5  slot  5  no free slot     0 cycles  FAIL  ERROR: ...bru_slot_monitor.sv:54: SLOTS occupancy 5 over the bound 4 at 18832000
+   aging            occupancy 5  slot  5  no free slot     0 cycles  FAIL  ERROR: ...bru_slot_monitor.sv:54: SLOTS occupancy 5 over the bound 4 at 588298000
+   SLOTS FAIL highest occupancy 5, bound 4, 10 of 12 runs passed
+
+4 Finding
+=========
+
+The highest occupancy of the context slot file over all legal inputs is five
+busy slots, so slots 0 to 5 are the most ever taken and slot 6 is never
+pinned. Mutant 28 therefore cannot be caught by any stimulus, and the score
+stays at 25 of 30 in ``signoff/pending``. The RTL is frozen and is not
+changed for this.
+
+For an area change after release, six slots serve every legal input without
+a hold of the input. Each slot holds 146 flip-flops (a 128-bit image, a 9-bit
+index, a 3-bit pin count, a 3-bit tag, valid, dirty and pending). A trial
+synthesis of a copy of the RTL with ``SLOTS`` = 6, which was not committed or
+taken through layout, gave the counts below against ``make synth`` of the
+frozen RTL (``build/bru/cells_by_unit.txt``).
+
+===================  ============  ============  ==========
+Item                 SLOTS = 7     SLOTS = 6     Change
+===================  ============  ============  ==========
+Context pipeline     12,686 cells  11,999 cells  -687
+Its flip-flops       2,347         2,201         -146
+Its area             209,880 um2   197,761 um2   -12,119 um2
+Block, logic cells   54,729        54,144        -585
+Block, flip-flops    12,788        12,642        -146
+===================  ============  ============  ==========
+
+The other units moved by up to 127 cells (``u_egress``) between the two
+syntheses, so the estimate is 600 to 700 cells, 1.1% to 1.3% of the block. Layout would save 140 tie
+cells more, one for each slot flip-flop without reset. Synthesis estimated
+the clock met by 0.01 ns with six slots against 0.05 ns with seven, so the
+change needs its own timing closure.
+
+5 Not checked
+=============
+
+The slot model checks the number of busy slots only. That a read finds the
+newest image of its context among the slots and the write-back is checked by
+the testbench and not by a model. The model lets freezes and hits come where
+the RTL cannot, which can only raise its bound. The monitor ran in the
+simulator with one seed per run, and not in the sign-off bench or at gate
+level.
