@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--monitor", default=str(ROOT / "tb/slots/bru_slot_monitor.sv"))
     parser.add_argument("--limit", type=int, default=5, help="busy slots allowed")
     parser.add_argument("--runs", nargs="*", help="plusargs of the runs, all of design.json by default")
+    parser.add_argument("--also", nargs="*", default=[], help="plusargs of runs added to those")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--time-limit", type=int, default=600, help="seconds a run")
@@ -57,7 +58,7 @@ def main():
 
     # Runs
     # The testbench opens its cases relative to the checkout, so each run starts there.
-    runs = options.runs or bench["plusargs"]
+    runs = (options.runs or bench["plusargs"]) + options.also
     failed = 0
     highest = 0
     for plusarg in runs:
