@@ -407,7 +407,7 @@ SLOT_LIMIT ?= 5
 .PHONY: check-slots
 
 check-slots:
-	$(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/slots --limit $(SLOT_LIMIT)
+	$(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/slots --limit $(SLOT_LIMIT) --also +test=slot_stress
 
 # ============================================================================
 # Other targets
