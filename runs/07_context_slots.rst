@@ -47,10 +47,15 @@ could be taken. With ``SLOTS`` = 5 that check fails.
 ==============
 
 ``make check-slots`` binds a monitor into ``bru_ctx_pipe`` and runs the
-twelve testbench runs of ``design.json`` in the simulator. The monitor counts
-the busy slots in every cycle, asserts the bound (``SLOT_LIMIT``, default 5)
-and prints the highest occupancy, the highest slot pinned and the cycles
-without a free slot. The results on commit 22d31c2 are listed below.
+twelve testbench runs of ``design.json`` in the simulator, then the stress run
+``slot_stress``. The monitor counts the busy slots in every cycle, asserts
+the bound (``SLOT_LIMIT``, default 5) and prints the highest occupancy, the
+highest slot pinned and the cycles without a free slot. The stress run
+(``tests/cases/gen_slot_stress.py``) sends 120 bursts of 3 to 14 labelled
+starts of short packets, many of one word, each followed by its end, with
+ingress bubbles, label table reads that hold the input, and a random egress
+sink and descriptor responder. The results on commit 06f45a5 are listed
+below.
 
 ==============  ==================  ==================  ==================
 Run             Highest occupancy   Highest slot        Cycles without a
@@ -68,11 +73,13 @@ labels          1                   1                   0
 core_reset      2                   1                   0
 apb_reset       2                   1                   0
 bank_collision  2                   1                   0
+slot_stress     5                   5                   0
 ==============  ==================  ==================  ==================
 
 The testbench already reaches the model's worst case of five busy slots, in
-``frag_rate`` and ``aging``, so no stimulus of its own was needed. With
-``SLOT_LIMIT=4`` the check fails as it must:
+``frag_rate`` and ``aging``. The stress run reaches it too, and so did eight
+other seeds of its generator, each with two simulator seeds, none beyond
+five. With ``SLOT_LIMIT=4`` the check fails as it must:
 
 .. code-block:: text
 
@@ -114,6 +121,13 @@ change needs its own timing closure.
 
 5 Not checked
 =============
+
+A first version of the stress run paired starts with the ends of other
+contexts. It left reservations open until 59 starts were dropped for a full
+store, and failed the testbench's data check in two of eight seeds. The
+reference model frees a cell as soon as its packet is taken, without the
+egress timing, so it does not predict such drops. The cause was not traced
+further, and the committed run keeps every start with its own end.
 
 The slot model checks the number of busy slots only. That a read finds the
 newest image of its context among the slots and the write-back is checked by
