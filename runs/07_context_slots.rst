@@ -78,8 +78,7 @@ slot_stress     5                   5                   0
 
 The testbench already reaches the model's worst case of five busy slots, in
 ``frag_rate`` and ``aging``. The stress run reaches it too, and so did eight
-other seeds of its generator, each with two simulator seeds, none beyond
-five. With ``SLOT_LIMIT=4`` the check fails as it must:
+other seeds of its generator, none beyond five. With ``SLOT_LIMIT=4`` the check fails as it must:
 
 .. code-block:: text
 
