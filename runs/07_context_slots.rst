@@ -78,20 +78,22 @@ slot_stress     5                   5                   0
 
 The testbench already reaches the model's worst case of five busy slots, in
 ``frag_rate`` and ``aging``. The stress run reaches it too, and so did eight
-other seeds of its generator, none beyond five. With ``SLOT_LIMIT=4`` the check fails as it must:
+other seeds of its generator, none beyond five. With ``SLOT_LIMIT=4`` the
+check fails as it must:
 
 .. code-block:: text
 
    frag_rate        occupancy 5  slot  5  no free slot     0 cycles  FAIL  ERROR: ...bru_slot_monitor.sv:54: SLOTS occupancy 5 over the bound 4 at 18832000
    aging            occupancy 5  slot  5  no free slot     0 cycles  FAIL  ERROR: ...bru_slot_monitor.sv:54: SLOTS occupancy 5 over the bound 4 at 588298000
-   SLOTS FAIL highest occupancy 5, bound 4, 10 of 12 runs passed
+   slot_stress      occupancy 5  slot  5  no free slot     0 cycles  FAIL  ERROR: ...bru_slot_monitor.sv:54: SLOTS occupancy 5 over the bound 4 at 14188000
+   SLOTS FAIL highest occupancy 5, bound 4, 10 of 13 runs passed
 
 4 Finding
 =========
 
 The highest occupancy of the context slot file over all legal inputs is five
 busy slots, so slots 0 to 5 are the most ever taken and slot 6 is never
-pinned. Mutant 28 therefore cannot be caught by any stimulus, and the score
+pinned. Mutant 28 therefore cannot be caught by any legal stimulus, and the score
 stays at 25 of 30 in ``signoff/pending``. The RTL is frozen and is not
 changed for this.
 
@@ -113,8 +115,9 @@ Block, flip-flops    12,788        12,642        -146
 ===================  ============  ============  ==========
 
 The other units moved by up to 127 cells (``u_egress``) between the two
-syntheses, so the estimate is 600 to 700 cells, 1.1% to 1.3% of the block. Layout would save 140 tie
-cells more, one for each slot flip-flop without reset. Synthesis estimated
+syntheses, so the estimate is 600 to 700 cells, 1.1% to 1.3% of the block.
+Layout would save 140 tie cells more, one for each slot flip-flop without
+reset. Synthesis estimated
 the clock met by 0.01 ns with six slots against 0.05 ns with seven, so the
 change needs its own timing closure.
 
@@ -125,8 +128,8 @@ A first version of the stress run paired starts with the ends of other
 contexts. It left reservations open until 59 starts were dropped for a full
 store, and failed the testbench's data check in two of eight seeds. The
 reference model frees a cell as soon as its packet is taken, without the
-egress timing, so it does not predict such drops. The cause was not traced
-further, and the committed run keeps every start with its own end.
+egress timing, which may explain it, but the cause was not traced. The
+committed run keeps every start with its own end.
 
 The slot model checks the number of busy slots only. That a read finds the
 newest image of its context among the slots and the write-back is checked by
