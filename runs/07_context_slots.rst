@@ -3,7 +3,7 @@
 .. =============================================================================
 
 #############################################
-Run B5: occupancy of the context slot file
+Run B6: occupancy of the context slot file
 #############################################
 
 1 Cause
