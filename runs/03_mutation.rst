@@ -156,3 +156,33 @@ The gate-level check was then run on the netlist of ``make synth`` at the
 same commit (``--only gatesim``). From three random starts and from all ones,
 eleven runs passed and ``errors`` failed at case 15 as on the RTL. The final
 netlist was not simulated, because no layout was rebuilt for these changes.
+
+
+6 Run B7, after the sequence fix
+================================
+
+Commit 296297c gates the sequence end by a nonzero received length
+(``rtl/bru_ctx_pipe.sv``), the change that ``errors`` case 15 asks for. The
+same command on that commit gave::
+
+    PASS  design       14 of 14 items passed, 2 s
+    FAIL  bench        16 of 17 items passed, 28 s
+            fail pending/run/test=errors: nothing fails under the pending row bru:bench:run/test=errors: remove the row
+    FAIL  mutants      2 of 3 items passed, 223 s
+            fail pending/*: nothing fails under the pending row bru:mutants: remove the row
+
+Every run passed, and the only failures were the three pending rows, which
+were then removed. The draw moved with the changed line, and the four
+survivors are the same mutants 12, 16, 22 and 28 of section 4. The figures
+are listed below.
+
+=====================  ============  ============
+Item                   B5            B7
+=====================  ============  ============
+All modules            26 of 30      26 of 30
+Control logic          20 of 20      20 of 20
+Lines, branches        99.1%, 99.0%  99.1%, 99.0%
+=====================  ============  ============
+
+``--only gatesim`` on the netlists of a layout rebuilt from that commit
+passed 24 of 24 runs (118 s), the new cases included.
