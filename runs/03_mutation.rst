@@ -172,8 +172,8 @@ same command on that commit gave::
             fail pending/*: nothing fails under the pending row bru:mutants: remove the row
 
 Every run passed, and the only failures were the three pending rows, which
-were then removed. The draw moved with the changed line, and the four
-survivors are the same mutants 12, 16, 22 and 28 of section 4. The figures
+were then removed. The four survivors are mutants 12, 16, 22 and 28 of
+section 4. The figures
 are listed below.
 
 =====================  ============  ============
