@@ -253,8 +253,39 @@ MODEL_SDC  := $(BUILD)/views_sdc/$(notdir $(SDC_FUNC))
 SDC_func   := $(SDC_FUNC)
 SDC_shift  := $(SDC_SHIFT)
 
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+              $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
+              $(VIEWS)/grade/$(DESIGN)_grade.tcl $(VIEWS)/grade_results.txt
+
+views: $(VIEW_FILES)
+
+# GDS, as sign-off judged it
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Grade setup script
+# Derived again from the installed kit, and it must equal the committed
+# constraint file that the layout and sign-off read.
+$(VIEWS)/grade/$(DESIGN)_grade.tcl: grade/derive_grade.py constraints/$(DESIGN)_grade.tcl
+	mkdir -p $(dir $@)
+	$(PYTHON) grade/derive_grade.py --out $(VIEWS)/grade --tcl $@
+	cmp $@ constraints/$(DESIGN)_grade.tcl
+
+# Power and static IR drop at the workload
+# The grade report's DC current check reads the grid currents of this run.
+# IR_DIR may name the 'ir' folder of a whole sign-off run instead.
+POWER_RUN ?= build/signoff/power
+IR_DIR    ?= $(POWER_RUN)/ir
+
+$(POWER_RUN)/ir/VDD.current.csv $(POWER_RUN)/ir/VSS.current.csv &: $(BUILD)/eco.def $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml --only power,ir --out $(POWER_RUN) -j $(THREADS)
+
+# Grade report
+$(VIEWS)/grade_results.txt: $(BUILD)/eco.def $(GRADE_DIR)/clock_ndr.tcl $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
+	$(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --currents $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv \
+	  --out $@ --def $<
 
 # Abstract and netlist
 $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef ;
