@@ -322,6 +322,51 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/eco.odb $(MODEL_SDC) $(BUILD)/stamps/views_%
 	  exit $${PIPESTATUS[0]}
 
 # ============================================================================
+# Read-back of the hand-off views
+# ============================================================================
+# Run after 'make views', which this target does not call, so a missing view
+# fails. VIEWS_UNDER_CHECK may name a copy of the views folder. Each corner's
+# timing model is timed in a session of its own with nothing else loaded, and
+# compared with the block timed on the final netlist and that corner's SPEF.
+VIEWS_UNDER_CHECK ?= $(VIEWS)
+CHECK_VIEWS       := build/checks/views
+CHECKED_VIEWS     := $(patsubst $(VIEWS)/%,$(VIEWS_UNDER_CHECK)/%,$(VIEW_FILES))
+VIEW_FIGURES      := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS)/block_$(corner).txt $(CHECK_VIEWS)/model_$(corner).txt)
+
+.PHONY: check-views check-view-files check-abstract FORCE
+
+check-views: check-view-files check-abstract $(VIEW_FIGURES)
+	$(PYTHON) scripts/check_timing_models.py --folder $(CHECK_VIEWS) --corners $(VIEW_CORNERS)
+
+check-view-files:
+	@status=0; \
+	for view in $(CHECKED_VIEWS); do \
+	  test -s $$view || { echo "missing view $$view"; status=1; }; \
+	done; \
+	cmp -s $(VIEWS_UNDER_CHECK)/$(DESIGN).gds $(BUILD)/final.gds || { echo "$(DESIGN).gds differs from the GDS that sign-off reads"; status=1; }; \
+	[ $$status -eq 0 ] && echo "VIEWS PASS $(words $(CHECKED_VIEWS)) views present"; exit $$status
+
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --def $(BUILD)/eco.def
+
+# Block timing at one corner
+$(CHECK_VIEWS)/block_%.txt: $(MODEL_SDC) FORCE
+	@mkdir -p $(CHECK_VIEWS); rm -f $@
+	NETLIST=$(VIEWS_UNDER_CHECK)/$(DESIGN).v STAGE_INPUT_SPEF=$(VIEWS_UNDER_CHECK)/$(DESIGN)_$*.spef \
+	VIEW_CORNER=$* SDC_FILE=$(MODEL_SDC) LIB_FILES="$(LIB_$*)" CHECK_OUTPUT=$@ \
+	  $(PNR_RUN) $(FLOW_LIB)/views_check_block.tcl > $(CHECK_VIEWS)/block_$*.log 2>&1 \
+	  || { tail -20 $(CHECK_VIEWS)/block_$*.log; rm -f $@; exit 1; }
+
+# Timing model of one corner, alone
+$(CHECK_VIEWS)/model_%.txt: FORCE
+	@mkdir -p $(CHECK_VIEWS); rm -f $@
+	VIEW_LIB=$(VIEWS_UNDER_CHECK)/$(DESIGN)_$*.lib VIEW_NETLIST=$(VIEWS_UNDER_CHECK)/$(DESIGN).v \
+	VIEW_ABSTRACT=$(VIEWS_UNDER_CHECK)/$(DESIGN).lef VIEW_GRADE=$(VIEWS_UNDER_CHECK)/grade/$(DESIGN)_grade.tcl \
+	VIEW_CORNER=$* CHECK_OUTPUT=$@ \
+	  $(PNR_RUN) $(FLOW_LIB)/views_check_model.tcl > $(CHECK_VIEWS)/model_$*.log 2>&1 \
+	  || { tail -20 $(CHECK_VIEWS)/model_$*.log; rm -f $@; exit 1; }
+
+# ============================================================================
 # Pictures and checks
 # ============================================================================
 PICTURE_DEF ?= $(BUILD)/4_placed.def
