@@ -367,6 +367,19 @@ $(CHECK_VIEWS)/model_%.txt: FORCE
 	  || { tail -20 $(CHECK_VIEWS)/model_$*.log; rm -f $@; exit 1; }
 
 # ============================================================================
+# Metal density of the GDS
+# ============================================================================
+# A measurement for the integration notes. The block carries no fill, so it
+# is expected below the kit's density rules.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+DENSITY_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+.PHONY: density
+
+density: $(BUILD)/final.gds
+	$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $< --layermap $(PLATFORM_DIR)/sg13g2.map --rules $(DENSITY_RULES)
+
+# ============================================================================
 # Pictures and checks
 # ============================================================================
 PICTURE_DEF ?= $(BUILD)/4_placed.def
