@@ -374,7 +374,7 @@ $(CHECK_VIEWS)/model_%.txt: FORCE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 DENSITY_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
-.PHONY: density scan-chains
+.PHONY: density scan-chains power-table
 
 density: $(BUILD)/final.gds
 	$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $< --layermap $(PLATFORM_DIR)/sg13g2.map --rules $(DENSITY_RULES)
@@ -399,6 +399,10 @@ doc/images/$(DESIGN)_routed.png: $(BUILD)/final.def $(FLOW_LIB)/picture.tcl flow
 	  openroad -no_init -no_splash -exit $(FLOW_LIB)/picture.tcl
 	$(PYTHON) flow/shrink_png.py $(BUILD)/picture_routed.png $@
 	@test $$(stat -c %s $@) -lt 300000 || { echo "picture over 300 KB"; exit 1; }
+
+# Power and IR drop of the views' sign-off run, for the integration notes
+power-table: $(POWER_RUN)/ir/VDD.current.csv
+	$(PYTHON) scripts/power_table.py --report $(POWER_RUN)/report.json
 
 # Scan chains of the final netlist, for the integration notes
 scan-chains: $(VIEWS)/$(DESIGN).v
