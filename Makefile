@@ -331,12 +331,13 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/eco.odb $(MODEL_SDC) $(BUILD)/stamps/views_%
 VIEWS_UNDER_CHECK ?= $(VIEWS)
 CHECK_VIEWS       := build/checks/views
 CHECKED_VIEWS     := $(patsubst $(VIEWS)/%,$(VIEWS_UNDER_CHECK)/%,$(VIEW_FILES))
-VIEW_FIGURES      := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS)/block_$(corner).txt $(CHECK_VIEWS)/model_$(corner).txt)
+VIEW_FIGURES      := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS)/block_$(corner).txt $(CHECK_VIEWS)/model_$(corner).txt) \
+                     $(foreach mode,func shift,$(CHECK_VIEWS)/sdc_$(mode)_committed.txt $(CHECK_VIEWS)/sdc_$(mode)_view.txt)
 
 .PHONY: check-views check-view-files check-abstract FORCE
 
 check-views: check-view-files check-abstract $(VIEW_FIGURES)
-	$(PYTHON) scripts/check_timing_models.py --folder $(CHECK_VIEWS) --corners $(VIEW_CORNERS)
+	$(PYTHON) scripts/check_timing_models.py --folder $(CHECK_VIEWS) --corners $(VIEW_CORNERS) --modes func shift
 
 check-view-files:
 	@status=0; \
@@ -356,6 +357,22 @@ $(CHECK_VIEWS)/block_%.txt: $(MODEL_SDC) FORCE
 	VIEW_CORNER=$* SDC_FILE=$(MODEL_SDC) LIB_FILES="$(LIB_$*)" CHECK_OUTPUT=$@ \
 	  $(PNR_RUN) $(FLOW_LIB)/views_check_block.tcl > $(CHECK_VIEWS)/block_$*.log 2>&1 \
 	  || { tail -20 $(CHECK_VIEWS)/block_$*.log; rm -f $@; exit 1; }
+
+# Constraints of one mode, committed and as written, each read alone on the
+# final netlist and the slow corner's SPEF
+$(CHECK_VIEWS)/sdc_%_committed.txt: FORCE
+	@mkdir -p $(CHECK_VIEWS); rm -f $@
+	NETLIST=$(VIEWS_UNDER_CHECK)/$(DESIGN).v STAGE_INPUT_SPEF=$(VIEWS_UNDER_CHECK)/$(DESIGN)_slow_1p08V_125C.spef \
+	SDC_FILE=$(SDC_$*) VIEW_MODE=$* CHECK_OUTPUT=$@ \
+	  $(PNR_RUN) $(FLOW_LIB)/views_check_sdc.tcl > $(CHECK_VIEWS)/sdc_$*_committed.log 2>&1 \
+	  || { tail -20 $(CHECK_VIEWS)/sdc_$*_committed.log; rm -f $@; exit 1; }
+
+$(CHECK_VIEWS)/sdc_%_view.txt: FORCE
+	@mkdir -p $(CHECK_VIEWS); rm -f $@
+	NETLIST=$(VIEWS_UNDER_CHECK)/$(DESIGN).v STAGE_INPUT_SPEF=$(VIEWS_UNDER_CHECK)/$(DESIGN)_slow_1p08V_125C.spef \
+	SDC_FILE=$(VIEWS_UNDER_CHECK)/$(DESIGN)_$*.sdc VIEW_MODE=$* CHECK_OUTPUT=$@ \
+	  $(PNR_RUN) $(FLOW_LIB)/views_check_sdc.tcl > $(CHECK_VIEWS)/sdc_$*_view.log 2>&1 \
+	  || { tail -20 $(CHECK_VIEWS)/sdc_$*_view.log; rm -f $@; exit 1; }
 
 # Timing model of one corner, alone
 $(CHECK_VIEWS)/model_%.txt: FORCE

@@ -3,7 +3,8 @@
 # check_timing_models.py : timing models against the block's own timing
 # -----------------------------------------------------------------------------
 """Compare the figures of each corner's timing model with those of the block
-timed on its final netlist and parasitics, and fail on a difference beyond
+timed on its final netlist and parasitics, and each mode's written
+constraints with the committed ones, and fail on a difference beyond
 tolerance, a port that one side lacks or a line that cannot be read."""
 
 import argparse
@@ -79,6 +80,28 @@ def read_figures(path, session, corner):
     return figures
 
 
+SDC_LINE = re.compile(r"^(setup_slack|hold_slack) (-?\d+\.\d+)$")
+SDC_TOLERANCE_NS = 0.001
+
+
+def read_slacks(path, mode):
+    """{'setup_slack': value, 'hold_slack': value} from one constraint session."""
+    if not path.is_file():
+        raise ReadError(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != f"session sdc {mode}":
+        raise ReadError(f"{path}: first line is not 'session sdc {mode}'")
+    slacks = {}
+    for number, line in enumerate(lines[1:], 2):
+        found = SDC_LINE.match(line)
+        if not found:
+            raise ReadError(f"{path}:{number}: cannot read '{line}'")
+        slacks[found.group(1)] = float(found.group(2))
+    if set(slacks) != {"setup_slack", "hold_slack"}:
+        raise ReadError(f"{path}: setup or hold slack missing")
+    return slacks
+
+
 def model_only(kind, port):
     return any(fnmatch.fnmatchcase(port, pattern) for pattern in MODEL_ONLY.get(kind, []))
 
@@ -123,6 +146,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--folder", required=True, help="folder of the block_CORNER.txt and model_CORNER.txt files")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="*", default=[], help="modes whose written constraints are compared")
     options = parser.parse_args()
     folder = Path(options.folder)
 
@@ -182,12 +206,36 @@ def main():
     print("================  ========  ====================  ======  ====================  ======")
     print()
 
+    # Written constraints against the committed ones
+    if options.modes:
+        print("Worst slack of each mode's constraints, committed and as written, on the slow corner's SPEF.")
+        print()
+        rule = "=====  ==================  ==================  ==================  =================="
+        print(rule)
+        print("Mode   Setup, committed    Setup, written      Hold, committed     Hold, written")
+        print(rule)
+        for mode in options.modes:
+            try:
+                committed = read_slacks(folder / f"sdc_{mode}_committed.txt", mode)
+                written = read_slacks(folder / f"sdc_{mode}_view.txt", mode)
+            except ReadError as error:
+                faults.append(str(error))
+                continue
+            for kind in ("setup_slack", "hold_slack"):
+                if abs(written[kind] - committed[kind]) > SDC_TOLERANCE_NS:
+                    faults.append(f"{mode}: {kind} {written[kind]:.4f} ns with the written constraints, "
+                                  f"{committed[kind]:.4f} ns with the committed ones")
+            print(f"{mode:<5}  {committed['setup_slack']:>+15.3f} ns  {written['setup_slack']:>+15.3f} ns  "
+                  f"{committed['hold_slack']:>+15.3f} ns  {written['hold_slack']:>+15.3f} ns")
+        print(rule)
+        print()
+
     for fault in faults:
         print(f"fail {fault}")
     if faults:
         print(f"MODELS FAIL {len(faults)} faults in {len(options.corners)} corners")
         return 1
-    print(f"MODELS PASS {len(options.corners)} corners within tolerance")
+    print(f"MODELS PASS {len(options.corners)} corners and {len(options.modes)} modes within tolerance")
     return 0
 
 

@@ -43,7 +43,7 @@ def main():
         print(f"POWER FAIL {options.report}: cannot read ({error})")
         return 1
     if checks["power"]["status"] != "pass" or checks["ir"]["status"] != "pass":
-        print(f"POWER FAIL the run's power or ir group did not pass")
+        print("POWER FAIL the run's power or ir group did not pass")
         return 1
 
     condition = next((item["text"] for item in total if item["name"] == "total"), "")
