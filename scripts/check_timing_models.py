@@ -164,22 +164,29 @@ def main():
         faults += [f"{corner}: {fault}" for fault in corner_faults]
         trees[corner] = block
 
-    # Comparison table
-    print("The timing models against the block, at an input slew of 0.1 ns and a load of 20 fF.")
+    # Comparison table, both edges of a port together
+    print("Largest difference of the timing models from the block, model less block, in ns, "
+          "at an input slew of 0.1 ns and a load of 20 fF.")
     print()
-    rule = "================  ============================  =====  ==========  ================  ======================"
+    kinds = list(TOLERANCE_NS)
+    labels = {kind: NAMES.get(kind, QUANTITIES.get(kind)) for kind in kinds}
+    rule = "======================  =====  ================  " + "  ".join("=" * 16 for _ in tables)
     print(rule)
-    print("Corner            Quantity                      Arcs   Largest     Tolerance (ns)    At")
-    print("                                                       difference")
+    print((f"{'Quantity':<22}  {'Arcs':>5}  {'Tolerance (ns)':<16}  " + "  ".join(f"{corner:<16}" for corner in tables)).rstrip())
     print(rule)
     overall = (0.0, "-", "-", "-")
-    for corner, table in tables.items():
-        for kind, row in table.items():
-            low, high = tolerance(kind)
-            print(f"{corner:<16}  {QUANTITIES[kind]:<28}  {row['count']:>5}  {row['largest']:>+7.4f} ns  "
-                  f"{low:+.3f} to {high:+.3f}  {row['port']}")
-            if abs(row["largest"]) > abs(overall[0]):
-                overall = (row["largest"], corner, QUANTITIES[kind], row["port"])
+    for kind in kinds:
+        cells = []
+        count = 0
+        for corner, table in tables.items():
+            rows = [row for name, row in table.items() if name == kind or name.rsplit("_", 1)[0] == kind]
+            count = sum(row["count"] for row in rows)
+            worst = max(rows, key=lambda row: abs(row["largest"]))
+            cells.append(f"{worst['largest']:+.4f}")
+            if abs(worst["largest"]) > abs(overall[0]):
+                overall = (worst["largest"], corner, labels[kind], worst["port"])
+        low, high = TOLERANCE_NS[kind]
+        print((f"{labels[kind]:<22}  {count:>5}  {low:+.3f} to {high:+.3f}  " + "  ".join(f"{cell:<16}" for cell in cells)).rstrip())
     print(rule)
     print()
     print(f"Largest difference {overall[0]:+.4f} ns: {overall[2].lower()} of {overall[3]} at {overall[1]}")
