@@ -121,7 +121,8 @@ def main():
                            f"{100 * window_low:.0f}% to {100 * window_high:.0f}%")
             ok = ok and window_low <= min(shares) and max(shares) <= window_high
         failed += not ok
-        print(f"{name:<9}  {100 * density:>7.1f}%  {100 * low:.0f}% to {100 * high:.0f}%  "
+        bounds_text = f"{100 * low:.0f}% to {100 * high:.0f}%"
+        print(f"{name:<9}  {100 * density:>7.1f}%  {bounds_text:<11}  "
               f"{window_text[0]:>12}  {window_text[1]:>11}  {window_text[2]:<16}  {'met' if ok else 'missed'}")
     print("=========  ========  ===========  ============  ===========  ================  ======")
     print()
