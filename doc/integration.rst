@@ -13,6 +13,13 @@ packet memory and scheduler to its south, with APB, clocks and scan on its
 west edge. Ports, registers and behaviour are specified in :doc:`interface`,
 and the floorplan in :doc:`spec`, section 6.
 
+Every figure below was measured on the layout of commit cde7dfa, after the
+hold ECO and before spare cells were added (``eco.def`` with SHA-256
+``f36c8a9720b6…``, ``final.gds`` with ``f533f3f09ace…``). The README records
+that every build since RTL freeze gave this layout byte for byte, and
+sign-off run S5 judged it. Each table names the make target that prints it
+in the form given here, and section 10 lists the commands in order.
+
 
 1 Abstract
 ==========
@@ -30,58 +37,156 @@ Die    4251.84 um x 1077.30 um   (0, 0), (4251.84, 1077.30)
 Core   4236.48 um x 1062.18 um   (7.68, 7.56), (4244.16, 1069.74)
 =====  ========================  ==================================
 
-Signals use Metal1 to Metal5 inside the block, and TopMetal2 is left free
-for the chip. The abstract obstructs each layer from Metal1 to TopMetal1
-with one rectangle over the whole outline, and the pin shapes lie inside
-these rectangles. The chip therefore crosses the block on TopMetal2 only.
-The supply pins are the block's TopMetal1 straps, 56 for VDD and 56 for VSS,
-each 3.28 um wide and repeated every 75.6 um, which run north and south
-across the core. The chip's TopVia2 can reach them anywhere along the strip.
-Every input pin carries its gate area and the cumulative antenna ratios
-reached inside the block, and every output pin its diffusion area, so
-antennas across the edge can be checked at the chip.
+The ingress stream enters on the north edge, the egress stream and the
+descriptor port leave on the south edge, and APB, clocks, resets and the
+test ports enter on the west edge. The north and south pins lie over the I/O
+channel between the context and label SRAMs and the bank SRAMs, which runs
+from x = 1517.7 um to 1867.7 um. The 354 signal pins are listed by edge and
+layer below (``make check-abstract``).
 
-The 354 signal pins lie on the outline by edge as listed below. Every signal
-pin of an interface lies on the edge that faces the neighbour it connects to.
+=====  =====  =========  ==========================
+Edge   Pins   Layer      Pin centres (um)
+=====  =====  =========  ==========================
+North     81  Metal4     x = 1558.6 to 1635.4
+South    170  Metal4     x = 1558.6 to 1827.4
+West     103  Metal3     y = 295.3 to 836.2
+=====  =====  =========  ==========================
 
-=====  =====================================  =====  ======  ==========================
-Edge   Interfaces                             Pins   Layer   Pin centres
-=====  =====================================  =====  ======  ==========================
-North  ingress stream                         81     Metal4  x = 1558.6 um to 1635.4 um
-South  egress stream, descriptor port         170    Metal4  x = 1558.6 um to 1827.4 um
-West   APB, clocks, resets, scan              103    Metal3  y = 295.3 um to 836.2 um
-=====  =====================================  =====  ======  ==========================
-
-The north and south pins lie over the I/O channel between the context and
-label SRAMs and the bank SRAMs, which runs from x = 1517.7 um to 1867.7 um.
-The abstract was read back and compared with the DEF. Its outline and all 356
-pins, VDD and VSS included, match shape for shape.
+Signals use Metal1 to Metal5 inside the block, and the grid uses Metal1,
+Metal5 and TopMetal1. The abstract obstructs each layer from Metal1 to
+TopMetal1 with one rectangle over the whole outline, and the pin shapes lie
+inside these rectangles. The chip therefore crosses the block on TopMetal2 only, which
+the block leaves free. Every input pin carries its gate area and the
+cumulative antenna ratios reached inside the block, and every output pin its
+diffusion area, so antennas across the edge can be checked at the chip.
 
 
-2 Supplies
-==========
+2 Supplies and power
+====================
+
+2.1 Supply pins
+---------------
 
 The block has one supply, VDD, and one ground, VSS, which also feed the
-SRAMs' array supply. The static IR drop inside the block is held below 3% per
-rail, measured from the TopMetal1 supply pins. The chip's own grid adds its
-drop above those pins, so the chip must budget its share of the drop to the
-cells of the block on top of the block's 3%. DC current in the block's grid is
-held within half of the technology LEF limits.
+SRAMs' array supply. The supply pins are the block's TopMetal1 straps, which
+run north and south across the core. They are listed below
+(``make check-abstract``).
+
+======  ======  =========  ==========  ==========  ======================  ====================
+Net     Straps  Layer      Width (um)  Pitch (um)  Centres x (um)          Extent y (um)
+======  ======  =========  ==========  ==========  ======================  ====================
+VDD         56  TopMetal1  3.28        75.60       27.84 to 4185.84        7.34 to 1070.37
+VSS         56  TopMetal1  3.28        75.60       21.28 to 4179.28        6.93 to 1069.96
+======  ======  =========  ==========  ==========  ======================  ====================
+
+The chip's TopMetal2 grid runs east and west over the block and joins the
+straps with TopVia2 wherever a chip strap crosses a block strap of its own
+net. Every one of the 112 straps must be joined, because the block's drop
+below was computed with each strap held at the supply.
+
+2.2 Power at the workload
+-------------------------
+
+Power was measured by sign-off's power group on the final netlist, with the
+activity of the testbench's sustained workload (``+test=workload``,
+112.1 us), in the functional mode at the typical corner and with extracted
+parasitics. Glitch power is left out, because the activity comes from a run
+without cell delays. The figures are listed below by component and by group
+(``make power-table``).
+
+===================  ===========
+Component            Power (mW)
+===================  ===========
+Internal                   46.33
+Switching                  10.81
+Leakage                     0.02
+Total                      57.16
+===================  ===========
+
+===================  ===========
+Group                Power (mW)
+===================  ===========
+Clock network              11.18
+Registers                  29.75
+Logic                       4.62
+SRAM macros                11.61
+===================  ===========
+
+At 1.20 V this is a mean current of 47.6 mA on each rail.
+
+2.3 IR drop
+-----------
+
+The specification limits the static IR drop to 3% on each rail, counted from
+the chip's supply to the cells. The drops of the chip's grid and of the block
+add, so the limit is shared. The block's own drop at the workload, fed at
+all of its TopMetal1 straps, and the share of the limit left to the chip
+above the straps are listed below (``make power-table``).
+
+=====  =========  =========  ========================
+Rail   Drop (mV)  Drop (%)   Left to the chip (%)
+=====  =========  =========  ========================
+VDD        0.607     0.051      2.949
+VSS        0.460     0.038      2.962
+=====  =========  =========  ========================
+
+The chip's share includes the drop along the block's TopMetal1 straps
+between the chip's TopVia2 rows, which the block's figure does not contain.
+DC current in the block's grid is held within half of the technology LEF
+limits (grade result 1 in the grade report).
 
 
-3 Clocks and resets
-===================
+3 Clocks
+========
 
 ``core_clk`` (115 MHz) and ``pclk`` (40 MHz) are asynchronous to each other,
 and the block contains every synchronizer between them. Both enter at the
 west edge, and no clock is divided or generated inside the block.
 
+The insertion delay from each clock pin to the clock pins of the block's
+registers and SRAMs is listed below by corner (``make check-views``). The
+derated figures carry the space grade's derates and are the ones contained
+in the model's arcs. The nominal figures carry none and are the model's
+minimum and maximum clock tree paths, which a clock tree builder at the top
+balances against. The spread is the difference between the latest and the
+earliest clock pin.
+
+================  ========  ====================  ======  ====================  ======
+Corner            Clock     Derated (ns)          Spread  Nominal (ns)          Spread
+================  ========  ====================  ======  ====================  ======
+slow_1p08V_125C   core_clk  1.603 to 2.282        0.680   1.687 to 2.080        0.393
+slow_1p08V_125C   pclk      0.376 to 0.450        0.074   0.395 to 0.409        0.014
+typ_1p20V_25C     core_clk  1.007 to 1.406        0.399   1.060 to 1.282        0.223
+typ_1p20V_25C     pclk      0.250 to 0.300        0.050   0.263 to 0.273        0.010
+fast_1p32V_m40C   core_clk  0.663 to 0.874        0.211   0.698 to 0.833        0.135
+fast_1p32V_m40C   pclk      0.176 to 0.202        0.026   0.185 to 0.193        0.007
+================  ========  ====================  ======  ====================  ======
+
+The earliest core_clk pins are SRAM clock pins, which the clock tree serves
+one buffer early so that their read data reach the capture registers in
+time. The slow and fast rows are estimates, because the parasitics of
+those corners scale capacitance only (section 6.2), and the fast rows take
+the SRAMs' clock pin loads from their -55 C view. The clock pin slew was
+0.1 ns.
+
+
+4 Resets
+========
+
 ``core_rst_n`` is synchronised to core_clk on assertion as well as on
-release, so core_clk must run while it is low, and it must be held low for at
-least three core_clk cycles. The core reacts three cycles after the pin in
-either direction, then initialises for 512 cycles before it accepts traffic.
-``preset_n`` acts at once on assertion and is released synchronously to pclk.
-Each reset may be applied alone, and the other domain runs on.
+release, so core_clk must run while it is low, and it must be held low for
+at least three core_clk cycles. ``preset_n`` acts at once on assertion and is
+released synchronously to pclk. Each reset may be applied alone, and the
+other domain runs on. At power-up the sequence is as follows:
+
+1. Both clocks run, with ``scan_en`` and ``test_mode`` at 0.
+2. ``core_rst_n`` and ``preset_n`` are held low together, ``core_rst_n`` for
+   at least three core_clk cycles, then released.
+3. The core leaves reset three core_clk cycles after its pin rises and
+   writes its 512 contexts in 512 cycles. STATUS.INIT_DONE is then set, and
+   until then an APB access to the core ends with ``apb_pslverr``.
+4. Software writes every row of the label table, valid or not, and sets
+   AGE_PERIOD, before terminals send labelled traffic.
 
 Three consequences of a core reset concern the neighbours:
 
@@ -92,19 +197,22 @@ Three consequences of a core reset concern the neighbours:
   discarded, because the block cannot tell whether the source was in the
   middle of a packet.
 * The label table keeps its contents through both resets. After power-up its
-  contents are random, and software must write every row, valid or not,
-  before terminals send labelled traffic, because the block has no enable
-  that would hold traffic back.
+  contents are random, so the table must be written before use, because the
+  block has no enable that would hold traffic back.
 
 After a core reset, aging is off (AGE_PERIOD = 0), and software sets the tick
 period again.
 
 
-4 Port budgets
-==============
+5 Constraints at the top
+========================
+
+5.1 Port budgets
+----------------
 
 The block is closed against the external delays listed below, in the
-functional mode at the slow corner with the space-grade derates. The chip must
+functional mode at the slow corner with the space-grade derates. Each delay
+counts from the clock edge at the block's clock pin, and the chip must
 deliver inputs and take outputs within the rest of the period.
 
 =================  ==========  =========  ==========  ======================
@@ -120,34 +228,55 @@ Scan, shift mode   both        10.0 ns    10.0 ns     chip test controller
 The budgets assume that every input is driven by an ``sg13g2_buf_4`` and that
 every output drives 20 fF. Every output comes from a flip-flop. Every input
 goes straight to a flip-flop, except ``m_axis_tready`` and ``dsc_rsp_ready``,
-which drive only load enables. Crossings between the clocks are bounded at
-8.0 ns inside the block.
+which drive only load enables.
+
+5.2 Timing the block by its model
+---------------------------------
+
+When the top times the block by its timing model, it must carry the
+following:
+
+* The clocks of section 3 with the block's uncertainty, 0.26 ns for setup
+  and 0.05 ns for hold, on every path through the block's pins. The model's
+  arcs carry no uncertainty.
+* The grade setup script of the views, applied to the whole chip, the
+  block's instance included. Its derates fall on cell and net delays and
+  never on timing checks, so they derate the model's clock-to-output arcs,
+  which are written without derate, and leave its setup and hold arcs,
+  which carry the block's own, as they are.
+* core_clk and pclk as asynchronous clocks, each crossing between them
+  bounded as inside the block (``set_max_delay 8.0 -ignore_clock_latency``
+  and ``set_false_path -hold``), never cut by clock groups.
+* The resets bounded in the same way from their source to ``core_rst_n``
+  and ``preset_n``, with hold cut. The model turns these pins into ordinary
+  setup arcs against the clock pin (at the slow corner, -1.105 ns for
+  ``core_rst_n`` and +0.113 ns for ``preset_n``), which the bound replaces.
+* In the functional mode, ``scan_en`` and ``test_mode`` held at 0 by case
+  analysis and a false path to the chip's destinations of ``scan_out``. The
+  model keeps clock-to-output arcs on ``scan_out``, because the block's own
+  false path to those pins does not reach the model.
+
+The model covers the functional mode only. Scan shift at the chip must be
+timed flat, with the block's netlist and parasitics, or held to the shift
+budgets of section 5.1.
 
 
-5 Test
-======
+6 Hand-off views
+================
 
-The block has eight scan chains, on ``scan_in[7:0]`` and ``scan_out[7:0]``.
-Chain 7 holds the pclk domain and chains 0 to 6 the core domain. Scan shift
-runs both clocks at 20 MHz with ``scan_en`` and ``test_mode`` at 1, and
-``test_mode`` bypasses both reset synchronizers. In the functional mode the
-chip must tie ``scan_en`` and ``test_mode`` to 0.
-
-
-6 Deliverables
-==============
-
-The hand-off views are built from the repository by its Makefile and are
-listed below. ``make gds`` merges the GDS and ``make views`` writes the
-abstract, netlist, parasitics, timing models and constraints. Both read the
-routed layout after the hold ECO and leave it unchanged. The README gives
-the sign-off state of that layout.
+The hand-off views are built from the repository by ``make views`` from the
+routed layout after the hold ECO, which they leave unchanged, and are written
+to ``build/bru/views/``. ``make views`` also runs sign-off's power and IR
+groups into ``build/signoff/power/``, for the grid currents that the grade
+report reads. The README gives the sign-off state of the layout. The views
+are listed below.
 
 ==================  ===========================  ==========================================
 View                File                         Content
 ==================  ===========================  ==========================================
-GDS                 ``final.gds``                routed block, merged with the kit's cell
-                                                 and SRAM layouts
+GDS                 ``bru.gds``                  routed block, merged with the kit's cell
+                                                 and SRAM layouts, the file that sign-off
+                                                 judged
 LEF                 ``bru.lef``                  abstract (section 1)
 Netlist             ``bru.v``                    routed netlist with the scan chains
 SPEF                ``bru_<corner>.spef``        extracted parasitics of each corner
@@ -155,23 +284,17 @@ Liberty             ``bru_<corner>.lib``         timing model of each corner at 
                                                  grade
 SDC                 ``bru_func.sdc``,            constraints of the functional and scan
                     ``bru_shift.sdc``            shift modes
-Grade setup script  ``grade/derive_grade.py``    derives the space grade from the
-                                                 installed kit
+Grade setup script  ``grade/bru_grade.tcl``      derates and limits of the space grade,
+                                                 derived from the installed kit, with the
+                                                 clock trunk rule and halved DC limits
+                                                 beside it
 Grade report        ``grade_results.txt``        DC current on the grid against the halved
                                                  limits, and the layer and width of every
-                                                 clock trunk (``make grade-report``)
+                                                 clock trunk
 ==================  ===========================  ==========================================
 
-The GDS is written to ``build/bru/``, the grade report to
-``build/bru/reports/`` and the other views to ``build/bru/views/``.
-
-The GDS holds filler cells in every free site but no metal fill. The kit's
-density rules were therefore not run on the block, and the chip's fill must
-cover the block's outline on every metal layer before density is checked.
-
 The corners are those of sign-off. They are listed below with the
-extraction corner of their SPEF and the grade's derates in their timing
-model.
+extraction corner of their SPEF and the grade's derates.
 
 ===================  =======  ===========================  ============
 Corner               RC       Late derate (cells, nets)    Early derate
@@ -182,27 +305,29 @@ fast_1p32V_m40C      min      1.05, 1.05                   0.95
 ===================  =======  ===========================  ============
 
 The kit has no fast view of its SRAMs at -40 C, so the fast corner pairs the
-fast_1p32V_m40C cells with the SRAMs' fast_1p32V_m55C view. The fast timing
-model is therefore an estimate on every path through an SRAM.
+fast_1p32V_m40C cells with the SRAMs' fast_1p32V_m55C view. Every fast-corner
+figure on a path through an SRAM, in the model as in the block, is therefore
+an estimate.
 
 6.1 Netlist
 -----------
 
 ``bru.v`` is written without supply connections and serves simulation and
 timing. It contains 69,134 instances, among them the 12,788 scan flip-flops
-of the eight chains, the eight SRAM macros, the six delay cells of the hold
-ECO and the four antenna diodes. The 153,009 filler cells have no pins and
-are left out. A netlist for LVS at the chip must add the VDD and VSS ports.
+of the eight chains, the eight SRAM macros, the delay cells of the hold ECO
+and four antenna diodes. The 153,009 filler cells have no pins and are left
+out. A netlist for LVS at the chip must add the VDD and VSS ports.
 
 6.2 Parasitics
 --------------
 
 The extraction rules of the flow are nominal only. Each corner's file is
-extracted with them, and the unit line of the file (``*C_UNIT``) carries
-the corner's factor on every capacitance: 1.12 at rc max, 1.00 at nominal
-and 0.88 at rc min. This is the spread of the kit's max and min rule sets,
-and sign-off applies the same factors. Resistance is the same at every
-corner.
+extracted with them, and the unit line of the file (``*C_UNIT``) carries the
+corner's factor on every capacitance: 1.12 at rc max, 1.00 at nominal and
+0.88 at rc min. This is the spread of the kit's max and min rule sets, and
+sign-off applies the same factors. Resistance is the same at every corner,
+so every figure of the slow and fast corners that rests on these files is an
+estimate.
 
 Each file holds 69,710 nets. The other 41 nets of the netlist have a driver
 and no load, and so no wire. They are the 32 read outputs of port A of
@@ -213,43 +338,24 @@ that were left without a load.
 -----------------
 
 Each corner's model is written in a layout session of its own, with only
-that corner's libraries and parasitics loaded. The models are written from
-the functional constraints with the corner's derates, but without the
-``sg13g2_buf_4`` that the constraints put on every input, because the top
-times its own drivers.
+that corner's libraries and parasitics loaded, from the functional
+constraints with the corner's derates but without the ``sg13g2_buf_4`` that
+the constraints put on every input, because the top times its own drivers.
 
-The arcs contain the block's clock trees, the derates and the corner's
-parasitics. The clock uncertainty is not in the arcs and counts only in the
-minimum period of each clock (7.894 ns for core_clk at the slow corner,
-which is the period less the worst internal slack). The top must therefore
-apply its own uncertainty to the paths through the block's pins, and must
-leave the block out of its own derates, which the arcs already carry. Each
-clock pin has a minimum and a maximum clock tree path. These give the
-insertion delay that the top's clock tree must allow for.
+The setup and hold arcs contain the block's clock trees, derates and
+parasitics. The clock-to-output arcs contain the clock trees and parasitics
+but no derate, and so do the minimum and maximum clock tree paths of each
+clock pin. The top's grade derates complete them (section 5.2). The clock
+uncertainty is not in the arcs and counts only in the minimum period of each
+clock (7.894 ns for core_clk at the slow corner, which is the period less
+the worst internal slack).
 
-The models cover the functional mode only. ``scan_en`` and ``test_mode`` are
-held at 0, so they and ``scan_in`` have no arcs. ``scan_out`` keeps its
-clock-to-output arcs, because exceptions given with ``-to`` or ``-through``
-are left out of the model, the false path to ``scan_out`` among them.
-``core_rst_n`` and ``preset_n`` have a setup arc and no hold arc. Each
-clock-to-output arc is written twice, with the early delays in the group
-that has an ``sdf_cond``, so a timer takes the early group for hold and the
-late group for setup.
-
-The arcs below were read from each model in OpenSTA at an input slew of
-0.1 ns and a load of 20 fF. The clocks were propagated for the first three
-columns, so that the insertion delay counts, and ideal for the last, which
-the timer then reports as the macro clock tree delay. Every figure is
-smaller at the fast corner than at the slow one.
-
-================  =================  ==============  =============  ==================
-Corner            core_clk to        s_axis_tvalid   s_axis_tvalid  core_clk tree,
-                  m_axis_tvalid      setup           hold           min to max
-================  =================  ==============  =============  ==================
-slow_1p08V_125C   3.405 ns           0.905 ns        1.377 ns       1.687 to 2.080 ns
-typ_1p20V_25C     2.086 ns           0.566 ns        0.871 ns       1.060 to 1.282 ns
-fast_1p32V_m40C   1.324 ns           0.324 ns        0.532 ns       0.698 to 0.833 ns
-================  =================  ==============  =============  ==================
+``scan_en`` and ``test_mode`` are held at 0, so they and ``scan_in`` have no
+arcs. ``scan_out`` keeps its clock-to-output arcs, because exceptions given
+with ``-to`` or ``-through`` are left out of the model. The resets have a
+setup arc and no hold arc. Each clock-to-output arc is written twice, with
+the early delays in the group that has an ``sdf_cond``, so a timer takes the
+early group for hold and the late group for setup.
 
 6.4 Constraints
 ---------------
@@ -260,14 +366,188 @@ They are not copies, because the committed files source the sign-off
 command's port budget procedures and two files beside them, and choose the
 register that the port budgets count from while they are read. The written
 files stand alone. They hold the clocks and their uncertainty, the case
-analysis of the mode, the port delays, drivers and loads of section 4, the
+analysis of the mode, the port delays, drivers and loads of section 5.1, the
 slow corner's derates and limits, and the exceptions. The reasons for the
 exceptions are given in the committed files only.
 
 The port delays count from the clock pin of one register near the mean
 insertion delay of each tree. These are
 ``u_egress.u_queue.g_entry[57].value[12]$_DFF_P_`` for core_clk and
-``u_apb.prdata[29]$_DFFE_PP0P_`` for pclk. Read alone with the netlist and
-the slow corner's SPEF in OpenSTA, ``bru_func.sdc`` gave a worst setup slack
-of +0.802 ns and a worst hold slack of +0.266 ns, and ``bru_shift.sdc`` gave
-+1.462 ns and +0.226 ns.
+``u_apb.prdata[29]$_DFFE_PP0P_`` for pclk.
+
+6.5 Read-back of the views
+--------------------------
+
+``make check-views`` reads every view back in a session of its own, after
+``make views``, and fails on a missing view, a line that it cannot read, a
+pin or arc that one side lacks, or a difference beyond tolerance. It checks
+the following:
+
+* Every view is present, and ``bru.gds`` is the GDS that sign-off reads.
+* The abstract matches the routed DEF in outline, in every pin's name,
+  direction, layer, shapes and edge, in the supply pins, and in the
+  obstructions, which cover every layer that the layout wires and leave
+  TopMetal2 free. Shapes must agree to the DEF's database unit.
+* Each corner's timing model, read alone in a top of its own with the grade
+  setup script as in section 5.2, gives the same port setup and hold,
+  clock-to-output and clock tree paths as the block timed on the final
+  netlist and that corner's SPEF, with the model's constraints, zero port
+  delays and no uncertainty. Each edge of each port is compared.
+* Each mode's written constraints, read alone on the final netlist and the
+  slow corner's SPEF, give the same worst setup and hold slack as the
+  committed constraints.
+
+The largest difference of each quantity is listed below by corner, as the
+model's figure less the block's. Late clock-to-output may be up to 10 ps
+longer in the model, because the top's cell derate of 1.10 also falls on the
+wires inside the block, which the block derates by 1.05 only.
+
+======================  =====  ================  ================  ================  ================
+Quantity                 Arcs  Tolerance (ns)    slow_1p08V_125C   typ_1p20V_25C     fast_1p32V_m40C
+======================  =====  ================  ================  ================  ================
+Input setup               273  -0.005 to +0.005  -0.0004           -0.0004           -0.0004
+Input hold                270  -0.005 to +0.005  -0.0001           -0.0001           -0.0001
+Clock to output, late     394  -0.005 to +0.010  +0.0076           +0.0066           +0.0008
+Clock to output, early    394  -0.005 to +0.005  -0.0028           -0.0016           -0.0010
+Clock tree, minimum         2  -0.005 to +0.005  +0.0000           +0.0000           +0.0000
+Clock tree, maximum         2  -0.005 to +0.005  +0.0000           +0.0000           +0.0000
+======================  =====  ================  ================  ================  ================
+
+The largest difference is +7.6 ps, on the late clock-to-output of
+``s_axis_tready`` at the slow corner. The 96 model arcs on ``scan_out`` have
+no functional path in the block and are not compared. Without the grade
+setup script the model's late clock-to-output of ``m_axis_tvalid`` at the
+slow corner read 3.405 ns against the block's 3.739 ns. The comparison is
+made at one input slew (0.1 ns) and one load (20 fF), so a fault in a table
+entry away from that point is not seen.
+
+The worst slack of each mode's constraints is listed below, committed and as
+written, on the final netlist and the slow corner's SPEF.
+
+=====  ==================  ==================  ==================  ==================
+Mode   Setup, committed    Setup, written      Hold, committed     Hold, written
+=====  ==================  ==================  ==================  ==================
+func            +0.801 ns           +0.801 ns           +0.266 ns           +0.266 ns
+shift           +1.461 ns           +1.461 ns           +0.226 ns           +0.226 ns
+=====  ==================  ==================  ==================  ==================
+
+These slacks differ from sign-off's (+0.824 ns and +1.489 ns for setup),
+which come from parasitics that sign-off extracts itself. Sign-off's figures
+are the ones that judge the block.
+
+
+7 Test
+======
+
+Every flip-flop is a scan flip-flop, in eight chains stitched by placement
+in lanes that run east and west in turn, so that each chain starts and ends
+at the west edge. Chain 7 holds the pclk domain and chains 0 to 6 the core
+domain, so no chain crosses a domain. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]`` without inversion. The chains are listed below with their
+ends (``make scan-chains``).
+
+=====  ==========  ==================================================  ==================================================
+Chain  Registers   First register (next to scan_in)                    Last register (drives scan_out)
+=====  ==========  ==================================================  ==================================================
+0           1807   u_datapath.u_ctx_pipe.read_image[69]$_DFF_P_        u_datapath.u_ctx_pipe.read_image[114]$_DFF_P_
+1           1808   u_datapath.u_ctx_pipe.read_image[88]$_DFF_P_        u_datapath.u_ctx_pipe.read_image[64]$_DFF_P_
+2           1808   u_datapath.u_ctx_pipe.read_image[92]$_DFF_P_        u_datapath.u_ctx_pipe.read_image[85]$_DFF_P_
+3           1808   u_regs.g_counter[7].value[24]$_DFFE_PP0P_           u_datapath.u_ctx_pipe.read_image[39]$_DFF_P_
+4           1808   u_regs.g_counter[9].value[28]$_DFFE_PP0P_           u_regs.g_counter[7].value[28]$_DFFE_PP0P_
+5           1808   u_regs.u_request_sync.meta$_DFF_PP0_                u_regs.g_counter[9].value[27]$_DFFE_PP0P_
+6           1808   u_datapath.u_parser.lkp_label[23]$_DFFE_PP_         u_regs.u_request_sync.q$_DFF_PP0_
+7            133   u_apb.data_q[25]$_DFF_P_                            u_apb.fresh$_DFFE_PP1P_
+=====  ==========  ==================================================  ==================================================
+
+The full order of each chain is that of the final netlist, in which each
+register's scan input is driven by the one before it. Scan shift follows
+this protocol:
+
+1. ``core_rst_n`` and ``preset_n`` are held high (inactive) throughout test.
+2. ``test_mode`` is set to 1. It bypasses both reset synchronizers, so the
+   reset pins then reach the flip-flops directly.
+3. ``scan_en`` is set to 1, which selects the scan input of every flip-flop
+   and opens every clock gate (``sg13g2_slgcp_1``, scan enable pin).
+4. Both clocks shift at 20 MHz or less. One load of the longest chain takes
+   1,808 cycles, 90.4 us at 20 MHz.
+5. To leave test, ``scan_en`` and then ``test_mode`` return to 0, and both
+   domains are reset as in section 4 before functional use.
+
+All eight chains shift a pattern through in simulation on the final
+netlist. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 has no
+constraints of its own and was not timed.
+
+
+8 Spare cells
+=============
+
+The spare cells that the layout places are the instances named ``spare_*``
+in the final netlist and DEF, each with its inputs tied and its output open.
+
+
+9 Fill and density
+==================
+
+The GDS holds filler cells in every free site but no metal fill, so the
+kit's density rules were not run at sign-off. The block's metal density,
+measured on the final GDS against the kit's rules, is listed below
+(``make density``). The global rules hold for the whole chip, and the window
+rules for every window of 800 um by 800 um, stepped by 400 um.
+
+=========  ========  ===========  ============  ===========  ================  ======
+Layer      Global    Rule bounds  Window min    Window max   Window bounds     State
+=========  ========  ===========  ============  ===========  ================  ======
+Metal1        26.2%  35% to 60%          22.8%        28.7%  25% to 75%        missed
+Metal2        14.9%  35% to 60%           6.7%        16.4%  25% to 75%        missed
+Metal3        17.7%  35% to 60%           7.3%        21.0%  25% to 75%        missed
+Metal4        15.4%  35% to 60%           5.3%        16.3%  25% to 75%        missed
+Metal5        25.4%  35% to 60%          14.1%        27.3%  25% to 75%        missed
+TopMetal1      8.5%  25% to 70%              -            -  -                 missed
+TopMetal2      0.0%  25% to 70%              -            -  -                 missed
+=========  ========  ===========  ============  ===========  ================  ======
+
+Every window over the block misses the kit's minimum on Metal2 to Metal4,
+and some windows miss it on Metal1 and Metal5, so the chip must add fill
+inside the block's outline. The abstract obstructs
+Metal1 to TopMetal1 over the whole outline, so a fill step that works from
+the chip's DEF and the abstract leaves the outline empty on those layers.
+The fill over the block must therefore be generated on the merged chip GDS,
+with the block's own shapes in view, keeping the kit's fill spacing to them,
+and the density rules run on that GDS. TopMetal2 over the block belongs to
+the chip and is filled with the rest of the chip. Fill inside the block
+changes its parasitics slightly, and the block was timed without it.
+
+
+10 Figures and what was not checked
+===================================
+
+The figures of these notes are printed, in the form given, by the commands
+below, run in this order on a clean checkout. ``make views`` needs the
+layout of ``make gds`` and runs sign-off's power and IR groups.
+
+==================================  ===========================================
+Command                             Tables
+==================================  ===========================================
+``make gds``                        (layout and GDS)
+``make views``                      (views, power and IR run, grade report)
+``make check-abstract``             sections 1 and 2.1
+``make power-table``                sections 2.2 and 2.3
+``make check-views``                sections 3 and 6.5
+``make scan-chains``                section 7
+``make density``                    section 9
+==================================  ===========================================
+
+The following were not checked for the hand-off:
+
+* The timing models are compared with the block at one input slew and one
+  load only. The antenna data of the abstract are not compared with the
+  layout.
+* The block was not timed flat inside the chip, and no chip-level timing
+  with the model was run.
+* The IR drop assumes that every TopMetal1 strap is held at the supply. The
+  chip's TopVia2 rows and the drop along the straps between them are the
+  chip's to check.
+* Capture in test mode was not timed (section 7).
+* Metal density was measured but the kit's density rules were not run, and
+  the block was not timed with fill.
+* The views do not yet contain the spare cells of section 8.
