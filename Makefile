@@ -253,8 +253,39 @@ MODEL_SDC  := $(BUILD)/views_sdc/$(notdir $(SDC_FUNC))
 SDC_func   := $(SDC_FUNC)
 SDC_shift  := $(SDC_SHIFT)
 
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+              $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS)/$(DESIGN)_$(corner).lib) \
+              $(VIEWS)/grade/$(DESIGN)_grade.tcl $(VIEWS)/grade_results.txt
+
+views: $(VIEW_FILES)
+
+# GDS, as sign-off judged it
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Grade setup script
+# Derived again from the installed kit, and it must equal the committed
+# constraint file that the layout and sign-off read.
+$(VIEWS)/grade/$(DESIGN)_grade.tcl: grade/derive_grade.py constraints/$(DESIGN)_grade.tcl
+	mkdir -p $(dir $@)
+	$(PYTHON) grade/derive_grade.py --out $(VIEWS)/grade --tcl $@
+	cmp $@ constraints/$(DESIGN)_grade.tcl
+
+# Power and static IR drop at the workload
+# The grade report's DC current check reads the grid currents of this run.
+# IR_DIR may name the 'ir' folder of a whole sign-off run instead.
+POWER_RUN ?= build/signoff/power
+IR_DIR    ?= $(POWER_RUN)/ir
+
+$(POWER_RUN)/ir/VDD.current.csv $(POWER_RUN)/ir/VSS.current.csv &: $(BUILD)/eco.def $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml --only power,ir --out $(POWER_RUN) -j $(THREADS)
+
+# Grade report
+$(VIEWS)/grade_results.txt: $(BUILD)/eco.def $(GRADE_DIR)/clock_ndr.tcl $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
+	$(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --currents $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv \
+	  --out $@ --def $<
 
 # Abstract and netlist
 $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef ;
@@ -291,6 +322,81 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/eco.odb $(MODEL_SDC) $(BUILD)/stamps/views_%
 	  exit $${PIPESTATUS[0]}
 
 # ============================================================================
+# Read-back of the hand-off views
+# ============================================================================
+# Run after 'make views', which this target does not call, so a missing view
+# fails. VIEWS_UNDER_CHECK may name a copy of the views folder. Each corner's
+# timing model is timed in a session of its own with nothing else loaded, and
+# compared with the block timed on the final netlist and that corner's SPEF.
+VIEWS_UNDER_CHECK ?= $(VIEWS)
+CHECK_VIEWS       := build/checks/views
+CHECKED_VIEWS     := $(patsubst $(VIEWS)/%,$(VIEWS_UNDER_CHECK)/%,$(VIEW_FILES))
+VIEW_FIGURES      := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS)/block_$(corner).txt $(CHECK_VIEWS)/model_$(corner).txt) \
+                     $(foreach mode,func shift,$(CHECK_VIEWS)/sdc_$(mode)_committed.txt $(CHECK_VIEWS)/sdc_$(mode)_view.txt)
+
+.PHONY: check-views check-view-files check-abstract FORCE
+
+check-views: check-view-files check-abstract $(VIEW_FIGURES)
+	$(PYTHON) scripts/check_timing_models.py --folder $(CHECK_VIEWS) --corners $(VIEW_CORNERS) --modes func shift
+
+check-view-files:
+	@status=0; \
+	for view in $(CHECKED_VIEWS); do \
+	  test -s $$view || { echo "missing view $$view"; status=1; }; \
+	done; \
+	cmp -s $(VIEWS_UNDER_CHECK)/$(DESIGN).gds $(BUILD)/final.gds || { echo "$(DESIGN).gds differs from the GDS that sign-off reads"; status=1; }; \
+	[ $$status -eq 0 ] && echo "VIEWS PASS $(words $(CHECKED_VIEWS)) views present"; exit $$status
+
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --def $(BUILD)/eco.def
+
+# Block timing at one corner
+$(CHECK_VIEWS)/block_%.txt: $(MODEL_SDC) FORCE
+	@mkdir -p $(CHECK_VIEWS); rm -f $@
+	NETLIST=$(VIEWS_UNDER_CHECK)/$(DESIGN).v STAGE_INPUT_SPEF=$(VIEWS_UNDER_CHECK)/$(DESIGN)_$*.spef \
+	VIEW_CORNER=$* SDC_FILE=$(MODEL_SDC) LIB_FILES="$(LIB_$*)" CHECK_OUTPUT=$@ \
+	  $(PNR_RUN) $(FLOW_LIB)/views_check_block.tcl > $(CHECK_VIEWS)/block_$*.log 2>&1 \
+	  || { tail -20 $(CHECK_VIEWS)/block_$*.log; rm -f $@; exit 1; }
+
+# Constraints of one mode, committed and as written, each read alone on the
+# final netlist and the slow corner's SPEF
+$(CHECK_VIEWS)/sdc_%_committed.txt: FORCE
+	@mkdir -p $(CHECK_VIEWS); rm -f $@
+	NETLIST=$(VIEWS_UNDER_CHECK)/$(DESIGN).v STAGE_INPUT_SPEF=$(VIEWS_UNDER_CHECK)/$(DESIGN)_slow_1p08V_125C.spef \
+	SDC_FILE=$(SDC_$*) VIEW_MODE=$* CHECK_OUTPUT=$@ \
+	  $(PNR_RUN) $(FLOW_LIB)/views_check_sdc.tcl > $(CHECK_VIEWS)/sdc_$*_committed.log 2>&1 \
+	  || { tail -20 $(CHECK_VIEWS)/sdc_$*_committed.log; rm -f $@; exit 1; }
+
+$(CHECK_VIEWS)/sdc_%_view.txt: FORCE
+	@mkdir -p $(CHECK_VIEWS); rm -f $@
+	NETLIST=$(VIEWS_UNDER_CHECK)/$(DESIGN).v STAGE_INPUT_SPEF=$(VIEWS_UNDER_CHECK)/$(DESIGN)_slow_1p08V_125C.spef \
+	SDC_FILE=$(VIEWS_UNDER_CHECK)/$(DESIGN)_$*.sdc VIEW_MODE=$* CHECK_OUTPUT=$@ \
+	  $(PNR_RUN) $(FLOW_LIB)/views_check_sdc.tcl > $(CHECK_VIEWS)/sdc_$*_view.log 2>&1 \
+	  || { tail -20 $(CHECK_VIEWS)/sdc_$*_view.log; rm -f $@; exit 1; }
+
+# Timing model of one corner, alone
+$(CHECK_VIEWS)/model_%.txt: FORCE
+	@mkdir -p $(CHECK_VIEWS); rm -f $@
+	VIEW_LIB=$(VIEWS_UNDER_CHECK)/$(DESIGN)_$*.lib VIEW_NETLIST=$(VIEWS_UNDER_CHECK)/$(DESIGN).v \
+	VIEW_ABSTRACT=$(VIEWS_UNDER_CHECK)/$(DESIGN).lef VIEW_GRADE=$(VIEWS_UNDER_CHECK)/grade/$(DESIGN)_grade.tcl \
+	VIEW_CORNER=$* CHECK_OUTPUT=$@ \
+	  $(PNR_RUN) $(FLOW_LIB)/views_check_model.tcl > $(CHECK_VIEWS)/model_$*.log 2>&1 \
+	  || { tail -20 $(CHECK_VIEWS)/model_$*.log; rm -f $@; exit 1; }
+
+# ============================================================================
+# Metal density of the GDS
+# ============================================================================
+# A measurement for the integration notes. The block carries no fill, so it
+# is expected below the kit's density rules.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+DENSITY_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+
+.PHONY: density scan-chains power-table
+
+density: $(BUILD)/final.gds
+	$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $< --layermap $(PLATFORM_DIR)/sg13g2.map --rules $(DENSITY_RULES)
+
+# ============================================================================
 # Pictures and checks
 # ============================================================================
 PICTURE_DEF ?= $(BUILD)/4_placed.def
@@ -310,6 +416,14 @@ doc/images/$(DESIGN)_routed.png: $(BUILD)/final.def $(FLOW_LIB)/picture.tcl flow
 	  openroad -no_init -no_splash -exit $(FLOW_LIB)/picture.tcl
 	$(PYTHON) flow/shrink_png.py $(BUILD)/picture_routed.png $@
 	@test $$(stat -c %s $@) -lt 300000 || { echo "picture over 300 KB"; exit 1; }
+
+# Power and IR drop of the views' sign-off run, for the integration notes
+power-table: $(POWER_RUN)/ir/VDD.current.csv
+	$(PYTHON) scripts/power_table.py --report $(POWER_RUN)/report.json
+
+# Scan chains of the final netlist, for the integration notes
+scan-chains: $(VIEWS)/$(DESIGN).v
+	$(PYTHON) scripts/scan_chains.py --netlist $<
 
 check-trunks: $(BUILD)/eco.def
 	$(PYTHON) scripts/check_clock_trunks.py --def $< --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
