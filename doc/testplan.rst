@@ -109,6 +109,10 @@ Where an outcome could depend on timing, the case is built so that it cannot:
 * Cells are only counted as free after the sink has been ready and the
   egress stream has drained, or when an estimate with the fastest ingress and a
   slow egress keeps the store below 110 cells.
+* The model frees the cells of a packet as it completes, and the design as
+  egress reads them. A start or full PPDU that would get its cells only if
+  egress had already freed those of the packets before it is therefore sent
+  only after the egress stream has drained.
 * A ring is only filled while nothing pops it. With pops running, the run
   fails if any ring reaches 13 entries.
 * Age periods of 1,200 to 3,000 cycles are far above the 512-cycle pass, and
@@ -162,7 +166,8 @@ errors            lost start, continuation and end, CRC and sequence errors, len
 store_full        store fully reserved, loss with the store full, completion queue of 128
                   behind a held sink, long packet with short ones completing behind it,
                   both ready inputs toggling at random, a cell taken from a chain in the
-                  cycle it is aborted, chains of interleaved packets, returns after misses
+                  cycle it is aborted, chains of interleaved packets, returns after misses,
+                  reservations left open until the store is full under a random sink
 rings             pop of a reserved ring, ring full with packets in flight, response side held
                   low, every ring, empty pops, ``dsc_nonempty``, pops racing commits
 aging             expiry of a quiet context, survival of a touched one, ticks inside long
@@ -293,6 +298,11 @@ store_full 8   ten label misses in a row (full PPDUs and fragmented packets), th
 store_full 9   three rounds of four packets holding 20 cells each, all restarted back to back
                (ABORT_RESTART), so that three chains queue behind the one being returned,
                then 128 cells reserved exactly and one more full PPDU is a NOCELL drop
+store_full 10  120 bursts of 3 to 14 labelled starts of short packets, in half of them each
+               start followed by the end of the next context, so that those ends are DROP_IDLE
+               and reservations stay open until the store is full: about 270 NOCELL drops,
+               restarts of open contexts and their LENGTH and CHECK drops, with the sink ready
+               in 60% of cycles and ``dsc_rsp_ready`` in 50%
 rings 1        packet for ring 3 reserved behind a held sink: two pops return empty and
                ``dsc_nonempty[3]`` stays 0 until its last word is taken
 rings 2        ring 5 at 15, then three packets behind a held sink: one committed, two

@@ -434,6 +434,76 @@ class Occupancy:
         assert model.counters[EVENTS.index("DROP_NOCELL")] == drops
 
 
+def reservation(model, terminal, data):
+    """Cells that a well-formed start or full PPDU asks for, and the cells that its restart gives back."""
+    data = bytes(data)
+    if len(data) < 4 or not data[0] >> 7:
+        return None
+    if data[0] & 0x40:
+        low = data[1] & 7
+        pdu_length = len(data) - 2 - model.head_bytes(low >> 1, low & 1)
+        returned = 0
+    else:
+        total = ((data[2] & 0x7F) << 5) | (data[3] >> 3)
+        trailer = 4 if data[2] >> 7 else 1
+        pdu_length = total - model.head_bytes((data[3] >> 1) & 3, data[3] & 1) - trailer
+        context = model.contexts[(terminal << 3) | (data[1] & 7)]
+        returned = context.cells if context.state == LIVE else 0
+    if pdu_length <= 0:
+        return None
+    return -(-pdu_length // CELL_BYTES), returned
+
+
+def send_drained(case, frames, bubbles, drained):
+    """Sends frames, and lets egress drain first wherever the store is so short that a start or full
+    PPDU would reserve its cells only if egress had already freed those of the packets before it.
+
+    The model frees a packet's cells as it completes, the design only as egress reads them, so such
+    a NOCELL outcome depends on the sink. drained holds the count of packets known to be out."""
+    for terminal, data in frames:
+        asked = reservation(case.model, terminal, data)
+        if asked:
+            need, returned = asked
+            free = case.model.free_cells + returned
+            held = sum(delivery.packet.cells for delivery in case.model.delivered[drained[0]:])
+            if free - held < need <= free:
+                case.cmd(OP_SEND, case.fragments, 0, bubbles)
+                case.settle(20)
+                drained[0] = len(case.model.delivered)
+        case.frame(terminal, data)
+    case.cmd(OP_SEND, case.fragments, 0, bubbles)
+
+
+def starts_to_full(case, bursts):
+    """Bursts of labelled starts of short packets, half of them each followed by the end of the next
+    context in the burst. Those ends meet IDLE contexts, so reservations stay open until the store is
+    full, and later starts are NOCELL drops or restarts."""
+    rng = case.rng
+    rows = sorted(case.loaded)
+    drained = [len(case.model.delivered)]
+    for burst in range(bursts):
+        packets = []
+        for index in rng.sample(range(512), rng.randint(3, 14)):
+            kind, label = rng.choice(case.label_pool)
+            first, last = rng.randint(max(len(label) + 1, 5), 12), rng.randint(5, 14)
+            alpdu = Alpdu(bytes(rng.randrange(256) for _ in range(first + last - len(label) - 4)), label, kind, b"")
+            packets.append([(index >> 3, frame) for frame in fragmented(alpdu, index & 7, [first], True)])
+        starts = [frames[0] for frames in packets]
+        ends = [frames[1] for frames in packets]
+        if rng.random() < 0.5:
+            frames = [frame for pair in zip(starts, ends[1:] + ends[:1]) for frame in pair]
+        else:
+            rng.shuffle(ends)
+            frames = starts + ends
+        send_drained(case, frames, rng.choice([0, 0, 5, 20]), drained)
+        reads = rng.sample(rows, rng.randint(0, 3))
+        for number, row in enumerate(reads):
+            case.apb_read(case.row_address(row), chain=number < len(reads) - 1)
+        if burst % 8 == 7:
+            case.settle()
+            drained[0] = len(case.model.delivered)
+
+
 # -----------------------------------------------------------------------------
 # Run: frag_rate
 # -----------------------------------------------------------------------------
@@ -1043,6 +1113,14 @@ def run_store_full():
     case.send([full_of(1, 33)])
     case.cmd(OP_WAIT_SENT)
     case.cmd(OP_WAIT_CYCLES, 100)
+    case.sink(SINK_HIGH)
+    case.settle()
+    case.check_counters()
+
+    # reservations left open until the store is full, with the sink and the responses ready at random
+    case.note(10)
+    case.sink(SINK_RANDOM, 60, 50)
+    starts_to_full(case, 120)
     case.sink(SINK_HIGH)
     case.settle()
     case.check_counters()
