@@ -794,6 +794,13 @@ given below, or the order is stated to be free. The result rule of section
      - The cell can be taken again at once. The egress read of its last word
        is requested before the release and wins its bank against any later
        write, so it always returns the old data.
+   * - Start or full PPDU and egress freeing cells
+     - The reservation counts only the cells that egress has freed by the
+       time the PPDU is parsed. A packet waiting for egress or on the egress
+       stream still holds its cells, so when too few are left the outcome
+       (cells reserved or NOCELL) depends on how far egress has got, which
+       ``m_axis_tready`` sets (order free). The hold of section 1.2 waits for
+       end PPDUs and completed packets in progress, but not for egress.
    * - Descriptor commit and pop of the same ring
      - A pop accepted two or more cycles after the last-word handshake of the
        packet sees its descriptor. A pop accepted in the same or the next
