@@ -121,15 +121,59 @@ reset. Synthesis estimated
 the clock met by 0.01 ns with six slots against 0.05 ns with seven, so the
 change needs its own timing closure.
 
-5 Not checked
-=============
+5 First stress version
+======================
 
 A first version of the stress run paired starts with the ends of other
 contexts. It left reservations open until 59 starts were dropped for a full
-store, and failed the testbench's data check in two of eight seeds. The
-reference model frees a cell as soon as its packet is taken, without the
-egress timing, which may explain it, but the cause was not traced. The
-committed run keeps every start with its own end.
+store, and failed the testbench's data check in two of eight seeds. The cause
+is egress timing, and the design is right. The model frees a packet's cells
+as the packet completes and the design as egress reads them, so under the
+random sink a start that the model gave the store's last free cell found it
+still held on the egress stream and was a NOCELL drop, an outcome that the
+interface specification leaves to egress timing (section 9). The committed
+run keeps every start with its own end.
+
+That version was not kept, so it was rebuilt in a scratch copy of the
+generator: half of the bursts send each start followed by the end of the next
+context in the burst, and those ends meet IDLE contexts. The rebuild drops
+188 to 343 starts for a full store and fails in all eight seeds, each at its
+first mismatch in the same way. A probe bound into the context pipeline of a
+scratch Verilator build printed the free count at each start. The table below
+gives it for the start of the packet that the testbench expected at the first
+mismatch, with the testbench's core_clk cycle of the start's header phase.
+
+======  ===========  =======  =======  ===========  ============
+Seed    Expected     Context  Cycle    Model free   Design free
+        packet
+======  ===========  =======  =======  ===========  ============
+1       171          358      4495     1            0
+2       196          102      4536     1            0
+3       129          404      3779     1            0
+4       210          43       4827     1            0
+5       138          27       3935     1            0
+6       334          52       6167     1            0
+7       138          65       3874     1            0
+8       391          167      6954     1            0
+======  ===========  =======  =======  ===========  ============
+
+In seed 5 packet 136, completed before that start, was still leaving on the
+egress stream, and the next cell that egress freed (cell 93) came two cycles
+after the start was dropped. The testbench then received packet 139 in the
+place of packet 138. In seed 7 the design, one cell ahead once egress had
+caught up, reserved a start that the model had dropped and whose end had
+already been sent, so it dropped the next expected packet as well, and the
+run stalled waiting for it.
+
+The pairing is now case 10 of ``store_full``. Its generator lets egress drain
+before any start or full PPDU whose outcome would depend on it, which is the
+rule of the test plan (section 2.3). Run alone with the eight seeds of the
+rebuild and its setup, the case passes in all of them, and in three of them
+again with other seeds of the random sink.
+
+
+6 Not checked
+=============
 
 The slot model checks the number of busy slots only. That a read finds the
 newest image of its context among the slots and the write-back is checked by
