@@ -171,9 +171,27 @@ rule of the test plan (section 2.3). Run alone with the eight seeds of the
 rebuild and its setup, the case passes in all of them, and in three of them
 again with other seeds of the random sink.
 
+The sign-off groups ``design``, ``bench`` and ``coverage`` pass with the case
+at commit 34db46b, as before it. The case adds less than a second of
+simulation and no coverage, as listed below.
+
+==========================  ==============  ==============
+Item                        Before case 10  With case 10
+==========================  ==============  ==============
+Bench runs passed           12 of 12        12 of 12
+store_full fragments        890             3,060
+store_full packets          528             990
+store_full NOCELL drops     6               275
+Lines covered               99.12%          99.12%
+Branches covered            98.98%          98.98%
+==========================  ==============  ==============
+
 
 6 Not checked
 =============
+
+Case 10 of ``store_full`` was not run in the slot monitor, at gate level or
+against the mutants.
 
 The slot model checks the number of busy slots only. That a read finds the
 newest image of its context among the slots and the write-back is checked by
