@@ -186,12 +186,15 @@ Lines covered               99.12%          99.12%
 Branches covered            98.98%          98.98%
 ==========================  ==============  ==============
 
+In the slot monitor ``store_full`` now reaches five busy slots and slot 5,
+against four and slot 3 before, and never slot 6.
+
 
 6 Not checked
 =============
 
-Case 10 of ``store_full`` was not run in the slot monitor, at gate level or
-against the mutants.
+Case 10 of ``store_full`` was not run at gate level or against the
+mutants.
 
 The slot model checks the number of busy slots only. That a read finds the
 newest image of its context among the slots and the write-back is checked by
