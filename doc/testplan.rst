@@ -514,23 +514,16 @@ The following are not checked:
   low.
 * Core accesses that end in fewer wait states than their bound, so a change
   that only removes wait states from them passes.
-* The seventh slot of the context pipeline. A slot can be taken again at the
-  earliest 12 cycles after it was taken (after a labelled two-word start), and
-  fragments enter at most every two cycles, so no more than six slots are ever
-  busy.
+* The seventh slot of the context pipeline. The slot model of the context
+  pipeline finds at most five slots busy in any cycle over every legal input,
+  and the slot monitor (``make check-slots``) sees five at most in every run,
+  so slot 6 is never taken.
 
 
 8 Misses
 ========
 
-The cases below fail on the design and stay in the runs, listed in
-``signoff/pending``.
-
-=============  ==================================================================================
-Case           Miss
-=============  ==================================================================================
-errors 15      After the empty sequence packet on a context never numbered, the next packet,
-               numbered 0x37, is a CHECK drop instead of being delivered, so the run ends at
-               its first mismatch. The design takes the context's last stored byte as the
-               received number when no ALPDU byte came.
-=============  ==================================================================================
+No case fails on the design. Case ``errors`` 15 failed until the sequence
+end was gated by a nonzero received length: after an empty sequence packet on
+a context never numbered, the next packet was a CHECK drop, because the
+design took the context's last stored byte as the received number.
