@@ -51,11 +51,14 @@ proc branch_parent {net} {
   return NULL
 }
 
-estimate_parasitics -placement
+set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
+}
+estimate_parasitics -placement
+foreach inst $macros {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
@@ -81,6 +84,16 @@ foreach inst [$block getInsts] {
     set before [get_property [get_pins $name] arrival_max_rise]
     $iterm disconnect
     $iterm connect $target
+
+    # The tree gives each SRAM clock pin a leaf buffer of its own, which the
+    # move leaves without a load. It goes, with its net.
+    set leaf [net_driver $net]
+    if {[net_fanout $net] == 0 && $leaf ne "NULL"} {
+      set leaf_name [[$leaf getInst] getName]
+      odb::dbInst_destroy [$leaf getInst]
+      odb::dbNet_destroy $net
+      utl::info FLW 23 "leaf buffer $leaf_name of $name removed"
+    }
     estimate_parasitics -placement
     set after [get_property [get_pins $name] arrival_max_rise]
     utl::info FLW 21 [format "%s moved up %d level(s) to %s, arrival %.3f to %.3f ns" \
