@@ -33,9 +33,13 @@ foreach port {core_clk pclk} {
 
 # Early SRAM clocks
 # The tree balances the SRAM clock pins with the registers. Each pin is moved
-# up its own branch, past buffers only, to the first net with room for one
-# more load, so the SRAM launches its read data about a buffer earlier than
-# its capture flip-flops.
+# up its own branch, past buffers only, to the second net with room for one
+# more load, so that the SRAM launches its read data about a buffer ahead of
+# its capture flip-flops. One level is not enough, because the wire estimates
+# here make the capture branch slower than it is once the trunks are routed:
+# port B of u_dsc_ram, one level up, arrived 0.14 ns after its capture
+# flip-flops on extracted wires. A port without read loads (port A of the
+# two-port SRAM only writes) moves one level.
 set climb_limit 3
 
 proc branch_parent {net} {
@@ -51,6 +55,16 @@ proc branch_parent {net} {
   return NULL
 }
 
+proc read_loads {inst port} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[string match "${port}_DOUT*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      incr loads [net_fanout [$iterm getNet]]
+    }
+  }
+  return $loads
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -64,19 +78,23 @@ foreach inst $macros {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set port [lindex [split [[$iterm getMTerm] getName] _] 0]
+    set levels [expr {[read_loads $inst $port] > 0 ? 2 : 1}]
     set target NULL
+    set found 0
     set parent $net
-    for {set level 0} {$level < $climb_limit} {incr level} {
+    for {set level 1} {$level <= $climb_limit && $found < $levels} {incr level} {
       set parent [branch_parent $parent]
       if {$parent eq "NULL"} {
         break
       }
       if {[net_fanout $parent] < $leaf_fanout} {
         set target $parent
-        break
+        set target_level $level
+        incr found
       }
     }
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
     if {$target eq "NULL"} {
       utl::warn FLW 20 "no net with room on the branch of $name"
       continue
@@ -97,6 +115,6 @@ foreach inst $macros {
     estimate_parasitics -placement
     set after [get_property [get_pins $name] arrival_max_rise]
     utl::info FLW 21 [format "%s moved up %d level(s) to %s, arrival %.3f to %.3f ns" \
-      $name [expr {$level + 1}] [$target getName] $before $after]
+      $name $target_level [$target getName] $before $after]
   }
 }
