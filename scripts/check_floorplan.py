@@ -8,6 +8,8 @@ import argparse
 import re
 import sys
 
+SPARE_PREFIX = "spare_"
+
 # ============================================================================
 # Readers
 # ============================================================================
@@ -339,8 +341,11 @@ def check_scan(layout, lef, settings, findings):
             elif master and master["pins"].get(pin) == "OUTPUT":
                 driver[name] = (instance, pin)
 
-    plain = [name for name, c in components.items() if c["master"] in plain_masters]
-    findings.check("scan", not plain, "every flop is a scan flop"
+    # Spare flip-flops stay plain and off the chains, with every input tied
+    spares = {name for name, c in components.items()
+              if name.startswith(SPARE_PREFIX) and c["master"] in plain_masters}
+    plain = [name for name, c in components.items() if c["master"] in plain_masters and name not in spares]
+    findings.check("scan", not plain, "every flop is a scan flop, spares aside"
                    + (f"; {len(plain)} plain, such as {plain[0]}" if plain else ""))
     flops = {name for name, c in components.items() if c["master"] in scan_masters}
 
@@ -444,6 +449,15 @@ def check_scan(layout, lef, settings, findings):
                    f"{sum(len(c) for c in expected.values())} chains cover {len(seen)} of {len(flops)} scan flops"
                    + (f"; {'; '.join(faults[:4])}" if faults else "")
                    + (f"; {len(left)} flops in no chain" if left else ""))
+
+    untied = []
+    for spare in sorted(spares):
+        for pin in ("D", "CLK", "RESET_B"):
+            source = driver.get(net_of.get((spare, pin)))
+            if source is None or "tie" not in components.get(source[0], {}).get("master", ""):
+                untied.append(f"{spare}/{pin}")
+    findings.check("spares", not untied, f"{len(spares)} spare flip-flops, off the chains, inputs on tie cells"
+                   + (f"; {len(untied)} pins not tied, such as {untied[0]}" if untied else ""))
 
     enable = nets.get("scan_en", {"terms": []})["terms"]
     direct = [t for t in enable if t[0] != "PIN"]

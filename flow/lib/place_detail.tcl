@@ -7,6 +7,11 @@ source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/reports.tcl
 source $::env(BLOCK_DIR)/place.tcl
 
+# Spare cells
+# They join after the chains are stitched, so no chain takes their flip-flops,
+# and before the first legalization.
+source $::env(BLOCK_DIR)/spares.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

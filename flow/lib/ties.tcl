@@ -4,13 +4,14 @@
 
 # Buffers and inverters that carry a tie cell's value are removed, and each
 # pin they fed is put back on its tie cell, which then gets one copy for
-# each load next to it.
+# each load next to it. Tie cells under dont_touch feed spare cells and are
+# left whole, or their inverters would be taken for carriers.
 proc localize_tie_nets {} {
   set block [ord::get_db_block]
   set carriers {}
   set moves {}
   foreach tie [$block getInsts] {
-    if {[[$tie getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    if {[[$tie getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} || [$tie isDoNotTouch]} {
       continue
     }
     set output NULL
