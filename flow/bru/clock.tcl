@@ -118,3 +118,18 @@ foreach inst $macros {
       $name $target_level [$target getName] $before $after]
   }
 }
+
+# Room beside the tree's buffers
+# The router narrows a trunk to the default width where it cannot keep the
+# rule's spacing near a pin. Two free sites on each side of every buffer that
+# drives a clock net give the trunk room to reach its pins at full width.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend tree_buffers [$inst getName]
+    }
+  }
+}
+set_placement_padding -instances [get_cells $tree_buffers] -left 2 -right 2
+utl::info FLW 24 "[llength $tree_buffers] clock tree cells padded"
