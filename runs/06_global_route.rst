@@ -3,7 +3,7 @@
 .. =============================================================================
 
 ###########################################
-Runs 5 to 5d: global route overflow trials
+Runs 5 to 5e: global route overflow trials
 ###########################################
 
 1 Starting point
@@ -65,10 +65,47 @@ With the leaves on Metal5, two queue trunks run on neighbouring Metal5 tracks
 track by a wrong-way jog at single width. Rerouting that net alone on the
 routed database gave the same jog.
 
+Run 5e took up the two causes together on the layout of commit cde7dfa.
+It kept the padding of run 5 and moved only the completion queue's clock
+leaves off Metal2 (637 leaf nets whose sinks all lie in ``u_egress.u_queue``
+on Metal3 to Metal5), while every other leaf stayed on Metal2 to Metal5. In
+run 5b every leaf of the block had been moved up beside the trunks when two
+queue trunks met on neighbouring Metal5 tracks, so run 5e moved only the
+leaves that cross the crowded edge. The result at global route is listed
+below beside runs 4 and 5.
+
+=====  ==========================================  ========  ================  ==============
+Run    Change from run 4                           Overflow  Tightest area     WNS at groute
+=====  ==========================================  ========  ================  ==============
+4      none                                        6 tracks  86%               +0.838
+5      padding of a22oi_1 and nand4_1              1 track   n/r               n/r
+5e     run 5, queue leaves on Metal3 to Metal5     1 track   77%               +0.854
+=====  ==========================================  ========  ================  ==============
+
+.. code-block:: text
+
+   [INFO FLW-0032] 637 queue leaf nets
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (3081.6, 676.8) (3110.4, 705.6) um: 77% of what detailed routing can fill
+
+The queue leaves left the crowded edge. Detailed routing ended with 0
+violations, and the trunk check passed on the routed DEF (687 trunk nets on
+Metal4 and Metal5 at 0.40 um, the 3.8 um that the router narrowed all at
+pins). One horizontal
+edge at (3110.4, 655.2) um stayed one track over. It is crossed by the
+core_clk trunk ``clknet_1_0_0_core_clk`` and by egress and datapath signal
+nets, so the overflow moved from the queue's leaves to a trunk that must
+keep its rule. Setup after routing was +0.853 ns and hold +0.100 ns, 0.027 ns
+of setup below the layout it would replace, as in run 5. Run 5e was routed
+but not taken through the hold ECO or sign-off.
+
 3 Decision
 ==========
 
 The layout stays that of run 4. Padding alone (run 5) leaves one edge one
 track over with free tracks, costs 0.03 ns of setup slack, changes no sign-off
-result, and would need a new whole sign-off run. The zero of run 5b costs the clock trunk grade. The
-overflow of run 4 stays listed as open in the README.
+result, and would need a new whole sign-off run. The zero of run 5b costs the clock trunk grade. Run 5e
+keeps the grade but ends at the same single track as run 5, now on a trunk's
+edge, for the same loss of setup slack, so it is not kept either. The
+overflow stays listed as open in the README, with runs 5 to 5e as its
+attempts.
