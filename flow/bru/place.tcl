@@ -35,3 +35,9 @@ foreach clock {core_clk pclk} {
 
 # Density
 set place_density 0.60
+
+# Pin-dense cells
+# The wide read multiplexers are built of AND-OR-invert and four-input NAND
+# cells whose pins crowd Metal2 where many abut. One site on each side gives
+# their pins room.
+set_placement_padding -masters {sg13g2_a22oi_1 sg13g2_nand4_1} -left 1 -right 1
