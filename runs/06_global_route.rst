@@ -2,9 +2,9 @@
 .. 06_global_route.rst : global route overflow trials on the ECO layout
 .. =============================================================================
 
-###########################################
-Runs 5 to 5e: global route overflow trials
-###########################################
+##################################################
+Runs 5 to 5e and 8d: global route overflow trials
+##################################################
 
 1 Starting point
 ================
@@ -99,6 +99,23 @@ keep its rule. Setup after routing was +0.853 ns and hold +0.100 ns, 0.027 ns
 of setup below the layout it would replace, as in run 5. Run 5e was routed
 but not taken through the hold ECO or sign-off.
 
+Run 8d made the same change on the layout of run 8c, which carries the
+spare cells and hangs each SRAM read port's clock pin two buffers up its
+branch (see :doc:`08_layout_fixes`). That layout had ended 10 tracks over
+the derated capacity, with 0.165 ns more setup slack than run 4, so the
+padding's cost could be borne there.
+
+.. code-block:: text
+
+   [INFO FLW-0030] 672 clock trunk nets, 1178 leaf nets, 631 queue leaf nets
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (3081.6, 662.4) (3110.4, 691.2) um: 81% of what detailed routing can fill
+
+The overflow fell from 10 to 2 tracks. Both edges lie among context file
+and completion queue signals, one of them crossed by a queue trunk and a
+queue leaf. Setup went from +1.045 ns to +1.028 ns, hold stayed at
++0.100 ns, the router ended with 0 violations, and the trunk check passed.
+
 3 Decision
 ==========
 
@@ -106,6 +123,8 @@ The layout stays that of run 4. Padding alone (run 5) leaves one edge one
 track over with free tracks, costs 0.03 ns of setup slack, changes no sign-off
 result, and would need a new whole sign-off run. The zero of run 5b costs the clock trunk grade. Run 5e
 keeps the grade but ends at the same single track as run 5, now on a trunk's
-edge, for the same loss of setup slack, so it is not kept either. The
-overflow stays listed as open in the README, with runs 5 to 5e as its
-attempts.
+edge, for the same loss of setup slack, so it was not kept on that layout.
+On the layout of run 8c the same change holds slack, hold and the trunk
+grade and takes the overflow from 10 to 2 tracks, so it is kept there
+(run 8d). The overflow does not reach 0 and stays listed as open, with
+runs 5 to 5e and 8d as its attempts.
