@@ -189,10 +189,11 @@ model is therefore an estimate on every path through an SRAM.
 -----------
 
 ``bru.v`` is written without supply connections and serves simulation and
-timing. It contains 69,134 instances, among them the 12,788 scan flip-flops
+timing. It contains 68,633 instances, among them the 12,788 scan flip-flops
 of the eight chains, the eight SRAM macros, the six delay cells of the hold
-ECO and the four antenna diodes. The 153,009 filler cells have no pins and
-are left out. A netlist for LVS at the chip must add the VDD and VSS ports.
+ECO, two antenna diodes and the 768 cells of the spare groups (section
+7.1). The 163,398 filler cells have no pins and are left out. A netlist for
+LVS at the chip must add the VDD and VSS ports.
 
 6.2 Parasitics
 --------------
@@ -204,10 +205,8 @@ and 0.88 at rc min. This is the spread of the kit's max and min rule sets,
 and sign-off applies the same factors. Resistance is the same at every
 corner.
 
-Each file holds 69,710 nets. The other 41 nets of the netlist have a driver
-and no load, and so no wire. They are the 32 read outputs of port A of
-``u_dsc_ram``, which only writes, and the outputs of nine clock leaf buffers
-that were left without a load.
+Each file holds 68,580 nets. The 32 read outputs of port A of
+``u_dsc_ram`` have a driver and no load, and so no wire (section 7.2).
 
 6.3 Timing models
 -----------------
@@ -220,7 +219,7 @@ times its own drivers.
 
 The arcs contain the block's clock trees, the derates and the corner's
 parasitics. The clock uncertainty is not in the arcs and counts only in the
-minimum period of each clock (7.894 ns for core_clk at the slow corner,
+minimum period of each clock (7.675 ns for core_clk at the slow corner,
 which is the period less the worst internal slack). The top must therefore
 apply its own uncertainty to the paths through the block's pins, and must
 leave the block out of its own derates, which the arcs already carry. Each
@@ -236,11 +235,12 @@ clock-to-output arc is written twice, with the early delays in the group
 that has an ``sdf_cond``, so a timer takes the early group for hold and the
 late group for setup.
 
-The arcs below were read from each model in OpenSTA at an input slew of
-0.1 ns and a load of 20 fF. The clocks were propagated for the first three
-columns, so that the insertion delay counts, and ideal for the last, which
-the timer then reports as the macro clock tree delay. Every figure is
-smaller at the fast corner than at the slow one.
+The table below was read on the layout of run 4, before the spare cells
+were added, and was not read again since. Its arcs were read from each model
+in OpenSTA at an input slew of 0.1 ns and a load of 20 fF. The clocks were
+propagated for the first three columns, so that the insertion delay counts,
+and ideal for the last, which the timer then reports as the macro clock tree
+delay. Every figure is smaller at the fast corner than at the slow one.
 
 ================  =================  ==============  =============  ==================
 Corner            core_clk to        s_axis_tvalid   s_axis_tvalid  core_clk tree,
@@ -266,8 +266,73 @@ exceptions are given in the committed files only.
 
 The port delays count from the clock pin of one register near the mean
 insertion delay of each tree. These are
-``u_egress.u_queue.g_entry[57].value[12]$_DFF_P_`` for core_clk and
-``u_apb.prdata[29]$_DFFE_PP0P_`` for pclk. Read alone with the netlist and
+``u_rings.committed[11][4]$_DFF_PP0_`` for core_clk and
+``u_apb.data_q[23]$_DFF_P_`` for pclk. Read alone with the netlist and
 the slow corner's SPEF in OpenSTA, ``bru_func.sdc`` gave a worst setup slack
-of +0.802 ns and a worst hold slack of +0.266 ns, and ``bru_shift.sdc`` gave
-+1.462 ns and +0.226 ns.
+of +1.026 ns and a worst hold slack of +0.278 ns, and ``bru_shift.sdc`` gave
++2.749 ns and +0.227 ns.
+
+
+7 Spare cells and unused outputs
+================================
+
+7.1 Spare cells
+---------------
+
+The block carries spare cells for metal-only changes after hand-off. They
+are placed in groups with the other cells, before the first legalization,
+and each group holds the cells listed below.
+
+==============  ==================  ==========================================
+Cell            Instance            Inputs
+==============  ==================  ==========================================
+Inverter        ``spare_N_inv``     ``A`` tied low
+NAND2           ``spare_N_nand2``   ``A``, ``B`` tied low
+NOR2            ``spare_N_nor2``    ``A``, ``B`` tied low
+MUX2            ``spare_N_mux2``    ``A0``, ``A1``, ``S`` tied low
+Flip-flop       ``spare_N_dff``     ``D``, ``CLK``, ``RESET_B`` tied low
+Tie cell        ``spare_N_tie``     drives the net ``spare_N_low``
+==============  ==================  ==========================================
+
+The masters are ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_dfrbp_1`` and ``sg13g2_tielo``, and ``N`` runs
+from 0 to 127. The 128 groups hold 640 spare cells, 1% of the cells before
+repair, and 128 tie cells. Every output is left open. The flip-flops are
+plain and belong to no scan chain, and with their clock pins tied they
+belong to no clock tree either. The gates and tie cells are under
+dont_touch in the layout database.
+
+The groups stand on a square lattice of 141 um laid over the logic band
+between the SRAM rows and over the I/O channel, both found from the placed
+macros and their 40 um halos. Each group is placed in one row, and
+legalization spreads its cells over at most 25.4 um by 15.1 um. The groups
+by region are listed below.
+
+=======================================  ======
+Region                                   Groups
+=======================================  ======
+Band, context section (x < 1517.7 um)    44
+I/O channel, north of the band           4
+I/O channel, within the band             8
+I/O channel, south of the band           4
+Band, bank section                       45
+Band, east of the banks (x > 3476 um)    23
+=======================================  ======
+
+A change that uses a spare cell cuts its inputs from the tie net on the
+metal layers and connects them anew. The reset pin of a spare flip-flop is
+tied low, which holds the cell in reset, and must be connected as well.
+
+7.2 Unused outputs
+------------------
+
+The outputs below are left unloaded by design. All other driven nets of the
+block have a load.
+
+=====================================  ======  =============================================
+Output                                 Count   Reason
+=====================================  ======  =============================================
+``u_dsc_ram.u_macro/A_DOUT[31:0]``     32      port A of the descriptor ring SRAM only writes
+Outputs of the spare cells             768     spare cells (section 7.1), no net
+=====================================  ======  =============================================
+
