@@ -36,8 +36,8 @@ foreach port {core_clk pclk} {
 # up its own branch, past buffers only, to the second net with room for one
 # more load, so that the SRAM launches its read data about a buffer ahead of
 # its capture flip-flops. One level is not enough, because the wire estimates
-# here make the capture branch slower than it is once the trunks are routed:
-# port B of u_dsc_ram, one level up, arrived 0.14 ns after its capture
+# here make the capture branch slower than it is once the trunks are routed.
+# Port B of u_dsc_ram, one level up, arrived 0.14 ns after its capture
 # flip-flops on extracted wires. A port without read loads (port A of the
 # two-port SRAM only writes) moves one level.
 set climb_limit 3
@@ -121,8 +121,8 @@ foreach inst $macros {
 
 # Room beside the tree's buffers
 # The router narrows a trunk to the default width where it cannot keep the
-# rule's spacing near a pin. Two free sites on each side of every buffer that
-# drives a clock net give the trunk room to reach its pins at full width.
+# rule's spacing near a pin. Two free sites on each side of every cell that
+# drives a clock net leave the trunks more room near those pins.
 set tree_buffers {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
