@@ -143,7 +143,14 @@ slack, electrical, clocks                       pass: setup +1.031 ns (func, slo
 placement, routing, antenna, structure, equiv   pass: placement 3 of 3, routing 6 of 6,
                                                 antenna 1 of 1, structure 6 of 6, equivalence
                                                 6 of 6
+power, ir                                       pass: 56.93 mW, static IR drop 0.058% of the
+                                                supply on the worse rail
 ==============================================  ==============================================
+
+Both grade results passed on run 8d (``make grade-report`` on the current
+files of the power and IR groups). The worst grid segment carries 21.0% of
+the halved DC limit (Metal1, 18.1% in run S5), the worst pin stub 45.4%
+(43.9%), and every clock trunk lies on Metal4 and Metal5 at 0.40 um.
 
 The structure and equivalence checks passed with the spare cells in, and
 the configuration needed no entry for them. The spare cells' outputs are
@@ -155,8 +162,8 @@ through all eight chains (12,788 flip-flops).
 
 The overflow of 2 tracks lies on edges that still have free tracks and
 stays listed as open with the trials of :doc:`06_global_route`. The whole
-sign-off run (DRC, LVS, IR drop, power, gate-level simulation, crossings,
-grade report) was not repeated on run 8d, and the arcs listed in the
+sign-off run (DRC, LVS, gate-level simulation, crossings, the bench groups)
+was not repeated on run 8d, and the arcs listed in the
 integration notes (section 6.3) were not read again on it. Runs 8 to 8d used
 six layout threads, where the Makefile's default is eight, and the layout
 was not built at eight threads.
