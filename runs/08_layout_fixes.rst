@@ -130,7 +130,8 @@ run 8), and the die is unchanged at 4251.84 um by 1077.30 um.
 
 On run 8d, ``make check-trunks``, the floorplan and scan check on the ECO
 DEF (spare flip-flops off the chains, inputs tied), ``make ci-floorplan``,
-``make ci-utilization`` and ``make ci-scan`` passed. The sign-off groups run
+``make ci-utilization``, ``make ci-scan``, ``make ci-equiv`` and
+``make ci-early`` passed. The sign-off groups run
 on it are listed below.
 
 ==============================================  ==============================================
