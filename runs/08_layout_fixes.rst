@@ -37,13 +37,13 @@ on ``u_dsc_ram``) a leaf buffer of its own. The clock stage then moves each
 pin up its branch, and the buffer it leaves drives nothing. The stage now
 removes such a buffer with its net (message FLW-0023). The ECO database of
 run 8d holds 32 driven nets without a load, all of them port A read outputs
-of ``u_dsc_ram``, which only writes, and its SPEF none.
+of ``u_dsc_ram``, which only writes.
 
 2.2 Spare cells
 ---------------
 
 The placement stage adds 128 groups of spare cells before its first
-legalization (section 7 of the integration notes). They add 768 cells.
+legalization (BRU integration notes, section 7). They add 768 cells.
 
 2.3 SRAM clock lead
 -------------------
