@@ -313,10 +313,11 @@ an estimate.
 -----------
 
 ``bru.v`` is written without supply connections and serves simulation and
-timing. It contains 69,134 instances, among them the 12,788 scan flip-flops
-of the eight chains, the eight SRAM macros, the delay cells of the hold ECO
-and four antenna diodes. The 153,009 filler cells have no pins and are left
-out. A netlist for LVS at the chip must add the VDD and VSS ports.
+timing. It contains 68,633 instances, among them the 12,788 scan flip-flops
+of the eight chains, the eight SRAM macros, the six delay cells of the hold
+ECO, two antenna diodes and the 768 cells of the spare groups (section
+8.1). The 163,398 filler cells have no pins and are left out. A netlist for
+LVS at the chip must add the VDD and VSS ports.
 
 6.2 Parasitics
 --------------
@@ -329,10 +330,8 @@ sign-off applies the same factors. Resistance is the same at every corner,
 so every figure of the slow and fast corners that rests on these files is an
 estimate.
 
-Each file holds 69,710 nets. The other 41 nets of the netlist have a driver
-and no load, and so no wire. They are the 32 read outputs of port A of
-``u_dsc_ram``, which only writes, and the outputs of nine clock leaf buffers
-that were left without a load.
+Each file holds 68,580 nets. The 32 read outputs of port A of
+``u_dsc_ram`` have a driver and no load, and so no wire (section 8.2).
 
 6.3 Timing models
 -----------------
@@ -478,11 +477,68 @@ netlist. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 has no
 constraints of its own and was not timed.
 
 
-8 Spare cells
-=============
+8 Spare cells and unused outputs
+================================
 
-The spare cells that the layout places are the instances named ``spare_*``
-in the final netlist and DEF, each with its inputs tied and its output open.
+8.1 Spare cells
+---------------
+
+The block carries spare cells for metal-only changes after hand-off. They
+are placed in groups with the other cells, before the first legalization,
+and each group holds the cells listed below.
+
+==============  ==================  ==========================================
+Cell            Instance            Inputs
+==============  ==================  ==========================================
+Inverter        ``spare_N_inv``     ``A`` tied low
+NAND2           ``spare_N_nand2``   ``A``, ``B`` tied low
+NOR2            ``spare_N_nor2``    ``A``, ``B`` tied low
+MUX2            ``spare_N_mux2``    ``A0``, ``A1``, ``S`` tied low
+Flip-flop       ``spare_N_dff``     ``D``, ``CLK``, ``RESET_B`` tied low
+Tie cell        ``spare_N_tie``     drives the net ``spare_N_low``
+==============  ==================  ==========================================
+
+The masters are ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_dfrbp_1`` and ``sg13g2_tielo``, and ``N`` runs
+from 0 to 127. The 128 groups hold 640 spare cells, 1% of the cells before
+repair, and 128 tie cells. Every output is left open. The flip-flops are
+plain and belong to no scan chain, and with their clock pins tied they
+belong to no clock tree either. The gates and tie cells are under
+dont_touch in the layout database.
+
+The groups stand on a square lattice of 141 um laid over the logic band
+between the SRAM rows and over the I/O channel, both found from the placed
+macros and their 40 um halos. Each group is placed in one row, and
+legalization spreads its cells over at most 25.4 um by 15.1 um. The groups
+by region are listed below.
+
+=======================================  ======
+Region                                   Groups
+=======================================  ======
+Band, context section (x < 1517.7 um)    44
+I/O channel, north of the band           4
+I/O channel, within the band             8
+I/O channel, south of the band           4
+Band, bank section                       45
+Band, east of the banks (x > 3476 um)    23
+=======================================  ======
+
+A change that uses a spare cell cuts its inputs from the tie net on the
+metal layers and connects them anew. The reset pin of a spare flip-flop is
+tied low, which holds the cell in reset, and must be connected as well.
+
+8.2 Unused outputs
+------------------
+
+The outputs below are left unloaded by design. All other driven nets of the
+block have a load.
+
+=====================================  ======  =============================================
+Output                                 Count   Reason
+=====================================  ======  =============================================
+``u_dsc_ram.u_macro/A_DOUT[31:0]``     32      port A of the descriptor ring SRAM only writes
+Outputs of the spare cells             768     spare cells (section 8.1), no net
+=====================================  ======  =============================================
 
 
 9 Fill and density
@@ -550,4 +606,3 @@ The following were not checked for the hand-off:
 * Capture in test mode was not timed (section 7).
 * Metal density was measured but the kit's density rules were not run, and
   the block was not timed with fill.
-* The views do not yet contain the spare cells of section 8.

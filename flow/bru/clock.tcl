@@ -33,9 +33,13 @@ foreach port {core_clk pclk} {
 
 # Early SRAM clocks
 # The tree balances the SRAM clock pins with the registers. Each pin is moved
-# up its own branch, past buffers only, to the first net with room for one
-# more load, so the SRAM launches its read data about a buffer earlier than
-# its capture flip-flops.
+# up its own branch, past buffers only, to the second net with room for one
+# more load, so that the SRAM launches its read data about a buffer ahead of
+# its capture flip-flops. One level is not enough, because the wire estimates
+# here make the capture branch slower than it is once the trunks are routed.
+# Port B of u_dsc_ram, one level up, arrived 0.14 ns after its capture
+# flip-flops on extracted wires. A port without read loads (port A of the
+# two-port SRAM only writes) moves one level.
 set climb_limit 3
 
 proc branch_parent {net} {
@@ -51,29 +55,46 @@ proc branch_parent {net} {
   return NULL
 }
 
-estimate_parasitics -placement
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+proc read_loads {inst port} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[string match "${port}_DOUT*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      incr loads [net_fanout [$iterm getNet]]
+    }
   }
+  return $loads
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+estimate_parasitics -placement
+foreach inst $macros {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set port [lindex [split [[$iterm getMTerm] getName] _] 0]
+    set levels [expr {[read_loads $inst $port] > 0 ? 2 : 1}]
     set target NULL
+    set found 0
     set parent $net
-    for {set level 0} {$level < $climb_limit} {incr level} {
+    for {set level 1} {$level <= $climb_limit && $found < $levels} {incr level} {
       set parent [branch_parent $parent]
       if {$parent eq "NULL"} {
         break
       }
       if {[net_fanout $parent] < $leaf_fanout} {
         set target $parent
-        break
+        set target_level $level
+        incr found
       }
     }
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
     if {$target eq "NULL"} {
       utl::warn FLW 20 "no net with room on the branch of $name"
       continue
@@ -81,9 +102,34 @@ foreach inst [$block getInsts] {
     set before [get_property [get_pins $name] arrival_max_rise]
     $iterm disconnect
     $iterm connect $target
+
+    # The tree gives each SRAM clock pin a leaf buffer of its own, which the
+    # move leaves without a load. It goes, with its net.
+    set leaf [net_driver $net]
+    if {[net_fanout $net] == 0 && $leaf ne "NULL"} {
+      set leaf_name [[$leaf getInst] getName]
+      odb::dbInst_destroy [$leaf getInst]
+      odb::dbNet_destroy $net
+      utl::info FLW 23 "leaf buffer $leaf_name of $name removed"
+    }
     estimate_parasitics -placement
     set after [get_property [get_pins $name] arrival_max_rise]
     utl::info FLW 21 [format "%s moved up %d level(s) to %s, arrival %.3f to %.3f ns" \
-      $name [expr {$level + 1}] [$target getName] $before $after]
+      $name $target_level [$target getName] $before $after]
   }
 }
+
+# Room beside the tree's buffers
+# The router narrows a trunk to the default width where it cannot keep the
+# rule's spacing near a pin. Two free sites on each side of every cell that
+# drives a clock net leave the trunks more room near those pins.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend tree_buffers [$inst getName]
+    }
+  }
+}
+set_placement_padding -instances [get_cells $tree_buffers] -left 2 -right 2
+utl::info FLW 24 "[llength $tree_buffers] clock tree cells padded"
