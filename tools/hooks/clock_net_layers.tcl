@@ -4,4 +4,3 @@
 
 set_net_routing -layers $trunk_layers [get_nets $trunk_names]
 set_net_routing -layers $leaf_layers [get_nets $leaf_names]
-set_net_routing -layers $queue_leaf_layers [get_nets $queue_leaf_names]
