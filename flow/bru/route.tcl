@@ -17,13 +17,6 @@ set trunk_rule   bru_clock_trunk
 set trunk_layers $clock_layers
 set leaf_layers  Metal2-Metal5
 
-# Completion queue leaves
-# The gated leaves of the completion queue cross the Metal2 edges among its
-# read multiplexers, so they keep off Metal2. Only these leaves move up, so
-# Metal5 stays free enough for the trunks.
-set queue_sinks       u_egress.u_queue.*
-set queue_leaf_layers Metal3-Metal5
-
 # Extraction rules
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 

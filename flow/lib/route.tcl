@@ -17,29 +17,12 @@ set_propagated_clock [all_clocks]
 source $::env(GRADE_DIR)/clock_ndr.tcl
 set kinds [clock_net_kinds]
 set trunk_names [lmap net [dict get $kinds trunk] {$net getName}]
-
-# Leaves whose sinks all lie in the completion queue
-set leaf_names  {}
-set queue_leaf_names {}
-foreach net [dict get $kinds leaf] {
-  set queue 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match $queue_sinks [[$iterm getInst] getName]]} {
-      set queue 0
-    }
-  }
-  if {$queue} {
-    lappend queue_leaf_names [$net getName]
-  } else {
-    lappend leaf_names [$net getName]
-  }
-}
-
+set leaf_names  [lmap net [dict get $kinds leaf] {$net getName}]
 foreach name $trunk_names {
   assign_ndr -ndr $trunk_rule -net $name
 }
 source $::env(PNR_HOOKS)/clock_net_layers.tcl
-utl::info FLW 30 "[llength $trunk_names] clock trunk nets, [llength $leaf_names] leaf nets, [llength $queue_leaf_names] queue leaf nets"
+utl::info FLW 30 "[llength $trunk_names] clock trunk nets, [llength $leaf_names] leaf nets"
 
 # Global route
 file delete -force $::env(REPORT_DIR)/congestion.rpt
