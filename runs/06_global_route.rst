@@ -2,9 +2,9 @@
 .. 06_global_route.rst : global route overflow trials on the ECO layout
 .. =============================================================================
 
-##################################################
-Runs 5 to 5e and 8d: global route overflow trials
-##################################################
+######################################################
+Runs 5 to 5e, 8d and 8e: global route overflow trials
+######################################################
 
 1 Starting point
 ================
@@ -126,5 +126,24 @@ keeps the grade but ends at the same single track as run 5, now on a trunk's
 edge, for the same loss of setup slack, so it was not kept on that layout.
 On the layout of run 8c the same change holds slack, hold and the trunk
 grade and takes the overflow from 10 to 2 tracks, so it is kept there
-(run 8d). The overflow does not reach 0 and stays listed as open, with
-runs 5 to 5e and 8d as its attempts.
+(run 8d).
+
+Run 8e rebuilt run 8d at the Makefile's eight layout threads, with the
+sequence fix of commit 296297c in the RTL. There the queue leaves on Metal3
+to Metal5 pushed the queue trunk ``clknet_0_u_egress_u_queue__00061_`` into
+a jog through the columns of supply vias under a TopMetal1 strap, and the
+router narrowed 5.9 um of it to the default width, so the trunk check
+failed. With the queue leaves on Metal3 and Metal4 only, a core_clk trunk was
+narrowed instead. With the queue leaves on Metal2 to Metal5 like every other
+leaf, and the multiplexer padding kept, the trunk check passed and global
+routing ended 3 tracks over the derated capacity, so the queue leaves' own
+layers were dropped and the padding kept (commit 37b0aa9).
+
+.. code-block:: text
+
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   PASS: every trunk wire lies on Metal4 or Metal5 at double width
+
+The overflow does not reach 0 and stays listed as open, with runs 5 to 5e,
+8d and 8e as its attempts. Each edge left over still has free tracks, and
+the router ends with 0 violations.
