@@ -69,6 +69,20 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_width [expr {max(sqrt($core_area * $aspect_ratio), $least_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# Frozen outline
+# The payload processor places four copies of one abstract, so a netlist
+# after RTL freeze keeps the frozen core. One that would need 2% more core
+# at the utilization target stops the stage.
+if {[info exists frozen_core]} {
+  lassign $frozen_core frozen_width frozen_height
+  if {$core_area > 1.02 * $frozen_width * $frozen_height} {
+    utl::error FLW 6 [format "the netlist needs %.0f um2 of core, over the frozen %.2f x %.2f um" \
+      $core_area $frozen_width $frozen_height]
+  }
+  set core_width  $frozen_width
+  set core_height $frozen_height
+}
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 utl::info FLW 3 [format "cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.1f x %.1f um" \

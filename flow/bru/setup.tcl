@@ -9,6 +9,11 @@ set aspect_ratio       4.0
 set macro_halo         40.0
 set io_channel_width   350.0
 
+# Outline of RTL freeze
+# Core inside a die of 4251.84 um by 1077.30 um, sized at the utilization
+# target from the netlist of RTL freeze.
+set frozen_core        {4236.48 1062.18}
+
 # Tracks
 # Vertical tracks fall on the 0.48 um sites, horizontal ones nine to a row.
 set track_pitch_y      0.42
