@@ -168,3 +168,47 @@ was not repeated on run 8d, and the arcs listed in the
 integration notes (section 6.3) were not read again on it. Runs 8 to 8d used
 six layout threads, where the Makefile's default is eight, and the layout
 was not built at eight threads.
+
+
+5 Runs 8e and 8f: eight threads, the sequence fix and the frozen outline
+========================================================================
+
+Runs 8 to 8d were built with six layout threads. Run 8e rebuilt run 8d at
+the Makefile's eight threads with the sequence fix of commit 296297c in the
+RTL. The router then narrowed 5.9 um of the queue trunk
+``clknet_0_u_egress_u_queue__00061_`` in a jog through the supply via columns
+under a TopMetal1 strap, 35 um from any of its pins, and the trunk check
+failed:
+
+.. code-block:: text
+
+   clknet_0_u_egress_u_queue__00061_: 1.92 um on Metal5 at 0.200 um
+   clknet_0_u_egress_u_queue__00061_: 1.68 um on Metal4 at 0.200 um
+   FAIL: 4 trunk wires off Metal4 and Metal5 or below double width
+
+The Metal5 pads of those vias stand 3.78 um apart in each column, and the
+trunk changed tracks between them. The queue leaves, which run 8d had moved
+to Metal3 to Metal5, crowd Metal4 and Metal5 around the queue's trunks. With
+the queue leaves on Metal3 and Metal4 only, a core_clk trunk was narrowed
+instead. With them back on Metal2 to Metal5 like every other leaf, the
+check passed and the overflow stayed at 3 tracks, so the queue leaves' own
+layers were dropped (commit 37b0aa9, :doc:`06_global_route`).
+
+That layout's die had grown to 4254.24 um by 1077.30 um, because the
+floorplan sized the core from the synthesized area, which the sequence fix
+changed. The floorplan now keeps the core of RTL freeze and stops if a
+netlist would need 2% more core at 52% (commit 6580bdf). Run 8f is that
+layout, the one signed off. The figures are listed below.
+
+=====  ========  ==============================  ======  =====  ======  ========  ===  =========  =====  ======
+Run    Commit    Change                          WNS     TNS    Hold    Overflow  DRC  Area       Util.  Cells
+=====  ========  ==============================  ======  =====  ======  ========  ===  =========  =====  ======
+8e     (trial)   8d at 8 threads, sequence fix   +0.843  0      +0.100  3         0    2,470,342  55%    69,633
+8e     37b0aa9   queue leaves with the others    +0.847  0      +0.100  3         0    n/r        55%    69,633
+8f     6580bdf   frozen outline                  +1.030  0      +0.100  3         0    2,469,727  55%    69,872
+=====  ========  ==============================  ======  =====  ======  ========  ===  =========  =====  ======
+
+Sign-off groups on the layout of commit 37b0aa9 (run S6, every group but
+DRC and the mutants) passed, with setup +0.845 ns (func) and +0.806 ns
+(shift) at the slow corner and hold +0.085 ns at the fast corner, LVS 12 of
+12. That layout was replaced by run 8f before it was recorded.
