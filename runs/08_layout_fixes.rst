@@ -192,7 +192,7 @@ to Metal3 to Metal5, crowd Metal4 and Metal5 around the queue's trunks. With
 the queue leaves on Metal3 and Metal4 only, a core_clk trunk was narrowed
 instead. With them back on Metal2 to Metal5 like every other leaf, the
 check passed and the overflow stayed at 3 tracks, so the queue leaves' own
-layers were dropped (commit 37b0aa9, :doc:`06_global_route`).
+layers were dropped (run 8e2, commit 37b0aa9, :doc:`06_global_route`).
 
 That layout's die had grown to 4254.24 um by 1077.30 um, because the
 floorplan sized the core from the synthesized area, which the sequence fix
@@ -204,7 +204,7 @@ layout, the one signed off. The figures are listed below.
 Run    Commit    Change                          WNS     TNS    Hold    Overflow  DRC  Area       Util.  Cells
 =====  ========  ==============================  ======  =====  ======  ========  ===  =========  =====  ======
 8e     (trial)   8d at 8 threads, sequence fix   +0.843  0      +0.100  3         0    2,470,342  55%    69,633
-8e     37b0aa9   queue leaves with the others    +0.847  0      +0.100  3         0    n/r        55%    69,633
+8e2    37b0aa9   queue leaves with the others    +0.847  0      +0.100  3         0    n/r        55%    69,633
 8f     6580bdf   frozen outline                  +1.030  0      +0.100  3         0    2,469,727  55%    69,872
 =====  ========  ==============================  ======  =====  ======  ========  ===  =========  =====  ======
 
