@@ -12,13 +12,14 @@ uncertainty. Until the clock tree is built the clocks are ideal, and hold is
 not reported. From run 3 on, hold is the worst of the slow and fast corners
 (fast, unaged) and overflow is global routing's excess over the derated
 capacity. DRC is the router's count after detailed routing. Area is the
-placed design area, macros included, and n/r means not recorded. Run 3a is
-the first routed layout, before the tie-cell, port-buffer and scan-port hold
-fixes that run 3 carries. Run 4's overflow was read on its rebuild at commit
-5dbccb1, and the areas of runs 5 to 5d at global route. Each CI run repeats
-run 2's flow through global placement on its own commit, and the builds
-behind runs S4 and S5 and the checks of later flow changes rebuilt run 4
-byte for byte; those repeats are not listed.
+placed design area, macros included, and n/r means not recorded. Runs 5e
+and 8 to 8d were built with six layout threads, and every other run with the
+Makefile's eight. Run 3a is the first routed layout, before the tie-cell,
+port-buffer and scan-port hold fixes that run 3 carries. Run 4's overflow
+was read on its rebuild at commit 5dbccb1, and the areas of runs 5 to 5e at
+global route. Each CI run repeats run 2's flow through global placement on
+its own commit, and the builds behind runs S4 and S5 and the checks of later
+flow changes rebuilt run 4 byte for byte; those repeats are not listed.
 
 =====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
 Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Overflow  DRC    Area (um2)     Util.  Record
@@ -33,6 +34,15 @@ Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Ove
 5b     2026-12-20  a0c57d3   hold ECO, GDS        +0.864    0        +0.100  0         0      2,445,198      54%    :doc:`06_global_route`
 5c     2026-12-20  (trial)   route                +0.865    0        +0.100  2 tracks  0      2,445,198      54%    :doc:`06_global_route`
 5d     2026-12-20  (trial)   route                +0.880    0        +0.100  6 tracks  0      2,450,237      54%    :doc:`06_global_route`
+5e     2026-12-21  (trial)   route                +0.853    0        +0.100  1 track   0      2,445,198      54%    :doc:`06_global_route`
+8      2026-12-21  cde7dfa   hold ECO, GDS        +0.880    0        +0.100  6 tracks  0      2,452,220      54%    :doc:`08_layout_fixes`
+8a     2026-12-21  (trial)   hold ECO, GDS        +0.802    0        +0.100  11 tracks 0      2,462,727      55%    :doc:`08_layout_fixes`
+8b     2026-12-21  494158a   hold ECO, GDS        +1.043    0        +0.100  4 tracks  0      2,458,031      55%    :doc:`08_layout_fixes`
+8c     2026-12-21  0c92e0f   hold ECO, GDS        +1.045    0        +0.100  10 tracks 0      2,458,122      55%    :doc:`08_layout_fixes`
+8d     2026-12-21  73b083f   hold ECO, GDS        +1.028    0        +0.100  2 tracks  0      2,459,668      55%    :doc:`08_layout_fixes`
+8e     2026-12-21  (trial)   hold ECO, GDS        +0.843    0        +0.100  3 tracks  0      2,470,342      55%    :doc:`08_layout_fixes`
+8e2    2026-12-21  37b0aa9   hold ECO, GDS        +0.847    0        +0.100  3 tracks  0      n/r            55%    :doc:`08_layout_fixes`
+8f     2026-12-21  6580bdf   hold ECO, GDS        +1.030    0        +0.100  3 tracks  0      2,469,727      55%    :doc:`08_layout_fixes`
 =====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -45,6 +55,12 @@ B2     2026-12-20  a8ce907   mutants                     18 of 30 caught over al
 B3     2026-12-20  b7b8e5d   mutants                     25 of 30 over all, 20 of 20 control           :doc:`03_mutation`
 B4     2026-12-20  f616c81   bench, coverage, mutants,   25 of 30 over all, 20 of 20 control; bench,   :doc:`05_signoff`
                              gate level                  coverage and gate level pass
+B5     2026-12-21  b3be1b7   bench, coverage, mutants    26 of 30 over all, 20 of 20 control;          :doc:`03_mutation`
+                                                         coverage 99.1% lines, 99.0% branches
+B6     2026-12-21  5f30daa   slot occupancy, model,      at most 5 of 7 slots busy, slot 6 never       :doc:`07_context_slots`
+                             monitor, stress run         taken; a bound of 4 fails as it must
+B7     2026-12-21  296297c   bench, coverage, mutants,   every run passes after the sequence fix;      :doc:`03_mutation`
+                             gate level                  26 of 30, 20 of 20; gate level 24 of 24
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
