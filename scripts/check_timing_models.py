@@ -9,6 +9,7 @@ tolerance, a port that one side lacks or a line that cannot be read."""
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from pathlib import Path
@@ -18,11 +19,13 @@ from pathlib import Path
 # interpolation, so its figures may stray by a few ps. Its clock-to-output
 # arcs are derated at the top by the grade's cell derate alone, which also
 # falls on the wires inside the block that the block derates less, so the
-# late ones may be up to 10 ps longer.
+# late ones are longer by a share of the wire delay and are held only from
+# below. The same arcs without derates on either side must agree.
 TOLERANCE_NS = {
     "setup": (-0.005, 0.005),
     "hold": (-0.005, 0.005),
-    "output_max": (-0.005, 0.010),
+    "output_max": (-0.005, math.inf),
+    "output_plain": (-0.005, 0.005),
     "output_min": (-0.005, 0.005),
     "tree_min": (-0.005, 0.005),
     "tree_max": (-0.005, 0.005),
@@ -32,6 +35,7 @@ NAMES = {
     "setup": "Input setup",
     "hold": "Input hold",
     "output_max": "Clock to output, late",
+    "output_plain": "Late, without derates",
     "output_min": "Clock to output, early",
 }
 QUANTITIES = {f"{kind}_{edge}": f"{name}, {edge}" for kind, name in NAMES.items() for edge in ("rise", "fall")}
@@ -45,7 +49,7 @@ def tolerance(kind):
 # Arcs that the model has and the block's functional timing has not. The
 # model leaves out exceptions given with -to, so the false path to the scan
 # outputs does not reach it.
-MODEL_ONLY = {f"output_{bound}_{edge}": ["scan_out*"] for bound in ("max", "min") for edge in ("rise", "fall")}
+MODEL_ONLY = {f"output_{bound}_{edge}": ["scan_out*"] for bound in ("max", "plain", "min") for edge in ("rise", "fall")}
 
 # Figures of the block session that are printed but not compared
 BLOCK_ONLY_KINDS = {"tree_min_derated", "tree_max_derated"}
@@ -186,7 +190,8 @@ def main():
             if abs(worst["largest"]) > abs(overall[0]):
                 overall = (worst["largest"], corner, labels[kind], worst["port"])
         low, high = TOLERANCE_NS[kind]
-        print((f"{labels[kind]:<22}  {count:>5}  {low:+.3f} to {high:+.3f}  " + "  ".join(f"{cell:<16}" for cell in cells)).rstrip())
+        bounds = f"{low:+.3f} or more" if high == math.inf else f"{low:+.3f} to {high:+.3f}"
+        print((f"{labels[kind]:<22}  {count:>5}  {bounds:<16}  " + "  ".join(f"{cell:<16}" for cell in cells)).rstrip())
     print(rule)
     print()
     print(f"Largest difference {overall[0]:+.4f} ns: {overall[2].lower()} of {overall[3]} at {overall[1]}")

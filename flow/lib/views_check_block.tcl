@@ -50,4 +50,10 @@ proc tree_figures {output port_clocks suffix} {
 tree_figures $output $view_port_clocks _derated
 unset_timing_derate
 tree_figures $output $view_port_clocks ""
+
+# Late clock-to-output without derates
+# The top derates the model's clock-to-output arcs by the cell derate alone,
+# wires inside the block included, so the derated figures differ by the
+# wires' share. Without derates on either side they must agree.
+late_output_figures $output $view_port_clocks output_plain
 close $output

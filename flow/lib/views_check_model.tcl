@@ -83,4 +83,8 @@ foreach clock [lsort [dict keys $view_port_clocks]] {
   puts $output [format "tree_min %s %s %.4f" $clock $clock $early]
   puts $output [format "tree_max %s %s %.4f" $clock $clock $late]
 }
+
+# Late clock-to-output without the grade's derates
+unset_timing_derate
+late_output_figures $output $view_port_clocks output_plain
 close $output

@@ -72,3 +72,17 @@ proc port_figures {output port_clocks} {
     }
   }
 }
+
+# Late clock-to-output at each output, for a second set of derates
+proc late_output_figures {output port_clocks kind} {
+  foreach {clock patterns} $port_clocks {
+    set period [get_property [get_clocks $clock] period]
+    set launch [list -from [get_clocks $clock]]
+    foreach edge {rise fall} {
+      foreach port [ports_of $patterns output] {
+        set slack [worst_slack $launch [list -${edge}_to $port] max]
+        figure_line $output ${kind}_$edge $port $clock [expr {$slack eq "" ? "" : $period - $slack}]
+      }
+    }
+  }
+}
