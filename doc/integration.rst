@@ -13,12 +13,11 @@ packet memory and scheduler to its south, with APB, clocks and scan on its
 west edge. Ports, registers and behaviour are specified in :doc:`interface`,
 and the floorplan in :doc:`spec`, section 6.
 
-Every figure below was measured on the layout of commit cde7dfa, after the
-hold ECO and before spare cells were added (``eco.def`` with SHA-256
-``f36c8a9720b6…``, ``final.gds`` with ``f533f3f09ace…``). The README records
-that every build since RTL freeze gave this layout byte for byte, and
-sign-off run S5 judged it. Each table names the make target that prints it
-in the form given here, and section 10 lists the commands in order.
+Every figure below was measured on the layout of commit 6580bdf (run 8f),
+after the hold ECO and with the spare cells (``eco.def`` with SHA-256
+``696d1d2facf2…``, ``final.gds`` with ``08585ffbf7dd…``). Each table names
+the make target that prints it in the form given here, and section 10 lists
+the commands in order.
 
 
 1 Abstract
@@ -47,9 +46,9 @@ layer below (``make check-abstract``).
 =====  =====  =========  ==========================
 Edge   Pins   Layer      Pin centres (um)
 =====  =====  =========  ==========================
-North     81  Metal4     x = 1558.6 to 1635.4
-South    170  Metal4     x = 1558.6 to 1827.4
-West     103  Metal3     y = 295.3 to 836.2
+North     81  Metal4     x = 1558.6 to 1726.6
+South    170  Metal4     x = 1567.2 to 1827.4
+West     103  Metal3     y = 267.5 to 836.2
 =====  =====  =========  ==========================
 
 Signals use Metal1 to Metal5 inside the block, and the grid uses Metal1,
@@ -97,22 +96,22 @@ without cell delays. The figures are listed below by component and by group
 ===================  ===========
 Component            Power (mW)
 ===================  ===========
-Internal                   46.33
-Switching                  10.81
+Internal                   46.10
+Switching                  10.48
 Leakage                     0.02
-Total                      57.16
+Total                      56.60
 ===================  ===========
 
 ===================  ===========
 Group                Power (mW)
 ===================  ===========
-Clock network              11.18
-Registers                  29.75
-Logic                       4.62
-SRAM macros                11.61
+Clock network              11.01
+Registers                  29.73
+Logic                       4.25
+SRAM macros                11.62
 ===================  ===========
 
-At 1.20 V this is a mean current of 47.6 mA on each rail.
+At 1.20 V this is a mean current of 47.2 mA on each rail.
 
 2.3 IR drop
 -----------
@@ -126,8 +125,8 @@ above the straps are listed below (``make power-table``).
 =====  =========  =========  ========================
 Rail   Drop (mV)  Drop (%)   Left to the chip (%)
 =====  =========  =========  ========================
-VDD        0.607     0.051      2.949
-VSS        0.460     0.038      2.962
+VDD        0.730     0.061      2.939
+VSS        0.549     0.046      2.954
 =====  =========  =========  ========================
 
 The chip's share includes the drop along the block's TopMetal1 straps
@@ -154,17 +153,17 @@ earliest clock pin.
 ================  ========  ====================  ======  ====================  ======
 Corner            Clock     Derated (ns)          Spread  Nominal (ns)          Spread
 ================  ========  ====================  ======  ====================  ======
-slow_1p08V_125C   core_clk  1.603 to 2.282        0.680   1.687 to 2.080        0.393
-slow_1p08V_125C   pclk      0.376 to 0.450        0.074   0.395 to 0.409        0.014
-typ_1p20V_25C     core_clk  1.007 to 1.406        0.399   1.060 to 1.282        0.223
-typ_1p20V_25C     pclk      0.250 to 0.300        0.050   0.263 to 0.273        0.010
-fast_1p32V_m40C   core_clk  0.663 to 0.874        0.211   0.698 to 0.833        0.135
-fast_1p32V_m40C   pclk      0.176 to 0.202        0.026   0.185 to 0.193        0.007
+slow_1p08V_125C   core_clk  1.261 to 2.218        0.957   1.327 to 2.023        0.695
+slow_1p08V_125C   pclk      0.396 to 0.478        0.082   0.417 to 0.435        0.018
+typ_1p20V_25C     core_clk  0.809 to 1.381        0.572   0.852 to 1.261        0.410
+typ_1p20V_25C     pclk      0.264 to 0.319        0.055   0.278 to 0.291        0.013
+fast_1p32V_m40C   core_clk  0.537 to 0.866        0.328   0.566 to 0.825        0.259
+fast_1p32V_m40C   pclk      0.186 to 0.215        0.030   0.195 to 0.205        0.009
 ================  ========  ====================  ======  ====================  ======
 
 The earliest core_clk pins are SRAM clock pins, which the clock tree serves
-one buffer early so that their read data reach the capture registers in
-time. The slow and fast rows are estimates, because the parasitics of
+one or two buffers early so that their read data reach the capture
+registers in time. The slow and fast rows are estimates, because the parasitics of
 those corners scale capacitance only (section 6.2), and the fast rows take
 the SRAMs' clock pin loads from their -55 C view. The clock pin slew was
 0.1 ns.
@@ -313,10 +312,10 @@ an estimate.
 -----------
 
 ``bru.v`` is written without supply connections and serves simulation and
-timing. It contains 68,633 instances, among them the 12,788 scan flip-flops
+timing. It contains 69,880 instances, among them the 12,788 scan flip-flops
 of the eight chains, the eight SRAM macros, the six delay cells of the hold
-ECO, two antenna diodes and the 768 cells of the spare groups (section
-8.1). The 163,398 filler cells have no pins and are left out. A netlist for
+ECO, nine antenna diodes and the 792 cells of the spare groups (section
+8.1). The 163,193 filler cells have no pins and are left out. A netlist for
 LVS at the chip must add the VDD and VSS ports.
 
 6.2 Parasitics
@@ -330,7 +329,7 @@ sign-off applies the same factors. Resistance is the same at every corner,
 so every figure of the slow and fast corners that rests on these files is an
 estimate.
 
-Each file holds 68,580 nets. The 32 read outputs of port A of
+Each file holds 69,800 nets. The 32 read outputs of port A of
 ``u_dsc_ram`` have a driver and no load, and so no wire (section 8.2).
 
 6.3 Timing models
@@ -346,7 +345,7 @@ parasitics. The clock-to-output arcs contain the clock trees and parasitics
 but no derate, and so do the minimum and maximum clock tree paths of each
 clock pin. The top's grade derates complete them (section 5.2). The clock
 uncertainty is not in the arcs and counts only in the minimum period of each
-clock (7.894 ns for core_clk at the slow corner, which is the period less
+clock (7.670 ns for core_clk at the slow corner, which is the period less
 the worst internal slack).
 
 ``scan_en`` and ``test_mode`` are held at 0, so they and ``scan_in`` have no
@@ -371,8 +370,8 @@ exceptions are given in the committed files only.
 
 The port delays count from the clock pin of one register near the mean
 insertion delay of each tree. These are
-``u_egress.u_queue.g_entry[57].value[12]$_DFF_P_`` for core_clk and
-``u_apb.prdata[29]$_DFFE_PP0P_`` for pclk.
+``u_datapath.g_bank[0].u_bank.entry_mask[20]$_DFFE_PP_`` for core_clk and
+``u_apb.address_q[8]$_DFF_P_`` for pclk.
 
 6.5 Read-back of the views
 --------------------------
@@ -397,26 +396,32 @@ the following:
   committed constraints.
 
 The largest difference of each quantity is listed below by corner, as the
-model's figure less the block's. Late clock-to-output may be up to 10 ps
-longer in the model, because the top's cell derate of 1.10 also falls on the
-wires inside the block, which the block derates by 1.05 only.
+model's figure less the block's. The derated late clock-to-output is longer
+in the model by a share of each output path's wire delay, because the top's
+cell derate of 1.10 also falls on the wires inside the block, which the
+block derates by 1.05 only. It is held only from below, and the same arcs
+are compared again with the derates removed on both sides, where they must
+agree.
 
 ======================  =====  ================  ================  ================  ================
 Quantity                 Arcs  Tolerance (ns)    slow_1p08V_125C   typ_1p20V_25C     fast_1p32V_m40C
 ======================  =====  ================  ================  ================  ================
-Input setup               273  -0.005 to +0.005  -0.0004           -0.0004           -0.0004
-Input hold                270  -0.005 to +0.005  -0.0001           -0.0001           -0.0001
-Clock to output, late     394  -0.005 to +0.010  +0.0076           +0.0066           +0.0008
+Input setup               273  -0.005 to +0.005  -0.0006           -0.0006           -0.0005
+Input hold                270  -0.005 to +0.005  -0.0001           -0.0001           +0.0001
+Clock to output, late     394  -0.005 or more    +0.0113           +0.0099           +0.0012
+Late, without derates     394  -0.005 to +0.005  +0.0025           +0.0018           +0.0012
 Clock to output, early    394  -0.005 to +0.005  -0.0028           -0.0016           -0.0010
-Clock tree, minimum         2  -0.005 to +0.005  +0.0000           +0.0000           +0.0000
+Clock tree, minimum         2  -0.005 to +0.005  +0.0000           +0.0001           +0.0000
 Clock tree, maximum         2  -0.005 to +0.005  +0.0000           +0.0000           +0.0000
 ======================  =====  ================  ================  ================  ================
 
-The largest difference is +7.6 ps, on the late clock-to-output of
-``s_axis_tready`` at the slow corner. The 96 model arcs on ``scan_out`` have
-no functional path in the block and are not compared. Without the grade
-setup script the model's late clock-to-output of ``m_axis_tvalid`` at the
-slow corner read 3.405 ns against the block's 3.739 ns. The comparison is
+The largest difference is +11.3 ps, on the derated late clock-to-output of
+``m_axis_tdata[40]`` at the slow corner, which is pessimism on the top's
+side. Without derates the largest is +2.5 ps. The 144 model arcs on
+``scan_out`` have no functional path in the block and are not compared.
+Without the grade setup script the model's late clock-to-output falls short
+of the block's by the derate (on the layout of run 4, ``m_axis_tvalid`` at
+the slow corner read 3.405 ns against the block's 3.739 ns). The comparison is
 made at one input slew (0.1 ns) and one load (20 fF), so a fault in a table
 entry away from that point is not seen.
 
@@ -426,8 +431,8 @@ written, on the final netlist and the slow corner's SPEF.
 =====  ==================  ==================  ==================  ==================
 Mode   Setup, committed    Setup, written      Hold, committed     Hold, written
 =====  ==================  ==================  ==================  ==================
-func            +0.801 ns           +0.801 ns           +0.266 ns           +0.266 ns
-shift           +1.461 ns           +1.461 ns           +0.226 ns           +0.226 ns
+func            +1.027 ns           +1.027 ns           +0.233 ns           +0.233 ns
+shift           +1.328 ns           +1.328 ns           +0.193 ns           +0.193 ns
 =====  ==================  ==================  ==================  ==================
 
 These slacks differ from sign-off's (+0.824 ns and +1.489 ns for setup),
@@ -448,14 +453,14 @@ ends (``make scan-chains``).
 =====  ==========  ==================================================  ==================================================
 Chain  Registers   First register (next to scan_in)                    Last register (drives scan_out)
 =====  ==========  ==================================================  ==================================================
-0           1807   u_datapath.u_ctx_pipe.read_image[69]$_DFF_P_        u_datapath.u_ctx_pipe.read_image[114]$_DFF_P_
-1           1808   u_datapath.u_ctx_pipe.read_image[88]$_DFF_P_        u_datapath.u_ctx_pipe.read_image[64]$_DFF_P_
-2           1808   u_datapath.u_ctx_pipe.read_image[92]$_DFF_P_        u_datapath.u_ctx_pipe.read_image[85]$_DFF_P_
-3           1808   u_regs.g_counter[7].value[24]$_DFFE_PP0P_           u_datapath.u_ctx_pipe.read_image[39]$_DFF_P_
-4           1808   u_regs.g_counter[9].value[28]$_DFFE_PP0P_           u_regs.g_counter[7].value[28]$_DFFE_PP0P_
-5           1808   u_regs.u_request_sync.meta$_DFF_PP0_                u_regs.g_counter[9].value[27]$_DFFE_PP0P_
-6           1808   u_datapath.u_parser.lkp_label[23]$_DFFE_PP_         u_regs.u_request_sync.q$_DFF_PP0_
-7            133   u_apb.data_q[25]$_DFF_P_                            u_apb.fresh$_DFFE_PP1P_
+0           1807   u_datapath.u_aging.live[86]$_DFFE_PP0P_             u_rings.u_response.store[1][14]$_DFFE_PP_
+1           1808   u_datapath.u_aging.live[279]$_DFFE_PP0P_            u_datapath.u_aging.live[83]$_DFFE_PP0P_
+2           1808   u_datapath.u_aging.touched[398]$_DFFE_PP0P_         u_datapath.u_aging.live[46]$_DFFE_PP0P_
+3           1808   u_datapath.u_aging.touched[459]$_DFFE_PP0P_         u_datapath.u_aging.touched[279]$_DFFE_PP0P_
+4           1808   u_datapath.u_aging.touched[435]$_DFFE_PP0P_         u_datapath.u_aging.touched[471]$_DFFE_PP0P_
+5           1808   u_regs.u_request_sync.meta$_DFF_PP0_                u_datapath.u_aging.touched[432]$_DFFE_PP0P_
+6           1808   u_datapath.u_ctx_pipe.slot_image[649]$_DFFE_PP_     u_rst_core.stage[1]$_DFF_P_
+7            133   u_apb.data_q[20]$_DFF_P_                            u_apb.pready$_DFF_PP0_
 =====  ==========  ==================================================  ==================================================
 
 The full order of each chain is that of the final netlist, in which each
@@ -500,27 +505,28 @@ Tie cell        ``spare_N_tie``     drives the net ``spare_N_low``
 
 The masters are ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
 ``sg13g2_mux2_1``, ``sg13g2_dfrbp_1`` and ``sg13g2_tielo``, and ``N`` runs
-from 0 to 127. The 128 groups hold 640 spare cells, 1% of the cells before
-repair, and 128 tie cells. Every output is left open. The flip-flops are
+from 0 to 131. The 132 groups hold 660 spare cells, 1% of the cells before
+repair, and 132 tie cells. Every output is left open. The flip-flops are
 plain and belong to no scan chain, and with their clock pins tied they
 belong to no clock tree either. The gates and tie cells are under
 dont_touch in the layout database.
 
-The groups stand on a square lattice of 141 um laid over the logic band
+The groups stand on a square lattice of 140 um laid over the logic band
 between the SRAM rows and over the I/O channel, both found from the placed
 macros and their 40 um halos. Each group is placed in one row, and
-legalization spreads its cells over at most 25.4 um by 15.1 um. The groups
-by region are listed below.
+legalization spreads its cells' origins over at most 26.4 um by 15.1 um.
+The groups by region are listed below, with the region bounds at the halo
+edges.
 
 =======================================  ======
 Region                                   Groups
 =======================================  ======
-Band, context section (x < 1517.7 um)    44
+Band, context section (x < 1557.7 um)    44
 I/O channel, north of the band           4
 I/O channel, within the band             8
 I/O channel, south of the band           4
-Band, bank section                       45
-Band, east of the banks (x > 3476 um)    23
+Band, bank section                       52
+Band, east of the banks (x > 3516.6 um)  20
 =======================================  ======
 
 A change that uses a spare cell cuts its inputs from the tie net on the
@@ -537,7 +543,7 @@ block have a load.
 Output                                 Count   Reason
 =====================================  ======  =============================================
 ``u_dsc_ram.u_macro/A_DOUT[31:0]``     32      port A of the descriptor ring SRAM only writes
-Outputs of the spare cells             768     spare cells (section 8.1), no net
+Outputs of the spare cells             792     spare cells (section 8.1), no net
 =====================================  ======  =============================================
 
 
@@ -553,11 +559,11 @@ rules for every window of 800 um by 800 um, stepped by 400 um.
 =========  ========  ===========  ============  ===========  ================  ======
 Layer      Global    Rule bounds  Window min    Window max   Window bounds     State
 =========  ========  ===========  ============  ===========  ================  ======
-Metal1        26.2%  35% to 60%          22.8%        28.7%  25% to 75%        missed
-Metal2        14.9%  35% to 60%           6.7%        16.4%  25% to 75%        missed
-Metal3        17.7%  35% to 60%           7.3%        21.0%  25% to 75%        missed
-Metal4        15.4%  35% to 60%           5.3%        16.3%  25% to 75%        missed
-Metal5        25.4%  35% to 60%          14.1%        27.3%  25% to 75%        missed
+Metal1        26.3%  35% to 60%          23.8%        28.2%  25% to 75%        missed
+Metal2        15.0%  35% to 60%           7.4%        15.8%  25% to 75%        missed
+Metal3        18.0%  35% to 60%           8.4%        20.6%  25% to 75%        missed
+Metal4        15.5%  35% to 60%           5.7%        15.5%  25% to 75%        missed
+Metal5        25.7%  35% to 60%          14.9%        27.8%  25% to 75%        missed
 TopMetal1      8.5%  25% to 70%              -            -  -                 missed
 TopMetal2      0.0%  25% to 70%              -            -  -                 missed
 =========  ========  ===========  ============  ===========  ================  ======
