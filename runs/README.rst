@@ -65,9 +65,10 @@ B7     2026-12-21  296297c   bench, coverage, mutants,   every run passes after 
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
 reran the groups that the last RTL fixes touch, on the layout rebuilt from
-that commit, and S3 the layout groups on the ECO layout. ``signoff.csv`` in
-this folder holds the main figures of S5 as the sign-off command wrote them
-(``make signoff SIGNOFF_ARGS=--record``), and later runs are held to them.
+that commit, and S3 the layout groups on the ECO layout. S6 and S7 ran every
+group but DRC and the mutants, S7 with ``--record``, so ``signoff.csv`` in
+this folder holds the main figures of S7 as the sign-off command wrote them,
+and later runs are held to them.
 
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
 Run    Date        Commit    Groups               Setup slow  Hold (worst)    Failed                         Record
@@ -83,4 +84,8 @@ S4     2026-12-20  5dbccb1   all, both modes      +0.824      +0.033 (func)   re
                                                                                    mutants open
 S5     2026-12-21  fc987ec   all, both modes,     +0.824      +0.033 (func)   none; mutants open (OPEN)      :doc:`05_signoff`
                              --record
+S6     2026-12-21  37b0aa9   all but DRC and      +0.845      +0.085 (func)   none; layout replaced by 8f    :doc:`08_layout_fixes`
+                             mutants, both modes
+S7     2026-12-21  6580bdf   all but DRC and      +0.988      +0.083 (func)   none; figures recorded         :doc:`09_release`
+                             mutants, --record
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================

@@ -8,19 +8,21 @@ per-beam rings. It is built in IHP SG13G2 at 115 MHz for a 15-year space
 mission, as one flat level `bru` on a 4:1 strip with eight SRAM macros. The
 payload processor places four copies.
 
-![Routed BRU, commit ebc9930](doc/images/bru_routed.png)
+![Routed BRU, run 8f, commit 6580bdf](doc/images/bru_routed.png)
 
-**Status: not signed off; sign-off verdict OPEN.** The whole sign-off run S5
-(`make signoff SIGNOFF_ARGS=--record` from an empty build at commit fc987ec,
-both modes, three corners, DRC with the extra rules) passed all 28 groups
-that apply on the final layout, which is commit ebc9930's with its hold ECO.
-The one item left open is the mutation score, 25 of 30 against 26, listed in
-`signoff/pending`. The run before it, S4 at commit 5dbccb1, gave the same
-figures and failed only because the figures file `runs/signoff.csv` had not
-yet been written. RTL freeze is declared at commit ebc9930. Unless a row
-names another run, the figures below come from S5 (see
-[runs/](runs/README.rst)). Every later build of the flow, up to the commit
-of this README, gave the same eco.def and GDS byte for byte.
+**Status: release candidate 1.0, not yet signed off.** The release run of
+this commit (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) is
+recorded in [runs/](runs/README.rst) once it ends.
+
+RTL freeze was declared at commit ebc9930. One RTL change followed, at commit
+296297c, for the failing bench case `errors` 15: the end of a sequence packet
+whose fragments carried no ALPDU byte moved the expected sequence number. The
+layout is run 8f (commit 6580bdf), in the outline of RTL freeze, with 132
+groups of spare cells. Unless a row names another run, the figures below come
+from run S7, which ran every group of the sign-off command but DRC and the
+mutants on that layout with `--record`, and DRC comes from run S7d, which ran
+the kit's main, well and extra rule sets on the same GDS (see
+[runs/](runs/README.rst)).
 
 ## Targets and results
 
@@ -28,60 +30,71 @@ The targets of the statement of work are listed against the measured results.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.824 ns (func), +1.489 ns (shift) | S5 | met |
-| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | func +0.033 ns, shift +0.033 ns (fast corner); shift was -0.046 ns before the hold ECO (S2) | S5 | met |
-| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S5 | met |
-| Scan shift | 20 MHz, eight chains | shift mode timed; chains 7 x 1,807 to 1,808 and 133 flip-flops shifted in simulation | S5, `make check-scan` | met |
+| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.988 ns (func), +1.409 ns (shift) | S7 | met |
+| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.083 ns in both modes (fast corner) | S7 | met |
+| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S7 | met |
+| Scan shift | 20 MHz, eight chains | shift mode timed; chains 7 x 1,807 to 1,808 and 133 flip-flops shifted in simulation | S7, `make check-scan` | met |
 | Ingress words per cycle | >= 1.0 | 1.0 | bench `workload` | met |
 | Egress words per cycle | >= 1.0 | 1.0 | bench `workload` | met |
 | Cycles per fragment | <= 2.0 | 2.0 | bench `frag_rate` | met |
 | End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
-| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S5 | met |
-| Static IR drop | 3% per rail | 0.051% VDD, 0.038% VSS, fed at the block's TopMetal1 pins | S5 | met |
-| DC current on the grid (grade result 1) | half the LEF limits | worst grid segment 18.1% of the halved limit (Metal1); cell and macro pin stubs at most 43.9%, judged at minimum width | S5, `make grade-report` | met |
-| Clock trunks (grade result 2) | Metal4 and Metal5, double width | 932 trunk nets, Metal4 64.7 mm and Metal5 78.4 mm, all 0.40 um | S5, `make grade-report` | met |
-| DRC, LVS | no marker, no waiver | DRC 0 markers (main, well and extra rule sets; density rules not run, no metal fill in the block); LVS 12 of 12 | S5 | met |
-| Utilization | 52% start | 52% sized, 54.5% routed | S5, `make check-utilization` | met |
-| Cells | about 32,000 (plan estimate); ceiling 64,000 | 54,729 after synthesis (54,817 in run 2, before the last RTL fixes); 69,126 placed, with tie, clock tree and repair cells | S5 | over the plan's estimate, under the ceiling |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S7 | met |
+| Static IR drop | 3% per rail | 0.061% VDD, 0.046% VSS, fed at the block's TopMetal1 pins | S7 | met |
+| DC current on the grid (grade result 1) | half the LEF limits | worst grid segment 25.8% of the halved limit (Metal1); cell and macro pin stubs at most 52.5%, judged at minimum width | S7, `make grade-report` | met |
+| Clock trunks (grade result 2) | Metal4 and Metal5, double width | 729 trunk nets, Metal4 64.4 mm and Metal5 86.5 mm, all 0.40 um | 8f, `make check-trunks` | met |
+| DRC, LVS | no marker, no waiver | DRC not yet ended (S7d, with the extra rule sets); LVS 12 of 12 | S7d, S7 | LVS met, DRC open |
+| Utilization | 52% start | 52% sized, 54.9% routed | S7, `make check-utilization` | met |
+| Outline | die at most 4,590,000 um2 (RTL freeze) | 4251.84 um x 1077.30 um, 4,580,507 um2 | S7 | met |
+| Cells | about 55,000 (plan, after the first synthesis); ceiling 64,000 | 55,044 after synthesis; 69,872 placed, with tie, clock tree, repair and 792 spare cells | S7 | met |
 | Write-buffer depth | 2 to 6, planned 4 | 3 (least depth that holds the figures) | run B1 | set |
-| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | S5 | met |
-| Gate-level simulation | every run, random starts | 24 of 24 | S5, B4 | met |
-| Coverage | 90% lines and branches | 99.1% lines, 98.6% branches | S5, B4 | met |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30; control 20 of 20 | S5, B4 | open, in `signoff/pending` |
+| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | S7 | met |
+| Gate-level simulation | every run, random starts | 24 of 24 | S7 | met |
+| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches | S7 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 20 | B7 | met |
 
-The cell count is 1.7 times the plan's estimate, mostly in the context
-pipeline (12,710 cells), the completion queue of 128 entries (7,819) and aging
-(6,654); [runs/01_trial_placement.rst](runs/01_trial_placement.rst) has the
-breakdown. The outline is sized from the measured area, 4.25 mm by 1.08 mm.
-The block is one flat level, so flat timing across a hierarchy does not
-apply.
+The cell count is 1.7 times the first estimate of 32,000, mostly in the
+context pipeline with its seven-slot forwarding file, the completion queue of
+128 entries and aging; [runs/01_trial_placement.rst](runs/01_trial_placement.rst)
+has the breakdown. The block is one flat level, so flat timing across a
+hierarchy does not apply.
 
 ## Closed and open
 
 Closed: specification and interface ([doc/](doc/index.rst)), the design
 review table with every finding's covering test
 ([doc/design_review.rst](doc/design_review.rst)), Murphi models of the
-fragment protocol and the context pipeline (`make model`), reference model,
-RTL (frozen at ebc9930), testbench with the four figures met, constraints by
-mode with the space grade derived from the kit, synthesis, floorplan, power
-grid, scan, placement, clock tree, routing and GDS, the hand-off views
-(`make views`), and both grade results.
+fragment protocol, the context pipeline and its slot file (`make model`),
+reference model, RTL, testbench with the four figures met and every case
+passing, constraints by mode with the space grade derived from the kit,
+synthesis, floorplan, power grid, scan, spare cells, placement, clock tree,
+routing and GDS, the hand-off views with their read-back (`make views`,
+`make check-views`), and both grade results.
 
 Open:
 
-- The mutation score, 25 of 30 against 26 (in `signoff/pending`). The five
-  survivors change nothing that a legal stimulus can see at the ports.
-- Global routing ends 6 tracks over the derated capacity, one track on each
-  of 6 gcell edges that still have free tracks. Detailed routing ends with 0
-  violations. The trials of
-  [runs/06_global_route.rst](runs/06_global_route.rst) reached 0 only at the
-  cost of the clock trunk grade.
+- Global routing ends 3 tracks over the derated capacity, one track on each
+  of 3 gcell edges that still have free tracks. Detailed routing ends with 0
+  violations. The attempts are runs 5 to 5e, 8d and 8e
+  ([runs/06_global_route.rst](runs/06_global_route.rst)): every one that
+  reached fewer tracks cost the clock trunk grade or setup slack.
+- Four mutants survive, inside the bar. Three change nothing that a legal
+  stimulus can see at the ports, as argued in
+  [runs/03_mutation.rst](runs/03_mutation.rst). The fourth acts on context
+  slot 6, which no legal input takes: the slot model proves at most five of
+  the seven slots busy, and `make check-slots` sees five at most
+  ([runs/07_context_slots.rst](runs/07_context_slots.rst)). Six slots would
+  serve every legal input, about 600 to 700 cells fewer, which is left for an
+  area change after release.
 - The block carries no metal fill, and the kit's density rules were not run.
-  Fill and density are left to the chip.
+  Every layer is below the kit's minimum density (measured with
+  `make density`), so fill over the block is the chip's, as the integration
+  notes say.
 - The hand-off views have known limits, given in the integration notes: the
   SPEF corners scale capacitance only (the kit's extraction rules are
-  nominal), the timing models keep the `scan_out` arcs, and the fast models
-  rest on the SRAMs' -55 C view and are estimates on SRAM paths.
+  nominal), the timing models keep the `scan_out` arcs, their late
+  clock-to-output is pessimistic by a share of the wire delay once the top
+  derates them (up to 11.3 ps), and the fast models rest on the SRAMs' -55 C
+  view and are estimates on SRAM paths.
 
 ## Building and testing
 
@@ -102,13 +115,18 @@ chain, and checks that no control output is unknown after reset. It prints one
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off and then the checks that the sign-off command doesn't make
 (scan shift on the final netlist, four-state reset, utilization, grade
-results). Other targets: `synth`, `floorplan`, `global`, `place`, `cts`,
-`route`, `final`, `gds`, `picture`, `equiv`, `grade` (the space grade from
-the kit), `grade-report`, `check-trunks`, and `model` (the Murphi models,
-outside CI; needs Debian's `rumur`). `make -j4 views` writes the hand-off
-views from the routed layout into `build/bru/views/`: the abstract, the
-netlist, SPEF and Liberty for each corner, and the SDC of both modes (see
-[doc/integration.rst](doc/integration.rst), section 6).
+results); `make signoff SIGNOFF_ARGS=--release` applies the release bars.
+Other targets: `synth`, `floorplan`, `global`, `place`, `cts`, `route`,
+`final`, `gds`, `picture`, `equiv`, `grade` (the space grade from the kit),
+`grade-report`, `check-trunks`, `check-slots` (context slot occupancy over
+every testbench run and a stress run, outside CI), and `model` (the Murphi
+models, outside CI; needs Debian's `rumur`). `make -j4 views` writes the
+hand-off views from the routed layout into `build/bru/views/`: the GDS, the
+abstract, the netlist, SPEF and Liberty for each corner, the SDC of both
+modes, the grade setup script and the grade report. `make check-views` reads
+them back against the layout, and `make check-abstract`, `power-table`,
+`scan-chains` and `density` print the tables of the integration notes (see
+[doc/integration.rst](doc/integration.rst), section 10).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD,
 Yosys, Verilator, KLayout, Python 3, and the synthesis, layout, simulation and
@@ -121,13 +139,13 @@ Only a `SIGNOFF PASS` of `signoff run signoff/bru.toml` signs the block off.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | testbench and its generated cases |
+| `tb/`, `tests/cases/` | testbench, slot monitor and the generated cases |
 | `model/` | Python reference model |
 | `murphi/` | Murphi models |
 | `constraints/` | SDC by mode, generated grade file |
 | `grade/` | grade setup script |
-| `flow/` | Tcl flow library and the block's setup, floorplan, pins, grid, placement, clock and route files |
-| `scripts/` | own checks (floorplan and scan, scan shift, utilization, DC current, clock trunks, grade report) |
+| `flow/` | Tcl flow library and the block's setup, floorplan, pins, grid, spare cell, placement, clock and route files |
+| `scripts/` | own checks (floorplan and scan, scan shift, utilization, DC current, clock trunks, grade report, view read-back, density) |
 | `signoff/` | sign-off configuration, specification limits, open items |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, review, test plan, models |
