@@ -638,5 +638,7 @@ expiry and egress, and checks cell ownership, the sequence rule and the
 completion queue. The pipeline model follows the context pipeline cycle by
 cycle for two contexts, with the forwarding stated above, for fragments of
 one context back to back and interleaved and for an expiry racing a fragment.
+The slot model follows the file of in-flight contexts, with every stall that
+can hold a slot, and bounds its occupancy at five busy slots of the seven.
 What each model checks, what it leaves out and what it found are given in
 :doc:`models`. ``make model`` runs them outside CI.
