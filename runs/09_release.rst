@@ -71,3 +71,68 @@ the ECO DEF (132 spare flip-flops, all off the chains), the scan shift
 simulation of the final netlist through all eight chains, utilization 54.9%, both grade results (worst grid segment 25.8% of the
 halved DC limit, pin stubs at most 52.5%, 729 trunk nets on Metal4 and
 Metal5 at 0.40 um), and the view read-back of ``make check-views``.
+
+
+2 Run R1, release 1.0
+=====================
+
+Release 1.0 is commit 4925761. Run R1 cloned it into an empty folder, with
+an empty build folder, and ran the whole sign-off at the release bars, with
+nothing open and ``signoff/pending`` empty::
+
+    make signoff SIGNOFF_ARGS=--release
+
+The make target synthesized the block, laid it out to GDS with the hold ECO
+and ran ``signoff run signoff/bru.toml --release``, then the own checks. It
+took 23.6 minutes. The layout equalled that of run S7 byte for byte
+(``eco.def`` 696d1d2facf2…, ``final.gds`` 08585ffbf7dd…), and so did every
+figure: setup +0.988 ns (func) and +1.409 ns (shift), hold +0.083 ns, 56.60
+mW, static IR drop 0.061%, coverage 99.1% of lines and 99.0% of branches,
+mutants 26 of 30 and 20 of 20. The report's last lines were:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 400 s
+   PASS  lvs          12 of 12 items passed, 1149 s
+   PASS  drc          3 of 3 items passed, 1170 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks that ``make signoff`` runs after the command passed:
+
+.. code-block:: text
+
+   SCAN PASS 8 chains hold all 12788 scan flops and return a pattern of 1872 bits
+   XCHECK PASS no control output unknown in 1271 core_clk and 440 pclk cycles after reset
+   UTILIZATION PASS cells and macros fill 54.9% of the core (start 52%, bound 51.0% to 57.4%)
+   GRADE PASS 2 of 2 grade results within limits
+
+The run's notes are those of S7, and two more: at a release of over 10,000
+cells the command leaves out the kit's extra DRC rule sets, which run S7d
+covers, and density was not checked, because the block carries no metal
+fill.
+
+3 Hand-off views of the release
+===============================
+
+In the same clone, ``make -j4 views IR_DIR=build/signoff/bru/ir`` wrote the
+views from the release database, with the grade report read from the
+release run's grid currents, and ``make check-views``, ``make
+check-abstract``, ``make density`` and ``make check-trunks`` read them back.
+All passed:
+
+.. code-block:: text
+
+   VIEWS PASS 13 views present
+   ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/bru/eco.def
+   MODELS PASS 3 corners and 2 modes within tolerance
+   PASS: every trunk wire lies on Metal4 or Metal5 at double width
+
+The abstract, netlist, SPEF, timing models and constraints equalled those
+that the integration notes were measured on, byte for byte. The grade report
+differs only in the paths of the current files it read. ``make density``
+measured every metal layer below the kit's minimum density, as the block
+carries no fill (BRU integration notes, section 9).

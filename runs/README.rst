@@ -68,7 +68,8 @@ reran the groups that the last RTL fixes touch, on the layout rebuilt from
 that commit, and S3 the layout groups on the ECO layout. S6 and S7 ran every
 group but DRC and the mutants, S7 with ``--record``, so ``signoff.csv`` in
 this folder holds the main figures of S7 as the sign-off command wrote them,
-and later runs are held to them.
+and later runs are held to them. R1 is the release run of release 1.0, a
+whole run from a clean checkout at the release bars.
 
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
 Run    Date        Commit    Groups               Setup slow  Hold (worst)    Failed                         Record
@@ -88,4 +89,7 @@ S6     2026-12-21  37b0aa9   all but DRC and      +0.845      +0.085 (func)   no
                              mutants, both modes
 S7     2026-12-21  6580bdf   all but DRC and      +0.988      +0.083 (func)   none; figures recorded         :doc:`09_release`
                              mutants, --record
+R1     2026-12-21  4925761   all, both modes,     +0.988      +0.083 (func)   none; SIGNOFF PASS             :doc:`09_release`
+                             --release, clean
+                             checkout
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================

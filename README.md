@@ -10,19 +10,20 @@ payload processor places four copies.
 
 ![Routed BRU, run 8f, commit 6580bdf](doc/images/bru_routed.png)
 
-**Status: release candidate 1.0, not yet signed off.** The release run of
-this commit (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) is
-recorded in [runs/](runs/README.rst) once it ends.
+**Status: signed off, released as 1.0.** The release run R1 of commit
+4925761, `make signoff SIGNOFF_ARGS=--release` from a clean checkout into an
+empty build folder, rebuilt the block to GDS and ended with
+`SIGNOFF PASS bru: 30 passed`, with nothing open, and the project's own
+checks after it passed (see [Release 1.0](#release-10)).
 
 RTL freeze was declared at commit ebc9930. One RTL change followed, at commit
 296297c, for the failing bench case `errors` 15: the end of a sequence packet
 whose fragments carried no ALPDU byte moved the expected sequence number. The
 layout is run 8f (commit 6580bdf), in the outline of RTL freeze, with 132
-groups of spare cells. Unless a row names another run, the figures below come
-from run S7, which ran every group of the sign-off command but DRC and the
-mutants on that layout with `--record`, and DRC comes from run S7d, which ran
-the kit's main, well and extra rule sets on the same GDS (see
-[runs/](runs/README.rst)).
+groups of spare cells. The figures below come from run R1 unless a row names
+another run. Runs S7 and R1 gave the same layout, byte for byte, and the
+same figures. DRC with the kit's extra rule sets, which a release of this
+size leaves out, is run S7d on the same GDS (see [runs/](runs/README.rst)).
 
 ## Targets and results
 
@@ -30,27 +31,27 @@ The targets of the statement of work are listed against the measured results.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.988 ns (func), +1.409 ns (shift) | S7 | met |
-| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.083 ns in both modes (fast corner) | S7 | met |
-| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S7 | met |
-| Scan shift | 20 MHz, eight chains | shift mode timed; chains 7 x 1,807 to 1,808 and 133 flip-flops shifted in simulation | S7, `make check-scan` | met |
+| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.988 ns (func), +1.409 ns (shift) | R1 | met |
+| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.083 ns in both modes (fast corner) | R1 | met |
+| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | R1 | met |
+| Scan shift | 20 MHz, eight chains | shift mode timed; chains 7 x 1,807 to 1,808 and 133 flip-flops shifted in simulation | R1, `make check-scan` | met |
 | Ingress words per cycle | >= 1.0 | 1.0 | bench `workload` | met |
 | Egress words per cycle | >= 1.0 | 1.0 | bench `workload` | met |
 | Cycles per fragment | <= 2.0 | 2.0 | bench `frag_rate` | met |
 | End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
-| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S7 | met |
-| Static IR drop | 3% per rail | 0.061% VDD, 0.046% VSS, fed at the block's TopMetal1 pins | S7 | met |
-| DC current on the grid (grade result 1) | half the LEF limits | worst grid segment 25.8% of the halved limit (Metal1); cell and macro pin stubs at most 52.5%, judged at minimum width | S7, `make grade-report` | met |
-| Clock trunks (grade result 2) | Metal4 and Metal5, double width | 729 trunk nets, Metal4 64.4 mm and Metal5 86.5 mm, all 0.40 um | 8f, `make check-trunks` | met |
-| DRC, LVS | no marker, no waiver | DRC not yet ended (S7d, with the extra rule sets); LVS 12 of 12 | S7d, S7 | LVS met, DRC open |
-| Utilization | 52% start | 52% sized, 54.9% routed | S7, `make check-utilization` | met |
-| Outline | die at most 4,590,000 um2 (RTL freeze) | 4251.84 um x 1077.30 um, 4,580,507 um2 | S7 | met |
-| Cells | about 55,000 (plan, after the first synthesis); ceiling 64,000 | 55,044 after synthesis; 69,872 placed, with tie, clock tree, repair and 792 spare cells | S7 | met |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | R1 | met |
+| Static IR drop | 3% per rail | 0.061% VDD, 0.046% VSS, fed at the block's TopMetal1 pins | R1 | met |
+| DC current on the grid (grade result 1) | half the LEF limits | worst grid segment 25.8% of the halved limit (Metal1); cell and macro pin stubs at most 52.5%, judged at minimum width | R1, `make grade-report` | met |
+| Clock trunks (grade result 2) | Metal4 and Metal5, double width | 729 trunk nets, Metal4 64.4 mm and Metal5 86.5 mm, all 0.40 um | R1, `make check-trunks` | met |
+| DRC, LVS | no marker, no waiver | DRC 0 markers (main and well rule sets; density rules not run, no metal fill in the block); LVS 12 of 12 | R1 | met |
+| Utilization | 52% start | 52% sized, 54.9% routed | R1, `make check-utilization` | met |
+| Outline | die at most 4,590,000 um2 (RTL freeze) | 4251.84 um x 1077.30 um, 4,580,507 um2 | R1 | met |
+| Cells | about 55,000 (plan, after the first synthesis); ceiling 64,000 | 55,044 after synthesis; 69,872 placed, with tie, clock tree, repair and 792 spare cells | R1 | met |
 | Write-buffer depth | 2 to 6, planned 4 | 3 (least depth that holds the figures) | run B1 | set |
-| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | S7 | met |
-| Gate-level simulation | every run, random starts | 24 of 24 | S7 | met |
-| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches | S7 | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 20 | B7 | met |
+| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | R1 | met |
+| Gate-level simulation | every run, random starts | 24 of 24 | R1 | met |
+| Coverage | 90% lines and branches | 99.1% lines, 99.0% branches | R1 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30; control 20 of 20 | R1 | met |
 
 The cell count is 1.7 times the first estimate of 32,000, mostly in the
 context pipeline with its seven-slot forwarding file, the completion queue of
@@ -95,6 +96,38 @@ Open:
   clock-to-output is pessimistic by a share of the wire delay once the top
   derates them (up to 11.3 ps), and the fast models rest on the SRAMs' -55 C
   view and are estimates on SRAM paths.
+
+## Release 1.0
+
+Release 1.0 is commit 4925761. Later commits change only documents and run
+records. The release run R1 cloned that commit into an empty folder, with
+`build/` empty, and ran `make signoff SIGNOFF_ARGS=--release` (23.6 minutes),
+which synthesized and laid out the block and ran every sign-off group at the
+release bars, then the own checks:
+
+    SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN PASS 8 chains hold all 12788 scan flops and return a pattern of 1872 bits
+    XCHECK PASS no control output unknown in 1271 core_clk and 440 pclk cycles after reset
+    UTILIZATION PASS cells and macros fill 54.9% of the core
+    GRADE PASS 2 of 2 grade results within limits
+
+The record check held the run's figures to those of run S7 (19 of 19), and
+the layout equalled S7's byte for byte. At a release of over 10,000 cells the
+sign-off command leaves out the kit's extra DRC rule sets, so they were run on
+the same GDS in run S7d. The hand-off views were then built from the release
+database with `make views` and read back with `make check-views`; they are
+built, not committed. What is delivered is listed below.
+
+| View | File under `build/bru/views/` |
+|---|---|
+| GDS, as sign-off judged it | `bru.gds` |
+| Abstract | `bru.lef` |
+| Netlist | `bru.v` |
+| Parasitics, per corner | `bru_slow_1p08V_125C.spef`, `bru_typ_1p20V_25C.spef`, `bru_fast_1p32V_m40C.spef` |
+| Timing models at the grade, per corner | `bru_slow_1p08V_125C.lib`, `bru_typ_1p20V_25C.lib`, `bru_fast_1p32V_m40C.lib` |
+| Constraints of both modes | `bru_func.sdc`, `bru_shift.sdc` |
+| Grade setup script | `grade/bru_grade.tcl` |
+| Grade report, both grade results | `grade_results.txt` |
 
 ## Building and testing
 
