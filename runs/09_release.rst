@@ -135,4 +135,10 @@ The abstract, netlist, SPEF, timing models and constraints equalled those
 that the integration notes were measured on, byte for byte. The grade report
 differs only in the paths of the current files it read. ``make density``
 measured every metal layer below the kit's minimum density, as the block
-carries no fill (BRU integration notes, section 9).
+carries no fill (BRU integration notes, section 9). ``make check-slots`` ran the
+slot monitor over the twelve bench runs and the stress run on the release
+RTL and found at most five busy slots:
+
+.. code-block:: text
+
+   SLOTS PASS highest occupancy 5, bound 5, 13 of 13 runs passed
