@@ -198,8 +198,7 @@ The findings of the second review are listed below.
        aborts and expiry, set to the received number plus 1 after every
        checked end, and the flag is cleared only by reset.
      - ``+test=errors``, sequence error, a lost end and start pair, and an
-       end with no ALPDU byte, which leaves the state (this case fails on the
-       design, see the BRU test plan, section 8).
+       end with no ALPDU byte, which leaves the state.
    * - 17
      - An eight-entry completion queue overflows while one long packet is
        held at the egress sink and short packets complete behind it.
