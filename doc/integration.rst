@@ -435,7 +435,7 @@ func            +1.027 ns           +1.027 ns           +0.233 ns           +0.2
 shift           +1.328 ns           +1.328 ns           +0.193 ns           +0.193 ns
 =====  ==================  ==================  ==================  ==================
 
-These slacks differ from sign-off's (+0.824 ns and +1.489 ns for setup),
+These slacks differ from sign-off's (+0.988 ns and +1.409 ns for setup),
 which come from parasitics that sign-off extracts itself. Sign-off's figures
 are the ones that judge the block.
 

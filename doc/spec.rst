@@ -42,7 +42,7 @@ Descriptor rings                   32 of 16 entries
 Label table                        512 entries, two-way set associative
 SRAM macros                        8 (1.131 mm\ :sup:`2`)
 Standard cells                     54,817 (first synthesis, WB_DEPTH = 3)
-Core                               4.24 mm x 1.06 mm (sized from synthesis)
+Core                               4.24 mm x 1.06 mm (sized at RTL freeze)
 Utilization                        52% of the core, cells and macros
 =================================  ==========================================
 

@@ -266,7 +266,7 @@ errors 14      end PPDU past Total_Length (LENGTH), then a continuation and an e
 errors 15      sequence packets whose start, continuation and end carry no ALPDU byte: a
                LENGTH drop that leaves the sequence state, first on a context never numbered
                (the next packet is not checked), then after a CRC-32 packet on a numbered
-               context (the next number passes); fails on the design, see section 8
+               context (the next number passes)
 =============  ==================================================================================
 
 4.3 store_full and rings
