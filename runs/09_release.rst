@@ -73,7 +73,25 @@ halved DC limit, pin stubs at most 52.5%, 729 trunk nets on Metal4 and
 Metal5 at 0.40 um), and the view read-back of ``make check-views``.
 
 
-2 Run R1, release 1.0
+2 Run S7d, DRC with the extra rule sets
+=======================================
+
+Run S7d ran the DRC group alone on the GDS of run 8f (``final.gds``
+08585ffbf7dd…, the GDS of R1 as well), outside a release, so that the kit's
+six extra rule sets ran beside the main and well rule sets::
+
+    signoff run signoff/bru.toml --only drc --out build/signoff/s7drc -j 4
+
+It found no marker in 862 rules and took 5,904 s, most of it in the first
+extra rule set, which runs on one core:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5904 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, ... (the kit's)
+           note: density was not checked
+
+3 Run R1, release 1.0
 =====================
 
 Release 1.0 is commit 4925761. Run R1 cloned it into an empty folder, with
@@ -112,10 +130,10 @@ The own checks that ``make signoff`` runs after the command passed:
 
 The run's notes are those of S7, and two more: at a release of over 10,000
 cells the command leaves out the kit's extra DRC rule sets, which run S7d
-covers, and density was not checked, because the block carries no metal
+covers (section 2), and density was not checked, because the block carries no metal
 fill.
 
-3 Hand-off views of the release
+4 Hand-off views of the release
 ===============================
 
 In the same clone, ``make -j4 views IR_DIR=build/signoff/bru/ir`` wrote the

@@ -89,6 +89,8 @@ S6     2026-12-21  37b0aa9   all but DRC and      +0.845      +0.085 (func)   no
                              mutants, both modes
 S7     2026-12-21  6580bdf   all but DRC and      +0.988      +0.083 (func)   none; figures recorded         :doc:`09_release`
                              mutants, --record
+S7d    2026-12-21  6580bdf   DRC with the extra   n/a         n/a             none; 0 markers                :doc:`09_release`
+                             rule sets
 R1     2026-12-21  4925761   all, both modes,     +0.988      +0.083 (func)   none; SIGNOFF PASS             :doc:`09_release`
                              --release, clean
                              checkout

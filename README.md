@@ -23,7 +23,8 @@ layout is run 8f (commit 6580bdf), in the outline of RTL freeze, with 132
 groups of spare cells. The figures below come from run R1 unless a row names
 another run. Runs S7 and R1 gave the same layout, byte for byte, and the
 same figures. DRC with the kit's extra rule sets, which a release of this
-size leaves out, is run S7d on the same GDS (see [runs/](runs/README.rst)).
+size leaves out, is run S7d on the same GDS, which found no marker either
+(see [runs/](runs/README.rst)).
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ The targets of the statement of work are listed against the measured results.
 | Static IR drop | 3% per rail | 0.061% VDD, 0.046% VSS, fed at the block's TopMetal1 pins | R1 | met |
 | DC current on the grid (grade result 1) | half the LEF limits | worst grid segment 25.8% of the halved limit (Metal1); cell and macro pin stubs at most 52.5%, judged at minimum width | R1, `make grade-report` | met |
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | 729 trunk nets, Metal4 64.4 mm and Metal5 86.5 mm, all 0.40 um | R1, `make check-trunks` | met |
-| DRC, LVS | no marker, no waiver | DRC 0 markers (main and well rule sets; density rules not run, no metal fill in the block); LVS 12 of 12 | R1 | met |
+| DRC, LVS | no marker, no waiver | DRC 0 markers in the main and well rule sets (R1) and with the six extra rule sets (S7d, 862 rules, 5,904 s); density rules not run, no metal fill in the block; LVS 12 of 12 | R1, S7d | met |
 | Utilization | 52% start | 52% sized, 54.9% routed | R1, `make check-utilization` | met |
 | Outline | die at most 4,590,000 um2 (RTL freeze) | 4251.84 um x 1077.30 um, 4,580,507 um2 | R1 | met |
 | Cells | about 55,000 (plan, after the first synthesis); ceiling 64,000 | 55,044 after synthesis; 69,872 placed, with tie, clock tree, repair and 792 spare cells | R1 | met |
