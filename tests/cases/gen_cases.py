@@ -120,6 +120,16 @@ class Case:
             if all(label_tag(other) != tag for _, other in self.label_pool):
                 return label
 
+    def load_way0(self, size, beam, klass):
+        """A fresh label on rows that both ways leave free, loaded in way 0."""
+        while True:
+            label = self.random_label(size)
+            if all(row not in self.loaded for row in label_rows(label)):
+                break
+        self.clear_rows([label])
+        self.load(label, beam, klass, way=0)
+        return label
+
     def load_random_labels(self, count):
         for index in range(count):
             size = 6 if index % 2 == 0 else 3
@@ -1135,15 +1145,7 @@ def run_rings():
     case = Case("rings", 7)
     opening(case, 0, 3, 0, autopop=False)
     rng = case.rng
-    by_beam = {}
-    for beam in range(32):
-        while True:
-            label = case.random_label(3)
-            if all(row not in case.loaded for row in label_rows(label)):
-                break
-        case.clear_rows([label])
-        case.load(label, beam, beam & 3, way=0)
-        by_beam[beam] = label
+    by_beam = {beam: case.load_way0(3, beam, beam & 3) for beam in range(32)}
 
     def to_beam(beam, length=None, terminal=0):
         alpdu = Alpdu(bytes(rng.randrange(256) for _ in range(length or rng.randint(20, 200))), by_beam[beam], 1, b"\x86\xdd")
@@ -1797,15 +1799,7 @@ def run_bank_collision():
 
     # egress held on bank 0 by a backlog of one-word packets while a long fragment comes in
     case.note(2)
-    labels = []
-    for beam in range(32):
-        while True:
-            label = case.random_label(3)
-            if all(row not in case.loaded for row in label_rows(label)):
-                break
-        case.clear_rows([label])
-        case.load(label, beam, 0, way=0)
-        labels.append(label)
+    labels = [case.load_way0(3, beam, 0) for beam in range(32)]
     for phase in range(4):
         case.sink(SINK_LOW)
         backlog = [case.full_frame(index % 64, Alpdu(bytes(rng.randrange(256) for _ in range(rng.randint(1, 8))),
