@@ -228,30 +228,39 @@ def latency(pattern, samples, chain):
 # Main
 # ============================================================================
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--netlist", default="build/bru/4_placed.v", help="placed netlist with stitched chains")
+def add_netlist_arguments(parser, work):
     parser.add_argument("--liberty", nargs="+",
                         default=[str(KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")],
                         help="cell Liberty views, for the cell models")
     parser.add_argument("--macro-liberty", nargs="+",
                         default=[str(KIT / f"sg13g2_sram/lib/{name}_typ_1p20V_25C.lib") for name in SRAMS],
                         help="macro Liberty views, for their port lists")
-    parser.add_argument("--work", default="build/checks/scan_shift", help="working folder")
+    parser.add_argument("--work", default=work, help="working folder")
+
+
+def traced_chains(options):
+    """Cell models and the chains traced through the netlist of the options."""
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+    instances, assigns = read_netlist(options.netlist)
+    used = {master for master, _ in instances.values()}
+    models, directions = cell_models(work, options.liberty, options.macro_liberty, used)
+    return (models, *trace_chains(instances, assigns, directions))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", default="build/bru/4_placed.v", help="placed netlist with stitched chains")
+    add_netlist_arguments(parser, "build/checks/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--time-limit", type=int, default=900, help="seconds for each of compile and run")
     options = parser.parse_args()
 
     work = Path(options.work)
-    work.mkdir(parents=True, exist_ok=True)
     try:
-        instances, assigns = read_netlist(options.netlist)
-        used = {master for master, _ in instances.values()}
-        models, directions = cell_models(work, options.liberty, options.macro_liberty, used)
-
         # Chains by tracing
-        chains, faults, left, scan_count = trace_chains(instances, assigns, directions)
+        models, chains, faults, left, scan_count = traced_chains(options)
         for fault in faults:
             print(f"SCAN FAIL {fault}")
         if left:

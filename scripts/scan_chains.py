@@ -10,26 +10,17 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_scan_shift import KIT, SRAMS, CheckError, cell_models, read_netlist, trace_chains  # noqa: E402
+from check_scan_shift import CheckError, add_netlist_arguments, traced_chains  # noqa: E402
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--liberty", nargs="+",
-                        default=[str(KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")])
-    parser.add_argument("--macro-liberty", nargs="+",
-                        default=[str(KIT / f"sg13g2_sram/lib/{name}_typ_1p20V_25C.lib") for name in SRAMS])
-    parser.add_argument("--work", default="build/checks/scan_chains")
+    add_netlist_arguments(parser, "build/checks/scan_chains")
     options = parser.parse_args()
 
-    work = Path(options.work)
-    work.mkdir(parents=True, exist_ok=True)
     try:
-        instances, assigns = read_netlist(options.netlist)
-        used = {master for master, _ in instances.values()}
-        _, directions = cell_models(work, options.liberty, options.macro_liberty, used)
-        chains, faults, left, scan_count = trace_chains(instances, assigns, directions)
+        _, chains, faults, left, scan_count = traced_chains(options)
     except (CheckError, OSError) as error:
         print(f"CHAINS FAIL {error}")
         return 1
