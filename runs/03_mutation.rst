@@ -184,5 +184,6 @@ Control logic          20 of 20      20 of 20
 Lines, branches        99.1%, 99.0%  99.1%, 99.0%
 =====================  ============  ============
 
-``--only gatesim`` on the netlists of a layout rebuilt from that commit
-passed 24 of 24 runs (118 s), the new cases included.
+``--only gatesim`` on the netlists of a layout rebuilt from that commit (run
+4a: run 4's flow, setup +0.990 ns at the flow's estimate, 6 tracks of
+overflow) passed 24 of 24 runs (118 s), the new cases included.

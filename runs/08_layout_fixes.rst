@@ -189,15 +189,17 @@ failed:
 The Metal5 pads of those vias stand 3.78 um apart in each column, and the
 trunk changed tracks between them. The queue leaves, which run 8d had moved
 to Metal3 to Metal5, crowd Metal4 and Metal5 around the queue's trunks. With
-the queue leaves on Metal3 and Metal4 only, a core_clk trunk was narrowed
-instead. With them back on Metal2 to Metal5 like every other leaf, the
+the queue leaves on Metal3 and Metal4 only (run 8e1, setup +0.844 ns, 3
+tracks), a core_clk trunk was narrowed instead. With them back on Metal2 to Metal5 like every other leaf, the
 check passed and the overflow stayed at 3 tracks, so the queue leaves' own
 layers were dropped (run 8e2, commit 37b0aa9, :doc:`06_global_route`).
 
 That layout's die had grown to 4254.24 um by 1077.30 um, because the
 floorplan sized the core from the synthesized area, which the sequence fix
 changed. The floorplan now keeps the core of RTL freeze and stops if a
-netlist would need 2% more core at 52% (commit 6580bdf). Run 8f is that
+netlist would need 2% more core at 52% (commit 6580bdf). Run 8f1, with the
+core set to 4000.32 um by 1062.18 um, stopped at the floorplan with
+FLW-0006 as it must. Run 8f is that
 layout, the one signed off. The figures are listed below.
 
 =====  ========  ==============================  ======  =====  ======  ========  ===  =========  =====  ======

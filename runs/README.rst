@@ -14,7 +14,9 @@ not reported. From run 3 on, hold is the worst of the slow and fast corners
 capacity. DRC is the router's count after detailed routing. Area is the
 placed design area, macros included, and n/r means not recorded. Runs 5e
 and 8 to 8d were built with six layout threads, and every other run with the
-Makefile's eight. Run 3a is the first routed layout, before the tie-cell,
+Makefile's eight. Run 4a is run 4's flow on the sequence fix, before the
+spare cells, and run 8f1 a trial of the frozen outline's stop with a core
+too small for the netlist. Run 3a is the first routed layout, before the tie-cell,
 port-buffer and scan-port hold fixes that run 3 carries. Run 4's overflow
 was read on its rebuild at commit 5dbccb1, and the areas of runs 5 to 5e at
 global route. Each CI run repeats run 2's flow through global placement on
@@ -35,14 +37,17 @@ Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Ove
 5c     2026-12-20  (trial)   route                +0.865    0        +0.100  2 tracks  0      2,445,198      54%    :doc:`06_global_route`
 5d     2026-12-20  (trial)   route                +0.880    0        +0.100  6 tracks  0      2,450,237      54%    :doc:`06_global_route`
 5e     2026-12-21  (trial)   route                +0.853    0        +0.100  1 track   0      2,445,198      54%    :doc:`06_global_route`
+4a     2026-12-21  296297c   hold ECO, GDS        +0.990    0        n/r     6 tracks  n/r    n/r            n/r    :doc:`03_mutation`
 8      2026-12-21  cde7dfa   hold ECO, GDS        +0.880    0        +0.100  6 tracks  0      2,452,220      54%    :doc:`08_layout_fixes`
 8a     2026-12-21  (trial)   hold ECO, GDS        +0.802    0        +0.100  11 tracks 0      2,462,727      55%    :doc:`08_layout_fixes`
 8b     2026-12-21  494158a   hold ECO, GDS        +1.043    0        +0.100  4 tracks  0      2,458,031      55%    :doc:`08_layout_fixes`
 8c     2026-12-21  0c92e0f   hold ECO, GDS        +1.045    0        +0.100  10 tracks 0      2,458,122      55%    :doc:`08_layout_fixes`
 8d     2026-12-21  73b083f   hold ECO, GDS        +1.028    0        +0.100  2 tracks  0      2,459,668      55%    :doc:`08_layout_fixes`
 8e     2026-12-21  (trial)   hold ECO, GDS        +0.843    0        +0.100  3 tracks  0      2,470,342      55%    :doc:`08_layout_fixes`
+8e1    2026-12-21  (trial)   hold ECO, GDS        +0.844    0        n/r     3 tracks  n/r    n/r            n/r    :doc:`08_layout_fixes`
 8e2    2026-12-21  37b0aa9   hold ECO, GDS        +0.847    0        +0.100  3 tracks  0      n/r            55%    :doc:`08_layout_fixes`
 8f     2026-12-21  6580bdf   hold ECO, GDS        +1.030    0        +0.100  3 tracks  0      2,469,727      55%    :doc:`08_layout_fixes`
+8f1    2026-12-21  (trial)   floorplan, stopped   n/a       n/a      n/a     n/a       n/a    n/a            n/a    :doc:`08_layout_fixes`
 =====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
