@@ -133,7 +133,7 @@ sequence fix of commit 296297c in the RTL. There the queue leaves on Metal3
 to Metal5 pushed the queue trunk ``clknet_0_u_egress_u_queue__00061_`` into
 a jog through the columns of supply vias under a TopMetal1 strap, and the
 router narrowed 5.9 um of it to the default width, so the trunk check
-failed. With the queue leaves on Metal3 and Metal4 only, a core_clk trunk was
+failed. With the queue leaves on Metal3 and Metal4 only (run 8e1), a core_clk trunk was
 narrowed instead. With the queue leaves on Metal2 to Metal5 like every other
 leaf, and the multiplexer padding kept, the trunk check passed and global
 routing ended 3 tracks over the derated capacity, so the queue leaves' own
