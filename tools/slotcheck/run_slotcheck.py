@@ -8,7 +8,6 @@ if a run breaks the bound or ends without its verdict."""
 
 import argparse
 import json
-import os
 import re
 import shutil
 import subprocess
@@ -16,7 +15,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
-SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+sys.path.insert(0, str(ROOT / "tools/xcheck"))
+from run_xcheck import rtl_sources  # noqa: E402
+
 SUMMARY = re.compile(r"SLOTS highest occupancy (\d+), highest slot pinned (-?\d+), "
                      r"cycles without a free slot (\d+), bound (\d+), (\d+) cycles")
 
@@ -43,11 +44,7 @@ def main():
     # Sources
     design = json.loads(Path(options.design).read_text())
     bench = design["bench"]
-    macros = [SRAM_MODELS / f"{name}.v" for name in design["macros"]]
-    macros += [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-               SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-    sources = [ROOT / name for name in design["files"]] + macros
-    sources += [ROOT / "tb/scan/sg13g2_slgcp_1.v"]
+    sources = rtl_sources(design)
     sources += [ROOT / name for name in bench["files"]] + [Path(options.monitor).resolve()]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:

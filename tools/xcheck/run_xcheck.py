@@ -17,6 +17,14 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
 
+def rtl_sources(design):
+    """The RTL of design.json, the SRAM models and the clock gate model."""
+    macros = [SRAM_MODELS / f"{name}.v" for name in design["macros"]]
+    macros += [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+               SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    return [ROOT / name for name in design["files"]] + macros + [ROOT / "tb/scan/sg13g2_slgcp_1.v"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", default="build/checks/xcheck", help="working folder")
@@ -37,11 +45,7 @@ def main():
     # The SRAM models take their functional branch, since -nospecify leaves the
     # timed one without delays on its inputs.
     design = json.loads(Path(options.design).read_text())
-    macros = [SRAM_MODELS / f"{name}.v" for name in design["macros"]]
-    macros += [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-               SRAM_MODELS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-    sources = [ROOT / name for name in design["files"]] + macros
-    sources += [ROOT / "tb/scan/sg13g2_slgcp_1.v", Path(options.testbench).resolve()]
+    sources = rtl_sources(design) + [Path(options.testbench).resolve()]
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         print(f"XCHECK FAIL missing {' '.join(missing)}")
