@@ -100,10 +100,11 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit 4925761. Later commits change documents, run records
-and the structure of three own scripts and the case generator, whose output
-is unchanged; no RTL, constraint, flow or bench file changed. The release run R1 cloned that commit into an empty folder, with
-`build/` empty, and ran `make signoff SIGNOFF_ARGS=--release` (23.6 minutes),
+Release 1.0 is commit 4925761. Later commits change documents and run
+records, and restructure three own scripts and the case generator without
+changing their output. No RTL, constraint, flow or bench file changed. The
+release run R1 cloned that commit into an empty folder, with `build/` empty,
+and ran `make signoff SIGNOFF_ARGS=--release` (23.6 minutes),
 which synthesized and laid out the block and ran every sign-off group at the
 release bars, then the own checks:
 
