@@ -549,9 +549,9 @@ not zero is unmapped too.
 =============  ============  ======  ===========  ==========================================
 Address        Name          Access  Reset        Content
 =============  ============  ======  ===========  ==========================================
-0x000          ID            RO      0x42520100   block identity, answered on pclk
+0x000          ID            RO      0x42520101   block identity and revision, answered on pclk
 0x004          CTRL          RW      0x00000000   parsing and default route (section 6.2)
-0x008          AGE_PERIOD    RW      0x00000000   tick period in core_clk cycles, 0 = off
+0x008          AGE_PERIOD    RW      0x00800000   tick period in core_clk cycles, 0 = off (section 7.1)
 0x00C          STATUS        RO      0x00000000   initialisation and free cells (section 6.2)
 0x100..0x128   counters      RO/WC   0x00000000   one per event (section 3.4)
 0x800..0xFFC   label table   RW      not reset    row (address - 0x800) / 4 (section 4.2)
@@ -560,12 +560,15 @@ Address        Name          Access  Reset        Content
 6.2 Fields
 ----------
 
-The fields of CTRL and STATUS are listed below. Bits not listed read 0 and
-ignore writes.
+The fields of ID, CTRL and STATUS are listed below. Bits not listed read 0
+and ignore writes. AGE_PERIOD is one 32-bit field.
 
 ========  =======  =============  ======  =====  ===================================================
 Register  Bits     Field          Access  Reset  Meaning
 ========  =======  =============  ======  =====  ===================================================
+ID        31:16    BLOCK          RO      4252   block code, "BR" in ASCII
+ID        15:8     MAJOR          RO      01     major revision
+ID        7:0      MINOR          RO      01     minor revision (section 6.4)
 CTRL      0        PTYPE_COMP     RW      0      1: protocol type is 1 byte when not suppressed
 CTRL      12:8     DEFAULT_BEAM   RW      0      beam of PPDUs without label
 CTRL      17:16    DEFAULT_CLASS  RW      0      class of PPDUs without label
@@ -615,7 +618,7 @@ Accesses end as listed below.
 =================================================  =======  ===============================
 Access                                             pslverr  Effect
 =================================================  =======  ===============================
-read ID                                            0        prdata = 0x42520100
+read ID                                            0        prdata = 0x42520101
 write ID or STATUS                                 0        none
 read any other mapped register or row              0        prdata = value
 write CTRL, AGE_PERIOD or a table row              0        whole register or row written
@@ -625,7 +628,21 @@ any but ID during core reset or initialisation     1        none, prdata = 0
 =================================================  =======  ===============================
 
 Counters saturate at 0xFFFFFFFF. A write to AGE_PERIOD restarts the tick
-count, and the first tick comes AGE_PERIOD cycles after the write.
+count from the value written, whatever the count had reached, so the first
+tick comes AGE_PERIOD cycles after the write. A write of 0 stops the ticks.
+
+6.4 Revisions
+-------------
+
+The revisions differ only in the values below. Revision 1.1 is made from 1.0
+by a change of the metal layers alone.
+
+========  ==========  =================  ===================================================
+Revision  ID          AGE_PERIOD reset   Tick count
+========  ==========  =================  ===================================================
+1.0       0x42520100  0x00000000         a write restarts it only while the ticks are stopped
+1.1       0x42520101  0x00800000         every write restarts it
+========  ==========  =================  ===================================================
 
 
 7 Aging
@@ -650,6 +667,28 @@ slot comes within 64 cycles. The order of visits within a pass is free. A
 tick that comes during a pass starts the next pass when the current one ends,
 and a third tick in that time is lost. P should therefore be well above the
 pass time. Setting P to 0 stops the ticks, and a pass in progress completes.
+
+7.1 Default period
+------------------
+
+AGE_PERIOD resets to 2\ :sup:`23` = 8,388,608 cycles (72.9 ms at 115 MHz), so
+aging runs from every core reset without software. The tick count starts as
+the core leaves reset, and the first tick comes 2\ :sup:`23` cycles later. A
+packet whose fragments stop is then expired between 72.9 ms and 145.9 ms after
+its last fragment, plus one pass of at most 0.3 ms.
+
+The period is chosen between two bounds. The return link is taken to leave at
+most 10 ms between two bursts of a terminal that has a packet in progress, so
+no gap between fragments of one packet that the block must tolerate exceeds
+10 ms (1.15 million cycles). The shortest expiry, one period, is 7.3 times
+that gap. At the full start rate of one start every two cycles (57.5 million
+a second) and a packet loss ratio of 10\ :sup:`-7`, 5.75 packets a second lose
+their end. Each holds up to 32 cells, so four of them can fill the 128-cell
+store, in 0.70 s on average. The longest expiry, two periods, is 4.8 times
+shorter. A return link with longer gaps or more loss needs its own period,
+written over APB. If every start were lost, 128 starts would fill the store in
+256 cycles, far below any period, which is why a start that finds too few
+cells is dropped rather than holding the ingress stream (section 3.3).
 
 
 8 Resets
@@ -868,7 +907,31 @@ eop_to_sop_cycles           <= 14   worst cycles from the handshake of an end PP
 ==========================  ======  =========================================================
 
 Uncontended means an idle egress stream with the sink ready, no bank
-collision, no expiry and no table access. The latency limit applies to end
-PPDUs, whose label was looked up at their start. A full PPDU with a label
-waits for its lookup, up to 8 cycles after the request, so its latency may
-reach 22 cycles.
+collision, no expiry, no table access and no earlier PPDU still in the block.
+The latency limit applies to end PPDUs, whose label was looked up at their
+start. A full PPDU with a label waits for its lookup, up to 8 cycles after the
+request, so its latency may reach 22 cycles.
+
+The latency counts from the last word of a PPDU, which the skid buffer can
+take while the first word is still held. A PPDU of one or two words that
+closely follows others can therefore wait for the holds of section 1.2 and
+for the packets ahead, which complete in order. The hold while the store is
+low is the longest. The first word of a start or full PPDU is then parsed
+only once the end or full PPDU before it has been dealt with, up to 10 cycles
+after the last word of that PPDU was parsed, and a one-word PPDU behind a held
+one-word PPDU waits for both holds. A PPDU of three words or more is parsed
+before its last word is taken and keeps the limits above. The longest
+latencies under the holds are listed below.
+
+==================  =====  ==============================================  ======
+PPDU                Words  PPDU before it                                  Cycles
+==================  =====  ==============================================  ======
+full, with label    2      any                                             24
+full, with label    1      any but the one below                           25
+full, with label    1      a one-word full PPDU held by the low store      34
+end                 1      a one-word start or full PPDU held by the       25
+                           low store
+==================  =====  ==============================================  ======
+
+These figures assume the lookup time of this design, 6 cycles from the
+request. Each cycle more, up to the limit of 8, lengthens every hold by one.
