@@ -513,6 +513,34 @@ ci:
 	[ $$failed -eq 0 ]
 
 # ============================================================================
+# Revision 1.1, a metal-only ECO on the routed database of 1.0
+# ============================================================================
+# The sources of 1.0 stay as they are. Their ECO changes are a patch, applied
+# to a copy in the build folder, from which the ECO's bench, cases and
+# synthesis are made.
+ECO1       := build/eco1
+ECO1_SRC   := $(ECO1)/src
+ECO1_PATCH := eco/bru_eco1.patch
+ECO1_BASE  := rtl tb tests model
+ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+ECO1_SRC_STAMP := $(call stamp,eco1_src,,$(ECO1_PATCH) $(sort $(shell find $(ECO1_BASE) -type f -not -name '*.pyc')))
+
+.PHONY: eco1-src
+
+eco1-src: $(ECO1_SRC)/patched
+
+$(ECO1_SRC)/patched: $(ECO1_SRC_STAMP)
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_BASE) $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO1_PATCH)
+	find $(ECO1_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	cd $(ECO1_SRC) && $(PYTHON) tests/cases/gen_cases.py > gen_cases.log
+	touch $@
+
+$(ECO1_RTL): $(ECO1_SRC)/patched ;
+
+# ============================================================================
 # Context slot occupancy
 # ============================================================================
 # The monitor is bound inside the block, so it stays out of the sign-off bench.
