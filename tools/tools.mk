@@ -24,6 +24,8 @@ $(BUILD)/6_routed.odb:    $(call stamp,route_hooks,,$(PNR_HOOKS)/clock_net_layer
                             $(PNR_HOOKS)/detailed_route.tcl $(PNR_HOOKS)/routed_repair.tcl)
 $(BUILD)/final.odb:       $(call stamp,final_hooks,,$(PNR_HOOKS)/check_wiring.tcl $(PNR_HOOKS)/extract_timing.tcl)
 $(BUILD)/eco.odb:         $(call stamp,eco_hooks,,$(PNR_HOOKS)/extract_timing.tcl $(PNR_HOOKS)/check_wiring.tcl)
+$(ECO1)/eco1.odb:         $(call stamp,eco1_hooks,,$(PNR_HOOKS)/clock_net_layers.tcl $(PNR_HOOKS)/extract_timing.tcl \
+                            $(PNR_HOOKS)/check_wiring.tcl)
 
 # ============================================================================
 # Synthesis
@@ -40,23 +42,42 @@ $(BUILD)/stamps/synth.done: $(SYNTH_STAMP)
 	rm -f $(BUILD)/synth.new.v
 	touch $@
 
+# Synthesis of the revision 1.1 copy, with the same script
+$(ECO1)/stamps/synth.done: $(ECO1_SRC)/patched $(ECO1_SYNTH_STAMP)
+	mkdir -p $(ECO1)/logs $(ECO1)/stages $(ECO1)/stamps
+	rm -rf $(ECO1)/stages/*
+	RTL_FILES="$(ECO1_RTL)" SYNTH_LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
+	SYNTH_STAGES=$(ECO1)/stages SYNTH_OUTPUT=$(ECO1)/synth.new.v \
+	  $(SYNTH_TOOL) --run-record $(ECO1)/logs/synth.record.json tools/synth.tcl \
+	  > $(ECO1)/logs/synth.log 2>&1 || { tail -40 $(ECO1)/logs/synth.log; exit 1; }
+	cmp -s $(ECO1)/synth.new.v $(ECO1)/synth.v || mv $(ECO1)/synth.new.v $(ECO1)/synth.v
+	rm -f $(ECO1)/synth.new.v
+	touch $@
+
 # ============================================================================
 # Equivalence of the last CI netlist with the RTL
 # ============================================================================
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real build folder with its inputs one level down.
-EQUIV_DIR     := $(BUILD)/equiv
+EQUIV_DIR     ?= $(BUILD)/equiv
 EQUIV_NETLIST ?= $(BUILD)/3_global.v
+EQUIV_RTL     ?= $(RTL_FILES)
+EQUIV_STAGES  ?= $(BUILD)/stages
 
 equiv ci-equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) -G WB_DEPTH=$(WB_DEPTH) $(foreach l,$(LIB_SLOW),--lib $(l)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(EQUIV_RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/remove_ports.py --ports scan_out --source $(EQUIV_NETLIST) --target $(EQUIV_DIR)/in/netlist.v
-	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	cp $(LIB_SLOW) $(EQUIV_DIR)/in/
 	$(PYTHON) tools/equiv_job.py --design $(DESIGN) --libs $(notdir $(LIB_SLOW)) \
 	  --findings $(EQUIV_DIR)/in/ref.findings --threads $(THREADS) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -15 equiv.log; exit $$status
+
+# The ECO netlist against the patched RTL, with the hints of its synthesis
+eco1-equiv: $(ECO1)/eco1.v $(ECO1)/synth.v
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO1)/equiv EQUIV_NETLIST=$(ECO1)/eco1.v \
+	  EQUIV_RTL="$(ECO1_RTL)" EQUIV_STAGES=$(ECO1)/stages
