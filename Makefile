@@ -115,6 +115,25 @@ export GRADE_DIR HOLD_MARGIN
 export SDC_FILE  = $(SDC_FUNC)
 export REPORT_DIR = $(REPORTS)
 
+# ============================================================================
+# Revision 1.1, a metal-only ECO on the routed database of 1.0
+# ============================================================================
+# The sources of 1.0 stay as they are. Their ECO changes are a patch, applied
+# to a copy in the build folder, from which the ECO's bench, cases and
+# synthesis are made.
+ECO1       := build/eco1
+ECO1_SRC   := $(ECO1)/src
+ECO1_PATCH := eco/bru_eco1.patch
+ECO1_BASE  := rtl tb tests model
+ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+ECO1_SOURCES := $(ECO1_PATCH) $(sort $(shell find $(ECO1_BASE) -type f -not -name '*.pyc'))
+
+ECO1_SRC_STAMP   := $(call stamp,eco1_src,,$(ECO1_SOURCES))
+ECO1_SYNTH_STAMP := $(call stamp,eco1_synth,$(WB_DEPTH) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF),$(ECO1_SOURCES) $(SDC_FILES) tools/synth.tcl)
+ECO1_STAMP       := $(call stamp,eco1,$(LAYOUT_THREADS) $(LIB_SLOW),$(FLOW_COMMON) $(FLOW_LIB)/eco_spares.tcl $(FLOW_LIB)/clock_nets.tcl \
+                      $(BLOCK_DIR)/eco1.tcl $(BLOCK_DIR)/route.tcl)
+
 # The tool include defines rules of its own, so the default goal is named.
 .DEFAULT_GOAL := all
 
@@ -512,21 +531,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# ============================================================================
-# Revision 1.1, a metal-only ECO on the routed database of 1.0
-# ============================================================================
-# The sources of 1.0 stay as they are. Their ECO changes are a patch, applied
-# to a copy in the build folder, from which the ECO's bench, cases and
-# synthesis are made.
-ECO1       := build/eco1
-ECO1_SRC   := $(ECO1)/src
-ECO1_PATCH := eco/bru_eco1.patch
-ECO1_BASE  := rtl tb tests model
-ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
-
-ECO1_SRC_STAMP := $(call stamp,eco1_src,,$(ECO1_PATCH) $(sort $(shell find $(ECO1_BASE) -type f -not -name '*.pyc')))
-
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-synth eco1 eco1-gds
 
 eco1-src: $(ECO1_SRC)/patched
 
@@ -539,6 +544,29 @@ $(ECO1_SRC)/patched: $(ECO1_SRC_STAMP)
 	touch $@
 
 $(ECO1_RTL): $(ECO1_SRC)/patched ;
+
+# Synthesis of the copy, the reference of the ECO's equivalence check
+eco1-synth: $(ECO1)/synth.v
+
+$(ECO1)/synth.v: $(ECO1)/stamps/synth.done ;
+
+# Spare cells and reroute on the routed database of 1.0
+eco1: $(ECO1)/eco1.odb
+
+$(ECO1)/eco1.def $(ECO1)/eco1.v: $(ECO1)/eco1.odb ;
+
+$(ECO1)/eco1.odb: $(BUILD)/eco.odb $(ECO1_STAMP)
+	mkdir -p $(ECO1)/logs $(ECO1)/reports
+	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(ECO1)/eco1 REPORT_DIR=$(ECO1)/reports THREADS=$(LAYOUT_THREADS) \
+	  $(PNR_RUN) $(FLOW_LIB)/eco_spares.tcl 2>&1 | tee $(ECO1)/logs/eco1.log; \
+	  exit $${PIPESTATUS[0]}
+
+eco1-gds: $(ECO1)/final.gds
+
+$(ECO1)/final.gds: $(ECO1)/eco1.def flow/merge_gds.py
+	klayout -b -r flow/merge_gds.py -rd def_file=$< -rd output=$@ \
+	  -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)" -rd layermap=$(PLATFORM_DIR)/sg13g2.map \
+	  2>&1 | tee $(ECO1)/logs/gds.log; exit $${PIPESTATUS[0]}
 
 # ============================================================================
 # Context slot occupancy

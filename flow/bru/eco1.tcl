@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# eco1.tcl : BRU revision 1.1 on spare cells
+# ----------------------------------------------------------------------------
+
+# The names below are those of the routed netlist of release 1.0, which is
+# frozen. Each is checked against the function it must have before use.
+set fanout_limit 8
+
+# ============================================================================
+# AGE_PERIOD write strobe
+# ============================================================================
+# The strobe selects the data input of the register's load multiplexer.
+set age_bit    [eco_inst {u_regs.cfg_age_period[23]$_DFFE_PP0P_}]
+set age_load   [eco_inst u_regs._3681_]
+set period_bit [eco_pin_net $age_bit Q]
+if {[eco_pin_net $age_load A2] ne $period_bit} {
+  flow_fail "ECO: [$age_load getName] is not the load multiplexer of [$age_bit getName]"
+}
+set strobe [eco_pin_net $age_load B2]
+lassign [eco_center $age_bit] age_x age_y
+
+# ============================================================================
+# Written flag
+# ============================================================================
+# Set by the first write after a core reset. Next state written | strobe.
+# Every leaf of the clock tree near the register is full, so each new
+# flip-flop is taken from the spare group nearest to the closest leaf with
+# room, which keeps the leaf's wire short at the cost of longer data wires.
+set written_leaf [eco_clock_leaf core_clk $age_bit $fanout_limit]
+lassign [eco_center [[net_driver $written_leaf] getInst]] leaf_x leaf_y
+set written      [eco_spare dff $leaf_x $leaf_y]
+lassign [eco_center $written] written_x written_y
+set written_or   [eco_spare nor2 $written_x $written_y]
+set written_inv  [eco_spare inv $written_x $written_y]
+set written_q    [eco_new_net eco1_age_written]
+set written_qn   [eco_new_net eco1_age_written_n]
+set written_nor  [eco_new_net eco1_age_written_nor]
+set written_next [eco_new_net eco1_age_written_next]
+
+eco_connect $written     Q       $written_q
+eco_connect $written     Q_N     $written_qn
+eco_connect $written_or  A       $written_q
+eco_connect $written_or  B       $strobe
+eco_connect $written_or  Y       $written_nor
+eco_connect $written_inv A       $written_nor
+eco_connect $written_inv Y       $written_next
+eco_connect $written     D       $written_next
+eco_connect $written     CLK     $written_leaf
+eco_connect $written     RESET_B [eco_reset_net $age_bit $written $fanout_limit]
+
+# ============================================================================
+# Restart flag
+# ============================================================================
+# The strobe one cycle late, when the new period is in the register.
+set restart_leaf [eco_clock_leaf core_clk $age_bit $fanout_limit]
+lassign [eco_center [[net_driver $restart_leaf] getInst]] leaf_x leaf_y
+set restart   [eco_spare dff $leaf_x $leaf_y]
+set restart_q [eco_new_net eco1_age_restart]
+
+eco_connect $restart Q       $restart_q
+eco_connect $restart D       $strobe
+eco_connect $restart CLK     $restart_leaf
+eco_connect $restart RESET_B [eco_reset_net $age_bit $restart $fanout_limit]
+
+# ============================================================================
+# Default period
+# ============================================================================
+# Bit 23 reads 1 until written: written ? register : 1, with the flag's own
+# inverted output as the 1. The register keeps its load multiplexer and its
+# scan chain, and every other load takes the new bit.
+set default_mux [eco_spare mux2 $age_x $age_y]
+set default_bit [eco_new_net eco1_age_period_23]
+
+foreach load [eco_loads $period_bit [list [list [$age_load getName] A2]]] {
+  lassign $load inst pin
+  if {$pin ne "SCD"} {
+    eco_connect $inst $pin $default_bit
+  }
+}
+eco_connect $default_mux S  $written_q
+eco_connect $default_mux A0 $written_qn
+eco_connect $default_mux A1 $period_bit
+eco_connect $default_mux X  $default_bit
+
+# ============================================================================
+# Tick count restart
+# ============================================================================
+# Two terms keep the count from reloading: the upper half not zero and the
+# lower half above one. Held at 0, they load the period into all 32 bits. The
+# third term is the count-one input of the tick, held at 0 so that no tick
+# comes in the restart cycle. Each multiplexer keeps its A1 input on the
+# spare group's tie cell, which gives the 0 while the restart flag is set.
+set count_terms {
+  high_nonzero  u_datapath.u_aging._01136_ {}
+  low_above_one u_datapath.u_aging._01149_ {}
+  count_one     u_datapath.u_aging._01152_ {u_datapath.u_aging._11082_ B1}
+}
+foreach {label name only} $count_terms {
+  set term [eco_net $name]
+  set term_driver [net_driver $term]
+  lassign [eco_center [$term_driver getInst]] term_x term_y
+  set hold_mux  [eco_spare mux2 $term_x $term_y]
+  set held_term [eco_new_net eco1_count_${label}_held]
+
+  set loads [eco_loads $term]
+  if {$only ne ""} {
+    set loads [list [list [eco_inst [lindex $only 0]] [lindex $only 1]]]
+  }
+  foreach load $loads {
+    lassign $load inst pin
+    eco_connect $inst $pin $held_term
+  }
+  eco_connect $hold_mux S  $restart_q
+  eco_connect $hold_mux A0 $term
+  eco_connect $hold_mux X  $held_term
+}
+
+# ============================================================================
+# Revision in ID
+# ============================================================================
+# The term that loads every set bit of ID on a read of ID also sets bit 0.
+set id_bit  [eco_inst {u_apb.prdata[0]$_DFFE_PP0P_}]
+set id_term [eco_pin_net [eco_inst u_apb._372_] C1]
+foreach bit {8 17 20 22 25 30} {
+  set set_bit [eco_inst "u_apb.prdata\[$bit\]\$_DFFE_PP0P_"]
+  set gate [[net_driver [eco_pin_net [[net_driver [eco_pin_net $set_bit D]] getInst] A]] getInst]
+  if {[[eco_pin $gate C1] getNet] ne $id_term} {
+    flow_fail "ECO: bit $bit of ID is not loaded by [$id_term getName]"
+  }
+}
+lassign [eco_center $id_bit] id_x id_y
+set id_or    [eco_spare nor2 $id_x $id_y]
+set id_inv   [eco_spare inv $id_x $id_y]
+set id_next  [eco_pin_net $id_bit D]
+set id_nor   [eco_new_net eco1_id_bit0_nor]
+set id_set   [eco_new_net eco1_id_bit0_next]
+
+eco_connect $id_or  A $id_next
+eco_connect $id_or  B $id_term
+eco_connect $id_or  Y $id_nor
+eco_connect $id_inv A $id_nor
+eco_connect $id_inv Y $id_set
+eco_connect $id_bit D $id_set
