@@ -5,27 +5,33 @@
 # The names below are those of the routed netlist of release 1.0, which is
 # frozen. Each is checked against the function it must have before use.
 set fanout_limit 8
+set count_flops  {u_datapath.u_aging.count_*}
 
 # ============================================================================
 # AGE_PERIOD write strobe
 # ============================================================================
-# The strobe selects the data input of the register's load multiplexer.
+# The strobe selects the data input of the register's load multiplexer. Its
+# buffer tree, rooted at its inverse, gives the copies that new loads take.
 set age_bit    [eco_inst {u_regs.cfg_age_period[23]$_DFFE_PP0P_}]
 set age_load   [eco_inst u_regs._3681_]
-set period_bit [eco_pin_net $age_bit Q]
-if {[eco_pin_net $age_load A2] ne $period_bit} {
+set period_bit [eco_pin_net $age_load A2]
+if {[eco_pin_net $age_bit Q] ne $period_bit} {
   flow_fail "ECO: [$age_load getName] is not the load multiplexer of [$age_bit getName]"
 }
-set strobe [eco_pin_net $age_load B2]
-lassign [eco_center $age_bit] age_x age_y
+set strobe      [eco_pin_net $age_load B2]
+set strobe_root [eco_buffer_root [eco_pin_net $age_load A1]]
+set strobe_sign [expr {[lsearch -exact [eco_buffer_tree $strobe_root] [list $strobe 1]] >= 0 ? 1 : 0}]
+if {!$strobe_sign} {
+  flow_fail "ECO: [$strobe getName] is not the inverse of [$strobe_root getName]"
+}
 
 # ============================================================================
 # Written flag
 # ============================================================================
 # Set by the first write after a core reset. Next state written | strobe.
-# Every leaf of the clock tree near the register is full, so each new
-# flip-flop is taken from the spare group nearest to the closest leaf with
-# room, which keeps the leaf's wire short at the cost of longer data wires.
+# Every leaf of the clock tree near the register is full, so the flip-flop
+# is taken from the spare group nearest to the closest leaf with room, which
+# keeps the leaf's wire short at the cost of longer data wires.
 set written_leaf [eco_clock_leaf core_clk $age_bit $fanout_limit]
 lassign [eco_center [[net_driver $written_leaf] getInst]] leaf_x leaf_y
 set written      [eco_spare dff $leaf_x $leaf_y]
@@ -40,7 +46,7 @@ set written_next [eco_new_net eco1_age_written_next]
 eco_connect $written     Q       $written_q
 eco_connect $written     Q_N     $written_qn
 eco_connect $written_or  A       $written_q
-eco_connect $written_or  B       $strobe
+eco_connect $written_or  B       [eco_signal_copy $strobe_root 1 $written_or $fanout_limit]
 eco_connect $written_or  Y       $written_nor
 eco_connect $written_inv A       $written_nor
 eco_connect $written_inv Y       $written_next
@@ -49,25 +55,84 @@ eco_connect $written     CLK     $written_leaf
 eco_connect $written     RESET_B [eco_reset_net $age_bit $written $fanout_limit]
 
 # ============================================================================
-# Restart flag
+# Tick count restart
 # ============================================================================
-# The strobe one cycle late, when the new period is in the register.
-set restart_leaf [eco_clock_leaf core_clk $age_bit $fanout_limit]
-lassign [eco_center [[net_driver $restart_leaf] getInst]] leaf_x leaf_y
-set restart   [eco_spare dff $leaf_x $leaf_y]
-set restart_q [eco_new_net eco1_age_restart]
+# Two terms keep the count from reloading: the upper half not zero and the
+# lower half above one. Held at 0, they load the next period into all 32
+# bits. The third term is the count-one input of the tick, held at 0 so that
+# no tick comes in the write's cycle. Each multiplexer selects the term while
+# the strobe is low and keeps its A1 input on the spare group's tie cell,
+# which gives the 0 during a write. These take the spare groups nearest to
+# the count, ahead of the period bit's multiplexers.
+set count_terms {
+  high_nonzero  u_datapath.u_aging._01136_ {}
+  low_above_one u_datapath.u_aging._01149_ {}
+  count_one     u_datapath.u_aging._01152_ {u_datapath.u_aging._11082_ B1}
+}
+foreach {label name only} $count_terms {
+  set term [eco_net $name]
+  lassign [eco_center [[net_driver $term] getInst]] term_x term_y
+  set hold_mux  [eco_spare mux2 $term_x $term_y]
+  set held_term [eco_new_net eco1_count_${label}_held]
 
-eco_connect $restart Q       $restart_q
-eco_connect $restart D       $strobe
-eco_connect $restart CLK     $restart_leaf
-eco_connect $restart RESET_B [eco_reset_net $age_bit $restart $fanout_limit]
+  set loads [eco_loads $term]
+  if {$only ne ""} {
+    set loads [list [list [eco_inst [lindex $only 0]] [lindex $only 1]]]
+  }
+  foreach load $loads {
+    lassign $load inst pin
+    eco_connect $inst $pin $held_term
+  }
+  eco_connect $hold_mux S  [eco_signal_copy $strobe_root 1 $hold_mux $fanout_limit]
+  eco_connect $hold_mux A0 $term
+  eco_connect $hold_mux X  $held_term
+}
+
+# ============================================================================
+# Tick count loads the next period
+# ============================================================================
+# The count's load logic reads each period bit at one gate, which moves from
+# the register's output to its data input. A write is then loaded in its
+# own cycle, and in every other cycle the two are equal.
+lassign [eco_center $age_bit] age_x age_y
+set next_mux [eco_spare mux2 $age_x $age_y]
+set next_bit [eco_new_net eco1_age_next_23]
+set moved    0
+
+for {set bit 0} {$bit < 32} {incr bit} {
+  set period_flop [eco_inst "u_regs.cfg_age_period\[$bit\]\$_DFFE_PP0P_"]
+  set target [eco_pin_net $period_flop D]
+  if {$bit == 23} {
+    set target $next_bit
+  }
+  foreach load [eco_loads [eco_pin_net $period_flop Q]] {
+    lassign $load inst pin
+    if {![string match u_datapath.u_aging.* [$inst getName]] || [$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    if {[eco_feeds_only $inst $count_flops]} {
+      eco_connect $inst $pin $target
+      incr moved
+    }
+  }
+}
+if {$moved != 32} {
+  flow_fail "ECO: $moved period bits feed the tick count's load logic alone, 32 expected"
+}
+
+# Bit 23 of the next period is 1 until the first write is under way, with
+# the flag's inverted output as the 1.
+eco_connect $next_mux S  $written_next
+eco_connect $next_mux A0 $written_qn
+eco_connect $next_mux A1 [eco_pin_net $age_bit D]
+eco_connect $next_mux X  $next_bit
 
 # ============================================================================
 # Default period
 # ============================================================================
-# Bit 23 reads 1 until written: written ? register : 1, with the flag's own
-# inverted output as the 1. The register keeps its load multiplexer and its
-# scan chain, and every other load takes the new bit.
+# Bit 23 reads 1 until written: written ? register : 1. The register keeps
+# its load multiplexer and its scan chain, and every other load takes the
+# new bit.
 set default_mux [eco_spare mux2 $age_x $age_y]
 set default_bit [eco_new_net eco1_age_period_23]
 
@@ -81,39 +146,6 @@ eco_connect $default_mux S  $written_q
 eco_connect $default_mux A0 $written_qn
 eco_connect $default_mux A1 $period_bit
 eco_connect $default_mux X  $default_bit
-
-# ============================================================================
-# Tick count restart
-# ============================================================================
-# Two terms keep the count from reloading: the upper half not zero and the
-# lower half above one. Held at 0, they load the period into all 32 bits. The
-# third term is the count-one input of the tick, held at 0 so that no tick
-# comes in the restart cycle. Each multiplexer keeps its A1 input on the
-# spare group's tie cell, which gives the 0 while the restart flag is set.
-set count_terms {
-  high_nonzero  u_datapath.u_aging._01136_ {}
-  low_above_one u_datapath.u_aging._01149_ {}
-  count_one     u_datapath.u_aging._01152_ {u_datapath.u_aging._11082_ B1}
-}
-foreach {label name only} $count_terms {
-  set term [eco_net $name]
-  set term_driver [net_driver $term]
-  lassign [eco_center [$term_driver getInst]] term_x term_y
-  set hold_mux  [eco_spare mux2 $term_x $term_y]
-  set held_term [eco_new_net eco1_count_${label}_held]
-
-  set loads [eco_loads $term]
-  if {$only ne ""} {
-    set loads [list [list [eco_inst [lindex $only 0]] [lindex $only 1]]]
-  }
-  foreach load $loads {
-    lassign $load inst pin
-    eco_connect $inst $pin $held_term
-  }
-  eco_connect $hold_mux S  $restart_q
-  eco_connect $hold_mux A0 $term
-  eco_connect $hold_mux X  $held_term
-}
 
 # ============================================================================
 # Revision in ID

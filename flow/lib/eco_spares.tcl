@@ -177,18 +177,55 @@ proc eco_clock_leaf {clock inst limit} {
   return [eco_nearest_net $leaves $inst $limit]
 }
 
-# The reset tree is followed up through buffers from the anchor's reset pin
-# and then down again to every net it feeds.
-proc eco_reset_net {anchor inst limit} {
-  set net [eco_pin_net $anchor RESET_B]
+# A net followed up through buffers to the gate that drives them all
+proc eco_buffer_root {net} {
   while {1} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match "*buf*" [[[$driver getInst] getMaster] getName]]} {
-      break
+      return $net
     }
     set net [eco_pin_net [$driver getInst] A]
   }
-  set tree [list $net]
+}
+
+# Nets of a buffer tree below its root, each with its polarity against the
+# root (1 after an odd number of inverters)
+proc eco_buffer_tree {root} {
+  set tree [list [list $root 0]]
+  for {set i 0} {$i < [llength $tree]} {incr i} {
+    lassign [lindex $tree $i] net polarity
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match "*_buf_*" $master]} {
+        lappend tree [list [eco_pin_net $load X] $polarity]
+      } elseif {[string match "*_inv_*" $master]} {
+        lappend tree [list [eco_pin_net $load Y] [expr {1 - $polarity}]]
+      }
+    }
+  }
+  return $tree
+}
+
+# The copy of a signal of the given polarity nearest to an instance that
+# still has room under the fanout limit
+proc eco_signal_copy {root polarity inst limit} {
+  set nets {}
+  foreach pair [eco_buffer_tree $root] {
+    if {[lindex $pair 1] == $polarity} {
+      lappend nets [lindex $pair 0]
+    }
+  }
+  return [eco_nearest_net $nets $inst $limit]
+}
+
+# The reset tree is followed up from the anchor's reset pin and then down
+# again to every net it feeds.
+proc eco_reset_net {anchor inst limit} {
+  set tree [list [eco_buffer_root [eco_pin_net $anchor RESET_B]]]
   for {set i 0} {$i < [llength $tree]} {incr i} {
     foreach iterm [[lindex $tree $i] getITerms] {
       set load [$iterm getInst]
@@ -198,6 +235,39 @@ proc eco_reset_net {anchor inst limit} {
     }
   }
   return [eco_nearest_net $tree $inst $limit]
+}
+
+# True when every register that the instance's output reaches, through
+# gates alone, matches the pattern and is reached at its data pin D
+proc eco_feeds_only {inst pattern} {
+  set front [list $inst]
+  set seen [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach gate $front {
+      foreach iterm [$gate getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {![$load isInputSignal] || [dict exists $seen [$load_inst getName]]} {
+            continue
+          }
+          if {[$load_inst findITerm CLK] ne "NULL"} {
+            if {![string match $pattern [$load_inst getName]] || [[$load getMTerm] getName] ne "D"} {
+              return 0
+            }
+            continue
+          }
+          dict set seen [$load_inst getName] 1
+          lappend next $load_inst
+        }
+      }
+    }
+    set front $next
+  }
+  return 1
 }
 
 # ============================================================================
