@@ -266,8 +266,26 @@ $(BUILD)/final.gds: $(BUILD)/eco.def flow/merge_gds.py
 # unchanged. Each corner's parasitics and timing model come from a session of
 # its own, because with several corners loaded the fast model can take the
 # slow corner's clock-to-output delays. 'make -j4 views' runs the sessions
-# side by side.
-VIEWS      := $(BUILD)/views
+# side by side. REVISION=1.1 takes the layout of revision 1.1 instead of 1.0,
+# for these views and their read-back alike.
+REVISION ?= 1.0
+ifeq ($(REVISION),1.1)
+VIEW_DB     := $(ECO1)/eco1.odb
+VIEW_DEF    := $(ECO1)/eco1.def
+VIEW_GDS    := $(ECO1)/final.gds
+VIEW_CONFIG := signoff/$(DESIGN)_eco1.toml
+VIEWS       := $(ECO1)/views
+VIEW_CHECKS := build/checks/views_eco1
+POWER_RUN   ?= build/signoff/power_eco1
+else
+VIEW_DB     := $(BUILD)/eco.odb
+VIEW_DEF    := $(BUILD)/eco.def
+VIEW_GDS    := $(BUILD)/final.gds
+VIEW_CONFIG := signoff/$(DESIGN).toml
+VIEWS       := $(BUILD)/views
+VIEW_CHECKS := build/checks/views
+POWER_RUN   ?= build/signoff/power
+endif
 MODEL_SDC  := $(BUILD)/views_sdc/$(notdir $(SDC_FUNC))
 SDC_func   := $(SDC_FUNC)
 SDC_shift  := $(SDC_SHIFT)
@@ -280,7 +298,7 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 views: $(VIEW_FILES)
 
 # GDS, as sign-off judged it
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -295,28 +313,27 @@ $(VIEWS)/grade/$(DESIGN)_grade.tcl: grade/derive_grade.py constraints/$(DESIGN)_
 # Power and static IR drop at the workload
 # The grade report's DC current check reads the grid currents of this run.
 # IR_DIR may name the 'ir' folder of a whole sign-off run instead.
-POWER_RUN ?= build/signoff/power
 IR_DIR    ?= $(POWER_RUN)/ir
 
-$(POWER_RUN)/ir/VDD.current.csv $(POWER_RUN)/ir/VSS.current.csv &: $(BUILD)/eco.def $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml --only power,ir --out $(POWER_RUN) -j $(THREADS)
+$(POWER_RUN)/ir/VDD.current.csv $(POWER_RUN)/ir/VSS.current.csv &: $(VIEW_DEF) $(VIEW_GDS)
+	signoff run $(VIEW_CONFIG) --only power,ir --out $(POWER_RUN) -j $(THREADS)
 
 # Grade report
-$(VIEWS)/grade_results.txt: $(BUILD)/eco.def $(GRADE_DIR)/clock_ndr.tcl $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
+$(VIEWS)/grade_results.txt: $(VIEW_DEF) $(GRADE_DIR)/clock_ndr.tcl $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
 	$(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --currents $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv \
 	  --out $@ --def $<
 
 # Abstract and netlist
 $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef ;
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/eco.odb $(VIEW_STAMP)
+$(VIEWS)/$(DESIGN).lef: $(VIEW_DB) $(VIEW_STAMP)
 	mkdir -p $(VIEWS)
 	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN) \
 	  $(PNR_RUN) $(FLOW_LIB)/views.tcl 2>&1 | tee $(BUILD)/logs/views.log; \
 	  exit $${PIPESTATUS[0]}
 
 # Constraints of each mode, read on the slow corner's parasitics
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/eco.odb $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef $(BUILD)/stamps/views_%
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DB) $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef $(BUILD)/stamps/views_%
 	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_$* STAGE_INPUT_SPEF=$(word 2,$^) SDC_FILE=$(SDC_$*) \
 	  $(PNR_RUN) $(FLOW_LIB)/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; \
 	  exit $${PIPESTATUS[0]}
@@ -334,7 +351,7 @@ $(MODEL_SDC): $(SDC_FILES)
 # Parasitics and timing model of each corner
 $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/eco.odb $(MODEL_SDC) $(BUILD)/stamps/views_%
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_DB) $(MODEL_SDC) $(BUILD)/stamps/views_%
 	mkdir -p $(VIEWS)
 	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_$* VIEW_CORNER=$* SDC_FILE=$(MODEL_SDC) LIB_FILES="$(LIB_$*)" \
 	  $(PNR_RUN) $(FLOW_LIB)/views_corner.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; \
@@ -348,7 +365,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/eco.odb $(MODEL_SDC) $(BUILD)/stamps/views_%
 # timing model is timed in a session of its own with nothing else loaded, and
 # compared with the block timed on the final netlist and that corner's SPEF.
 VIEWS_UNDER_CHECK ?= $(VIEWS)
-CHECK_VIEWS       := build/checks/views
+CHECK_VIEWS       := $(VIEW_CHECKS)
 CHECKED_VIEWS     := $(patsubst $(VIEWS)/%,$(VIEWS_UNDER_CHECK)/%,$(VIEW_FILES))
 VIEW_FIGURES      := $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS)/block_$(corner).txt $(CHECK_VIEWS)/model_$(corner).txt) \
                      $(foreach mode,func shift,$(CHECK_VIEWS)/sdc_$(mode)_committed.txt $(CHECK_VIEWS)/sdc_$(mode)_view.txt)
@@ -363,11 +380,11 @@ check-view-files:
 	for view in $(CHECKED_VIEWS); do \
 	  test -s $$view || { echo "missing view $$view"; status=1; }; \
 	done; \
-	cmp -s $(VIEWS_UNDER_CHECK)/$(DESIGN).gds $(BUILD)/final.gds || { echo "$(DESIGN).gds differs from the GDS that sign-off reads"; status=1; }; \
+	cmp -s $(VIEWS_UNDER_CHECK)/$(DESIGN).gds $(VIEW_GDS) || { echo "$(DESIGN).gds differs from the GDS that sign-off reads"; status=1; }; \
 	[ $$status -eq 0 ] && echo "VIEWS PASS $(words $(CHECKED_VIEWS)) views present"; exit $$status
 
 check-abstract:
-	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --def $(BUILD)/eco.def
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --def $(VIEW_DEF)
 
 # Block timing at one corner
 $(CHECK_VIEWS)/block_%.txt: $(MODEL_SDC) FORCE
@@ -412,7 +429,7 @@ DENSITY_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/s
 
 .PHONY: density scan-chains power-table
 
-density: $(BUILD)/final.gds
+density: $(VIEW_GDS)
 	$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $< --layermap $(PLATFORM_DIR)/sg13g2.map --rules $(DENSITY_RULES)
 
 # ============================================================================
@@ -444,7 +461,7 @@ power-table: $(POWER_RUN)/ir/VDD.current.csv
 scan-chains: $(VIEWS)/$(DESIGN).v
 	$(PYTHON) scripts/scan_chains.py --netlist $<
 
-check-trunks: $(BUILD)/eco.def
+check-trunks: $(VIEW_DEF)
 	$(PYTHON) scripts/check_clock_trunks.py --def $< --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
 CHECK_DEF ?= $(BUILD)/4_placed.def
@@ -472,16 +489,28 @@ check-utilization: $(CHECK_DEF)
 grade-report: $(BUILD)/eco.def
 	$(GRADE_CHECK) $<
 
-# Whole sign-off of the routed block, then the checks it doesn't make
-# SIGNOFF_ARGS=--record renews the run's figures in runs/signoff.csv.
+# Checks of the revision 1.1 layout, in folders of their own
+SCAN_CHECK_ECO1  = $(subst build/checks/scan_shift,build/checks/scan_shift_eco1,$(SCAN_CHECK))
+RESET_CHECK_ECO1 = $(PYTHON) tools/xcheck/run_xcheck.py --work build/checks/xcheck_eco1 --design eco/$(DESIGN)_eco1.json
+GRADE_CHECK_ECO1 = $(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --out $(ECO1)/reports/grade_results.txt \
+  --currents $(foreach net,VDD VSS,build/signoff/$(DESIGN)_eco1/ir/$(net).current.csv) --def
+
+# Whole sign-off of both layouts, each followed by the checks that the
+# command doesn't make: release 1.0 first, then revision 1.1 on its database.
+# SIGNOFF_ARGS=--record renews the runs' figures in runs/signoff.csv.
 # The checks are called directly rather than through a sub-make, so that
-# 'make -n signoff' prints the sign-off run instead of starting it.
-signoff: $(BUILD)/final.gds
+# 'make -n signoff' prints the sign-off runs instead of starting them.
+signoff: $(BUILD)/final.gds $(ECO1)/final.gds $(ECO1)/synth.v
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(SCAN_CHECK) build/signoff/$(DESIGN)/layout/final.v || status=1; \
 	$(RESET_CHECK) || status=1; \
 	$(UTIL_CHECK) $(BUILD)/eco.def || status=1; \
 	$(GRADE_CHECK) $(BUILD)/eco.def || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SCAN_CHECK_ECO1) build/signoff/$(DESIGN)_eco1/layout/final.v || status=1; \
+	$(RESET_CHECK_ECO1) || status=1; \
+	$(UTIL_CHECK) $(ECO1)/eco1.def || status=1; \
+	$(GRADE_CHECK_ECO1) $(ECO1)/eco1.def || status=1; \
 	exit $$status
 
 check-floorplan: $(CHECK_DEF)
@@ -504,6 +533,11 @@ ci-early: $(BUILD)/3_global.odb
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# The bench of revision 1.1 on its patched copy, and its four-state reset
+ci-eco1: $(ECO1_SRC)/patched
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
+	$(RESET_CHECK_ECO1)
+
 # Committed generated files must match their generators
 ci-generated:
 	$(PYTHON) grade/derive_grade.py --out build/grade --check
@@ -516,7 +550,7 @@ ci-scan: $(BUILD)/3_global.odb
 ci-utilization: $(BUILD)/3_global.odb
 	$(MAKE) --no-print-directory check-utilization CHECK_DEF=$(BUILD)/3_global.def
 
-CI_TARGETS := ci-generated ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-utilization ci-scan check-reset-x
+CI_TARGETS := ci-generated ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-utilization ci-scan check-reset-x ci-eco1
 
 ci:
 	@passed=0; failed=0; \
@@ -531,7 +565,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds
+.PHONY: eco1-src eco1-synth eco1 eco1-gds ci-eco1
 
 eco1-src: $(ECO1_SRC)/patched
 
