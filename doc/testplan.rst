@@ -115,10 +115,11 @@ Where an outcome could depend on timing, the case is built so that it cannot:
   only after the egress stream has drained.
 * A ring is only filled while nothing pops it. With pops running, the run
   fails if any ring reaches 13 entries.
-* Age periods of 1,200 to 3,000 cycles are far above the 512-cycle pass, and
+* Age periods of 1,000 to 3,000 cycles are far above the 512-cycle pass, and
   a context is left quiet for over two periods plus 700 cycles to expire, or
-  touched every half period or less to survive. With a period of 100 only a
-  context whose fragments come back to back is expected to survive. When all
+  touched every half period or less to survive. A pass is counted as 512
+  cycles and 66 more for each context that it expires. With a period of 100
+  only a context whose fragments come back to back is expected to survive. When all
   512 contexts expire together, the pass may take up to 34,300 cycles, so the
   script polls the EXPIRED counter instead of waiting a fixed time.
 * A core reset is asserted at word 5 of a stream packet of at least 300
@@ -137,7 +138,7 @@ register that does not reach its value within the cycles the script allows.
 A miss of a size stated in the specification, such as the number of responses
 that can wait, is printed when seen and fails the run at its end, so that the
 data checks run on. Each wait has a stall limit of 20,000 cycles, and the run
-a limit of 300,000 cycles.
+a limit of 300,000 cycles, which only the long aging run raises (section 4.7).
 
 
 3 Runs
@@ -155,7 +156,7 @@ workload          sustained random mix of full, start, continuation and end PPDU
 frag_rate         two-word fragments: one context back to back across cell boundaries, start
                   followed at once by its end, A, B, A interleave, FIGURE frag_cycles
 latency           end PPDUs one at a time, FIGURE eop_to_sop_cycles, full PPDUs with and
-                  without a label
+                  without a label, one- and two-word PPDUs held while the store is low
 formats           every label type, protocol form and trailer, with and without PTYPE_COMP,
                   every last-word byte count in and out, one-word fragments, terminal ID
                   from the first word, CTRL written during packets, register map, APB
@@ -173,20 +174,27 @@ rings             pop of a reserved ring, ring full with packets in flight, resp
 aging             expiry of a quiet context, survival of a touched one, ticks inside long
                   fragments, many contexts over many ticks, restart of the tick count, every
                   one of the 512 contexts expiring and surviving, expiry of packets opened at
-                  the full fragment rate and the sequence state kept through it
+                  the full fragment rate and the sequence state kept through it, a period
+                  rewritten while the count runs, ticks stopped by a write of 0
 labels            three labels on one way-0 set, colliding pairs, way 0 priority, misses,
                   aliasing, a moved label, table accesses at the full lookup rate within their
                   bound of wait states, lookups answering after the packet is stored
 core_reset        core reset alone in mid-traffic, twice, and once in test mode, APB during
                   reset and initialisation, accesses in the first cycle after reset, the edge
-                  at which the ready outputs rise, label table kept
+                  at which the ready outputs rise, label table kept, ID and AGE_PERIOD after
+                  reset
 apb_reset         six APB resets at different points of a table write, with core traffic
                   running, and four in test mode, APB access in the first cycle after each
-                  reset with its wait states
+                  reset with its wait states, AGE_PERIOD kept by the core
 bank_collision    egress draining a backlog while long packets come in, four phase offsets,
                   in and out words per cycle held at 1.0, and one-word packets holding egress
                   on bank 0 until the write buffer fills and holds ingress
 ================  ============================================================================
+
+Revision 1.1 keeps these twelve runs. Its testbench, cases and model are the
+ECO patch applied to a copy (``make eco1-src``), and its testbench reads the
+cases from ``build/eco1/src/tests/cases``. Cases and checks that exist only
+in revision 1.1 are marked (1.1) below.
 
 
 4 Directed cases
@@ -214,6 +222,11 @@ frag_rate 4    over 300 two-word fragments of about 40 packets and 30 full PPDUs
 frag_rate 5    labelled two-word starts of 48 contexts back to back, then their ends
 latency 1      30 packets ended by an end PPDU, each alone on idle streams
 latency 2      16 full PPDUs, each alone, a third without label
+latency 3      (1.1) 116 labelled starts left open among 512 full PPDUs back to back, one in 16
+               found, so that fewer than 32 cells are free, then three windows of full PPDUs
+               whose found one has two words, one word, or one word behind two one-word misses,
+               held to 24, 25 and 34 cycles, then 16 one-word ends, each behind two one-word
+               misses, held to 25 cycles
 =============  ==================================================================================
 
 4.2 formats and errors
@@ -348,6 +361,11 @@ aging 9        AGE_PERIOD 2,400: 16 contexts complete a first sequence packet, t
                ended: all 40 expire (EXPIRED polled), the 60 fragments that follow are
                DROP_IDLE, and a new packet on each context passes, except four sequence
                packets whose number is wrong (CHECK)
+aging 10       (1.1) AGE_PERIOD 3,000, rewritten 2,800 after 2,000 cycles: a context opened
+               just after the rewrite survives 1.8 periods of 2,800, so the count restarted
+               from the write, and one opened just before it expires
+aging 11       (1.1) AGE_PERIOD 1,000, then 0 half a period after a context opens: the
+               context is still LIVE ten periods later and its packet is delivered
 labels 1       three 6-byte labels on one way-0 set and two 3-byte labels on another, all
                loaded and found, in full and fragmented packets
 labels 2       one tag in both ways with different routes: way 0 wins
@@ -374,22 +392,27 @@ The cases of the remaining runs are listed below.
 =================  ==============================================================================
 Case               Content
 =================  ==============================================================================
-core_reset 1       backlog at the sink, then a core reset at word 5 of a long fragment with the
-                   egress stream busy, during reset ID reads, a counter read ends in
-                   ``apb_pslverr``, in the first cycle after release a table write ends in
-                   ``apb_pslverr`` without effect and a pop waits for ready, after
-                   initialisation counters, CTRL and AGE_PERIOD read 0, the tail of the cut
-                   packet is discarded, new traffic passes, and every loaded row reads back
+core_reset 1       AGE_PERIOD written, backlog at the sink, then a core reset at word 5 of a
+                   long fragment with the egress stream busy, during reset ID reads, a counter
+                   read ends in ``apb_pslverr``, in the first cycle after release a table write
+                   ends in ``apb_pslverr`` without effect, the ID read that follows does not
+                   (1.1), and a pop waits for ready, the first access after initialisation
+                   reads AGE_PERIOD at its reset value (1.1), counters and CTRL read 0, the
+                   tail of the cut packet is discarded, new traffic passes, and every loaded
+                   row reads back
 core_reset 2       as case 1 with the sink ready at random, and a table write in flight when the
                    reset comes, which is done whole or not at all
 core_reset 3       as case 1 with ``test_mode`` at 1: control outputs low at the first edge after
-                   the pin falls, ready outputs high at the 514th edge after it rises
+                   the pin falls, ready outputs high at the 514th edge after it rises, ID read
+                   in the first cycle after release (1.1)
 apb_reset 1        six resets of pclk, from 3 to 140 ns into a table write, with 80 packets
                    flowing, the ID read in the first cycle after each after exactly 3 wait
-                   states, the row holding its old or new value, and CTRL unchanged
+                   states, AGE_PERIOD read next as the core holds it, at its reset value and
+                   from the fourth reset on at 0x00A00000 (1.1), the row holding its old or new
+                   value, and CTRL unchanged
 apb_reset 2        four resets of pclk in test mode, from 5 to 121 ns into a table write, a CTRL
                    read or the ID read in the first cycle after each, the ID read after 1 wait
-                   state
+                   state, then AGE_PERIOD (1.1)
 bank_collision 1   a backlog of five 1,200 to 1,400-byte packets drains while five 3,000 to
                    3,900-byte packets come in, at four phase offsets, both rates measured over
                    600 cycles
@@ -418,6 +441,33 @@ its bytes go to. The run fails unless, for each alignment:
   words taken, which are still on their way to the banks when the hold
   begins, and
 * the hold ends within the last four cycles of the run of one-word packets.
+
+
+4.7 Long aging run
+------------------
+
+The reset period of AGE_PERIOD, 2\ :sup:`23` cycles, is too long for the
+40-second bench, so its case ``aging_default`` (1.1) is generated with the
+others but is not one of the twelve runs. It is run alone with
+``+test=aging_default`` and raises its cycle limit to 4 x 2\ :sup:`23` +
+200,000. Its waits are counted from the release of the last core reset. The
+cases are listed below.
+
+=================  ==============================================================================
+Case               Content
+=================  ==============================================================================
+aging_default 1    AGE_PERIOD read at its reset value, then contexts opened after initialisation,
+                   1,500 cycles before 2\ :sup:`23` and 1,000 cycles after the longest pass that
+                   starts there: EXPIRED reads 0 after that pass and again 1,000 cycles before
+                   2 x 2\ :sup:`23`, then reaches 2 within 2,144 cycles, and of the three ends
+                   two are DROP_IDLE and one is delivered
+aging_default 2    a core reset, AGE_PERIOD written 0 as the first access after initialisation,
+                   then a context opened and left quiet: EXPIRED reads 0 at 2 x 2\ :sup:`23` +
+                   2,512 cycles after the release, and the packet is delivered
+=================  ==============================================================================
+
+The run takes 33.6 million core_clk cycles, which is about 9 minutes in
+Verilator on one thread, built as the sign-off bench builds it.
 
 
 5 Review findings and model counterexamples
@@ -490,7 +540,12 @@ eop_to_sop_cycles           largest count of core_clk edges from the handshake o
 The workload run prints the first two, frag_rate the third and latency the
 fourth, as ``FIGURE name value``. Any figure past its limit fails its run.
 The latency run also prints the latency of full PPDUs, held to 22 cycles, and
-the bank_collision run prints its rates with the run's name in front.
+the bank_collision run prints its rates with the run's name in front. In
+revision 1.1 the command that opens a latency window can give it another
+limit, which latency 3 takes from the table of latencies under the input
+holds in the interface specification (section 10). Those windows print
+their worst latency with the run's name in front, so the figure stays that
+of case 1.
 
 
 7 Limits of the testbench
@@ -518,6 +573,18 @@ The following are not checked:
   pipeline finds at most five slots busy in any cycle over every legal input,
   and the slot monitor (``make check-slots``) sees five at most in every run,
   so slot 6 is never taken.
+* The exact cycle of a tick. The first tick after a core reset is placed
+  within about 1,500 cycles of 2\ :sup:`23` (aging_default 1), and the first
+  tick after a rewrite of the period at 0.8 periods or more after the write
+  (aging 10). A write in the very cycle of a tick is not aimed at.
+* That a pass in progress completes when 0 is written. Aging 11 writes 0
+  away from any tick. A write of 0 stops the ticks in revision 1.0 as well,
+  so aging 11 does not tell the revisions apart.
+* The latencies under the input holds with table accesses or at the
+  8-cycle lookup limit. Latency 3 has no table access, and its figures rest
+  on the 6-cycle lookup of this design.
+* The long run aging_default in the sign-off bench, against the mutants or at
+  gate level, since it is not one of the twelve runs.
 
 
 8 Misses
@@ -527,3 +594,18 @@ No case fails on the design. Case ``errors`` 15 failed until the sequence
 end was gated by a nonzero received length: after an empty sequence packet on
 a context never numbered, the next packet was a CHECK drop, because the
 design took the context's last stored byte as the received number.
+
+No case of revision 1.1 fails on its RTL. On the RTL of revision 1.0 every
+run of 1.1 fails at its first ID read, as it should. With the expected ID set
+back to 0x42520100, the runs of 1.1 on the RTL of 1.0 give the results
+below.
+
+==============  ==========================================================
+Run             Result on the RTL of revision 1.0
+==============  ==========================================================
+core_reset      fails at the AGE_PERIOD read after initialisation (0)
+apb_reset       fails at the AGE_PERIOD read after the first APB reset (0)
+aging           fails in case 10, where the new context expires early
+aging_default   fails at the AGE_PERIOD read that opens it (0)
+latency         passes, since the holds did not change
+==============  ==========================================================
