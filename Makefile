@@ -492,6 +492,8 @@ grade-report: $(BUILD)/eco.def
 # Checks of the revision 1.1 layout, in folders of their own
 SCAN_CHECK_ECO1  = $(subst build/checks/scan_shift,build/checks/scan_shift_eco1,$(SCAN_CHECK))
 RESET_CHECK_ECO1 = $(PYTHON) tools/xcheck/run_xcheck.py --work build/checks/xcheck_eco1 --design eco/$(DESIGN)_eco1.json
+AGING_CHECK_ECO1 = $(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/aging_default --design eco/$(DESIGN)_eco1.json \
+  --limit $(SLOT_LIMIT) --runs +test=aging_default --time-limit 3000
 GRADE_CHECK_ECO1 = $(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --out $(ECO1)/reports/grade_results.txt \
   --currents $(foreach net,VDD VSS,build/signoff/$(DESIGN)_eco1/ir/$(net).current.csv) --def
 
@@ -509,6 +511,7 @@ signoff: $(BUILD)/final.gds $(ECO1)/final.gds $(ECO1)/synth.v
 	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SCAN_CHECK_ECO1) build/signoff/$(DESIGN)_eco1/layout/final.v || status=1; \
 	$(RESET_CHECK_ECO1) || status=1; \
+	$(AGING_CHECK_ECO1) || status=1; \
 	$(UTIL_CHECK) $(ECO1)/eco1.def || status=1; \
 	$(GRADE_CHECK_ECO1) $(ECO1)/eco1.def || status=1; \
 	exit $$status
@@ -537,6 +540,7 @@ ci-signoff:
 ci-eco1: $(ECO1_SRC)/patched
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(RESET_CHECK_ECO1)
+	$(AGING_CHECK_ECO1)
 
 # Committed generated files must match their generators
 ci-generated:
@@ -612,6 +616,13 @@ SLOT_LIMIT ?= 5
 
 check-slots:
 	$(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/slots --limit $(SLOT_LIMIT) --also +test=slot_stress
+
+# The reset period of revision 1.1 takes two periods of 2**23 cycles after
+# each of two resets, too long for the bench, so its case runs alone here.
+.PHONY: check-aging-default
+
+check-aging-default: $(ECO1_SRC)/patched
+	$(AGING_CHECK_ECO1)
 
 # ============================================================================
 # Other targets

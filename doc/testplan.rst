@@ -448,9 +448,11 @@ its bytes go to. The run fails unless, for each alignment:
 
 The reset period of AGE_PERIOD, 2\ :sup:`23` cycles, is too long for the
 40-second bench, so its case ``aging_default`` (1.1) is generated with the
-others but is not one of the twelve runs. It is run alone with
-``+test=aging_default`` and raises its cycle limit to 4 x 2\ :sup:`23` +
-200,000. Its waits are counted from the release of the last core reset. The
+others but is not one of the twelve runs. ``make check-aging-default`` runs
+it alone in the simulator, with the slot monitor of ``make check-slots``
+bound in, which takes under a minute, and ``make signoff`` and CI run it
+after the revision's sign-off and bench. The case raises its cycle limit to
+4 x 2\ :sup:`23` + 200,000. Its waits are counted from the release of the last core reset. The
 cases are listed below.
 
 =================  ==============================================================================
