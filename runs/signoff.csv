@@ -16,3 +16,20 @@ bru,setup_slack_ns,0.988162
 bru,synth_cells,55044
 bru,timed_endpoints,60149
 bru,wire_length_um,4.44237e+06
+bru_eco1,bench_eop_to_sop_cycles,14
+bru_eco1,bench_frag_cycles,2
+bru_eco1,bench_in_words_per_cycle,1
+bru_eco1,bench_out_words_per_cycle,1
+bru_eco1,cell_area_um2,1.33884e+06
+bru_eco1,core_area_um2,4.4999e+06
+bru_eco1,die_area_um2,4.58051e+06
+bru_eco1,excepted_endpoints,6812
+bru_eco1,exceptions,12
+bru_eco1,hold_slack_ns,0.0827
+bru_eco1,max_delays_ns,8
+bru_eco1,period_ns,8.6956
+bru_eco1,power_mw,56.6166
+bru_eco1,setup_slack_ns,0.988162
+bru_eco1,synth_cells,54885
+bru_eco1,timed_endpoints,60153
+bru_eco1,wire_length_um,4.4452e+06
