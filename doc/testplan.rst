@@ -115,10 +115,12 @@ Where an outcome could depend on timing, the case is built so that it cannot:
   only after the egress stream has drained.
 * A ring is only filled while nothing pops it. With pops running, the run
   fails if any ring reaches 13 entries.
-* Age periods of 1,000 to 3,000 cycles are far above the 512-cycle pass, and
-  a context is left quiet for over two periods plus 700 cycles to expire, or
-  touched every half period or less to survive. A pass is counted as 512
-  cycles and 66 more for each context that it expires. With a period of 100
+* Age periods of 1,000 to 3,000 cycles are far above the pass, and a context
+  is left quiet for over two periods plus 700 cycles to expire, or touched
+  every half period or less to survive. A pass is counted as 512 cycles and
+  66 more for each context that it expires, where the input is idle, and a
+  third longer where a fragment header comes every four cycles (aging 12),
+  since the pass pauses in the cycle after each header. With a period of 100
   only a context whose fragments come back to back is expected to survive. When all
   512 contexts expire together, the pass may take up to 34,300 cycles, so the
   script polls the EXPIRED counter instead of waiting a fixed time.
@@ -366,6 +368,11 @@ aging 10       (1.1) AGE_PERIOD 3,000, rewritten 2,800 after 2,000 cycles: a con
                from the write, and one opened just before it expires
 aging 11       (1.1) AGE_PERIOD 1,000, then 0 half a period after a context opens: the
                context is still LIVE ten periods later and its packet is delivered
+aging 12       (1.1) AGE_PERIOD 3,000: every one of the 512 contexts opens in one sweep
+               (128 LIVE, 384 DISCARD) and sends five more two-word fragments in five more
+               sweeps, with two idle cycles after each fragment, so it is touched every 2,048
+               cycles and is open at three passes or more: none expires, and the 128 packets
+               are delivered
 labels 1       three 6-byte labels on one way-0 set and two 3-byte labels on another, all
                loaded and found, in full and fragmented packets
 labels 2       one tag in both ways with different routes: way 0 wins

@@ -352,7 +352,7 @@
  
  sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 -from bru_model import (Alpdu, Bru, EVENTS, LIVE, crc32, COUNTER_BASE, LABEL_BASE, ID_VALUE, CELL_BYTES, LABEL_BYTES,  # noqa: E402
-+from bru_model import (Alpdu, Bru, EVENTS, LIVE, crc32, COUNTER_BASE, LABEL_BASE, ID_VALUE, AGE_PERIOD_RESET,  # noqa: E402
++from bru_model import (Alpdu, Bru, EVENTS, IDLE, LIVE, crc32, COUNTER_BASE, LABEL_BASE, ID_VALUE, AGE_PERIOD_RESET,  # noqa: E402
 +                       CELL_BYTES, LABEL_BYTES,
                         fragmented, full_ppdu, ppdu_header, label_rows, label_entry, label_sets, label_tag, self_test,
                         stream_words)
@@ -458,7 +458,7 @@
  def run_aging():
      case = Case("aging", 8)
      opening(case, 0, 1, 1)
-@@ -1422,11 +1499,95 @@
+@@ -1422,11 +1499,126 @@
      case.settle()
      case.check_counters()
  
@@ -497,6 +497,37 @@
 +    case.apb_read(0x008)
 +    case.cmd(OP_WAIT_CYCLES, 10 * period)
 +    case.send([quiet[1]])
++    case.settle()
++    case.check_counters()
++
++    # every context open over three passes, touched in every period: none expires
++    case.note(12)
++    assert case.model.used_cells == 0 and all(context.state == IDLE for context in case.model.contexts)
++
++    # Each context is touched once per sweep of 512 two-word fragments, which
++    # takes 2,048 cycles with two idle cycles after each fragment. Two visits of
++    # a context are at least a period less a pass apart. A fragment header holds
++    # the scan for a cycle, so this traffic stretches a pass to about 683 cycles,
++    # and a period of 3,000 still leaves 269 cycles. The ends in the sixth sweep
++    # come after the third pass.
++    period = 3000
++    sweep = 512 * 4
++    stretched_pass = PASS_CYCLES * 4 // 3
++    assert sweep < period - stretched_pass and 5 * sweep > 3 * period + stretched_pass
++    case.apb_write(0x008, period)
++    order = list(range(512))
++    rng.shuffle(order)
++    packets = []
++    for index in order:
++        alpdu = case.random_alpdu(rng.randint(43, 50), 2, "none")
++        packets.append([(index >> 3, frame) for frame in fragmented(alpdu, index & 7, [8] * 5, True)])
++    assert all(9 <= len(data) <= 16 for frames in packets for _, data in frames)
++
++    # 128 LIVE and 384 DISCARD from the first sweep on
++    nocell, delivered = case.model.counters[EVENTS.index("DROP_NOCELL")], len(case.descriptors)
++    case.send([frames[step] for step in range(6) for frames in packets], gap=2)
++    assert case.model.counters[EVENTS.index("DROP_NOCELL")] == nocell + 384
++    assert len(case.descriptors) == delivered + 128
 +    case.settle()
 +    case.check_counters()
 +
@@ -554,7 +585,7 @@
  # -----------------------------------------------------------------------------
  # Run: labels
  # -----------------------------------------------------------------------------
-@@ -1638,6 +1799,7 @@
+@@ -1638,6 +1830,7 @@
              alpdu = case.random_alpdu(rng.randint(600, 1200), rng.choice([0, 1]))
              frames += case.packet_frames(index, 2, alpdu, 2, True, least=300, start_least=300)
          # a backlog first, so that egress is busy when the reset comes
@@ -562,7 +593,7 @@
          case.sink(SINK_LOW)
          case.send(frames[:4])
          case.cmd(OP_WAIT_SENT)
-@@ -1659,10 +1821,11 @@
+@@ -1659,10 +1852,11 @@
          case.cmd(OP_APB_READ, COUNTER_BASE, 0, 0xFFFFFFFF, 1)
          case.cmd(OP_WAIT_RELEASE)
          case.cmd(OP_APB_WRITE, case.row_address(spare[1 - round_number]), 0xDEADBEEF, 1)
@@ -575,7 +606,7 @@
          if round_number == 1:
              case.cmd(OP_APB_EITHER, case.row_address(row), before, during)
              case.apb_write(case.row_address(row), before)
-@@ -1690,6 +1853,7 @@
+@@ -1690,6 +1884,7 @@
      for index in range(8):
          alpdu = case.random_alpdu(rng.randint(600, 1200), rng.choice([0, 1]))
          frames += case.packet_frames(index + 20, 4, alpdu, 2, True, least=300, start_least=300)
@@ -583,7 +614,7 @@
      case.sink(SINK_HIGH)
      trigger = case.fragments + 3
      case.send(frames)
-@@ -1698,8 +1862,10 @@
+@@ -1698,8 +1893,10 @@
      case.cmd(OP_CORE_RESET, trigger, 5 | (4 << 16), next_fragment, next_packet)
      case.cmd(OP_APB_READ, COUNTER_BASE + 4, 0, 0xFFFFFFFF, 1)
      case.cmd(OP_WAIT_RELEASE)
@@ -594,7 +625,7 @@
      case.cmd(OP_TEST_MODE, 0)
      case.check_counters()
      case.apb_read(0x004, 0)
-@@ -1739,9 +1905,13 @@
+@@ -1739,9 +1936,13 @@
          row = spare[step]
          old = rng.randrange(1 << 32)
          case.apb_write(case.row_address(row), old)
@@ -608,7 +639,7 @@
          case.cmd(OP_APB_EITHER, case.row_address(row), old, new)
          case.apb_write(case.row_address(row), old)
          case.apb_read(case.row_address(row), old)
-@@ -1760,6 +1930,7 @@
+@@ -1760,6 +1961,7 @@
          if step % 2:
              case.cmd(OP_APB_READ, 0x004, case.model.apb_read(0x004), 0xFFFFFFFF, 0)
          case.cmd(OP_APB_READ, 0x000, ID_VALUE, 0xFFFFFFFF, 0)
@@ -616,7 +647,7 @@
          case.cmd(OP_APB_EITHER, case.row_address(row), old, new)
          case.apb_write(case.row_address(row), old)
          case.apb_read(case.row_address(row), old)
-@@ -1824,7 +1995,7 @@
+@@ -1824,7 +2026,7 @@
      "workload": run_workload, "frag_rate": run_frag_rate, "latency": run_latency, "formats": run_formats,
      "errors": run_errors, "store_full": run_store_full, "rings": run_rings, "aging": run_aging,
      "labels": run_labels, "core_reset": run_core_reset, "apb_reset": run_apb_reset,
