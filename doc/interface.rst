@@ -660,8 +660,10 @@ one context in the same cycle leave touched set, so the fragment wins.
 
 A context is thus expired at a visit when no fragment of it has entered since
 its previous visit, that is between one and two periods after its last
-fragment. A pass takes at most 512 cycles and 66 more for each context it
-expires, because an expiry enters the context pipeline as a pseudo-fragment
+fragment. A pass visits one context a cycle, but none in the cycle after a
+fragment header is taken, so it takes at most 512 cycles on an idle input and
+1,024 at the full fragment rate. Each context that it expires adds up to 66
+cycles, because an expiry enters the context pipeline as a pseudo-fragment
 in an idle slot and holds the ingress stream for two cycles only when no
 slot comes within 64 cycles. The order of visits within a pass is free. A
 tick that comes during a pass starts the next pass when the current one ends,
