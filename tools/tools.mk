@@ -77,7 +77,3 @@ equiv ci-equiv: $(EQUIV_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -15 equiv.log; exit $$status
 
-# The ECO netlist against the patched RTL, with the hints of its synthesis
-eco1-equiv: $(ECO1)/eco1.v $(ECO1)/synth.v
-	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO1)/equiv EQUIV_NETLIST=$(ECO1)/eco1.v \
-	  EQUIV_RTL="$(ECO1_RTL)" EQUIV_STAGES=$(ECO1)/stages
