@@ -199,8 +199,9 @@ Three consequences of a core reset concern the neighbours:
   contents are random, so the table must be written before use, because the
   block has no enable that would hold traffic back.
 
-After a core reset, aging is off (AGE_PERIOD = 0), and software sets the tick
-period again.
+After a core reset, aging is off (AGE_PERIOD = 0) in revision 1.0, and
+software sets the tick period again. In revision 1.1 it runs at once with
+the reset period of 2\ :sup:`23` cycles (section 11).
 
 
 5 Constraints at the top
@@ -612,3 +613,84 @@ The following were not checked for the hand-off:
 * Capture in test mode was not timed (section 7).
 * Metal density was measured but the kit's density rules were not run, and
   the block was not timed with fill.
+
+
+11 Revision 1.1
+===============
+
+Revision 1.1 is made from the routed database of release 1.0 by a change of
+Metal1 to Metal5 and Via1 to Via4 alone, on the spare cells of section 8.1.
+Cells, their places, fill, pins, outline and the layers above Metal5 are
+those of 1.0, so the abstract and the figures of sections 1 to 9 hold for
+both revisions unless this section gives others. Software tells the two
+apart by ID. The differences at the registers are listed below.
+
+==========  ==========  ==========  ==================================================
+Register    1.0 reset   1.1 reset   Behaviour in 1.1
+==========  ==========  ==========  ==================================================
+ID          0x42520100  0x42520101  MINOR field 1
+AGE_PERIOD  0x00000000  0x00800000  every write restarts the tick count, 0 stops it
+==========  ==========  ==========  ==================================================
+
+After a core reset, revision 1.1 ages contexts without software: the first
+tick comes 2\ :sup:`23` cycles (72.9 ms at 115 MHz) after the core leaves
+reset, and a context left by its terminal is expired between 72.9 ms and
+145.9 ms after its last fragment. A return link whose gaps between the
+fragments of one packet can exceed 10 ms needs a longer period, written in
+step 4 of section 4 (BRU interface specification, section 7.1).
+
+11.1 Spare cells in use
+-----------------------
+
+The change takes ten spare cells from six groups, each the free cell of its
+kind nearest to the logic that it joins. They are listed below.
+
+==================  ======================================================
+Instance            Function in revision 1.1
+==================  ======================================================
+``spare_15_dff``    AGE_PERIOD written since the core reset
+``spare_15_nor2``   next state of the written flag, with ``spare_15_inv``
+``spare_15_inv``    (the flag or the write strobe)
+``spare_15_mux2``   bit 23 of AGE_PERIOD as read, 1 until written
+``spare_18_mux2``   bit 23 of the period that the tick count loads
+``spare_19_mux2``   tick count term, upper half not zero, held at 0 in a write
+``spare_23_mux2``   tick count term, lower half above one, held at 0 in a write
+``spare_27_mux2``   count-one term of the tick, held at 0 in a write
+``spare_11_nor2``   bit 0 of ID, with ``spare_11_inv``
+``spare_11_inv``    (set on a read of ID)
+==================  ======================================================
+
+The other 650 spare cells stay free for later changes, all 132 tie cells
+still drive their nets, and the spare cells left are listed below.
+
+==========  =====  ====================================================
+Cell        Free   Groups whose cell is used
+==========  =====  ====================================================
+Inverter    130    11, 15
+NAND2       132    none
+NOR2        130    11, 15
+MUX2        127    15, 18, 19, 23, 27
+Flip-flop   131    15
+==========  =====  ====================================================
+
+The written flag is the only new register. It is a plain flip-flop, so it
+belongs to no scan chain, and it is clocked from the core_clk leaf
+``clknet_leaf_126_core_clk``, the nearest leaf with room, whose clock pins
+stay within the slew limit of the clock tree. Its reset pin is on the
+synchronized core reset. The scan chains are those of section 7, with the
+same 12,788 registers. Scan patterns can neither set nor observe the flag, and in test mode it
+stays at its reset value, so the two bit-23 multiplexers always select the
+1. Faults on the flag, on the two gates of its next state and on the other
+inputs of those multiplexers are therefore not detected by scan. They are
+left to a functional test, in which software reads AGE_PERIOD at
+0x00800000 after a core reset and at the value written after a write.
+
+11.2 Views of revision 1.1
+--------------------------
+
+``make views REVISION=1.1`` writes the views of section 6 from the layout of
+revision 1.1 into ``build/eco1/views/``, and ``make check-views
+REVISION=1.1`` reads them back as section 6.5 does for 1.0. The abstract
+equals that of 1.0, because pins, outline and obstructions are unchanged.
+The netlist, the parasitics and the timing models differ by the ten spare
+cells' connections and 98 rerouted nets.

@@ -14,7 +14,9 @@ not reported. From run 3 on, hold is the worst of the slow and fast corners
 capacity. DRC is the router's count after detailed routing. Area is the
 placed design area, macros included, and n/r means not recorded. Runs 5e
 and 8 to 8d were built with six layout threads, and every other run with the
-Makefile's eight. Run 4a is run 4's flow on the sequence fix, before the
+Makefile's eight. Runs E1a to E1c are the metal-only ECO of revision 1.1 on
+the routed database of run 8f, which keeps its cells and places, so their
+area is run 8f's and they have no global route of their own. Run 4a is run 4's flow on the sequence fix, before the
 spare cells, and run 8f1 a trial of the frozen outline's stop with a core
 too small for the netlist. Run 3a is the first routed layout, before the tie-cell,
 port-buffer and scan-port hold fixes that run 3 carries. Run 4's overflow
@@ -48,6 +50,10 @@ Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Ove
 8e2    2026-12-21  37b0aa9   hold ECO, GDS        +0.847    0        +0.100  3 tracks  0      n/r            55%    :doc:`08_layout_fixes`
 8f     2026-12-21  6580bdf   hold ECO, GDS        +1.030    0        +0.100  3 tracks  0      2,469,727      55%    :doc:`08_layout_fixes`
 8f1    2026-12-21  (trial)   floorplan, stopped   n/a       n/a      n/a     n/a       n/a    n/a            n/a    :doc:`08_layout_fixes`
+E1a    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a       0      2,469,727      55%    :doc:`11_revision_1_1`
+E1b    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a       0      2,469,727      55%    :doc:`11_revision_1_1`
+E1r    2026-12-21  (trial)   ECO on 8f, route     n/r       n/r      n/r     n/a       1      2,469,727      55%    :doc:`11_revision_1_1`
+E1c    2026-12-21  f366ee3   ECO on 8f, GDS       +0.988    0        +0.083  n/a       0      2,469,727      55%    :doc:`11_revision_1_1`
 =====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -66,6 +72,8 @@ B6     2026-12-21  5f30daa   slot occupancy, model,      at most 5 of 7 slots bu
                              monitor, stress run         taken; a bound of 4 fails as it must
 B7     2026-12-21  296297c   bench, coverage, mutants,   every run passes after the sequence fix;      :doc:`03_mutation`
                              gate level                  26 of 30, 20 of 20; gate level 24 of 24
+B8     2026-12-21  78e3be3   latency trial, release      23 cycles for a full PPDU under the store-    :doc:`10_latency_trial`
+                             testbench                   low hold, not an RTL fault; up to 34
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
