@@ -158,6 +158,13 @@ they stand then. A context in the header or data phase is skipped. An expiry
 takes an idle read slot, and holds the input for two cycles only if none
 comes within 64 cycles.
 
+Revision 1.1 resets the tick period to 2\ :sup:`23` cycles. The AGE_PERIOD
+register still resets to 0, and a flag set by its first write selects bit 23
+of the period until then. The count reloads from the period's next value,
+the register's data input, so a write restarts the count in its own cycle,
+and a tick due in that cycle is dropped (BRU interface specification,
+sections 6.4 and 7.1).
+
 2.6 Cell manager and aligner
 ----------------------------
 
