@@ -690,7 +690,18 @@ left to a functional test, in which software reads AGE_PERIOD at
 
 ``make views REVISION=1.1`` writes the views of section 6 from the layout of
 revision 1.1 into ``build/eco1/views/``, and ``make check-views
-REVISION=1.1`` reads them back as section 6.5 does for 1.0. The abstract
-equals that of 1.0, because pins, outline and obstructions are unchanged.
-The netlist, the parasitics and the timing models differ by the ten spare
-cells' connections and 98 rerouted nets.
+REVISION=1.1`` reads them back as section 6.5 does for 1.0. The abstract is
+the same file as that of 1.0, byte for byte, because pins, outline and
+obstructions are unchanged. The netlist, the parasitics and the timing
+models differ by the ten spare cells' connections and 98 rerouted nets. The
+read-back of the views of 1.1 gave the lines below.
+
+.. code-block:: text
+
+   VIEWS PASS 13 views present
+   ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/eco1/eco1.def
+   Largest difference +0.0113 ns: clock to output, late of m_axis_tdata[40] at slow_1p08V_125C
+   MODELS PASS 3 corners and 2 modes within tolerance
+
+The grade report of the views of 1.1 passed both grade results, with the
+grid currents of the revision's own power run.

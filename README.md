@@ -6,7 +6,10 @@ and CRC-32 or sequence number, looks up the downlink beam and class of each
 packet's label, and streams the packets out with a descriptor per packet in 32
 per-beam rings. It is built in IHP SG13G2 at 115 MHz for a 15-year space
 mission, as one flat level `bru` on a 4:1 strip with eight SRAM macros. The
-payload processor places four copies.
+payload processor places four copies. Revision 1.1 is a metal-only ECO of
+release 1.0 on its spare cells: AGE_PERIOD resets to 2^23 cycles, so that
+contexts age from every core reset, every write of it restarts the tick
+count, and ID reads the new revision.
 
 ![Routed BRU, run 8f, commit 6580bdf](doc/images/bru_routed.png)
 
@@ -98,6 +101,53 @@ Open:
   derates them (up to 11.3 ps), and the fast models rest on the SRAMs' -55 C
   view and are estimates on SRAM paths.
 
+## Release 1.1
+
+Revision 1.1 changes three things, each at the registers (BRU interface
+specification, sections 6.4 and 7.1):
+
+- AGE_PERIOD resets to 0x00800000, 2^23 cycles or 72.9 ms, so that a context
+  left by its terminal is expired from every core reset on, without software.
+  The period lies 7.3 times above the 10 ms that the return link may leave
+  between fragments of one packet, and two periods lie 4.8 times below the
+  0.70 s in which packets lost at the full start rate would fill the store.
+- Every write of AGE_PERIOD restarts the tick count. Release 1.0 restarted it
+  only while the ticks were stopped, which held for every first write while
+  the reset value was 0, but not once the count runs from reset.
+- ID reads 0x42520101, minor revision 1.
+
+It is made as a metal-only ECO on the routed database of 1.0
+([runs/11_revision_1_1.rst](runs/11_revision_1_1.rst)). The RTL, model,
+testbench and case changes are the patch `eco/bru_eco1.patch`, which make
+applies to a copy in `build/eco1/src`, so that 1.0 still builds byte for
+byte. The layout stage, `flow/lib/eco_spares.tcl` with the change in
+`flow/bru/eco1.tcl`, takes the nearest free spare cells, moves pins on
+Metal1 to Metal5, and reroutes the touched nets. Its sign-off configuration
+`signoff/bru_eco1.toml` holds the base layers, pins, outline and the layers
+above Metal5 to the database of 1.0, and bounds the cells added and removed
+at 0. The spare cells used are listed below.
+
+| Group | Cells | Function in 1.1 |
+|---|---|---|
+| 15 | `dff`, `nor2`, `inv` | AGE_PERIOD written since the core reset, and its next state |
+| 15 | `mux2` | bit 23 of AGE_PERIOD as read, 1 until written |
+| 18 | `mux2` | bit 23 of the period that the tick count loads |
+| 19, 23 | `mux2` | the two tick count terms held at 0 in a write, which reload the count |
+| 27 | `mux2` | the count-one term of the tick, held at 0 in a write |
+| 11 | `nor2`, `inv` | bit 0 of ID, set on a read of ID |
+
+Ten of the 660 spare cells are used, and 650 stay free (130 inverters, 132
+NAND2, 130 NOR2, 127 MUX2 and 131 flip-flops). The written flag is the only
+new register; it is off the scan chains, as the integration notes say
+(section 11). The latency trial seen at release 1.0, in which a full PPDU
+took 23 cycles against 22, was traced to the hold of the input while the
+store is low, not an RTL fault
+([runs/10_latency_trial.rst](runs/10_latency_trial.rst)). The specification
+now gives the latencies under that hold, and the case is latency case 3 of
+the revision's bench.
+
+RELEASE_1_1_STATUS
+
 ## Release 1.0
 
 Release 1.0 is commit 4925761. Later commits change documents and run
@@ -145,13 +195,19 @@ on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), proves that netlist equal to the RTL, runs
 the early sign-off on the placed DEF, holds the placed design to the floorplan
 and scan targets and to its utilization, shifts a pattern through every scan
-chain, and checks that no control output is unknown after reset. It prints one
-`N passed, N failed` line.
+chain, and checks that no control output is unknown after reset. For revision 1.1
+it runs the `lock`, `design`, `bench`, `coverage` and `mutants` groups on the
+patched copy, its four-state reset check and its reset-period case. It
+prints one `N passed, N failed` line.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off and then the checks that the sign-off command doesn't make
 (scan shift on the final netlist, four-state reset, utilization, grade
-results); `make signoff SIGNOFF_ARGS=--release` applies the release bars.
+results), and then does the same for revision 1.1: the patched copy, its
+synthesis, the ECO on the routed database of 1.0, its GDS, the sign-off of
+`signoff/bru_eco1.toml` and the same checks, with the reset-period case
+(`make check-aging-default`) as well. `make signoff SIGNOFF_ARGS=--release`
+applies the release bars to both.
 Other targets: `synth`, `floorplan`, `global`, `place`, `cts`, `route`,
 `final`, `gds`, `picture`, `equiv`, `grade` (the space grade from the kit),
 `grade-report`, `check-trunks`, `check-slots` (context slot occupancy over
@@ -162,27 +218,33 @@ abstract, the netlist, SPEF and Liberty for each corner, the SDC of both
 modes, the grade setup script and the grade report. `make check-views` reads
 them back against the layout, and `make check-abstract`, `power-table`,
 `scan-chains` and `density` print the tables of the integration notes (see
-[doc/integration.rst](doc/integration.rst), section 10).
+[doc/integration.rst](doc/integration.rst), section 10). With `REVISION=1.1`,
+`views` and `check-views` take the layout of revision 1.1 and write to
+`build/eco1/views/`. The revision's own targets are `eco1-src` (the patched
+copy), `eco1-synth`, `eco1` (the ECO stage) and `eco1-gds`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD,
 Yosys, Verilator, KLayout, Python 3, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with the IHP
 SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' platform in `$FLOW_HOME`.
-Only a `SIGNOFF PASS` of `signoff run signoff/bru.toml` signs the block off.
+The ECO copy needs `patch`. Only a `SIGNOFF PASS` of `signoff run
+signoff/bru.toml` signs release 1.0 off, and of `signoff run
+signoff/bru_eco1.toml` revision 1.1.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the patch of revision 1.1 and the design file of its copy |
 | `tb/`, `tests/cases/` | testbench, slot monitor and the generated cases |
 | `model/` | Python reference model |
 | `murphi/` | Murphi models |
 | `constraints/` | SDC by mode, generated grade file |
 | `grade/` | grade setup script |
-| `flow/` | Tcl flow library and the block's setup, floorplan, pins, grid, spare cell, placement, clock and route files |
+| `flow/` | Tcl flow library and the block's setup, floorplan, pins, grid, spare cell, placement, clock, route and ECO files |
 | `scripts/` | own checks (floorplan and scan, scan shift, utilization, DC current, clock trunks, grade report, view read-back, density) |
-| `signoff/` | sign-off configuration, specification limits, open items |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, their shared settings, specification limits, open items |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, review, test plan, models |
 | `runs/` | runs table and records |
