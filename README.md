@@ -146,7 +146,7 @@ store is low, not an RTL fault
 now gives the latencies under that hold, and the case is latency case 3 of
 the revision's bench.
 
-RELEASE_1_1_STATUS
+The sign-off of revision 1.1 is run S8 and its release run R2, given below.
 
 ## Release 1.0
 
