@@ -678,12 +678,17 @@ belongs to no scan chain, and it is clocked from the core_clk leaf
 ``clknet_leaf_126_core_clk``, the nearest leaf with room, whose clock pins
 stay within the slew limit of the clock tree. Its reset pin is on the
 synchronized core reset. The scan chains are those of section 7, with the
-same 12,788 registers. Scan patterns can neither set nor observe the flag, and in test mode it
-stays at its reset value, so the two bit-23 multiplexers always select the
-1. Faults on the flag, on the two gates of its next state and on the other
-inputs of those multiplexers are therefore not detected by scan. They are
-left to a functional test, in which software reads AGE_PERIOD at
-0x00800000 after a core reset and at the value written after a write.
+same 12,788 registers.
+
+Scan capture can set the flag although no chain holds it, because its next
+state depends on the AGE_PERIOD write strobe, which scan flip-flops drive. Its output reaches scan flip-flops through the two bit-23
+multiplexers (the tick count and the read data). Pattern generation must
+therefore treat the flag as a state that no chain loads: ``core_rst_n`` is
+pulsed before each capture, which in test mode clears the flag at once, or
+the paths through the two multiplexers are masked. Faults on the flag and on
+the two gates of its next state are not observed through a chain. They are
+left to a functional test, in which software reads AGE_PERIOD at 0x00800000
+after a core reset and at the value written after a write.
 
 11.2 Views of revision 1.1
 --------------------------

@@ -668,7 +668,8 @@ in an idle slot and holds the ingress stream for two cycles only when no
 slot comes within 64 cycles. The order of visits within a pass is free. A
 tick that comes during a pass starts the next pass when the current one ends,
 and a third tick in that time is lost. P should therefore be well above the
-pass time. Setting P to 0 stops the ticks, and a pass in progress completes.
+pass time. Setting P to 0 stops the ticks, and a pass in progress completes,
+as does a pass that a tick has already queued behind it.
 
 7.1 Default period
 ------------------
@@ -677,7 +678,7 @@ AGE_PERIOD resets to 2\ :sup:`23` = 8,388,608 cycles (72.9 ms at 115 MHz), so
 aging runs from every core reset without software. The tick count starts as
 the core leaves reset, and the first tick comes 2\ :sup:`23` cycles later. A
 packet whose fragments stop is then expired between 72.9 ms and 145.9 ms after
-its last fragment, plus one pass of at most 0.3 ms.
+its last fragment, plus one pass of at most 0.31 ms.
 
 The period is chosen between two bounds. The return link is taken to leave at
 most 10 ms between two bursts of a terminal that has a packet in progress, so
@@ -688,9 +689,9 @@ a second) and a packet loss ratio of 10\ :sup:`-7`, 5.75 packets a second lose
 their end. Each holds up to 32 cells, so four of them can fill the 128-cell
 store, in 0.70 s on average. The longest expiry, two periods, is 4.8 times
 shorter. A return link with longer gaps or more loss needs its own period,
-written over APB. If every start were lost, 128 starts would fill the store in
-256 cycles, far below any period, which is why a start that finds too few
-cells is dropped rather than holding the ingress stream (section 3.3).
+written over APB. If every packet lost its end, 128 starts would fill the
+store in 256 cycles, far below any period, which is why a start that finds too
+few cells is dropped rather than holding the ingress stream (section 3.3).
 
 
 8 Resets
@@ -931,7 +932,7 @@ PPDU                Words  PPDU before it                                  Cycle
 full, with label    2      any                                             24
 full, with label    1      any but the one below                           25
 full, with label    1      a one-word full PPDU held by the low store      34
-end                 1      a one-word start or full PPDU held by the       25
+end                 1, 2   a one-word start or full PPDU held by the       25
                            low store
 ==================  =====  ==============================================  ======
 

@@ -475,8 +475,10 @@ aging_default 2    a core reset, AGE_PERIOD written 0 as the first access after 
                    2,512 cycles after the release, and the packet is delivered
 =================  ==============================================================================
 
-The run takes 33.6 million core_clk cycles, which is about 9 minutes in
-Verilator on one thread, built as the sign-off bench builds it.
+The run takes 33.6 million core_clk cycles, about a minute in the simulator
+(49 s in a run of ``make check-aging-default``), and about 9 minutes in Verilator on
+one thread, built as the sign-off bench builds it, where it was also seen to
+pass.
 
 
 5 Review findings and model counterexamples

@@ -77,7 +77,7 @@ registered ``result_ready``. The hold then follows the registered
 
 The lookups kept their time, and the table accesses played no part. The
 same packet takes 23 cycles with no table access at all. In the default case
-with 24 rows, every one of 592 lookups answered 5 cycles after
+run with ``--table-rows 24``, every one of 592 lookups answered 5 cycles after
 ``lkp_valid``, the longest table wait was 36 cycles before its grant, 28 of
 the 86 grants came in cycles that the hold had left free, and the 24 holds
 of the input for a table access raised no figure.
@@ -152,6 +152,12 @@ PPDU with a label, 25 for one word, 34 for one word behind a held one-word
 full PPDU, and 25 for a one-word end PPDU behind a held one-word PPDU. The
 figures assume the lookup time of this design, and each cycle that a lookup
 takes beyond it, up to the limit of 8, lengthens every hold by one.
+
+Two shapes that the table also covers were measured afterwards on the
+testbench of revision 1.1, by ``tests/cases/gen_latency_shapes.py`` (run
+after ``make eco1-src``, then ``+test=latency_shapes``): a found two-word
+full PPDU behind two one-word misses took 24 cycles at most, and a two-word
+end PPDU behind two one-word misses 15.
 
 The release testbench holds every window to the fixed limits of 14 and 22
 and is frozen with release 1.0, so the case is kept in the bench of revision

@@ -14,8 +14,8 @@ not reported. From run 3 on, hold is the worst of the slow and fast corners
 capacity. DRC is the router's count after detailed routing. Area is the
 placed design area, macros included, and n/r means not recorded. Runs 5e
 and 8 to 8d were built with six layout threads, and every other run with the
-Makefile's eight. Runs E1a to E1c are the metal-only ECO of revision 1.1 on
-the routed database of run 8f, which keeps its cells and places, so their
+Makefile's eight. Runs E1a to E1c and E1r are the metal-only ECO of
+revision 1.1 on the routed database of run 8f, which keeps its cells and places, so their
 area is run 8f's and they have no global route of their own. Run 4a is run 4's flow on the sequence fix, before the
 spare cells, and run 8f1 a trial of the frozen outline's stop with a core
 too small for the netlist. Run 3a is the first routed layout, before the tie-cell,

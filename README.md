@@ -138,7 +138,7 @@ at 0. The spare cells used are listed below.
 
 Ten of the 660 spare cells are used, and 650 stay free (130 inverters, 132
 NAND2, 130 NOR2, 127 MUX2 and 131 flip-flops). The written flag is the only
-new register; it is off the scan chains, as the integration notes say
+new register. It is off the scan chains, as the integration notes say
 (section 11). The latency trial seen at release 1.0, in which a full PPDU
 took 23 cycles against 22, was traced to the hold of the input while the
 store is low, not an RTL fault
