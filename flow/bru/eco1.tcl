@@ -65,11 +65,19 @@ eco_connect $written     RESET_B [eco_reset_net $age_bit $written $fanout_limit]
 # which gives the 0 during a write. These take the spare groups nearest to
 # the count, ahead of the period bit's multiplexers.
 set count_terms {
-  high_nonzero  u_datapath.u_aging._01136_ {}
-  low_above_one u_datapath.u_aging._01149_ {}
-  count_one     u_datapath.u_aging._01152_ {u_datapath.u_aging._11082_ B1}
+  high_nonzero  u_datapath.u_aging._01136_ {}                              u_datapath.u_aging.count_high*
+  low_above_one u_datapath.u_aging._01149_ {}                              u_datapath.u_aging.count_low*
+  count_one     u_datapath.u_aging._01152_ {u_datapath.u_aging._11082_ B1} u_datapath.u_aging.count_*
 }
-foreach {label name only} $count_terms {
+foreach {label name only reads} $count_terms {
+  if {![eco_reads_only [eco_net $name] $reads]} {
+    flow_fail "ECO: $name does not read the count registers $reads alone"
+  }
+  if {$only ne "" && ![eco_feeds_only [eco_inst [lindex $only 0]] u_datapath.u_aging.pass_*]} {
+    flow_fail "ECO: [lindex $only 0] is not the tick that starts a pass"
+  }
+}
+foreach {label name only reads} $count_terms {
   set term [eco_net $name]
   lassign [eco_center [[net_driver $term] getInst]] term_x term_y
   set hold_mux  [eco_spare mux2 $term_x $term_y]

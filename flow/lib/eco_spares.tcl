@@ -270,6 +270,51 @@ proc eco_feeds_only {inst pattern} {
   return 1
 }
 
+# Registers whose outputs reach a net through gates alone
+proc eco_fanin_registers {net} {
+  set front [list $net]
+  set seen [dict create]
+  set registers [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach wire $front {
+      set driver [net_driver $wire]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set gate [$driver getInst]
+      if {[$gate findITerm CLK] ne "NULL"} {
+        dict set registers [$gate getName] 1
+        continue
+      }
+      if {[dict exists $seen [$gate getName]]} {
+        continue
+      }
+      dict set seen [$gate getName] 1
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $registers]
+}
+
+proc eco_reads_only {net pattern} {
+  set registers [eco_fanin_registers $net]
+  if {![llength $registers]} {
+    return 0
+  }
+  foreach name $registers {
+    if {![string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # ============================================================================
 # Edits of the block
 # ============================================================================
