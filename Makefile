@@ -130,7 +130,7 @@ ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c "import json; print(
 ECO1_SOURCES := $(ECO1_PATCH) $(sort $(shell find $(ECO1_BASE) -type f -not -name '*.pyc'))
 
 ECO1_SRC_STAMP   := $(call stamp,eco1_src,,$(ECO1_SOURCES))
-ECO1_SYNTH_STAMP := $(call stamp,eco1_synth,$(WB_DEPTH) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF),$(ECO1_SOURCES) $(SDC_FILES) tools/synth.tcl)
+ECO1_SYNTH_STAMP := $(call stamp,eco1_synth,$(WB_DEPTH) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF),$(ECO1_PATCH) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
 ECO1_STAMP       := $(call stamp,eco1,$(LAYOUT_THREADS) $(LIB_SLOW),$(FLOW_COMMON) $(FLOW_LIB)/eco_spares.tcl $(FLOW_LIB)/clock_nets.tcl \
                       $(BLOCK_DIR)/eco1.tcl $(BLOCK_DIR)/route.tcl)
 

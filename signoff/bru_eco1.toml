@@ -23,8 +23,8 @@ gds   = "build/eco1/final.gds"
 # The ECO rewires spare cells and reroutes the touched nets on Metal1 to
 # Metal5 and Via1 to Via4, which are therefore not held. Cells, places, fill,
 # pins and outline stay those of 1.0, and so do the layers listed, which
-# carry the grid and are left to the chip. Two spare flip-flops join the
-# core_clk tree as sinks, so the clock tree is not held.
+# carry the grid and are left to the chip. A spare flip-flop joins the
+# core_clk tree as a sink, so the clock tree is not held.
 [frozen]
 start  = "build/bru/eco.def"
 keep   = ["base_layers", "pins", "outline"]
