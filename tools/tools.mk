@@ -59,18 +59,16 @@ $(ECO1)/stamps/synth.done: $(ECO1_SRC)/patched $(ECO1_SYNTH_STAMP)
 # ============================================================================
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real build folder with its inputs one level down.
-EQUIV_DIR     ?= $(BUILD)/equiv
+EQUIV_DIR     := $(BUILD)/equiv
 EQUIV_NETLIST ?= $(BUILD)/3_global.v
-EQUIV_RTL     ?= $(RTL_FILES)
-EQUIV_STAGES  ?= $(BUILD)/stages
 
 equiv ci-equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) -G WB_DEPTH=$(WB_DEPTH) $(foreach l,$(LIB_SLOW),--lib $(l)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(EQUIV_RTL) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/remove_ports.py --ports scan_out --source $(EQUIV_NETLIST) --target $(EQUIV_DIR)/in/netlist.v
-	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 	cp $(LIB_SLOW) $(EQUIV_DIR)/in/
 	$(PYTHON) tools/equiv_job.py --design $(DESIGN) --libs $(notdir $(LIB_SLOW)) \
 	  --findings $(EQUIV_DIR)/in/ref.findings --threads $(THREADS) > $(EQUIV_DIR)/job.yaml
