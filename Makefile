@@ -569,7 +569,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds ci-eco1
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-picture ci-eco1
 
 eco1-src: $(ECO1_SRC)/patched
 
@@ -598,6 +598,17 @@ $(ECO1)/eco1.odb: $(BUILD)/eco.odb $(ECO1_STAMP)
 	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(ECO1)/eco1 REPORT_DIR=$(ECO1)/reports THREADS=$(LAYOUT_THREADS) \
 	  $(PNR_RUN) $(FLOW_LIB)/eco_spares.tcl 2>&1 | tee $(ECO1)/logs/eco1.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Picture of the ECO's nets and spare cells. The selection needs the GUI,
+# which draws offscreen here.
+eco1-picture: doc/images/$(DESIGN)_eco1.png
+
+doc/images/$(DESIGN)_eco1.png: $(ECO1)/eco1.def $(FLOW_LIB)/picture_eco.tcl flow/shrink_png.py
+	mkdir -p $(dir $@)
+	DEF_FILE=$< IMAGE=$(ECO1)/picture_eco1.png IMAGE_WIDTH=1600 ECO_NETS='eco1_*' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui $(FLOW_LIB)/picture_eco.tcl
+	$(PYTHON) flow/shrink_png.py $(ECO1)/picture_eco1.png $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "picture over 300 KB"; exit 1; }
 
 eco1-gds: $(ECO1)/final.gds
 
