@@ -2,9 +2,9 @@
 .. 11_revision_1_1.rst : metal-only ECO of revision 1.1
 .. =============================================================================
 
-##############################################
-Runs E1a to E1c and S8: revision 1.1 as an ECO
-##############################################
+#############################################
+Runs E1a to E1c, S8, S8d and R2: revision 1.1
+#############################################
 
 1 Change
 ========
@@ -48,8 +48,19 @@ the result against the synthesis of the patched RTL.
 
 The stage takes the nearest free spare cell of each kind, checks each
 anchor's function before it moves a pin (the load multiplexer of bit 23, the
-32 gates of the count that read the period, the six set bits of ID), and
-reroutes the touched nets incrementally with the block's route settings.
+32 gates of the count that read the period, the three count terms by the
+registers they read, the tick gate by the registers it feeds, the six set
+bits of ID), and reroutes the touched nets incrementally with the block's
+route settings. The check of the count terms was seen to fail once, when it
+ran after the first two terms were already held, because the third term
+then read the write strobe as well:
+
+.. code-block:: text
+
+   FLOW CHECK FAILED: ECO: u_datapath.u_aging._01152_ does not read the count registers u_datapath.u_aging.count_* alone
+
+The checks now run before any pin moves, and the stage wrote the same
+database, byte for byte, with and without them.
 The final edit uses ten spare cells, and the router ends every run below in
 under 15 seconds with no violation.
 
@@ -88,6 +99,12 @@ dropped.
 4 Sign-off
 ==========
 
+The sign-off command's ``[frozen]`` table holds unchanged every layer that
+its ``layers`` key lists. The configuration therefore lists TopVia1,
+TopMetal1, TopVia2 and TopMetal2, above the ECO's routing, and its reason
+names the layers that the ECO routes on, Metal1 to Metal5 with Via1 to
+Via4, which the table leaves free.
+
 Run S8 ran every group but DRC on the layout of E1c with ``--record``, which
 wrote the revision's figures to ``runs/signoff.csv``. Every group but the
 mutants passed, in 19 minutes. Its report.json gives cells_added,
@@ -108,7 +125,15 @@ release 1.0 (12, 16, 22 and 28, :doc:`03_mutation`), and a fifth, drawn anew
 because the patch moved the draw, holds the touched bit of context 481 at 0
 (``u_touched_decoder.select[481]``). No aging case had that context LIVE and
 idle at a visit, so case 12 of the aging run was added, which keeps all 512
-contexts open and touched across three visits. The figures of S8 against
+contexts open and touched across three visits. With the mutant forced into a
+copy of the RTL, the aging run then fails in case 12:
+
+.. code-block:: text
+
+   error: mismatch: egress packet 387 word 0: got data 4cff17ab3a2ddef5 keep ff last 0 dest 1 user 387, expected data 4814e80fd10aeb0c keep ff last 0 dest 1 user 387
+
+The mutants of a CI run on a clean clone of commit 090119e then caught 26
+of 30 over all modules and 20 of 20 in control logic, which passes. The figures of S8 against
 release 1.0 (run R1) are listed below.
 
 ========================  ============  ============
@@ -129,7 +154,39 @@ Synthesis of the patched RTL gives fewer cells than that of 1.0 because the
 period's read and the count now share logic, but the layout keeps every
 cell of 1.0, since only the spare cells change function.
 
-5 Not checked
+Run S8d ran the DRC group alone on the same GDS, outside ``--release``, so
+that the kit's six extra rule sets ran too, which a release of over 10,000
+cells leaves out. It found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5954 s
+   SIGNOFF PARTIAL bru_eco1 (not signed off): 1 passed; not run: lock, design, ...
+
+5 Release run R2
+================
+
+Run R2 cloned commit badd833 into an empty folder and ran ``make signoff
+SIGNOFF_ARGS=--release``, which rebuilt release 1.0 from its sources, signed
+it off, made the ECO and signed revision 1.1 off, in 47.7 minutes. Both
+layouts equalled those of runs R1 and S8, byte for byte, and every check
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 388 s
+   PASS  drc          3 of 3 items passed, 1282 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bru_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SLOTS PASS highest occupancy 2, bound 5, 1 of 1 runs passed
+   GRADE PASS 2 of 2 grade results within limits
+
+Its mutants caught 26 of 30 over all modules and 20 of 20 in control logic,
+and coverage reached 99.3% of the lines and 99.2% of the branches.
+
+6 Not checked
 =============
 
 The edit's timing was read only at sign-off, and the ECO stage's own

@@ -25,36 +25,36 @@ global route. Each CI run repeats run 2's flow through global placement on
 its own commit, and the builds behind runs S4 and S5 and the checks of later
 flow changes rebuilt run 4 byte for byte; those repeats are not listed.
 
-=====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
-Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Overflow  DRC    Area (um2)     Util.  Record
-=====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
-1      2026-12-20  (trial)   detailed placement   +0.841    0        n/a     n/a       n/a    not kept       53%    :doc:`01_trial_placement`
-2      2026-12-20  a8ce907   detailed placement   +0.842    0        n/a     n/a       n/a    2,399,511      53%    :doc:`01_trial_placement`
-3a     2026-12-20  (trial)   GDS, sign-off parts  n/r       n/r      -0.144  n/r       0      n/r            n/r    :doc:`04_routing`
-3      2026-12-20  e47bae2   GDS                  +0.885    0        +0.100  4 tracks  0      2,450,169      54%    :doc:`04_routing`
-4      2026-12-20  ebc9930   hold ECO, GDS        +0.880    0        +0.100  6 tracks  0      2,452,220      54%    :doc:`05_signoff`
-5      2026-12-20  (trial)   route                +0.849    0        +0.100  1 track   0      2,445,198      54%    :doc:`06_global_route`
-5a     2026-12-20  (trial)   route                +0.772    0        +0.100  2 tracks  0      2,447,851      54%    :doc:`06_global_route`
-5b     2026-12-20  a0c57d3   hold ECO, GDS        +0.864    0        +0.100  0         0      2,445,198      54%    :doc:`06_global_route`
-5c     2026-12-20  (trial)   route                +0.865    0        +0.100  2 tracks  0      2,445,198      54%    :doc:`06_global_route`
-5d     2026-12-20  (trial)   route                +0.880    0        +0.100  6 tracks  0      2,450,237      54%    :doc:`06_global_route`
-5e     2026-12-21  (trial)   route                +0.853    0        +0.100  1 track   0      2,445,198      54%    :doc:`06_global_route`
-4a     2026-12-21  296297c   hold ECO, GDS        +0.990    0        n/r     6 tracks  n/r    n/r            n/r    :doc:`03_mutation`
-8      2026-12-21  cde7dfa   hold ECO, GDS        +0.880    0        +0.100  6 tracks  0      2,452,220      54%    :doc:`08_layout_fixes`
-8a     2026-12-21  (trial)   hold ECO, GDS        +0.802    0        +0.100  11 tracks 0      2,462,727      55%    :doc:`08_layout_fixes`
-8b     2026-12-21  494158a   hold ECO, GDS        +1.043    0        +0.100  4 tracks  0      2,458,031      55%    :doc:`08_layout_fixes`
-8c     2026-12-21  0c92e0f   hold ECO, GDS        +1.045    0        +0.100  10 tracks 0      2,458,122      55%    :doc:`08_layout_fixes`
-8d     2026-12-21  73b083f   hold ECO, GDS        +1.028    0        +0.100  2 tracks  0      2,459,668      55%    :doc:`08_layout_fixes`
-8e     2026-12-21  (trial)   hold ECO, GDS        +0.843    0        +0.100  3 tracks  0      2,470,342      55%    :doc:`08_layout_fixes`
-8e1    2026-12-21  (trial)   hold ECO, GDS        +0.844    0        n/r     3 tracks  n/r    n/r            n/r    :doc:`08_layout_fixes`
-8e2    2026-12-21  37b0aa9   hold ECO, GDS        +0.847    0        +0.100  3 tracks  0      n/r            55%    :doc:`08_layout_fixes`
-8f     2026-12-21  6580bdf   hold ECO, GDS        +1.030    0        +0.100  3 tracks  0      2,469,727      55%    :doc:`08_layout_fixes`
-8f1    2026-12-21  (trial)   floorplan, stopped   n/a       n/a      n/a     n/a       n/a    n/a            n/a    :doc:`08_layout_fixes`
-E1a    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a       0      2,469,727      55%    :doc:`11_revision_1_1`
-E1b    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a       0      2,469,727      55%    :doc:`11_revision_1_1`
-E1r    2026-12-21  (trial)   ECO on 8f, route     n/r       n/r      n/r     n/a       1      2,469,727      55%    :doc:`11_revision_1_1`
-E1c    2026-12-21  f366ee3   ECO on 8f, GDS       +0.988    0        +0.083  n/a       0      2,469,727      55%    :doc:`11_revision_1_1`
-=====  ==========  ========  ===================  ========  =======  ======  ========  =====  =============  =====  ==================================
+=====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
+Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Overflow   DRC    Area (um2)     Util.  Record
+=====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
+1      2026-12-20  (trial)   detailed placement   +0.841    0        n/a     n/a        n/a    not kept       53%    :doc:`01_trial_placement`
+2      2026-12-20  a8ce907   detailed placement   +0.842    0        n/a     n/a        n/a    2,399,511      53%    :doc:`01_trial_placement`
+3a     2026-12-20  (trial)   GDS, sign-off parts  n/r       n/r      -0.144  n/r        0      n/r            n/r    :doc:`04_routing`
+3      2026-12-20  e47bae2   GDS                  +0.885    0        +0.100  4 tracks   0      2,450,169      54%    :doc:`04_routing`
+4      2026-12-20  ebc9930   hold ECO, GDS        +0.880    0        +0.100  6 tracks   0      2,452,220      54%    :doc:`05_signoff`
+5      2026-12-20  (trial)   route                +0.849    0        +0.100  1 track    0      2,445,198      54%    :doc:`06_global_route`
+5a     2026-12-20  (trial)   route                +0.772    0        +0.100  2 tracks   0      2,447,851      54%    :doc:`06_global_route`
+5b     2026-12-20  a0c57d3   hold ECO, GDS        +0.864    0        +0.100  0          0      2,445,198      54%    :doc:`06_global_route`
+5c     2026-12-20  (trial)   route                +0.865    0        +0.100  2 tracks   0      2,445,198      54%    :doc:`06_global_route`
+5d     2026-12-20  (trial)   route                +0.880    0        +0.100  6 tracks   0      2,450,237      54%    :doc:`06_global_route`
+5e     2026-12-21  (trial)   route                +0.853    0        +0.100  1 track    0      2,445,198      54%    :doc:`06_global_route`
+4a     2026-12-21  296297c   hold ECO, GDS        +0.990    0        n/r     6 tracks   n/r    n/r            n/r    :doc:`03_mutation`
+8      2026-12-21  cde7dfa   hold ECO, GDS        +0.880    0        +0.100  6 tracks   0      2,452,220      54%    :doc:`08_layout_fixes`
+8a     2026-12-21  (trial)   hold ECO, GDS        +0.802    0        +0.100  11 tracks  0      2,462,727      55%    :doc:`08_layout_fixes`
+8b     2026-12-21  494158a   hold ECO, GDS        +1.043    0        +0.100  4 tracks   0      2,458,031      55%    :doc:`08_layout_fixes`
+8c     2026-12-21  0c92e0f   hold ECO, GDS        +1.045    0        +0.100  10 tracks  0      2,458,122      55%    :doc:`08_layout_fixes`
+8d     2026-12-21  73b083f   hold ECO, GDS        +1.028    0        +0.100  2 tracks   0      2,459,668      55%    :doc:`08_layout_fixes`
+8e     2026-12-21  (trial)   hold ECO, GDS        +0.843    0        +0.100  3 tracks   0      2,470,342      55%    :doc:`08_layout_fixes`
+8e1    2026-12-21  (trial)   hold ECO, GDS        +0.844    0        n/r     3 tracks   n/r    n/r            n/r    :doc:`08_layout_fixes`
+8e2    2026-12-21  37b0aa9   hold ECO, GDS        +0.847    0        +0.100  3 tracks   0      n/r            55%    :doc:`08_layout_fixes`
+8f     2026-12-21  6580bdf   hold ECO, GDS        +1.030    0        +0.100  3 tracks   0      2,469,727      55%    :doc:`08_layout_fixes`
+8f1    2026-12-21  (trial)   floorplan, stopped   n/a       n/a      n/a     n/a        n/a    n/a            n/a    :doc:`08_layout_fixes`
+E1a    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
+E1b    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
+E1r    2026-12-21  (trial)   ECO on 8f, route     n/r       n/r      n/r     n/a        1      2,469,727      55%    :doc:`11_revision_1_1`
+E1c    2026-12-21  f366ee3   ECO on 8f, GDS       +0.988    0        +0.083  n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
+=====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
 
@@ -82,7 +82,10 @@ that commit, and S3 the layout groups on the ECO layout. S6 and S7 ran every
 group but DRC and the mutants, S7 with ``--record``, so ``signoff.csv`` in
 this folder holds the main figures of S7 as the sign-off command wrote them,
 and later runs are held to them. R1 is the release run of release 1.0, a
-whole run from a clean checkout at the release bars.
+whole run from a clean checkout at the release bars. S8, S8d and R2 are the
+runs of revision 1.1: S8 recorded its figures under ``bru_eco1``, S8d ran the
+DRC rule sets that a release leaves out, and R2 is the release run of both
+configurations from a clean checkout.
 
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
 Run    Date        Commit    Groups               Setup slow  Hold (worst)    Failed                         Record
@@ -105,6 +108,13 @@ S7     2026-12-21  6580bdf   all but DRC and      +0.988      +0.083 (func)   no
 S7d    2026-12-21  6580bdf   DRC with the extra   n/a         n/a             none; 0 markers                :doc:`09_release`
                              rule sets
 R1     2026-12-21  4925761   all, both modes,     +0.988      +0.083 (func)   none; SIGNOFF PASS             :doc:`09_release`
+                             --release, clean
+                             checkout
+S8     2026-12-21  f366ee3   1.1, all but DRC,    +0.988      +0.083 (func)   mutants 25 of 30; figures      :doc:`11_revision_1_1`
+                             --record                                             recorded
+S8d    2026-12-21  f366ee3   1.1, DRC with the    n/a         n/a             none; 0 markers                :doc:`11_revision_1_1`
+                             extra rule sets
+R2     2026-12-21  badd833   1.0 and 1.1, all,    +0.988      +0.083 (func)   none; SIGNOFF PASS for both     :doc:`11_revision_1_1`
                              --release, clean
                              checkout
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================

@@ -13,11 +13,13 @@ count, and ID reads the new revision.
 
 ![Routed BRU, run 8f, commit 6580bdf](doc/images/bru_routed.png)
 
-**Status: signed off, released as 1.0.** The release run R1 of commit
-4925761, `make signoff SIGNOFF_ARGS=--release` from a clean checkout into an
-empty build folder, rebuilt the block to GDS and ended with
+**Status: signed off, released as 1.0 and as 1.1.** The release run R1 of
+commit 4925761, `make signoff SIGNOFF_ARGS=--release` from a clean checkout
+into an empty build folder, rebuilt the block to GDS and ended with
 `SIGNOFF PASS bru: 30 passed`, with nothing open, and the project's own
-checks after it passed (see [Release 1.0](#release-10)).
+checks after it passed (see [Release 1.0](#release-10)). The release run R2
+of commit badd833 did the same for both layouts and ended with `SIGNOFF PASS`
+for `bru` and for `bru_eco1`, revision 1.1 (see [Release 1.1](#release-11)).
 
 RTL freeze was declared at commit ebc9930. One RTL change followed, at commit
 296297c, for the failing bench case `errors` 15: the end of a sequence packet
@@ -75,8 +77,19 @@ synthesis, floorplan, power grid, scan, spare cells, placement, clock tree,
 routing and GDS, the hand-off views with their read-back (`make views`,
 `make check-views`), and both grade results.
 
+Closed for revision 1.1: the latency trial of release 1.0, the reset period
+of AGE_PERIOD and its derivation, the restart of the tick count on every
+write, the revision in ID, the ECO patch and its bench, the metal-only ECO
+stage, its sign-off with the frozen check, its views and their read-back.
+
 Open:
 
+- The written flag of revision 1.1 is off the scan chains, and scan capture
+  can set it, so pattern generation must pulse `core_rst_n` before capture or
+  mask its paths (integration notes, section 11.1).
+- Some timing of the new aging behaviour is not tested: a write of
+  AGE_PERIOD in the cycle of a tick or during a pass, and the first tick
+  after reset closer than within about 1,500 cycles of 2^23.
 - Global routing ends 3 tracks over the derated capacity, one track on each
   of 3 gcell edges that still have free tracks. Detailed routing ends with 0
   violations. The attempts are runs 5 to 5e, 8d and 8e
@@ -146,7 +159,56 @@ store is low, not an RTL fault
 now gives the latencies under that hold, and the case is latency case 3 of
 the revision's bench.
 
-The sign-off of revision 1.1 is run S8 and its release run R2, given below.
+![Nets and spare cells of the revision 1.1 ECO around the aging unit](doc/images/bru_eco1.png)
+
+The picture shows the new nets of the ECO (yellow) and the spare cells they
+join (green), around the tick count and AGE_PERIOD, with the ID spare group
+at the far west.
+
+The targets are those of release 1.0 and are listed below against revision
+1.1, with the ECO's own goals. Figures come from run R2 unless a row names
+another run.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.988 ns (func), +1.409 ns (shift), as 1.0 | R2 | met |
+| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.083 ns in both modes (fast corner), as 1.0 | R2 | met |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | R2 | met |
+| Clock slew at the typical corner | 150 ps | within it, clock pins of the new flip-flop included (`clocks` 16 of 16) | R2 | met |
+| Static IR drop | 3% per rail | 0.061%, fed at the block's TopMetal1 pins | R2 | met |
+| DC current on the grid, clock trunks (grade results) | half the LEF limits; Metal4 and Metal5, double width | both within limits | R2, `make signoff` | met |
+| Throughput and latency figures | 1.0, 1.0, 2.0 and 14 cycles | 1.0, 1.0, 2.0 and 14 | bench of 1.1 | met |
+| DRC, LVS | no marker, no waiver | DRC 0 markers in the main and well rule sets (R2); six extra rule sets 0 markers (S8d, 5,954 s); LVS 12 of 12 | R2, S8d | met |
+| Equivalence | proved | final netlist `equiv` against the synthesis of the patched RTL, and `rtl`, pass | R2 | met |
+| Gate-level simulation, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | gate level 24 of 24; coverage 99.3% lines, 99.2% branches; mutants 26 of 30, control 20 of 20 | R2 | met |
+| Reset period of AGE_PERIOD | first tick 2^23 cycles after reset; 0 stops aging | `aging_default` passes (`make check-aging-default`) | R2 | met |
+| Cells added, removed (ECO goals) | at most 0 | 0 and 0; none resized or moved | R2 | met |
+| Nets rerouted (ECO goal, recorded) | no bound | 98 | R2 | recorded |
+| Frozen layers | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 7 of 7 | R2 | met |
+
+Release 1.1 is commit badd833. The release run R2 cloned it into an empty
+folder and ran `make signoff SIGNOFF_ARGS=--release` (47.7 minutes), which
+rebuilt release 1.0 to GDS, signed it off, applied the patch, synthesized the
+copy, ran the ECO on the routed database of 1.0 and signed the revision off,
+each followed by the own checks:
+
+    SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bru_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SCAN PASS 8 chains hold all 12788 scan flops and return a pattern of 1872 bits
+    XCHECK PASS no control output unknown in 1271 core_clk and 440 pclk cycles after reset
+    SLOTS PASS highest occupancy 2, bound 5, 1 of 1 runs passed
+    UTILIZATION PASS cells and macros fill 54.9% of the core (start 52%, bound 51.0% to 57.4%)
+    GRADE PASS 2 of 2 grade results within limits
+
+Both layouts of R2 equal, byte for byte, those that the integration notes
+and run S8 were measured on (1.0's `eco.def` with SHA-256 `696d1d2facf2…`,
+1.1's `eco1.def` with `fca5d899ea07…`). Later commits change documents and
+run records, add checks to the ECO stage that leave its database the same
+byte for byte, draw the ECO picture, and narrow the stamp of the copy's
+synthesis. The extra DRC rule sets, which a release of this size leaves out,
+were run on the same GDS in run S8d. The views of 1.1 are built with
+`make views REVISION=1.1` and read back with `make check-views REVISION=1.1`
+(integration notes, section 11.2).
 
 ## Release 1.0
 
