@@ -31,7 +31,7 @@ same figures. DRC with the kit's extra rule sets, which a release of this
 size leaves out, is run S7d on the same GDS, which found no marker either
 (see [runs/](runs/README.rst)).
 
-## Targets and results
+## Targets and results of release 1.0
 
 The targets of the statement of work are listed against the measured results.
 
