@@ -190,6 +190,11 @@ and coverage reached 99.3% of the lines and 99.2% of the branches.
 =============
 
 The edit's timing was read only at sign-off, and the ECO stage's own
-reports time the slow corner without the grade's derates. Scan cannot reach
-the written flag (:doc:`../doc/integration`, section 11.1). The spare cells
-left were not checked for their use in a later change.
+reports time the slow corner without the grade's derates. The written flag
+is off the scan chains, and scan capture can set it
+(:doc:`../doc/integration`, section 11.1). The flow's own equivalence
+checker ends undecided on the ECO netlist, so its proof rests on the
+sign-off command's ``equiv`` check alone. No case writes AGE_PERIOD in the
+cycle of a tick or during a pass, so the count-one term held in a write is
+covered by the equivalence proof and not by the bench. The spare cells left
+were not checked for their use in a later change.
