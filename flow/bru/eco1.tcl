@@ -20,8 +20,7 @@ if {[eco_pin_net $age_bit Q] ne $period_bit} {
 }
 set strobe      [eco_pin_net $age_load B2]
 set strobe_root [eco_buffer_root [eco_pin_net $age_load A1]]
-set strobe_sign [expr {[lsearch -exact [eco_buffer_tree $strobe_root] [list $strobe 1]] >= 0 ? 1 : 0}]
-if {!$strobe_sign} {
+if {[lsearch -exact [eco_buffer_tree $strobe_root] [list $strobe 1]] < 0} {
   flow_fail "ECO: [$strobe getName] is not the inverse of [$strobe_root getName]"
 }
 

@@ -78,9 +78,9 @@ proc eco_loads {net {keep {}}} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set pair [list [$iterm getInst] [[$iterm getMTerm] getName]]
-    if {[lsearch -exact $keep [list [[$iterm getInst] getName] [lindex $pair 1]]] < 0} {
-      lappend loads $pair
+    set pin [[$iterm getMTerm] getName]
+    if {[lsearch -exact $keep [list [[$iterm getInst] getName] $pin]] < 0} {
+      lappend loads [list [$iterm getInst] $pin]
     }
   }
   return $loads
@@ -122,6 +122,7 @@ proc eco_spare {kind x y} {
     set distance [eco_distance $inst $x $y]
     if {$free && ($best eq "" || $distance < $best_distance)} {
       set best $inst
+      set best_group $group
       set best_distance $distance
     }
   }
@@ -134,7 +135,7 @@ proc eco_spare {kind x y} {
   # The spare and its tie net leave dont_touch while pins move. The tie net
   # takes it back after the edits, for the spares still on it.
   $best setDoNotTouch 0
-  set tie [[ord::get_db_block] findNet "spare_[lindex [split [$best getName] _] 1]_low"]
+  set tie [[ord::get_db_block] findNet "spare_${best_group}_low"]
   $tie setDoNotTouch 0
   dict set ::eco_ties [$tie getName] $tie
   return $best
@@ -181,7 +182,7 @@ proc eco_clock_leaf {clock inst limit} {
 proc eco_buffer_root {net} {
   while {1} {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match "*buf*" [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match "*_buf_*" [[[$driver getInst] getMaster] getName]]} {
       return $net
     }
     set net [eco_pin_net [$driver getInst] A]
@@ -222,19 +223,10 @@ proc eco_signal_copy {root polarity inst limit} {
   return [eco_nearest_net $nets $inst $limit]
 }
 
-# The reset tree is followed up from the anchor's reset pin and then down
-# again to every net it feeds.
+# The reset tree is followed up from the anchor's reset pin to its root, and
+# every net of it with the reset's polarity is a candidate.
 proc eco_reset_net {anchor inst limit} {
-  set tree [list [eco_buffer_root [eco_pin_net $anchor RESET_B]]]
-  for {set i 0} {$i < [llength $tree]} {incr i} {
-    foreach iterm [[lindex $tree $i] getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match "*buf*" [[$load getMaster] getName]]} {
-        lappend tree [eco_pin_net $load X]
-      }
-    }
-  }
-  return [eco_nearest_net $tree $inst $limit]
+  return [eco_signal_copy [eco_buffer_root [eco_pin_net $anchor RESET_B]] 0 $inst $limit]
 }
 
 # True when every register that the instance's output reaches, through
@@ -318,8 +310,10 @@ proc eco_reads_only {net pattern} {
 # ============================================================================
 # Edits of the block
 # ============================================================================
+# The block's change is the file named after the stage's output.
+set eco_name [file tail $::env(STAGE_OUTPUT)]
 global_route -start_incremental
-source $::env(BLOCK_DIR)/eco1.tcl
+source $::env(BLOCK_DIR)/$eco_name.tcl
 
 dict for {name tie} $::eco_ties {
   $tie setDoNotTouch 1
@@ -346,7 +340,7 @@ foreach name $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORT_DIR)/eco1_drc.rpt \
+detailed_route -output_drc $::env(REPORT_DIR)/${eco_name}_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer    [lindex [split $signal_layers -] 1]
 
@@ -357,7 +351,7 @@ global_connect
 check_placement -verbose
 check_supplies_connected {VDD VSS}
 source $::env(PNR_HOOKS)/check_wiring.tcl
-check_antennas -report_file $::env(REPORT_DIR)/eco1_antenna.rpt
+check_antennas -report_file $::env(REPORT_DIR)/${eco_name}_antenna.rpt
 
 write_db  $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def
@@ -366,8 +360,8 @@ write_verilog $::env(STAGE_OUTPUT).v
 # Timing of the new paths on extracted wires
 source $::env(PNR_HOOKS)/extract_timing.tcl
 set spares [get_cells $::eco_taken]
-report_checks -through $spares -group_path_count 20 -format end > $::env(REPORT_DIR)/eco1_setup.rpt
-report_checks -through $spares -path_delay min -group_path_count 20 -format end > $::env(REPORT_DIR)/eco1_hold.rpt
+report_checks -through $spares -group_path_count 20 -format end > $::env(REPORT_DIR)/${eco_name}_setup.rpt
+report_checks -through $spares -path_delay min -group_path_count 20 -format end > $::env(REPORT_DIR)/${eco_name}_hold.rpt
 report_checks -through $spares -group_path_count 3
 report_wns
 report_tns
