@@ -30,28 +30,23 @@ $(ECO1)/eco1.odb:         $(call stamp,eco1_hooks,,$(PNR_HOOKS)/clock_net_layers
 # ============================================================================
 # Synthesis
 # ============================================================================
+# The layout's netlist and that of the revision 1.1 copy come from the same
+# script, each from its own RTL into its own folder.
+$(BUILD)/stamps/synth.done: SYNTH_RTL = $(RTL_FILES)
 $(BUILD)/stamps/synth.done: $(SYNTH_STAMP)
-	mkdir -p $(BUILD)/logs $(BUILD)/stages
-	rm -rf $(BUILD)/stages/*
-	RTL_FILES="$(RTL_FILES)" SYNTH_LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
-	SYNTH_STAGES=$(BUILD)/stages SYNTH_OUTPUT=$(BUILD)/synth.new.v \
-	  $(SYNTH_TOOL) --run-record $(BUILD)/logs/synth.record.json tools/synth.tcl \
-	  > $(BUILD)/logs/synth.log 2>&1 || { tail -40 $(BUILD)/logs/synth.log; exit 1; }
-	grep -E "FLOW-040|FLOW-046|SDC-00" $(BUILD)/logs/synth.log || true
-	cmp -s $(BUILD)/synth.new.v $(BUILD)/synth.v || mv $(BUILD)/synth.new.v $(BUILD)/synth.v
-	rm -f $(BUILD)/synth.new.v
-	touch $@
-
-# Synthesis of the revision 1.1 copy, with the same script
+$(ECO1)/stamps/synth.done: SYNTH_RTL = $(ECO1_RTL)
 $(ECO1)/stamps/synth.done: $(ECO1_SRC)/patched $(ECO1_SYNTH_STAMP)
-	mkdir -p $(ECO1)/logs $(ECO1)/stages $(ECO1)/stamps
-	rm -rf $(ECO1)/stages/*
-	RTL_FILES="$(ECO1_RTL)" SYNTH_LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
-	SYNTH_STAGES=$(ECO1)/stages SYNTH_OUTPUT=$(ECO1)/synth.new.v \
-	  $(SYNTH_TOOL) --run-record $(ECO1)/logs/synth.record.json tools/synth.tcl \
-	  > $(ECO1)/logs/synth.log 2>&1 || { tail -40 $(ECO1)/logs/synth.log; exit 1; }
-	cmp -s $(ECO1)/synth.new.v $(ECO1)/synth.v || mv $(ECO1)/synth.new.v $(ECO1)/synth.v
-	rm -f $(ECO1)/synth.new.v
+
+build/%/stamps/synth.done:
+	mkdir -p build/$*/logs build/$*/stages build/$*/stamps
+	rm -rf build/$*/stages/*
+	RTL_FILES="$(SYNTH_RTL)" SYNTH_LEF_FILES="$(TECH_LEF) $(CELL_LEF)" \
+	SYNTH_STAGES=build/$*/stages SYNTH_OUTPUT=build/$*/synth.new.v \
+	  $(SYNTH_TOOL) --run-record build/$*/logs/synth.record.json tools/synth.tcl \
+	  > build/$*/logs/synth.log 2>&1 || { tail -40 build/$*/logs/synth.log; exit 1; }
+	grep -E "FLOW-040|FLOW-046|SDC-00" build/$*/logs/synth.log || true
+	cmp -s build/$*/synth.new.v build/$*/synth.v || mv build/$*/synth.new.v build/$*/synth.v
+	rm -f build/$*/synth.new.v
 	touch $@
 
 # ============================================================================
