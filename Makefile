@@ -125,9 +125,10 @@ ECO1       := build/eco1
 ECO1_SRC   := $(ECO1)/src
 ECO1_PATCH := eco/bru_eco1.patch
 ECO1_BASE  := rtl tb tests model
-ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_JSON  := $(ECO1)/design.json
 
-ECO1_SOURCES := $(ECO1_PATCH) $(sort $(shell find $(ECO1_BASE) -type f -not -name '*.pyc'))
+ECO1_SOURCES := $(ECO1_PATCH) eco/design_copy.py design.json $(sort $(shell find $(ECO1_BASE) -type f -not -name '*.pyc'))
 
 ECO1_SRC_STAMP   := $(call stamp,eco1_src,,$(ECO1_SOURCES))
 ECO1_SYNTH_STAMP := $(call stamp,eco1_synth,$(WB_DEPTH) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF),$(ECO1_PATCH) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
@@ -276,6 +277,7 @@ VIEW_GDS    := $(ECO1)/final.gds
 VIEW_CONFIG := signoff/$(DESIGN)_eco1.toml
 VIEWS       := $(ECO1)/views
 VIEW_CHECKS := build/checks/views_eco1
+VIEW_LOGS   := $(ECO1)/logs
 POWER_RUN   ?= build/signoff/power_eco1
 else
 VIEW_DB     := $(BUILD)/eco.odb
@@ -284,6 +286,7 @@ VIEW_GDS    := $(BUILD)/final.gds
 VIEW_CONFIG := signoff/$(DESIGN).toml
 VIEWS       := $(BUILD)/views
 VIEW_CHECKS := build/checks/views
+VIEW_LOGS   := $(BUILD)/logs
 POWER_RUN   ?= build/signoff/power
 endif
 MODEL_SDC  := $(BUILD)/views_sdc/$(notdir $(SDC_FUNC))
@@ -329,13 +332,13 @@ $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).lef ;
 $(VIEWS)/$(DESIGN).lef: $(VIEW_DB) $(VIEW_STAMP)
 	mkdir -p $(VIEWS)
 	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN) \
-	  $(PNR_RUN) $(FLOW_LIB)/views.tcl 2>&1 | tee $(BUILD)/logs/views.log; \
+	  $(PNR_RUN) $(FLOW_LIB)/views.tcl 2>&1 | tee $(VIEW_LOGS)/views.log; \
 	  exit $${PIPESTATUS[0]}
 
 # Constraints of each mode, read on the slow corner's parasitics
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_DB) $(VIEWS)/$(DESIGN)_slow_1p08V_125C.spef $(BUILD)/stamps/views_%
 	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_$* STAGE_INPUT_SPEF=$(word 2,$^) SDC_FILE=$(SDC_$*) \
-	  $(PNR_RUN) $(FLOW_LIB)/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; \
+	  $(PNR_RUN) $(FLOW_LIB)/views_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/views_$*.log; \
 	  exit $${PIPESTATUS[0]}
 
 # Functional constraints without the input drivers
@@ -354,7 +357,7 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_DB) $(MODEL_SDC) $(BUILD)/stamps/views_%
 	mkdir -p $(VIEWS)
 	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(VIEWS)/$(DESIGN)_$* VIEW_CORNER=$* SDC_FILE=$(MODEL_SDC) LIB_FILES="$(LIB_$*)" \
-	  $(PNR_RUN) $(FLOW_LIB)/views_corner.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log; \
+	  $(PNR_RUN) $(FLOW_LIB)/views_corner.tcl 2>&1 | tee $(VIEW_LOGS)/views_$*.log; \
 	  exit $${PIPESTATUS[0]}
 
 # ============================================================================
@@ -471,8 +474,8 @@ CHECK_DEF ?= $(BUILD)/4_placed.def
 # ============================================================================
 SCAN_NETLIST ?= $(BUILD)/4_placed.v
 
-SCAN_CHECK  = $(PYTHON) scripts/check_scan_shift.py --work build/checks/scan_shift --threads $(THREADS) \
-  --liberty $(firstword $(LIB_SLOW)) --macro-liberty $(wordlist 2,$(words $(LIB_SLOW)),$(LIB_SLOW)) --netlist
+SCAN_ARGS   = --threads $(THREADS) --liberty $(firstword $(LIB_SLOW)) --macro-liberty $(wordlist 2,$(words $(LIB_SLOW)),$(LIB_SLOW))
+SCAN_CHECK  = $(PYTHON) scripts/check_scan_shift.py --work build/checks/scan_shift $(SCAN_ARGS) --netlist
 RESET_CHECK = $(PYTHON) tools/xcheck/run_xcheck.py --work build/checks/xcheck
 UTIL_CHECK  = $(PYTHON) scripts/check_utilization.py --lef $(CELL_LEF) $(SRAM_LEF) --def
 GRADE_CHECK = $(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --out $(REPORTS)/grade_results.txt --def
@@ -490,9 +493,9 @@ grade-report: $(BUILD)/eco.def
 	$(GRADE_CHECK) $<
 
 # Checks of the revision 1.1 layout, in folders of their own
-SCAN_CHECK_ECO1  = $(subst build/checks/scan_shift,build/checks/scan_shift_eco1,$(SCAN_CHECK))
-RESET_CHECK_ECO1 = $(PYTHON) tools/xcheck/run_xcheck.py --work build/checks/xcheck_eco1 --design eco/$(DESIGN)_eco1.json
-AGING_CHECK_ECO1 = $(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/aging_default --design eco/$(DESIGN)_eco1.json \
+SCAN_CHECK_ECO1  = $(PYTHON) scripts/check_scan_shift.py --work build/checks/scan_shift_eco1 $(SCAN_ARGS) --netlist
+RESET_CHECK_ECO1 = $(PYTHON) tools/xcheck/run_xcheck.py --work build/checks/xcheck_eco1 --design $(ECO1_JSON)
+AGING_CHECK_ECO1 = $(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/aging_default --design $(ECO1_JSON) \
   --limit $(SLOT_LIMIT) --runs +test=aging_default --time-limit 3000
 GRADE_CHECK_ECO1 = $(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --out $(ECO1)/reports/grade_results.txt \
   --currents $(foreach net,VDD VSS,build/signoff/$(DESIGN)_eco1/ir/$(net).current.csv) --def
@@ -579,6 +582,7 @@ $(ECO1_SRC)/patched: $(ECO1_SRC_STAMP)
 	patch -d $(ECO1_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO1_PATCH)
 	find $(ECO1_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
 	cd $(ECO1_SRC) && $(PYTHON) tests/cases/gen_cases.py > gen_cases.log
+	$(PYTHON) eco/design_copy.py --copy $(ECO1_SRC) --out $(ECO1_JSON)
 	touch $@
 
 $(ECO1_RTL): $(ECO1_SRC)/patched ;

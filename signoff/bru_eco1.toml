@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include = ["signoff/bru.limits.toml", "signoff/bru_common.toml"]
-design  = "eco/bru_eco1.json"
+design  = "build/eco1/design.json"     # written by make eco1-src from design.json
 
 # =============================================================================
 # Built views

@@ -298,7 +298,7 @@ signoff/bru_eco1.toml` revision 1.1.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the patch of revision 1.1 and the design file of its copy |
+| `eco/` | the patch of revision 1.1 and the script that writes the design file of its copy |
 | `tb/`, `tests/cases/` | testbench, slot monitor and the generated cases |
 | `model/` | Python reference model |
 | `murphi/` | Murphi models |
