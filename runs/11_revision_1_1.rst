@@ -2,9 +2,9 @@
 .. 11_revision_1_1.rst : metal-only ECO of revision 1.1
 .. =============================================================================
 
-#############################################
-Runs E1a to E1c, S8, S8d and R2: revision 1.1
-#############################################
+###############################################
+Runs E1s to E1d, S8 to S8e and R2: revision 1.1
+###############################################
 
 1 Change
 ========
@@ -59,13 +59,40 @@ then read the write strobe as well:
 
    FLOW CHECK FAILED: ECO: u_datapath.u_aging._01152_ does not read the count registers u_datapath.u_aging.count_* alone
 
-The checks now run before any pin moves, and the stage wrote the same
-database, byte for byte, with and without them.
+That run, E1d, stopped before routing. The checks now run before any pin
+moves, and the stage wrote the same database, byte for byte, with and
+without them.
+
+The flow's own equivalence checker was also run on the ECO netlist against
+the patched RTL, once with the hints of the copy's synthesis and once with
+those of 1.0's, and ended undecided both times:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+Its target was dropped, and the proof rests on the sign-off command's
+``equiv`` check.
 The final edit uses ten spare cells, and the router ends every run below in
 under 15 seconds with no violation.
 
 3 Trials
 ========
+
+Run E1s stopped at its first pin move, because the spare groups' tie nets
+are under dont_touch (ODB-0372). The stage now lifts dont_touch from the tie
+net of each spare it takes and sets it again after the edits. Run E1, the
+first complete layout, took the clock leaves by name, and one of them,
+``clknet_leaf_1_core_clk``, drives a leaf buffer and a clock gate, not
+registers. Leaves are now taken from the clock nets that feed registers
+alone. Its partial sign-off, S8a, proved the edit equal to the patched
+synthesis (``equiv`` 6 of 6) and failed ``frozen`` on every routing layer,
+because the ``layers`` key names the layers held, not those changed:
+
+.. code-block:: text
+
+   FAIL  frozen       3 of 12 items passed, 158 s
+           fail layer/Metal1: 27 changes: _3641_ (Via1_XY new at 619.68 769.44), ...
 
 Run E1a used a second spare flip-flop for the restart, one cycle after the
 write. Every core_clk leaf near the register had its eight sinks, and the
@@ -77,11 +104,11 @@ it, and the clock check failed at the typical corner:
    FAIL  clocks       14 of 16 items passed, 349 s
            fail slew/func/typ_1p20V_25C: 175.63 ps (at most 150), spare_11_dff/CLK; 7 of 12790 pins over
 
-Run E1b dropped the restart register for the next-period load of section 1
+Its partial sign-off was S8b. Run E1b dropped the restart register for the next-period load of section 1
 and took the one flip-flop from the spare group nearest the leaf's driver
 (24 um). The three held terms took the inverted strobe at the root of its
 buffer tree, a ``sg13g2_nand2b_1``, and its three new loads about 200 um away
-broke the slew limit:
+broke the slew limit in its partial sign-off, S8c:
 
 .. code-block:: text
 
@@ -91,7 +118,8 @@ broke the slew limit:
 Run E1c, the kept one (commit f366ee3), takes for each new load the copy of
 the strobe of the right polarity in the strobe's buffer tree that is nearest
 and has room under the fanout limit, and gives the held terms the spare
-groups nearest to the count. Run E1r, a trial that routed the touched nets on Metal1
+groups nearest to the count. Its partial sign-off, S8e, passed all 16
+groups it ran (logic, layout and timing, frozen included). Run E1r, a trial that routed the touched nets on Metal1
 to Metal3 alone, to keep Metal4 and Metal5 as in 1.0, started detailed
 routing at 70,702 violations and still had one after 4 minutes, and was
 dropped.
@@ -132,8 +160,12 @@ copy of the RTL, the aging run then fails in case 12:
 
    error: mismatch: egress packet 387 word 0: got data 4cff17ab3a2ddef5 keep ff last 0 dest 1 user 387, expected data 4814e80fd10aeb0c keep ff last 0 dest 1 user 387
 
-The mutants of a CI run on a clean clone of commit 090119e then caught 26
-of 30 over all modules and 20 of 20 in control logic, which passes. The figures of S8 against
+The mutants of a CI run on a clean clone of commit 090119e (run B11) then
+caught 26 of 30 over all modules and 20 of 20 in control logic, which
+passes. Run B9 is the first run of the revision's bench: its 12 runs passed
+in 4.6 s on the patched RTL, ``aging_default`` passed in 519 s in Verilator,
+and on the 1.0 RTL the new cases failed, at the first ID read and, with the
+expected ID set back, at AGE_PERIOD after reset and in aging case 10. The figures of S8 against
 release 1.0 (run R1) are listed below.
 
 ========================  ============  ============

@@ -14,9 +14,12 @@ not reported. From run 3 on, hold is the worst of the slow and fast corners
 capacity. DRC is the router's count after detailed routing. Area is the
 placed design area, macros included, and n/r means not recorded. Runs 5e
 and 8 to 8d were built with six layout threads, and every other run with the
-Makefile's eight. Runs E1a to E1c and E1r are the metal-only ECO of
-revision 1.1 on the routed database of run 8f, which keeps its cells and places, so their
-area is run 8f's and they have no global route of their own. Run 4a is run 4's flow on the sequence fix, before the
+Makefile's eight. Runs E1s to E1d are the metal-only ECO of revision 1.1
+on the routed database of run 8f, which keeps its cells and places, so their
+area is run 8f's and they have no global route of their own. E1s and E1d
+stopped at a check before routing. Later builds of the ECO, and the release
+run R2's rebuild of both layouts, gave the databases of runs 8f and E1c byte
+for byte and are not listed. Run 4a is run 4's flow on the sequence fix, before the
 spare cells, and run 8f1 a trial of the frozen outline's stop with a core
 too small for the netlist. Run 3a is the first routed layout, before the tie-cell,
 port-buffer and scan-port hold fixes that run 3 carries. Run 4's overflow
@@ -50,10 +53,13 @@ Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Ove
 8e2    2026-12-21  37b0aa9   hold ECO, GDS        +0.847    0        +0.100  3 tracks   0      n/r            55%    :doc:`08_layout_fixes`
 8f     2026-12-21  6580bdf   hold ECO, GDS        +1.030    0        +0.100  3 tracks   0      2,469,727      55%    :doc:`08_layout_fixes`
 8f1    2026-12-21  (trial)   floorplan, stopped   n/a       n/a      n/a     n/a        n/a    n/a            n/a    :doc:`08_layout_fixes`
+E1s    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a        n/a    2,469,727      55%    :doc:`11_revision_1_1`
+E1     2026-12-21  (trial)   ECO on 8f, GDS       n/r       n/r      n/r     n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
 E1a    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
 E1b    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
 E1r    2026-12-21  (trial)   ECO on 8f, route     n/r       n/r      n/r     n/a        1      2,469,727      55%    :doc:`11_revision_1_1`
 E1c    2026-12-21  f366ee3   ECO on 8f, GDS       +0.988    0        +0.083  n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
+E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a        n/a    2,469,727      55%    :doc:`11_revision_1_1`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -74,6 +80,14 @@ B7     2026-12-21  296297c   bench, coverage, mutants,   every run passes after 
                              gate level                  26 of 30, 20 of 20; gate level 24 of 24
 B8     2026-12-21  78e3be3   latency trial, release      23 cycles for a full PPDU under the store-    :doc:`10_latency_trial`
                              testbench                   low hold, not an RTL fault; up to 34
+B9     2026-12-21  ba55930   bench of 1.1, 12 runs and   every run passes, 4.6 s; aging_default        :doc:`11_revision_1_1`
+                             aging_default               passes; the new cases fail on the 1.0 RTL
+B10    2026-12-21  a090d84   aging 12, mutant 29         fails with the mutant forced in, passes       :doc:`11_revision_1_1`
+                                                         without it
+B11    2026-12-21  090119e   CI on a clean clone         10 of 10 targets; 1.1 mutants 26 of 30,       :doc:`11_revision_1_1`
+                                                         20 of 20 control
+B12    2026-12-21  9bfe773   latency shapes, 1.1         two-word full behind held one-word PPDUs      :doc:`10_latency_trial`
+                             testbench                   24 cycles, two-word end 15
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -83,7 +97,8 @@ group but DRC and the mutants, S7 with ``--record``, so ``signoff.csv`` in
 this folder holds the main figures of S7 as the sign-off command wrote them,
 and later runs are held to them. R1 is the release run of release 1.0, a
 whole run from a clean checkout at the release bars. S8, S8d and R2 are the
-runs of revision 1.1: S8 recorded its figures under ``bru_eco1``, S8d ran the
+runs of revision 1.1: S8a to S8c and S8e ran some groups on the ECO's trial
+layouts, S8 recorded its figures under ``bru_eco1``, S8d ran the
 DRC rule sets that a release leaves out, and R2 is the release run of both
 configurations from a clean checkout.
 
@@ -110,11 +125,19 @@ S7d    2026-12-21  6580bdf   DRC with the extra   n/a         n/a             no
 R1     2026-12-21  4925761   all, both modes,     +0.988      +0.083 (func)   none; SIGNOFF PASS             :doc:`09_release`
                              --release, clean
                              checkout
+S8a    2026-12-21  (trial)   1.1 on E1: frozen,   n/a         n/a             frozen (the layers key holds   :doc:`11_revision_1_1`
+                             equiv, structure                                 the layers it lists)
+S8b    2026-12-21  (trial)   1.1 on E1a: logic,   +0.988      +0.083 (func)   clocks (slew 175.6 ps at typ)  :doc:`11_revision_1_1`
+                             layout, timing
+S8c    2026-12-21  (trial)   1.1 on E1b: logic,   +0.988      +0.083 (func)   electrical (slew 0.937 ns);    :doc:`11_revision_1_1`
+                             layout, timing                                   stopped after frozen
+S8e    2026-12-21  (trial)   1.1 on E1c: logic,   +0.988      +0.083 (func)   none; 16 groups passed         :doc:`11_revision_1_1`
+                             layout, timing
 S8     2026-12-21  f366ee3   1.1, all but DRC,    +0.988      +0.083 (func)   mutants 25 of 30; figures      :doc:`11_revision_1_1`
-                             --record                                             recorded
+                             --record                                         recorded
 S8d    2026-12-21  f366ee3   1.1, DRC with the    n/a         n/a             none; 0 markers                :doc:`11_revision_1_1`
                              extra rule sets
-R2     2026-12-21  badd833   1.0 and 1.1, all,    +0.988      +0.083 (func)   none; SIGNOFF PASS for both     :doc:`11_revision_1_1`
+R2     2026-12-21  badd833   1.0 and 1.1, all,    +0.988      +0.083 (func)   none; SIGNOFF PASS for both    :doc:`11_revision_1_1`
                              --release, clean
                              checkout
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
