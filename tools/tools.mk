@@ -24,18 +24,12 @@ $(BUILD)/6_routed.odb:    $(call stamp,route_hooks,,$(PNR_HOOKS)/clock_net_layer
                             $(PNR_HOOKS)/detailed_route.tcl $(PNR_HOOKS)/routed_repair.tcl)
 $(BUILD)/final.odb:       $(call stamp,final_hooks,,$(PNR_HOOKS)/check_wiring.tcl $(PNR_HOOKS)/extract_timing.tcl)
 $(BUILD)/eco.odb:         $(call stamp,eco_hooks,,$(PNR_HOOKS)/extract_timing.tcl $(PNR_HOOKS)/check_wiring.tcl)
-$(ECO1)/eco1.odb:         $(call stamp,eco1_hooks,,$(PNR_HOOKS)/clock_net_layers.tcl $(PNR_HOOKS)/extract_timing.tcl \
-                            $(PNR_HOOKS)/check_wiring.tcl)
 
 # ============================================================================
 # Synthesis
 # ============================================================================
-# The layout's netlist and that of the revision 1.1 copy come from the same
-# script, each from its own RTL into its own folder.
 $(BUILD)/stamps/synth.done: SYNTH_RTL = $(RTL_FILES)
 $(BUILD)/stamps/synth.done: $(SYNTH_STAMP)
-$(ECO1)/stamps/synth.done: SYNTH_RTL = $(ECO1_RTL)
-$(ECO1)/stamps/synth.done: $(ECO1_SRC)/patched $(ECO1_SYNTH_STAMP)
 
 build/%/stamps/synth.done:
 	mkdir -p build/$*/logs build/$*/stages build/$*/stamps
