@@ -116,24 +116,13 @@ export SDC_FILE  = $(SDC_FUNC)
 export REPORT_DIR = $(REPORTS)
 
 # ============================================================================
-# Revision 1.1, a metal-only ECO on the routed database of 1.0
+# Cases of the bench
 # ============================================================================
-# The sources of 1.0 stay as they are. Their ECO changes are a patch, applied
-# to a copy in the build folder, from which the ECO's bench, cases and
-# synthesis are made.
-ECO1       := build/eco1
-ECO1_SRC   := $(ECO1)/src
-ECO1_PATCH := eco/bru_eco1.patch
-ECO1_BASE  := rtl tb tests model
-ECO1_RTL   := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-ECO1_JSON  := $(ECO1)/design.json
-
-ECO1_SOURCES := $(ECO1_PATCH) eco/design_copy.py design.json $(sort $(shell find $(ECO1_BASE) -type f -not -name '*.pyc'))
-
-ECO1_SRC_STAMP   := $(call stamp,eco1_src,,$(ECO1_SOURCES))
-ECO1_SYNTH_STAMP := $(call stamp,eco1_synth,$(WB_DEPTH) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF),$(ECO1_PATCH) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
-ECO1_STAMP       := $(call stamp,eco1,$(LAYOUT_THREADS) $(LIB_SLOW),$(FLOW_COMMON) $(FLOW_LIB)/eco_spares.tcl $(FLOW_LIB)/clock_nets.tcl \
-                      $(BLOCK_DIR)/eco1.tcl $(BLOCK_DIR)/route.tcl)
+# The bench opens its cases in build/eco1/src/tests/cases, the folder in which
+# revision 1.1 generated them, so every target that runs the bench copies
+# tests/cases there first.
+BENCH_CASES := build/eco1/src/tests/cases
+CASES_STAMP := $(call stamp,cases,,$(sort $(wildcard tests/cases/*.hex)))
 
 # The tool include defines rules of its own, so the default goal is named.
 .DEFAULT_GOAL := all
@@ -141,10 +130,20 @@ ECO1_STAMP       := $(call stamp,eco1,$(LAYOUT_THREADS) $(LIB_SLOW),$(FLOW_COMMO
 include tools/tools.mk
 
 .PHONY: all synth floorplan global place picture views check-floorplan equiv ci-flow ci-equiv \
-        ci-early ci-floorplan ci-signoff ci-generated ci ci-scan ci-utilization \
+        ci-early ci-floorplan ci-signoff ci-generated ci ci-scan ci-utilization cases \
         check-scan check-reset-x check-utilization grade-report signoff model grade clean
 
 all: gds views
+
+# ============================================================================
+# Cases
+# ============================================================================
+cases: $(BENCH_CASES)/copied
+
+$(BENCH_CASES)/copied: $(CASES_STAMP)
+	rm -rf $(BENCH_CASES) && mkdir -p $(BENCH_CASES)
+	cp tests/cases/*.hex $(BENCH_CASES)/
+	touch $@
 
 # ============================================================================
 # Synthesis
@@ -267,19 +266,7 @@ $(BUILD)/final.gds: $(BUILD)/eco.def flow/merge_gds.py
 # unchanged. Each corner's parasitics and timing model come from a session of
 # its own, because with several corners loaded the fast model can take the
 # slow corner's clock-to-output delays. 'make -j4 views' runs the sessions
-# side by side. REVISION=1.1 takes the layout of revision 1.1 instead of 1.0,
-# for these views and their read-back alike.
-REVISION ?= 1.0
-ifeq ($(REVISION),1.1)
-VIEW_DB     := $(ECO1)/eco1.odb
-VIEW_DEF    := $(ECO1)/eco1.def
-VIEW_GDS    := $(ECO1)/final.gds
-VIEW_CONFIG := signoff/$(DESIGN)_eco1.toml
-VIEWS       := $(ECO1)/views
-VIEW_CHECKS := build/checks/views_eco1
-VIEW_LOGS   := $(ECO1)/logs
-POWER_RUN   ?= build/signoff/power_eco1
-else
+# side by side.
 VIEW_DB     := $(BUILD)/eco.odb
 VIEW_DEF    := $(BUILD)/eco.def
 VIEW_GDS    := $(BUILD)/final.gds
@@ -288,7 +275,6 @@ VIEWS       := $(BUILD)/views
 VIEW_CHECKS := build/checks/views
 VIEW_LOGS   := $(BUILD)/logs
 POWER_RUN   ?= build/signoff/power
-endif
 MODEL_SDC  := $(BUILD)/views_sdc/$(notdir $(SDC_FUNC))
 SDC_func   := $(SDC_FUNC)
 SDC_shift  := $(SDC_SHIFT)
@@ -478,7 +464,7 @@ SCAN_ARGS   = --threads $(THREADS) --liberty $(firstword $(LIB_SLOW)) --macro-li
 SCAN_CHECK  = $(PYTHON) scripts/check_scan_shift.py --work build/checks/scan_shift $(SCAN_ARGS) --netlist
 RESET_CHECK = $(PYTHON) tools/xcheck/run_xcheck.py --work build/checks/xcheck
 UTIL_CHECK  = $(PYTHON) scripts/check_utilization.py --lef $(CELL_LEF) $(SRAM_LEF) --def
-GRADE_CHECK = $(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --out $(REPORTS)/grade_results.txt --def
+GRADE_CHECK = $(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --out $(REPORTS)/grade_results.txt
 
 check-scan: $(SCAN_NETLIST)
 	$(SCAN_CHECK) $<
@@ -490,33 +476,25 @@ check-utilization: $(CHECK_DEF)
 	$(UTIL_CHECK) $(CHECK_DEF)
 
 grade-report: $(BUILD)/eco.def
-	$(GRADE_CHECK) $<
+	$(GRADE_CHECK) --def $<
 
-# Checks of the revision 1.1 layout, in folders of their own
-SCAN_CHECK_ECO1  = $(PYTHON) scripts/check_scan_shift.py --work build/checks/scan_shift_eco1 $(SCAN_ARGS) --netlist
-RESET_CHECK_ECO1 = $(PYTHON) tools/xcheck/run_xcheck.py --work build/checks/xcheck_eco1 --design $(ECO1_JSON)
-AGING_CHECK_ECO1 = $(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/aging_default --design $(ECO1_JSON) \
+# The reset period of AGE_PERIOD takes two periods of 2**23 cycles after each
+# of two resets, too long for the bench, so its case runs alone.
+AGING_CHECK = $(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/aging_default \
   --limit $(SLOT_LIMIT) --runs +test=aging_default --time-limit 3000
-GRADE_CHECK_ECO1 = $(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --out $(ECO1)/reports/grade_results.txt \
-  --currents $(foreach net,VDD VSS,build/signoff/$(DESIGN)_eco1/ir/$(net).current.csv) --def
 
-# Whole sign-off of both layouts, each followed by the checks that the
-# command doesn't make: release 1.0 first, then revision 1.1 on its database.
-# SIGNOFF_ARGS=--record renews the runs' figures in runs/signoff.csv.
+# Whole sign-off, followed by the checks that the command doesn't make.
+# SIGNOFF_ARGS=--record renews the run's figures in runs/signoff.csv.
 # The checks are called directly rather than through a sub-make, so that
-# 'make -n signoff' prints the sign-off runs instead of starting them.
-signoff: $(BUILD)/final.gds $(ECO1)/final.gds $(ECO1)/synth.v
+# 'make -n signoff' prints the sign-off run instead of starting it.
+signoff: $(BUILD)/final.gds $(BENCH_CASES)/copied
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(SCAN_CHECK) build/signoff/$(DESIGN)/layout/final.v || status=1; \
 	$(RESET_CHECK) || status=1; \
+	$(AGING_CHECK) || status=1; \
 	$(UTIL_CHECK) $(BUILD)/eco.def || status=1; \
-	$(GRADE_CHECK) $(BUILD)/eco.def || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	$(SCAN_CHECK_ECO1) build/signoff/$(DESIGN)_eco1/layout/final.v || status=1; \
-	$(RESET_CHECK_ECO1) || status=1; \
-	$(AGING_CHECK_ECO1) || status=1; \
-	$(UTIL_CHECK) $(ECO1)/eco1.def || status=1; \
-	$(GRADE_CHECK_ECO1) $(ECO1)/eco1.def || status=1; \
+	$(GRADE_CHECK) --currents $(foreach net,VDD VSS,build/signoff/$(DESIGN)/ir/$(net).current.csv) \
+	  --def $(BUILD)/eco.def || status=1; \
 	exit $$status
 
 check-floorplan: $(CHECK_DEF)
@@ -536,14 +514,8 @@ ci-floorplan:
 ci-early: $(BUILD)/3_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_global.def
 
-ci-signoff:
+ci-signoff: $(BENCH_CASES)/copied
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-
-# The bench of revision 1.1 on its patched copy, and its four-state reset
-ci-eco1: $(ECO1_SRC)/patched
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
-	$(RESET_CHECK_ECO1)
-	$(AGING_CHECK_ECO1)
 
 # Committed generated files must match their generators
 ci-generated:
@@ -557,7 +529,7 @@ ci-scan: $(BUILD)/3_global.odb
 ci-utilization: $(BUILD)/3_global.odb
 	$(MAKE) --no-print-directory check-utilization CHECK_DEF=$(BUILD)/3_global.def
 
-CI_TARGETS := ci-generated ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-utilization ci-scan check-reset-x ci-eco1
+CI_TARGETS := ci-generated ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-utilization ci-scan check-reset-x ci-aging-default
 
 ci:
 	@passed=0; failed=0; \
@@ -572,55 +544,6 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-picture ci-eco1
-
-eco1-src: $(ECO1_SRC)/patched
-
-$(ECO1_SRC)/patched: $(ECO1_SRC_STAMP)
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_BASE) $(ECO1_SRC)/
-	patch -d $(ECO1_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO1_PATCH)
-	find $(ECO1_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
-	cd $(ECO1_SRC) && $(PYTHON) tests/cases/gen_cases.py > gen_cases.log
-	$(PYTHON) eco/design_copy.py --copy $(ECO1_SRC) --out $(ECO1_JSON)
-	touch $@
-
-$(ECO1_RTL): $(ECO1_SRC)/patched ;
-
-# Synthesis of the copy, the reference of the ECO's equivalence check
-eco1-synth: $(ECO1)/synth.v
-
-$(ECO1)/synth.v: $(ECO1)/stamps/synth.done ;
-
-# Spare cells and reroute on the routed database of 1.0
-eco1: $(ECO1)/eco1.odb
-
-$(ECO1)/eco1.def $(ECO1)/eco1.v: $(ECO1)/eco1.odb ;
-
-$(ECO1)/eco1.odb: $(BUILD)/eco.odb $(ECO1_STAMP)
-	mkdir -p $(ECO1)/logs $(ECO1)/reports
-	STAGE_INPUT_DB=$< STAGE_OUTPUT=$(ECO1)/eco1 REPORT_DIR=$(ECO1)/reports THREADS=$(LAYOUT_THREADS) \
-	  $(PNR_RUN) $(FLOW_LIB)/eco_spares.tcl 2>&1 | tee $(ECO1)/logs/eco1.log; \
-	  exit $${PIPESTATUS[0]}
-
-# Picture of the ECO's nets and spare cells. The selection needs the GUI,
-# which draws offscreen here.
-eco1-picture: doc/images/$(DESIGN)_eco1.png
-
-doc/images/$(DESIGN)_eco1.png: $(ECO1)/eco1.def $(FLOW_LIB)/picture_eco.tcl flow/shrink_png.py
-	mkdir -p $(dir $@)
-	DEF_FILE=$< IMAGE=$(ECO1)/picture_eco1.png IMAGE_WIDTH=1600 ECO_NETS='eco1_*' QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui $(FLOW_LIB)/picture_eco.tcl
-	$(PYTHON) flow/shrink_png.py $(ECO1)/picture_eco1.png $@
-	@test $$(stat -c %s $@) -lt 300000 || { echo "picture over 300 KB"; exit 1; }
-
-eco1-gds: $(ECO1)/final.gds
-
-$(ECO1)/final.gds: $(ECO1)/eco1.def flow/merge_gds.py
-	klayout -b -r flow/merge_gds.py -rd def_file=$< -rd output=$@ \
-	  -rd lefs="$(LEF_FILES)" -rd gds="$(GDS_FILES)" -rd layermap=$(PLATFORM_DIR)/sg13g2.map \
-	  2>&1 | tee $(ECO1)/logs/gds.log; exit $${PIPESTATUS[0]}
-
 # ============================================================================
 # Context slot occupancy
 # ============================================================================
@@ -629,15 +552,13 @@ SLOT_LIMIT ?= 5
 
 .PHONY: check-slots
 
-check-slots:
+check-slots: $(BENCH_CASES)/copied
 	$(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/slots --limit $(SLOT_LIMIT) --also +test=slot_stress
 
-# The reset period of revision 1.1 takes two periods of 2**23 cycles after
-# each of two resets, too long for the bench, so its case runs alone here.
-.PHONY: check-aging-default
+.PHONY: check-aging-default ci-aging-default
 
-check-aging-default: $(ECO1_SRC)/patched
-	$(AGING_CHECK_ECO1)
+check-aging-default ci-aging-default: $(BENCH_CASES)/copied
+	$(AGING_CHECK)
 
 # ============================================================================
 # Other targets

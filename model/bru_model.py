@@ -11,7 +11,8 @@ EVENTS = ["FRAG", "DELIVERED", "DROP_FORMAT", "DROP_LENGTH", "DROP_CHECK", "DROP
 EVENT = {name: index for index, name in enumerate(EVENTS)}
 COUNTER_BASE = 0x100
 LABEL_BASE = 0x800
-ID_VALUE = 0x42520100
+ID_VALUE = 0x42520200
+AGE_PERIOD_RESET = 1 << 23
 
 CELLS = 128
 CELL_BYTES = 128
@@ -180,7 +181,7 @@ class Bru:
 
     def reset_core(self):
         self.ctrl = 0
-        self.age_period = 0
+        self.age_period = AGE_PERIOD_RESET
         self.counters = [0] * len(EVENTS)
         self.contexts = [Context() for _ in range(512)]
         self.used_cells = 0

@@ -166,6 +166,8 @@ module bru #(
   logic [4:0]           cfg_default_beam;
   logic [1:0]           cfg_default_class;
   logic [31:0]          cfg_age_period;
+  logic [31:0]          cfg_age_next;
+  logic                 cfg_age_write;
   logic                 init_done;
   logic [EVT_COUNT-1:0] datapath_evt;
   logic [EVT_COUNT-1:0] egress_evt;
@@ -242,6 +244,8 @@ module bru #(
     .cfg_default_beam  (cfg_default_beam),
     .cfg_default_class (cfg_default_class),
     .cfg_age_period    (cfg_age_period),
+    .cfg_age_next      (cfg_age_next),
+    .cfg_age_write     (cfg_age_write),
     .init_done         (init_done),
     .evt               (datapath_evt)
   );
@@ -369,7 +373,9 @@ module bru #(
     .cfg_ptype_comp    (cfg_ptype_comp),
     .cfg_default_beam  (cfg_default_beam),
     .cfg_default_class (cfg_default_class),
-    .cfg_age_period    (cfg_age_period),
+    .age_period        (cfg_age_period),
+    .age_period_next   (cfg_age_next),
+    .age_write         (cfg_age_write),
     .init_done         (init_done),
     .evt               (evt)
   );

@@ -6,6 +6,8 @@ module bru_aging (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [31:0] cfg_age_period,
+  input  logic [31:0] cfg_age_next,
+  input  logic        cfg_age_write,
   // fragment header taken
   input  logic        touch_valid,
   input  logic [8:0]  touch_index,
@@ -41,21 +43,23 @@ module bru_aging (
   logic                touched_clk;
 
   // Age tick, counted down from the period in two halves to keep the
-  // borrow chain short
+  // borrow chain short. The count reloads from the period's next value, so
+  // a write restarts it in the write's own cycle, and a tick due in that
+  // cycle is dropped with the old count.
   logic [15:0] count_low;
   logic [15:0] count_high;
   logic        count_one;
 
   assign count_one = (count_high == '0) && (count_low == 16'd1);
-  assign tick      = (cfg_age_period != '0) && count_one;
+  assign tick      = (cfg_age_period != '0) && count_one && !cfg_age_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_low  <= '0;
       count_high <= '0;
-    end else if (count_one || ((count_high == '0) && (count_low == '0))) begin
-      count_low  <= cfg_age_period[15:0];
-      count_high <= cfg_age_period[31:16];
+    end else if (count_one || ((count_high == '0) && (count_low == '0)) || cfg_age_write) begin
+      count_low  <= cfg_age_next[15:0];
+      count_high <= cfg_age_next[31:16];
     end else if (count_low != '0) begin
       count_low  <= count_low - 16'd1;
     end else begin

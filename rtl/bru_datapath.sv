@@ -60,6 +60,8 @@ module bru_datapath #(
   input  logic [4:0]           cfg_default_beam,
   input  logic [1:0]           cfg_default_class,
   input  logic [31:0]          cfg_age_period,
+  input  logic [31:0]          cfg_age_next,
+  input  logic                 cfg_age_write,
   output logic                 init_done,
   output logic [bru_pkg::EVT_COUNT-1:0] evt
 );
@@ -305,6 +307,8 @@ module bru_datapath #(
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .cfg_age_period (cfg_age_period),
+    .cfg_age_next   (cfg_age_next),
+    .cfg_age_write  (cfg_age_write),
     .touch_valid    (frag_valid && (frag_type != 3'd3) && (frag_type != 3'd4)),
     .touch_index    (frag_index),
     .live_valid     (live_valid),

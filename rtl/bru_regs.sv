@@ -27,7 +27,9 @@ module bru_regs (
   output logic                          cfg_ptype_comp,
   output logic [4:0]                    cfg_default_beam,
   output logic [1:0]                    cfg_default_class,
-  output logic [31:0]                   cfg_age_period,
+  output logic [31:0]                   age_period,
+  output logic [31:0]                   age_period_next,
+  output logic                          age_write,
   input  logic                          init_done,
   input  logic [bru_pkg::EVT_COUNT-1:0] evt
 );
@@ -125,8 +127,9 @@ module bru_regs (
   // ===========================================================================
   // Configuration registers
   // ===========================================================================
-  logic write_ctrl;
-  logic write_age;
+  logic        write_ctrl;
+  logic        write_age;
+  logic [31:0] cfg_age_period;
 
   assign write_ctrl = execute && access_write && access_address == ADDR_CTRL[11:2];
   assign write_age  = execute && access_write && access_address == ADDR_AGE_PERIOD[11:2];
@@ -136,7 +139,7 @@ module bru_regs (
       cfg_ptype_comp    <= 1'b0;
       cfg_default_beam  <= 5'd0;
       cfg_default_class <= 2'd0;
-      cfg_age_period    <= 32'd0;
+      cfg_age_period    <= AGE_PERIOD_DEFAULT;
     end else begin
       if (write_ctrl) begin
         cfg_ptype_comp    <= access_data[0];
@@ -148,6 +151,13 @@ module bru_regs (
       end
     end
   end
+
+  // Tick period
+  // The tick count loads the period as it will stand after this cycle, so
+  // that a write restarts the count at once.
+  assign age_period      = cfg_age_period;
+  assign age_period_next = write_age ? access_data : cfg_age_period;
+  assign age_write       = write_age;
 
   // ===========================================================================
   // Event counters
@@ -216,7 +226,7 @@ module bru_regs (
           register_value[17:16] = cfg_default_class;
         end
         2'd2: begin
-          register_value = cfg_age_period;
+          register_value = age_period;
         end
         default: begin
           register_value[0] = init_done;

@@ -36,6 +36,7 @@ module bru_tb;
   localparam logic [7:0] OP_POP_RACE     = 8'h19;
   localparam logic [7:0] OP_RACE_CHECK   = 8'h1A;
   localparam logic [7:0] OP_HOLD_CHECK   = 8'h1B;
+  localparam logic [7:0] OP_CYCLE_LIMIT  = 8'h1C;
   localparam logic [7:0] OP_INFO         = 8'hFF;
 
   localparam int FIG_IN           = 0;
@@ -170,6 +171,9 @@ module bru_tb;
   // ---------------------------------------------------------------------------
   // Case files
   // ---------------------------------------------------------------------------
+  // The ECO copy's cases, read from the project root
+  localparam string CASES = "build/eco1/src/tests/cases/";
+
   string        test_name;
   logic [127:0] commands       [MAX_COMMANDS];
   logic [83:0]  in_words       [MAX_IN];
@@ -209,9 +213,14 @@ module bru_tb;
       deferred = reason;
   endtask
 
+  // A case can raise the cycle limit, so the time is checked again after each wait.
+  int cycle_limit = MAX_CYCLES;
+
   initial begin
-    #(MAX_CYCLES * 10.0);
-    fail($sformatf("watchdog: no verdict after %0d ns", MAX_CYCLES * 10));
+    do
+      #(MAX_CYCLES * 10.0);
+    while ($realtime < cycle_limit * 10.0);
+    fail($sformatf("watchdog: no verdict after %0.0f ns", $realtime));
   end
 
   // ---------------------------------------------------------------------------
@@ -310,6 +319,8 @@ module bru_tb;
   int frag_pending = 0;
   bit latency_window      = 1'b0;
   bit full_latency_window = 1'b0;
+  int latency_limit       = END_LATENCY;
+  int full_latency_limit  = FULL_LATENCY;
   int latency_worst       = 0;
   int latency_count       = 0;
   int full_latency_worst  = 0;
@@ -495,8 +506,8 @@ module bru_tb;
     int beam;
     int latency;
     cycle++;
-    if (cycle > MAX_CYCLES)
-      fail($sformatf("watchdog: run exceeded %0d core_clk cycles", MAX_CYCLES));
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: run exceeded %0d core_clk cycles", cycle_limit));
 
     if (rsp_hold && !core_in_reset && (!dsc_rsp_valid || {dsc_rsp_empty, dsc_rsp_data} != rsp_held))
       fail("descriptor response changed or withdrawn before it was taken");
@@ -961,7 +972,9 @@ module bru_tb;
       $display("%s %s %0.3f", test_name, name, value);
   endtask
 
-  task automatic figure_begin(input int which);
+  // A latency window takes its limit from the command that opens it, or the
+  // uncontended one when the command gives none.
+  task automatic figure_begin(input int which, input int limit);
     @(negedge core_clk);
     case (which)
       FIG_IN: begin
@@ -985,11 +998,13 @@ module bru_tb;
       FIG_LATENCY: begin
         latency_worst  = 0;
         latency_count  = 0;
+        latency_limit  = limit > 0 ? limit : END_LATENCY;
         latency_window = 1'b1;
       end
       default: begin
         full_latency_worst  = 0;
         full_latency_count  = 0;
+        full_latency_limit  = limit > 0 ? limit : FULL_LATENCY;
         full_latency_window = 1'b1;
       end
     endcase
@@ -1037,18 +1052,19 @@ module bru_tb;
         latency_window = 1'b0;
         if (latency_count == 0)
           fail("no packet ended by an end PPDU in the latency window");
-        $display("latency window: %0d packets ended by an end PPDU", latency_count);
+        $display("latency window: %0d packets ended by an end PPDU, limit %0d", latency_count, latency_limit);
         figure(as_figure, "eop_to_sop_cycles", real'(latency_worst));
-        if (latency_worst > END_LATENCY)
-          fail($sformatf("eop_to_sop_cycles %0d above %0d", latency_worst, END_LATENCY));
+        if (latency_worst > latency_limit)
+          fail($sformatf("eop_to_sop_cycles %0d above %0d", latency_worst, latency_limit));
       end
       default: begin
         full_latency_window = 1'b0;
         if (full_latency_count == 0)
           fail("no full PPDU in the latency window");
+        $display("latency window: %0d full PPDUs, limit %0d", full_latency_count, full_latency_limit);
         figure(as_figure, "full_ppdu_to_sop_cycles", real'(full_latency_worst));
-        if (full_latency_worst > FULL_LATENCY)
-          fail($sformatf("full PPDU latency %0d above %0d", full_latency_worst, FULL_LATENCY));
+        if (full_latency_worst > full_latency_limit)
+          fail($sformatf("full PPDU latency %0d above %0d", full_latency_worst, full_latency_limit));
       end
     endcase
   endtask
@@ -1137,12 +1153,12 @@ module bru_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
-    $readmemh({"tests/cases/", test_name, ".cmd.hex"}, commands);
-    $readmemh({"tests/cases/", test_name, ".in.hex"}, in_words);
-    $readmemh({"tests/cases/", test_name, ".out.hex"}, out_words);
-    $readmemh({"tests/cases/", test_name, ".pkt.hex"}, descriptors);
+    $readmemh({CASES, test_name, ".cmd.hex"}, commands);
+    $readmemh({CASES, test_name, ".in.hex"}, in_words);
+    $readmemh({CASES, test_name, ".out.hex"}, out_words);
+    $readmemh({CASES, test_name, ".pkt.hex"}, descriptors);
     if (commands[0][127:120] != OP_INFO)
-      fail($sformatf("tests/cases/%s.cmd.hex does not open with its sizes", test_name));
+      fail($sformatf("%s%s.cmd.hex does not open with its sizes", CASES, test_name));
     fragment_total = int'(commands[0][119:96]);
     in_total       = int'(commands[0][95:64]);
     out_total      = int'(commands[0][63:32]);
@@ -1261,8 +1277,15 @@ module bru_tb;
           wait_sent();
         OP_WAIT_OUT:
           wait_out(int'(a));
-        OP_WAIT_CYCLES:
-          wait_cycles(int'(a));
+        // b[0] counts the wait from the release of the last core reset
+        OP_WAIT_CYCLES: begin
+          if (b[0]) begin
+            while (cycle < release_cycle + int'(c))
+              @(negedge core_clk);
+          end else begin
+            wait_cycles(int'(a));
+          end
+        end
         OP_SINK: begin
           sink_percent     = int'(b);
           response_percent = int'(c);
@@ -1289,7 +1312,7 @@ module bru_tb;
           armed         = 1'b1;
         end
         OP_FIG_BEGIN:
-          figure_begin(int'(a));
+          figure_begin(int'(a), int'(b));
         OP_FIG_END:
           figure_end(int'(a), b[0]);
         OP_WAIT_BEAT: begin
@@ -1353,6 +1376,8 @@ module bru_tb;
           if (race_seen[0] == 0 || race_seen[1] == 0)
             defer_fail("no pop was accepted in the cycle of a commit to its ring, or in the next");
         end
+        OP_CYCLE_LIMIT:
+          cycle_limit = int'(b);
         OP_TEST_MODE: begin
           @(negedge core_clk);
           test_mode = a[0];

@@ -8,7 +8,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
-from bru_model import (Alpdu, Bru, EVENTS, LIVE, crc32, COUNTER_BASE, LABEL_BASE, ID_VALUE, CELL_BYTES, LABEL_BYTES,  # noqa: E402
+from bru_model import (Alpdu, Bru, EVENTS, IDLE, LIVE, crc32, COUNTER_BASE, LABEL_BASE, ID_VALUE, AGE_PERIOD_RESET,  # noqa: E402
+                       CELL_BYTES, LABEL_BYTES,
                        fragmented, full_ppdu, ppdu_header, label_rows, label_entry, label_sets, label_tag, self_test,
                        stream_words)
 
@@ -25,6 +26,7 @@ OP_WAIT_INIT, OP_APB_RESET, OP_FIG_BEGIN, OP_FIG_END = 0x0C, 0x0D, 0x0E, 0x0F
 OP_WAIT_BEAT, OP_POP_DRAIN, OP_NONEMPTY, OP_NOTE = 0x10, 0x11, 0x12, 0x13
 OP_WAIT_RELEASE, OP_ARM_WRITE, OP_APB_POLL, OP_TEST_MODE = 0x14, 0x15, 0x16, 0x17
 OP_COLLISION, OP_POP_RACE, OP_RACE_CHECK, OP_HOLD_CHECK = 0x18, 0x19, 0x1A, 0x1B
+OP_CYCLE_LIMIT = 0x1C
 OP_INFO = 0xFF
 
 FIG_IN, FIG_OUT, FIG_FRAG, FIG_LATENCY, FIG_FULL_LATENCY = 0, 1, 2, 3, 4
@@ -634,8 +636,78 @@ def run_latency():
         case.send([case.full_frame(rng.randrange(64), alpdu)])
         case.settle(30)
     case.cmd(OP_FIG_END, FIG_FULL_LATENCY, 0)
+
+    # one- and two-word PPDUs held while the store is low, each shape in a window with its own limit
+    case.note(3)
+    low_store_latency(case)
     closing(case)
     return case
+
+
+def low_store_latency(case, open_starts=116, short_ends=16, tail=48):
+    """Labelled starts are left open until fewer than 32 cells are free, among full PPDUs that nearly all
+    miss. Every start or full PPDU then waits for the end or full PPDU before it."""
+    rng = case.rng
+    case.load_random_labels(6)
+    short = [label for kind, label in case.label_pool if kind == 1]
+    absent = case.random_label(3)
+    case.clear_rows([absent])
+
+    def full(index, label, kind, words=2):
+        low, high = (1, 6 - len(label)) if words == 1 else (max(1, 7 - len(label)), 14 - len(label))
+        pdu = bytes(rng.randrange(256) for _ in range(rng.randint(low, high)))
+        return case.full_frame(index % 64, Alpdu(pdu, label, kind, b""))
+
+    # labelled starts, the last short_ends of them ended later by one word
+    contexts = rng.sample(range(512), open_starts)
+    starts, ends = [], []
+    for number, index in enumerate(contexts):
+        kind, label = rng.choice(case.label_pool)
+        first = rng.randint(max(len(label) + 1, 5), 12)
+        last = rng.randint(5, 6) if number >= open_starts - short_ends else rng.randint(7, 14)
+        alpdu = Alpdu(bytes(rng.randrange(256) for _ in range(first + last - len(label) - 4)), label, kind, b"")
+        start, end = fragmented(alpdu, index & 7, [first], True)
+        starts.append((index >> 3, start))
+        ends.append((index >> 3, end))
+
+    # Full PPDUs back to back, one in 16 found. Each shape of the found one has
+    # its own window: two words (with the starts), one word, and one word
+    # behind two one-word misses.
+    limits = {0: 24, 1: 25, 2: 34}
+    count = 0
+    for shape in range(3):
+        frames = []
+        total = open_starts * 4 + tail if shape == 0 else tail
+        for _ in range(total):
+            place = count % 16
+            if shape == 0 and count % 4 == 0 and count // 4 < open_starts:
+                frames.append(starts[count // 4])
+            elif place == 10 and shape:
+                frames.append(full(count, rng.choice(short), 1, 1))
+            elif place == 10:
+                kind, label = rng.choice(case.label_pool)
+                frames.append(full(count, label, kind))
+            else:
+                frames.append(full(count, absent, 1, 1 if shape == 2 and place in (8, 9) else 2))
+            count += 1
+        case.cmd(OP_FIG_BEGIN, FIG_FULL_LATENCY, limits[shape])
+        case.send(frames)
+        case.settle(40)
+        case.cmd(OP_FIG_END, FIG_FULL_LATENCY, 0)
+    assert 8 <= case.model.free_cells < 32
+
+    # one-word ends, each taken while the one-word miss before it is held
+    case.cmd(OP_FIG_BEGIN, FIG_LATENCY, 25)
+    frames = []
+    for index in range(open_starts - short_ends, open_starts):
+        frames += [full(index, absent, 1, 1), full(index + 1, absent, 1, 1), ends[index]]
+    assert all(len(data) <= 8 for _, data in frames)
+    case.send(frames)
+    case.settle(40)
+    case.cmd(OP_FIG_END, FIG_LATENCY, 0)
+
+    case.send(ends[:open_starts - short_ends])
+    case.settle()
 
 
 # -----------------------------------------------------------------------------
@@ -1226,6 +1298,11 @@ def run_rings():
 # -----------------------------------------------------------------------------
 # Run: aging
 # -----------------------------------------------------------------------------
+# A pass visits 512 contexts, and each expiry may wait 66 cycles for a slot.
+PASS_CYCLES = 512
+EXPIRY_CYCLES = 66
+
+
 def run_aging():
     case = Case("aging", 8)
     opening(case, 0, 1, 1)
@@ -1422,8 +1499,123 @@ def run_aging():
     case.settle()
     case.check_counters()
 
+    # A period rewritten mid-count restarts the count. Without the restart a
+    # tick would come about 1,000 cycles after the write and expire the new context
+    # by 3,800 + 578 cycles after it.
+    case.note(10)
+    case.apb_write(0x008, 3000)
+    case.cmd(OP_WAIT_CYCLES, 2000)
+    early = case.packet_frames(17, 3, case.random_alpdu(200, 2, "none"), 2, True)
+    late = case.packet_frames(17, 4, case.random_alpdu(200, 2, "none"), 2, True)
+    case.send([early[0]])
+    case.cmd(OP_WAIT_SENT)
+    period = 2800
+    case.apb_write(0x008, period)
+    case.send([late[0]])
+    case.cmd(OP_WAIT_SENT)
+    case.cmd(OP_WAIT_CYCLES, period * 18 // 10)
+    case.send([late[1]])
+    case.cmd(OP_WAIT_SENT)
+    case.cmd(OP_WAIT_CYCLES, period * 2 // 10 + PASS_CYCLES + 2 * EXPIRY_CYCLES + 300)
+    case.model.expire((17 << 3) | 3)
+    case.send([early[1]])
+    case.settle()
+    case.check_counters()
+
+    # a write of 0 stops the ticks: a quiet context outlives ten periods
+    case.note(11)
+    period = 1000
+    case.apb_write(0x008, period)
+    quiet = case.packet_frames(18, 6, case.random_alpdu(200, 2, "none"), 2, True)
+    case.send([quiet[0]])
+    case.cmd(OP_WAIT_SENT)
+    case.cmd(OP_WAIT_CYCLES, period // 2)
     case.apb_write(0x008, 0)
+    case.apb_read(0x008)
+    case.cmd(OP_WAIT_CYCLES, 10 * period)
+    case.send([quiet[1]])
+    case.settle()
+    case.check_counters()
+
+    # every context open over three passes, touched in every period: none expires
+    case.note(12)
+    assert case.model.used_cells == 0 and all(context.state == IDLE for context in case.model.contexts)
+
+    # Each context is touched once per sweep of 512 two-word fragments, which
+    # takes 2,048 cycles with two idle cycles after each fragment. Two visits of
+    # a context are at least a period less a pass apart. A fragment header holds
+    # the scan for a cycle, so this traffic stretches a pass to about 683 cycles,
+    # and a period of 3,000 still leaves 269 cycles. The ends in the sixth sweep
+    # come after the third pass.
+    period = 3000
+    sweep = 512 * 4
+    stretched_pass = PASS_CYCLES * 4 // 3
+    assert sweep < period - stretched_pass and 5 * sweep > 3 * period + stretched_pass
+    case.apb_write(0x008, period)
+    order = list(range(512))
+    rng.shuffle(order)
+    packets = []
+    for index in order:
+        alpdu = case.random_alpdu(rng.randint(43, 50), 2, "none")
+        packets.append([(index >> 3, frame) for frame in fragmented(alpdu, index & 7, [8] * 5, True)])
+    assert all(9 <= len(data) <= 16 for frames in packets for _, data in frames)
+
+    # 128 LIVE and 384 DISCARD from the first sweep on
+    nocell, delivered = case.model.counters[EVENTS.index("DROP_NOCELL")], len(case.descriptors)
+    case.send([frames[step] for step in range(6) for frames in packets], gap=2)
+    assert case.model.counters[EVENTS.index("DROP_NOCELL")] == nocell + 384
+    assert len(case.descriptors) == delivered + 128
+    case.settle()
+    case.check_counters()
+
     closing(case)
+    return case
+
+
+def run_aging_default():
+    """Ticks at the reset period of 2**23 cycles, which is too long for the bench."""
+    case = Case("aging_default", 13)
+    period = AGE_PERIOD_RESET
+    case.cmd(OP_CYCLE_LIMIT, 0, 4 * period + 200000)
+    case.apb_read(0x008)
+    case.sink(SINK_HIGH)
+
+    # Context 1 opens after initialisation, 2 just before the first tick and 3
+    # just after its pass. The second tick expires 1 and 2, and 3 lives on.
+    case.note(1)
+    packets = [case.packet_frames(30, index, case.random_alpdu(100, 2, "none"), 2, True) for index in (1, 2, 3)]
+    case.send([packets[0][0]])
+    case.cmd(OP_WAIT_CYCLES, 0, 1, period - 1500)
+    case.send([packets[1][0]])
+    case.cmd(OP_WAIT_CYCLES, 0, 1, period + PASS_CYCLES + 1000)
+    case.apb_read(COUNTER_BASE + 4 * EVENTS.index("EXPIRED"))
+    case.send([packets[2][0]])
+    case.cmd(OP_WAIT_CYCLES, 0, 1, 2 * period - 1000)
+    case.apb_read(COUNTER_BASE + 4 * EVENTS.index("EXPIRED"))
+    for index in (1, 2):
+        case.model.expire((30 << 3) | index)
+    case.poll(COUNTER_BASE + 4 * EVENTS.index("EXPIRED"), 1000 + PASS_CYCLES + 2 * EXPIRY_CYCLES + 500)
+    case.send([frames[1] for frames in packets])
+    case.settle()
+    case.check_counters()
+    case.drain_rings()
+
+    # AGE_PERIOD written 0 as the first access after a core reset: no tick comes
+    case.note(2)
+    case.model.reset_core()
+    case.flush()
+    case.cmd(OP_CORE_RESET, case.fragments - 1, 0 | (8 << 16), case.fragments, len(case.descriptors))
+    case.cmd(OP_WAIT_INIT)
+    case.apb_write(0x008, 0)
+    case.apb_read(0x008)
+    quiet = case.packet_frames(31, 5, case.random_alpdu(100, 2, "none"), 2, True)
+    case.send([quiet[0]])
+    case.cmd(OP_WAIT_CYCLES, 0, 1, 2 * period + PASS_CYCLES + 2000)
+    case.apb_read(COUNTER_BASE + 4 * EVENTS.index("EXPIRED"))
+    case.send([quiet[1]])
+    case.settle()
+    case.check_counters()
+    case.drain_rings()
     return case
 
 
@@ -1638,6 +1830,7 @@ def run_core_reset():
             alpdu = case.random_alpdu(rng.randint(600, 1200), rng.choice([0, 1]))
             frames += case.packet_frames(index, 2, alpdu, 2, True, least=300, start_least=300)
         # a backlog first, so that egress is busy when the reset comes
+        case.apb_write(0x008, 0x01000000 << round_number)
         case.sink(SINK_LOW)
         case.send(frames[:4])
         case.cmd(OP_WAIT_SENT)
@@ -1659,10 +1852,11 @@ def run_core_reset():
         case.cmd(OP_APB_READ, COUNTER_BASE, 0, 0xFFFFFFFF, 1)
         case.cmd(OP_WAIT_RELEASE)
         case.cmd(OP_APB_WRITE, case.row_address(spare[1 - round_number]), 0xDEADBEEF, 1)
+        case.cmd(OP_APB_READ, 0x000, ID_VALUE, 0xFFFFFFFF, 0)
         case.cmd(OP_WAIT_INIT)
+        case.apb_read(0x008, AGE_PERIOD_RESET)
         case.check_counters()
         case.apb_read(0x004, 0)
-        case.apb_read(0x008, 0)
         if round_number == 1:
             case.cmd(OP_APB_EITHER, case.row_address(row), before, during)
             case.apb_write(case.row_address(row), before)
@@ -1690,6 +1884,7 @@ def run_core_reset():
     for index in range(8):
         alpdu = case.random_alpdu(rng.randint(600, 1200), rng.choice([0, 1]))
         frames += case.packet_frames(index + 20, 4, alpdu, 2, True, least=300, start_least=300)
+    case.apb_write(0x008, 0x00C00000)
     case.sink(SINK_HIGH)
     trigger = case.fragments + 3
     case.send(frames)
@@ -1698,8 +1893,10 @@ def run_core_reset():
     case.cmd(OP_CORE_RESET, trigger, 5 | (4 << 16), next_fragment, next_packet)
     case.cmd(OP_APB_READ, COUNTER_BASE + 4, 0, 0xFFFFFFFF, 1)
     case.cmd(OP_WAIT_RELEASE)
+    case.cmd(OP_APB_READ, 0x000, ID_VALUE, 0xFFFFFFFF, 0)
     case.cmd(OP_APB_WRITE, case.row_address(spare[0]), 0xDEADBEEF, 1)
     case.cmd(OP_WAIT_INIT)
+    case.apb_read(0x008, AGE_PERIOD_RESET)
     case.cmd(OP_TEST_MODE, 0)
     case.check_counters()
     case.apb_read(0x004, 0)
@@ -1739,9 +1936,13 @@ def run_apb_reset():
         row = spare[step]
         old = rng.randrange(1 << 32)
         case.apb_write(case.row_address(row), old)
+        if step == 3:
+            # a period of its own, far above the run, which the APB reset must leave alone
+            case.apb_write(0x008, 0x00A00000)
         new = rng.randrange(1 << 32)
         case.cmd(OP_APB_RESET, case.row_address(row), new, delay, 3 + step)
         case.cmd(OP_APB_READ, 0x000, ID_VALUE, 0xFFFFFFFF, 0)
+        case.apb_read(0x008)
         case.cmd(OP_APB_EITHER, case.row_address(row), old, new)
         case.apb_write(case.row_address(row), old)
         case.apb_read(case.row_address(row), old)
@@ -1760,6 +1961,7 @@ def run_apb_reset():
         if step % 2:
             case.cmd(OP_APB_READ, 0x004, case.model.apb_read(0x004), 0xFFFFFFFF, 0)
         case.cmd(OP_APB_READ, 0x000, ID_VALUE, 0xFFFFFFFF, 0)
+        case.apb_read(0x008)
         case.cmd(OP_APB_EITHER, case.row_address(row), old, new)
         case.apb_write(case.row_address(row), old)
         case.apb_read(case.row_address(row), old)
@@ -1824,7 +2026,7 @@ RUNS = {
     "workload": run_workload, "frag_rate": run_frag_rate, "latency": run_latency, "formats": run_formats,
     "errors": run_errors, "store_full": run_store_full, "rings": run_rings, "aging": run_aging,
     "labels": run_labels, "core_reset": run_core_reset, "apb_reset": run_apb_reset,
-    "bank_collision": run_bank_collision,
+    "bank_collision": run_bank_collision, "aging_default": run_aging_default,
 }
 
 
