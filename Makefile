@@ -545,6 +545,24 @@ ci:
 	[ $$failed -eq 0 ]
 
 # ============================================================================
+# Power breakdown and load duty
+# ============================================================================
+# The breakdown reads a sign-off run that holds the power group, and the duty
+# run counts the cycles in which each register group of the netlist takes a
+# new value at the workload.
+POWER_BREAKDOWN_RUN ?= build/signoff/$(DESIGN)
+DUTY_NETLIST        ?= $(BUILD)/synth.v
+
+.PHONY: power-breakdown check-duty
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_BREAKDOWN_RUN) --period-ns 8.6956 \
+	  --csv build/checks/power_breakdown/$(notdir $(POWER_BREAKDOWN_RUN))
+
+check-duty: $(DUTY_NETLIST) $(BENCH_CASES)/copied
+	$(PYTHON) tools/dutycheck/run_dutycheck.py --netlist $(DUTY_NETLIST) --work build/checks/duty
+
+# ============================================================================
 # Context slot occupancy
 # ============================================================================
 # The monitor is bound inside the block, so it stays out of the sign-off bench.

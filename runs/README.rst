@@ -60,6 +60,7 @@ E1b    2026-12-21  (trial)   ECO on 8f, GDS       +0.988    0        +0.083  n/a
 E1r    2026-12-21  (trial)   ECO on 8f, route     n/r       n/r      n/r     n/a        1      2,469,727      55%    :doc:`11_revision_1_1`
 E1c    2026-12-21  f366ee3   ECO on 8f, GDS       +0.988    0        +0.083  n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
 E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a        n/a    2,469,727      55%    :doc:`11_revision_1_1`
+9      2026-12-21  bdd785e   hold ECO, GDS        +0.973    0        +0.100  4 tracks   0      n/r            n/r    :doc:`12_power_breakdown`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -88,6 +89,9 @@ B11    2026-12-21  090119e   CI on a clean clone         10 of 10 targets; 1.1 m
                                                          20 of 20 control
 B12    2026-12-21  9bfe773   latency shapes, 1.1         two-word full behind held one-word PPDUs      :doc:`10_latency_trial`
                              testbench                   24 cycles, two-word end 15
+B13    2026-12-21  bdd785e   bench of the 2.0 baseline   12 of 12 runs pass, LOCK PASS;                :doc:`12_power_breakdown`
+                                                         aging_default and four-state reset pass
+D1     2026-12-21  bdd785e   load duty at the workload   304 groups, 12,863 cycles                     :doc:`12_power_breakdown`
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -140,4 +144,5 @@ S8d    2026-12-21  f366ee3   1.1, DRC with the    n/a         n/a             no
 R2     2026-12-21  badd833   1.0 and 1.1, all,    +0.988      +0.083 (func)   none; SIGNOFF PASS for both    :doc:`11_revision_1_1`
                              --release, clean
                              checkout
+P0     2026-12-21  bdd785e   power, on run 9      n/a         n/a             none; 57.23 mW                 :doc:`12_power_breakdown`
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
