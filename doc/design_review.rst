@@ -10,7 +10,8 @@ The plan of the BRU was reviewed before design work by working concrete
 cases through it and recomputing its budgets. Every fault that could be shown
 with a failing case was fixed in the plan, and each fix is a design decision
 of the block. A second review of the fixed plan found six more faults, which
-were fixed in the same way.
+were fixed in the same way. The clock gating of release 2.0 was reviewed on
+its own (section 3).
 
 Each finding is listed with its failing case, severity, fix and the test or
 run that covers it. Bench runs are named by their plusargs with the case they
@@ -221,3 +222,111 @@ The findings of the second review are listed below.
        core flip-flops are reset.
      - ``+test=core_reset``, label table survives. Clock-domain crossing check
        in sign-off.
+
+
+3 Review of the clock gating of release 2.0
+===========================================
+
+The gating plan of release 2.0 (:doc:`spec`, section 12) changes when
+registers load, so it was reviewed in the same way against the statement of
+work, the specification and the RTL of 1.1. The reviewer worked cycle-by-cycle
+cases through the RTL and ran the gated RTL beside the RTL of 1.1 on the
+bench cases and on random traffic. The findings are listed below.
+
+.. list-table:: Findings of the review of release 2.0
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The slot gate's enable named four loads, but a slot also loads at the
+       start reload of its first word in stage 5 and at the late-format
+       clear. A gate built as written leaves ``slot_tag`` and the default
+       route unloaded, and a start with a wrong ``tkeep`` on its last word
+       stays LIVE after its reservation is returned.
+     - medium
+     - The enable lists all six loads, as the RTL has them.
+     - ``+test=errors``, ``+test=labels``, ``+test=formats`` and the lockstep
+       check, which fail with either term left out.
+   * - 21
+     - The stage 1 enable read "fragment header taken", but an expiry
+       pseudo-fragment also loads stage 1. Without it an expiry repeats the
+       fragment before it.
+     - medium
+     - The enable is ``advance && frag_valid``, fragment or expiry.
+     - ``+test=aging`` and the lockstep check.
+   * - 22
+     - Holding the bank masks high was estimated to save 90% of their power,
+       but 96% of the bank writes are partial words, so the mask toggles fall
+       by only 9.4%.
+     - medium
+     - The estimate takes the measured share, 0.16 mW.
+     - Section 12.4.
+   * - 23
+     - The plan said the equivalence checks prove the gate enables. They prove
+       the netlist equal to the RTL of 2.0, not 2.0 equal to 1.1, and faults 20
+       and 21 would pass them.
+     - medium
+     - A lockstep simulation of the baseline RTL beside the gated RTL, every
+       output port compared in every cycle, on the bench cases and on random
+       traffic with resets, stalls and table accesses.
+     - ``make check-lockstep``, seen to fail on an injected fault.
+   * - 24
+     - The estimate left out the leaf buffers that the gates idle (the context
+       pipeline's gates alone saved 2.5 mW more than estimated in trial run
+       P1) and the enable logic (0.16 mW there).
+     - low
+     - Leaf buffers credited at 1.06 uW a free flip-flop from run P0, and 8 uW
+       of enable logic a gate. The estimate moved from 37.27 to 33.67 mW.
+     - Section 12.5. Sign-off power goal.
+   * - 25
+     - Groups above the stated line were left free (the label key and compare
+       registers, the register access and read data, the egress sideband,
+       the completion queue output), and the table counted eight completion
+       records where the RTL has four.
+     - low
+     - The line is 24 flip-flops and 0.08 mW, counters and state registers
+       are excluded by choice, and the table is generated from the plan that
+       the RTL follows.
+     - ``scripts/gating_plan.py``, section 12.2.
+   * - 26
+     - A gate that covers several load conditions (CTRL and AGE_PERIOD, eight
+       label results) would load every register of the group at any of them
+       if the registers lost their own conditions.
+     - low
+     - The registers keep their load conditions inside such a gate.
+     - ``+test=apb_reset``, ``+test=labels``, lockstep check.
+   * - 27
+     - The reasons for three holds were incomplete: an expiry reads the empty
+       ingress register, ``take_cell`` shows ``free_first`` with the map
+       empty, and ``link_valid`` is not qualified.
+     - low
+     - Reasons reworded: the expiry uses none of those fields, no take
+       happens without a source, and the link write needs ``take_valid``.
+     - Section 12.3, lockstep check with expiries on an empty register.
+   * - 28
+     - The context SRAM counts mixed in the 512 writes of the initialisation
+       pass, and said that the header phase writes back, which it never does.
+     - low
+     - Counts from the end of initialisation: 0.57 write-backs a fragment.
+     - Section 12.4.
+   * - 29
+     - In a four-state simulation an unknown gate enable gives an unknown
+       clock edge that loads X where 1.1's multiplexer held the value, so
+       lookups of never-written label rows diverge from 1.1 in simulation.
+     - low
+     - Four-state comparisons preload the label table. Silicon is unaffected.
+     - Lockstep check, four-state reset check.
+   * - 30
+     - The interface specification still said that every input but the two
+       ready inputs goes straight to a flip-flop, the test section listed
+       only the gates of 1.1, and ID still read 0x42520101. The slot stress
+       case expected the ID of 1.0.
+     - low
+     - Interface section 1.1 names the inputs that reach gate enables, the
+       revision table has 2.0, and the slot stress case is generated again.
+     - ``make check-slots``, ``+test=core_reset`` ID read.

@@ -43,9 +43,12 @@ Test                   West   both        shift only    shift only
 
 Every port is driven by an ``sg13g2_buf_4`` and loads its neighbour with
 20 fF. Every output comes from a flip-flop. Every input goes straight to a
-flip-flop, except ``m_axis_tready`` and ``dsc_rsp_ready``, which drive the load
-enables of a two-entry output stage. In the scan shift mode every port has
-10 ns of input and output delay at 20 MHz.
+flip-flop or to the enable of the clock gate in front of it (``s_axis_tvalid``
+opens the gates of the ingress register and skid entry), except
+``m_axis_tready`` and ``dsc_rsp_ready``, which drive the load enables and clock
+gates of a two-entry output stage, and ``m_axis_tready`` also the gate of the
+descriptor commit register. In the scan shift mode every port has 10 ns of
+input and output delay at 20 MHz.
 
 1.2 Ingress stream
 ------------------
@@ -549,7 +552,7 @@ not zero is unmapped too.
 =============  ============  ======  ===========  ==========================================
 Address        Name          Access  Reset        Content
 =============  ============  ======  ===========  ==========================================
-0x000          ID            RO      0x42520101   block identity and revision, answered on pclk
+0x000          ID            RO      0x42520200   block identity and revision, answered on pclk
 0x004          CTRL          RW      0x00000000   parsing and default route (section 6.2)
 0x008          AGE_PERIOD    RW      0x00800000   tick period in core_clk cycles, 0 = off (section 7.1)
 0x00C          STATUS        RO      0x00000000   initialisation and free cells (section 6.2)
@@ -567,8 +570,8 @@ and ignore writes. AGE_PERIOD is one 32-bit field.
 Register  Bits     Field          Access  Reset  Meaning
 ========  =======  =============  ======  =====  ===================================================
 ID        31:16    BLOCK          RO      4252   block code, "BR" in ASCII
-ID        15:8     MAJOR          RO      01     major revision
-ID        7:0      MINOR          RO      01     minor revision (section 6.4)
+ID        15:8     MAJOR          RO      02     major revision (section 6.4)
+ID        7:0      MINOR          RO      00     minor revision (section 6.4)
 CTRL      0        PTYPE_COMP     RW      0      1: protocol type is 1 byte when not suppressed
 CTRL      12:8     DEFAULT_BEAM   RW      0      beam of PPDUs without label
 CTRL      17:16    DEFAULT_CLASS  RW      0      class of PPDUs without label
@@ -618,7 +621,7 @@ Accesses end as listed below.
 =================================================  =======  ===============================
 Access                                             pslverr  Effect
 =================================================  =======  ===============================
-read ID                                            0        prdata = 0x42520101
+read ID                                            0        prdata = 0x42520200
 write ID or STATUS                                 0        none
 read any other mapped register or row              0        prdata = value
 write CTRL, AGE_PERIOD or a table row              0        whole register or row written
@@ -634,14 +637,16 @@ tick comes AGE_PERIOD cycles after the write. A write of 0 stops the ticks.
 6.4 Revisions
 -------------
 
-The revisions differ only in the values below. Revision 1.1 is made from 1.0
-by a change of the metal layers alone.
+The revisions differ at the ports and registers only in the values below.
+Revision 1.1 is made from 1.0 by a change of the metal layers alone. Release
+2.0 has new base layers, with the function of 1.1 and its own clock gating.
 
 ========  ==========  =================  ===================================================
 Revision  ID          AGE_PERIOD reset   Tick count
 ========  ==========  =================  ===================================================
 1.0       0x42520100  0x00000000         a write restarts it only while the ticks are stopped
 1.1       0x42520101  0x00800000         every write restarts it
+2.0       0x42520200  0x00800000         every write restarts it
 ========  ==========  =================  ===================================================
 
 
