@@ -6,6 +6,7 @@ module bru_ctx_pipe #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         freeze,
   input  logic [4:0]   cfg_default_beam,
   input  logic [1:0]   cfg_default_class,
@@ -202,13 +203,13 @@ module bru_ctx_pipe #(
   // ---------------------------------------------------------------------------
   // Slot file
   // ---------------------------------------------------------------------------
-  context_t [SLOTS-1:0]  slot_image;
+  context_t              slot_image [SLOTS];
   logic [SLOTS-1:0]      slot_valid;
-  logic [SLOTS-1:0][8:0] slot_index;
+  logic [8:0]            slot_index [SLOTS];
   logic [SLOTS-1:0][2:0] slot_pins;
   logic [SLOTS-1:0]      slot_dirty;
   logic [SLOTS-1:0]      slot_pending;
-  logic [SLOTS-1:0][2:0] slot_tag;
+  logic [2:0]            slot_tag   [SLOTS];
   logic [SLOT_BITS-1:0]  victim;
   logic                  advance;
 
@@ -273,9 +274,28 @@ module bru_ctx_pipe #(
     end
   end
 
-  // The SRAM output holds its data until the next read, so the capture
-  // register at its pins needs no enable
-  always_ff @(posedge clk) begin
+  // Read capture
+  // The SRAM output holds its data until the next read, so the capture at
+  // its pins loads only in the cycle after a read and sees the same value.
+  logic read_pending;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= ctx_ren;
+    end
+  end
+
+  bru_clock_gate u_cg_read (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_image <= ctx_dout;
   end
 
@@ -329,30 +349,51 @@ module bru_ctx_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (frag_valid) begin
-        stage1.kind          <= frag_type;
-        stage1.index         <= frag_index;
-        stage1.slot          <= lookup_slot;
-        stage1.slot_hit      <= lookup_hit;
-        stage1.ppdu_length   <= frag_ppdu_length;
-        stage1.total         <= frag_total_length;
-        stage1.use_crc       <= frag_use_crc;
-        stage1.header_length <= frag_header_length;
-        stage1.proto         <= frag_proto;
-        stage1.labelled      <= frag_labelled;
-        stage1.format        <= (frag_type != T_EXPIRE) && merge_format1;
-        stage1.tag           <= frag_label_tag;
-      end
-      stage2         <= stage1;
-      slot_header2   <= slot_header1[HEADER_BITS-1:0];
-      slot_sum2      <= 13'(slot_header1.received) + 13'(stage1.ppdu_length);
-      slot_excess2   <= 13'(slot_header1.received) + 13'(stage1.ppdu_length) > 13'(slot_header1.total);
-      slot_cells2    <= slot_header1.received > 12'(slot_header1.header_length);
-      stage2.format  <= stage1_valid && merge_format2;
-      reserve2       <= 6'((pdu1 + 13'd127) >> 7);
-    end
+  // Stage 1 registers
+  logic stage1_clk;
+
+  bru_clock_gate u_cg_stage1 (
+    .clk       (clk),
+    .enable    (advance && frag_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1.kind          <= frag_type;
+    stage1.index         <= frag_index;
+    stage1.slot          <= lookup_slot;
+    stage1.slot_hit      <= lookup_hit;
+    stage1.ppdu_length   <= frag_ppdu_length;
+    stage1.total         <= frag_total_length;
+    stage1.use_crc       <= frag_use_crc;
+    stage1.header_length <= frag_header_length;
+    stage1.proto         <= frag_proto;
+    stage1.labelled      <= frag_labelled;
+    stage1.format        <= (frag_type != T_EXPIRE) && merge_format1;
+    stage1.tag           <= frag_label_tag;
+  end
+
+  // Stage 2 registers
+  // They load only behind a valid stage 1, and every reader of them is
+  // qualified by stage2_valid.
+  logic stage2_clk;
+
+  bru_clock_gate u_cg_stage2 (
+    .clk       (clk),
+    .enable    (advance && stage1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2         <= stage1;
+    slot_header2   <= slot_header1[HEADER_BITS-1:0];
+    slot_sum2      <= 13'(slot_header1.received) + 13'(stage1.ppdu_length);
+    slot_excess2   <= 13'(slot_header1.received) + 13'(stage1.ppdu_length) > 13'(slot_header1.total);
+    slot_cells2    <= slot_header1.received > 12'(slot_header1.header_length);
+    stage2.format  <= merge_format2;
+    reserve2       <= 6'((pdu1 + 13'd127) >> 7);
   end
 
   // Format error found after the header phase
@@ -524,10 +565,17 @@ module bru_ctx_pipe #(
   assign live_index = stage2.index;
   assign live_value = header_next.state != S_IDLE;
 
-  always_ff @(posedge clk) begin
-    if (advance && stage2_valid) begin
-      info3 <= info_next;
-    end
+  logic info3_clk;
+
+  bru_clock_gate u_cg_info3 (
+    .clk       (clk),
+    .enable    (advance && stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (info3_clk)
+  );
+
+  always_ff @(posedge info3_clk) begin
+    info3 <= info_next;
   end
 
   // Late format correction: context to idle, reservation returned at once
@@ -557,16 +605,47 @@ module bru_ctx_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      word1.data   <= word_data;
-      word1.count  <= word_count;
-      word1.first  <= word_first;
-      word1.last   <= word_last;
-      word1.format <= word_format;
-      word2        <= word1;
-      word3        <= word2;
-    end
+  // Each word register loads only behind a valid word, and is read only
+  // under its own valid.
+  logic word1_clk;
+  logic word2_clk;
+  logic word3_clk;
+
+  bru_clock_gate u_cg_word1 (
+    .clk       (clk),
+    .enable    (advance && word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word1_clk)
+  );
+
+  bru_clock_gate u_cg_word2 (
+    .clk       (clk),
+    .enable    (advance && word1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word2_clk)
+  );
+
+  bru_clock_gate u_cg_word3 (
+    .clk       (clk),
+    .enable    (advance && word2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word3_clk)
+  );
+
+  always_ff @(posedge word1_clk) begin
+    word1.data   <= word_data;
+    word1.count  <= word_count;
+    word1.first  <= word_first;
+    word1.last   <= word_last;
+    word1.format <= word_format;
+  end
+
+  always_ff @(posedge word2_clk) begin
+    word2 <= word1;
+  end
+
+  always_ff @(posedge word3_clk) begin
+    word3 <= word2;
   end
 
   // ---------------------------------------------------------------------------
@@ -635,15 +714,22 @@ module bru_ctx_pipe #(
     info4_next.events        = info3.events;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && word3_valid && word3.first) begin
-      info4       <= info4_next;
-      store_end   <= store_end_next;
-      store_start <= store_start_next;
-      word_base   <= word_base_next;
-      end_clamp_first   <= clamp8(store_end_next);
-      start_clamp_first <= clamp8(store_start_next);
-    end
+  logic info4_clk;
+
+  bru_clock_gate u_cg_info4 (
+    .clk       (clk),
+    .enable    (advance && word3_valid && word3.first),
+    .scan_en   (scan_en),
+    .gated_clk (info4_clk)
+  );
+
+  always_ff @(posedge info4_clk) begin
+    info4             <= info4_next;
+    store_end         <= store_end_next;
+    store_start       <= store_start_next;
+    word_base         <= word_base_next;
+    end_clamp_first   <= clamp8(store_end_next);
+    start_clamp_first <= clamp8(store_start_next);
   end
 
   word_t word4;
@@ -657,14 +743,17 @@ module bru_ctx_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      word4.data   <= word3.data;
-      word4.count  <= word3.count;
-      word4.first  <= word3.first;
-      word4.last   <= word3.last;
-      word4.format <= word3.format;
-    end
+  logic word4_clk;
+
+  bru_clock_gate u_cg_word4 (
+    .clk       (clk),
+    .enable    (advance && word3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (word4_clk)
+  );
+
+  always_ff @(posedge word4_clk) begin
+    word4 <= word3;
   end
 
   // ---------------------------------------------------------------------------
@@ -725,14 +814,22 @@ module bru_ctx_pipe #(
                                                 : (store_lanes[wrap_lane] && (word_number[3:0] == 4'd15));
   assign first_cell_next = (info4.rotate == '0) ? (word_number[9:4] == '0) : (word_number == '1);
 
-  always_ff @(posedge clk) begin
-    if (advance && word4_valid) begin
-      end_rest         <= end_left - 14'sd8;
-      store_rest       <= store_left - 14'sd8;
-      end_clamp_rest   <= clamp8(end_left - 14'sd8);
-      start_clamp_rest <= clamp8(store_left - 14'sd8);
-      word_next  <= word_number + 11'd1;
-    end
+  // Stage 4 and 5 registers, both behind a valid word in stage 4
+  logic stage5_clk;
+
+  bru_clock_gate u_cg_stage5 (
+    .clk       (clk),
+    .enable    (advance && word4_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
+    end_rest         <= end_left - 14'sd8;
+    store_rest       <= store_left - 14'sd8;
+    end_clamp_rest   <= clamp8(end_left - 14'sd8);
+    start_clamp_rest <= clamp8(store_left - 14'sd8);
+    word_next        <= word_number + 11'd1;
   end
 
   // Stage 5 inputs
@@ -756,25 +853,29 @@ module bru_ctx_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      word5.data    <= word4.data;
-      word5.count   <= word4.count;
-      word5.first   <= word4.first;
-      word5.last    <= word4.last;
-      word5.format  <= word4.format;
-      crc_data5     <= crc_bytes;
-      crc_count5    <= crc_count;
-      alpdu_any5    <= alpdu_any;
-      last_byte5    <= last_byte;
-      store_lanes5  <= store_lanes;
-      store_word5   <= word_number;
-      take5         <= take_next;
-      first_cell5   <= first_cell_next;
-      if (word4_valid && word4.first) begin
-        info5 <= info4;
-      end
-    end
+  always_ff @(posedge stage5_clk) begin
+    word5        <= word4;
+    crc_data5    <= crc_bytes;
+    crc_count5   <= crc_count;
+    alpdu_any5   <= alpdu_any;
+    last_byte5   <= last_byte;
+    store_lanes5 <= store_lanes;
+    store_word5  <= word_number;
+    take5        <= take_next;
+    first_cell5  <= first_cell_next;
+  end
+
+  logic info5_clk;
+
+  bru_clock_gate u_cg_info5 (
+    .clk       (clk),
+    .enable    (advance && word4_valid && word4.first),
+    .scan_en   (scan_en),
+    .gated_clk (info5_clk)
+  );
+
+  always_ff @(posedge info5_clk) begin
+    info5 <= info4;
   end
 
   // ---------------------------------------------------------------------------
@@ -894,16 +995,25 @@ module bru_ctx_pipe #(
   assign seq_next       = seq_check ? seq_received + 8'd1 : base_seq;
   assign seq_valid_next = seq_check || base_seq_valid;
 
-  always_ff @(posedge clk) begin
-    if (stage5_go) begin
-      active_crc       <= crc_next;
-      active_last      <= last_next;
-      active_head      <= head_next;
-      active_tail      <= tail_next;
-      active_cells     <= cells_next;
-      active_seq       <= seq_next;
-      active_seq_valid <= seq_valid_next;
-    end
+  // Data-phase image and stage 6 registers, both behind a valid word in
+  // stage 5
+  logic stage6_clk;
+
+  bru_clock_gate u_cg_stage6 (
+    .clk       (clk),
+    .enable    (stage5_go),
+    .scan_en   (scan_en),
+    .gated_clk (stage6_clk)
+  );
+
+  always_ff @(posedge stage6_clk) begin
+    active_crc       <= crc_next;
+    active_last      <= last_next;
+    active_head      <= head_next;
+    active_tail      <= tail_next;
+    active_cells     <= cells_next;
+    active_seq       <= seq_next;
+    active_seq_valid <= seq_valid_next;
   end
 
   // Stage 6 registers
@@ -939,42 +1049,50 @@ module bru_ctx_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      word6_last    <= word5.last;
-      word6_format  <= word5.format;
-      rotated6      <= rotated;
-      for (int b = 0; b < 4; b++) begin
-        if (store_word5[1:0] == 2'(b)) begin
-          bank_addr6[b] <= {low_cell, store_word5[3:2]};
-          bank_mask6[b] <= low_mask;
-        end else begin
-          bank_addr6[b] <= {high_cell, high_word[3:2]};
-          bank_mask6[b] <= high_mask;
-        end
-      end
-      head6         <= head_next;
-      tail6         <= tail_next;
-      cells6        <= cells_next;
-      crc6          <= crc_next;
-      seq_mismatch6 <= seq_mismatch;
-      if (info5.is_full) begin
-        label_pending6 <= info5.labelled;
-        label_tag6     <= info5.tag;
-        label_hit6     <= 1'b1;
-        label_beam6    <= cfg_default_beam;
-        label_class6   <= cfg_default_class;
+  always_ff @(posedge stage6_clk) begin
+    word6_last    <= word5.last;
+    word6_format  <= word5.format;
+    rotated6      <= rotated;
+    for (int b = 0; b < 4; b++) begin
+      if (store_word5[1:0] == 2'(b)) begin
+        bank_addr6[b] <= {low_cell, store_word5[3:2]};
+        bank_mask6[b] <= low_mask;
       end else begin
-        label_pending6 <= slot_pending[info5.slot];
-        label_tag6     <= slot_tag[info5.slot];
-        label_hit6     <= slot_data.hit;
-        label_beam6    <= slot_data.beam;
-        label_class6   <= slot_data.class_code;
-      end
-      if (word5_valid && word5.first) begin
-        info6 <= info5;
+        bank_addr6[b] <= {high_cell, high_word[3:2]};
+        bank_mask6[b] <= high_mask;
       end
     end
+    head6         <= head_next;
+    tail6         <= tail_next;
+    cells6        <= cells_next;
+    crc6          <= crc_next;
+    seq_mismatch6 <= seq_mismatch;
+    if (info5.is_full) begin
+      label_pending6 <= info5.labelled;
+      label_tag6     <= info5.tag;
+      label_hit6     <= 1'b1;
+      label_beam6    <= cfg_default_beam;
+      label_class6   <= cfg_default_class;
+    end else begin
+      label_pending6 <= slot_pending[info5.slot];
+      label_tag6     <= slot_tag[info5.slot];
+      label_hit6     <= slot_data.hit;
+      label_beam6    <= slot_data.beam;
+      label_class6   <= slot_data.class_code;
+    end
+  end
+
+  logic info6_clk;
+
+  bru_clock_gate u_cg_info6 (
+    .clk       (clk),
+    .enable    (stage5_go && word5.first),
+    .scan_en   (scan_en),
+    .gated_clk (info6_clk)
+  );
+
+  always_ff @(posedge info6_clk) begin
+    info6 <= info5;
   end
 
   // ---------------------------------------------------------------------------
@@ -1101,42 +1219,72 @@ module bru_ctx_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (stage0_pin && !lookup_hit && (lookup_slot == SLOT_BITS'(i))) begin
-        slot_index[i] <= frag_index;
+  // One gate a slot, open in any cycle that loads a field of the slot
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic       index_load;
+    logic       header_load;
+    logic       clear_load;
+    logic       data_load;
+    logic       reload_load;
+    logic       label_load;
+    logic       slot_clk;
+    context_t   image;
+    logic [8:0] index;
+    logic [2:0] tag;
+
+    assign index_load  = stage0_pin && !lookup_hit && (lookup_slot == SLOT_BITS'(i));
+    assign header_load = header_write && (stage2.slot == SLOT_BITS'(i));
+    assign clear_load  = clear_valid && (info3.slot == SLOT_BITS'(i));
+    assign data_load   = stage5_go && word5.last && info5.has_slot && (info5.slot == SLOT_BITS'(i));
+    assign reload_load = stage5_go && word5.first && info5.reload && info5.has_slot && (info5.slot == SLOT_BITS'(i));
+    assign label_load  = slot_pending[i] && result_ready[tag];
+
+    bru_clock_gate u_cg (
+      .clk       (clk),
+      .enable    (index_load || header_load || clear_load || data_load || reload_load || label_load),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (index_load) begin
+        index <= frag_index;
       end
-      if (header_write && (stage2.slot == SLOT_BITS'(i))) begin
+      if (header_load) begin
         if (!stage2.slot_hit) begin
-          slot_image[i] <= source;
+          image <= source;
         end
-        slot_image[i][HEADER_BITS-1:0] <= header_next[HEADER_BITS-1:0];
+        image[HEADER_BITS-1:0] <= header_next[HEADER_BITS-1:0];
       end
-      if (clear_valid && (info3.slot == SLOT_BITS'(i))) begin
-        slot_image[i].state <= S_IDLE;
+      if (clear_load) begin
+        image.state <= S_IDLE;
       end
-      if (stage5_go && word5.last && info5.has_slot && (info5.slot == SLOT_BITS'(i))) begin
-        slot_image[i].crc        <= crc_next;
-        slot_image[i].last_byte  <= last_next;
-        slot_image[i].head       <= head_next;
-        slot_image[i].tail       <= tail_next;
-        slot_image[i].seq_expect <= seq_next;
-        slot_image[i].seq_valid  <= seq_valid_next;
+      if (data_load) begin
+        image.crc        <= crc_next;
+        image.last_byte  <= last_next;
+        image.head       <= head_next;
+        image.tail       <= tail_next;
+        image.seq_expect <= seq_next;
+        image.seq_valid  <= seq_valid_next;
       end
       // A start without label takes the default route at once
-      if (stage5_go && word5.first && info5.reload && info5.has_slot && (info5.slot == SLOT_BITS'(i))) begin
-        slot_tag[i] <= info5.tag;
+      if (reload_load) begin
+        tag <= info5.tag;
         if (!info5.labelled) begin
-          slot_image[i].hit        <= 1'b1;
-          slot_image[i].beam       <= cfg_default_beam;
-          slot_image[i].class_code <= cfg_default_class;
+          image.hit        <= 1'b1;
+          image.beam       <= cfg_default_beam;
+          image.class_code <= cfg_default_class;
         end
-      end else if (slot_pending[i] && result_ready[slot_tag[i]]) begin
-        slot_image[i].hit        <= result_hit[slot_tag[i]];
-        slot_image[i].beam       <= result_beam[slot_tag[i]];
-        slot_image[i].class_code <= result_class[slot_tag[i]];
+      end else if (label_load) begin
+        image.hit        <= result_hit[tag];
+        image.beam       <= result_beam[tag];
+        image.class_code <= result_class[tag];
       end
     end
+
+    assign slot_image[i] = image;
+    assign slot_index[i] = index;
+    assign slot_tag[i]   = tag;
   end
 
 endmodule

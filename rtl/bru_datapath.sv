@@ -224,6 +224,7 @@ module bru_datapath #(
   bru_ctx_pipe u_ctx_pipe (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .freeze             (freeze),
     .cfg_default_beam   (cfg_default_beam),
     .cfg_default_class  (cfg_default_class),
