@@ -294,6 +294,7 @@ module bru #(
   bru_dsc_rings u_rings (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .init_done     (init_done),
     .rsv_valid     (rsv_valid),
     .rsv_beam      (rsv_beam),

@@ -84,10 +84,19 @@ module bru_completion_queue #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_clk;
+
+  bru_clock_gate u_cg_head (
+    .clk       (clk),
+    .enable    (load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_data <= '0;
-    end else if (load) begin
+    end else begin
       head_data <= waiting ? entry[read_ptr] : push_data;
     end
   end

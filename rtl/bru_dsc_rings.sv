@@ -4,6 +4,7 @@
 module bru_dsc_rings (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        init_done,
   input  logic        rsv_valid,
   input  logic [4:0]  rsv_beam,
@@ -81,13 +82,21 @@ module bru_dsc_rings (
     logic       commit_here;
     logic       pop_here;
     logic [4:0] committed_next;
+    logic       ring_clk;
 
     assign reserve_here   = rsv_valid && rsv_ok && (rsv_beam == 5'(b));
     assign commit_here    = cmt_valid && (cmt_beam == 5'(b));
     assign pop_here       = pop && dsc_nonempty[b] && (request_beam == 5'(b));
     assign committed_next = committed[b] + 5'(commit_here) - 5'(pop_here);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    bru_clock_gate u_cg (
+      .clk       (clk),
+      .enable    (reserve_here || commit_here || pop_here || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk or negedge rst_n) begin
       if (!rst_n) begin
         head[b]         <= '0;
         committed[b]    <= '0;
@@ -111,20 +120,32 @@ module bru_dsc_rings (
   // one edge after the write at the earliest.
 
   logic [3:0] commit_slot;
+  logic       write_clk;
 
   assign commit_slot = head[cmt_beam] + committed[cmt_beam][3:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_men  <= 1'b0;
+      a_men <= 1'b0;
+    end else begin
+      a_men <= cmt_valid;
+    end
+  end
+
+  bru_clock_gate u_cg_write (
+    .clk       (clk),
+    .enable    (cmt_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_addr <= '0;
       a_din  <= '0;
     end else begin
-      a_men <= cmt_valid;
-      if (cmt_valid) begin
-        a_addr <= {cmt_beam, commit_slot};
-        a_din  <= cmt_data;
-      end
+      a_addr <= {cmt_beam, commit_slot};
+      a_din  <= cmt_data;
     end
   end
 
@@ -161,7 +182,19 @@ module bru_dsc_rings (
   assign b_men = b_read;
   assign b_ren = b_read;
 
-  always_ff @(posedge clk) begin
+  // The capture loads only in the cycle after a port B read, two cycles
+  // after its pop, and holds the same value that the port keeps until the
+  // next read.
+  logic capture_clk;
+
+  bru_clock_gate u_cg_capture (
+    .clk       (clk),
+    .enable    (pipe_valid[1] && !pipe_empty[1]),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     b_capture <= b_dout;
   end
 
@@ -181,6 +214,7 @@ module bru_dsc_rings (
   ) u_response (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (init_done),
     .claim     (pop),
     .room      (dsc_req_ready),

@@ -119,9 +119,9 @@ module bru_egress (
   // is registered one cycle after the cell is entered and is ready long
   // before the cell ends.
   //
-  // The packet registers load whenever the reader is free, whether or not a
-  // packet starts, so their wide enable does not wait for rsv_ok. They are
-  // only read while active is set.
+  // The packet registers load whenever a packet waits and the reader is
+  // free, whether or not it starts, so their wide enable does not wait for
+  // rsv_ok.
 
   typedef struct packed {
     logic [4:0]  beam;
@@ -160,20 +160,11 @@ module bru_egress (
       word      <= '0;
       remaining <= '0;
       last_word <= 1'b0;
-      packet    <= '0;
     end else if (free) begin
       read_cell <= next_packet.head;
       word      <= '0;
       remaining <= last_index;
       last_word <= (last_index == '0);
-      packet    <= '{
-        beam:          next_packet.beam,
-        traffic_class: next_packet.traffic_class,
-        proto:         next_packet.proto,
-        length:        next_packet.length,
-        keep:          8'hFF >> (3'd7 - last_byte),
-        number:        packet_count
-      };
     end else if (rd_valid) begin
       if (word == 4'd15) begin
         read_cell <= link;
@@ -181,6 +172,33 @@ module bru_egress (
       word      <= word + 1'b1;
       remaining <= remaining - 1'b1;
       last_word <= (remaining == 9'd1);
+    end
+  end
+
+  // Packet registers
+  // They load only when a packet waits while the reader is free, which
+  // covers every start, and are read only while active is set.
+  logic packet_clk;
+
+  bru_clock_gate u_cg_packet (
+    .clk       (clk),
+    .enable    ((free && next_valid) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet <= '0;
+    end else begin
+      packet <= '{
+        beam:          next_packet.beam,
+        traffic_class: next_packet.traffic_class,
+        proto:         next_packet.proto,
+        length:        next_packet.length,
+        keep:          8'hFF >> (3'd7 - last_byte),
+        number:        packet_count
+      };
     end
   end
 
@@ -271,15 +289,83 @@ module bru_egress (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      data_valid <= 1'b0;
-      side_read  <= '0;
-      side_data  <= '0;
+      read_valid     <= 1'b0;
+      data_valid     <= 1'b0;
+      side_read.last <= 1'b0;
+      side_read.keep <= '0;
+      side_data.last <= 1'b0;
+      side_data.keep <= '0;
     end else begin
-      read_valid <= rd_valid;
-      data_valid <= read_valid;
-      side_read  <= side_issue;
-      side_data  <= side_read;
+      read_valid     <= rd_valid;
+      data_valid     <= read_valid;
+      side_read.last <= side_issue.last;
+      side_read.keep <= side_issue.keep;
+      side_data.last <= side_read.last;
+      side_data.keep <= side_read.keep;
+    end
+  end
+
+  // Packet fields of the sideband
+  // They change only in the cycle after the packet registers load, and one
+  // cycle later in the second stage, so each stage loads only then.
+  logic packet_loaded;
+  logic side_loaded;
+  logic side_read_clk;
+  logic side_data_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_loaded <= 1'b0;
+      side_loaded   <= 1'b0;
+    end else begin
+      packet_loaded <= free && next_valid;
+      side_loaded   <= packet_loaded;
+    end
+  end
+
+  bru_clock_gate u_cg_side_read (
+    .clk       (clk),
+    .enable    (packet_loaded || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (side_read_clk)
+  );
+
+  bru_clock_gate u_cg_side_data (
+    .clk       (clk),
+    .enable    (side_loaded || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (side_data_clk)
+  );
+
+  always_ff @(posedge side_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_read.beam          <= '0;
+      side_read.number        <= '0;
+      side_read.traffic_class <= '0;
+      side_read.proto         <= '0;
+      side_read.length        <= '0;
+    end else begin
+      side_read.beam          <= side_issue.beam;
+      side_read.number        <= side_issue.number;
+      side_read.traffic_class <= side_issue.traffic_class;
+      side_read.proto         <= side_issue.proto;
+      side_read.length        <= side_issue.length;
+    end
+  end
+
+  always_ff @(posedge side_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_data.beam          <= '0;
+      side_data.number        <= '0;
+      side_data.traffic_class <= '0;
+      side_data.proto         <= '0;
+      side_data.length        <= '0;
+    end else begin
+      side_data.beam          <= side_read.beam;
+      side_data.number        <= side_read.number;
+      side_data.traffic_class <= side_read.traffic_class;
+      side_data.proto         <= side_read.proto;
+      side_data.length        <= side_read.length;
     end
   end
 
@@ -304,6 +390,7 @@ module bru_egress (
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (1'b1),
     .claim     (rd_valid),
     .room      (room),
@@ -331,22 +418,35 @@ module bru_egress (
 
   assign delivered = m_axis_tvalid && m_axis_tready && m_axis_tlast;
 
+  logic commit_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmt_valid <= 1'b0;
-      cmt_beam  <= '0;
-      cmt_data  <= '0;
     end else begin
       cmt_valid <= delivered;
-      if (delivered) begin
-        cmt_beam <= beat_out.side.beam;
-        cmt_data <= {
-          beat_out.side.number,
-          beat_out.side.traffic_class,
-          beat_out.side.proto,
-          beat_out.side.length
-        };
-      end
+    end
+  end
+
+  bru_clock_gate u_cg_commit (
+    .clk       (clk),
+    .enable    (delivered || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmt_beam <= '0;
+      cmt_data <= '0;
+    end else begin
+      cmt_beam <= beat_out.side.beam;
+      cmt_data <= {
+        beat_out.side.number,
+        beat_out.side.traffic_class,
+        beat_out.side.proto,
+        beat_out.side.length
+      };
     end
   end
 

@@ -8,6 +8,7 @@ module bru_output_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic             claim,
   output logic             room,
@@ -84,10 +85,23 @@ module bru_output_stage #(
   assign push       = in_valid && (stored || !accept);
   assign pop        = stored && accept;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_ptr] <= in_data;
+  // One gate an entry, open in the cycle the entry is written
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    bru_clock_gate u_cg (
+      .clk       (clk),
+      .enable    (push && (write_ptr == PTR_BITS'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= in_data;
     end
+
+    assign store[i] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,6 +128,8 @@ module bru_output_stage #(
 
   logic             load_out;
   logic [WIDTH-1:0] skid_data;
+  logic             out_clk;
+  logic             skid_clk;
 
   assign load_out = !out_valid || out_ready;
 
@@ -129,20 +145,32 @@ module bru_output_stage #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bru_clock_gate u_cg_out (
+    .clk       (clk),
+    .enable    ((load_out && (skid_valid || take)) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
-    end else if (load_out && skid_valid) begin
+    end else if (skid_valid) begin
       out_data <= skid_data;
-    end else if (load_out && take) begin
+    end else begin
       out_data <= feed_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!load_out && take) begin
-      skid_data <= feed_data;
-    end
+  bru_clock_gate u_cg_skid (
+    .clk       (clk),
+    .enable    (!load_out && take),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= feed_data;
   end
 
 endmodule
