@@ -57,9 +57,11 @@ module bru_bank #(
   assign sram_din   = drain ? entry_data[head] : push_data;
   assign write_mask = drain ? entry_mask[head] : push_mask;
 
+  // The mask is held high while no write is made, so that only the byte
+  // masks of partial words move its pins
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      sram_bm[8*i +: 8] = {8{write_mask[i]}};
+      sram_bm[8*i +: 8] = {8{write_mask[i] || !sram_wen}};
     end
   end
 
@@ -106,7 +108,27 @@ module bru_bank #(
   end
 
   // Read capture at the SRAM pins
-  always_ff @(posedge clk) begin
+  // The SRAM output holds its data until the next read, so the capture loads
+  // only in the cycle after a read and sees the same value.
+  logic read_pending;
+  logic capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_valid;
+    end
+  end
+
+  bru_clock_gate u_cg_capture (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_capture <= sram_dout;
   end
 

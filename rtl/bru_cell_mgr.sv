@@ -180,7 +180,21 @@ module bru_cell_mgr (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The map and its first free cell change only with a take from the map or
+  // a release. With the map empty the first free cell is not read, so it
+  // keeps its old value until the next release. Like every gate in front of
+  // flip-flops with a reset value, this one is open during reset, so that a
+  // reset that never falls in simulation still loads the reset values.
+  logic free_clk;
+
+  bru_clock_gate u_cg_free (
+    .clk       (clk),
+    .enable    (map_taken || walk_release || release_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map    <= '1;
       free_any    <= 1'b1;
@@ -265,7 +279,16 @@ module bru_cell_mgr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic chain_clk;
+
+  bru_clock_gate u_cg_chain (
+    .clk       (clk),
+    .enable    (push_first || push_last),
+    .scan_en   (scan_en),
+    .gated_clk (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
     if (push_first) begin
       chain_head[chain_write] <= first_head;
       chain_tail[chain_write] <= first_tail;

@@ -6,6 +6,7 @@ module bru_complete #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   // label lookup
   input  logic            claim_valid,
   input  logic [2:0]      claim_tag,
@@ -75,26 +76,33 @@ module bru_complete #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      result_hit[return_tag]   <= res_hit;
-      result_beam[return_tag]  <= res_beam;
-      result_class[return_tag] <= res_class;
-    end
+  logic result_clk;
+
+  bru_clock_gate u_cg_result (
+    .clk       (clk),
+    .enable    (res_valid),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_hit[return_tag]   <= res_hit;
+    result_beam[return_tag]  <= res_beam;
+    result_class[return_tag] <= res_class;
   end
 
   // Records
-  logic [DEPTH-1:0][6:0]      entry_head;
-  logic [DEPTH-1:0][6:0]      entry_tail;
-  logic [DEPTH-1:0][11:0]     entry_length;
-  logic [DEPTH-1:0][1:0]      entry_proto;
-  logic [DEPTH-1:0][6:0]      entry_reserve;
+  logic [6:0]                 entry_head    [DEPTH];
+  logic [6:0]                 entry_tail    [DEPTH];
+  logic [11:0]                entry_length  [DEPTH];
+  logic [1:0]                 entry_proto   [DEPTH];
+  logic [6:0]                 entry_reserve [DEPTH];
   logic [DEPTH-1:0]           entry_pending;
-  logic [DEPTH-1:0][2:0]      entry_tag;
-  logic [DEPTH-1:0]           entry_hit;
-  logic [DEPTH-1:0][4:0]      entry_beam;
-  logic [DEPTH-1:0][1:0]      entry_class;
-  logic [DEPTH-1:0][3:0][5:0] entry_fence;
+  logic [2:0]                 entry_tag     [DEPTH];
+  logic                       entry_hit     [DEPTH];
+  logic [4:0]                 entry_beam    [DEPTH];
+  logic [1:0]                 entry_class   [DEPTH];
+  logic [3:0][5:0]            entry_fence   [DEPTH];
   logic [POINTER_BITS-1:0]    read_ptr;
   logic [POINTER_BITS-1:0]    write_ptr;
   logic                       fence_ok;
@@ -150,40 +158,87 @@ module bru_complete #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (record_valid && (write_ptr == POINTER_BITS'(i))) begin
-        entry_head[i]    <= record_head;
-        entry_tail[i]    <= record_tail;
-        entry_length[i]  <= record_length;
-        entry_proto[i]   <= record_proto;
-        entry_reserve[i] <= record_reserve;
-        entry_tag[i]     <= record_tag;
+  // One gate a record, open when it is written or takes its label result
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic            write;
+    logic            result;
+    logic            entry_clk;
+    logic [6:0]      head;
+    logic [6:0]      tail;
+    logic [11:0]     length;
+    logic [1:0]      proto;
+    logic [6:0]      reserve;
+    logic [2:0]      tag;
+    logic            hit;
+    logic [4:0]      beam;
+    logic [1:0]      traffic_class;
+    logic [3:0][5:0] fence;
+
+    assign write  = record_valid && (write_ptr == POINTER_BITS'(i));
+    assign result = entry_pending[i] && result_ready[tag];
+
+    bru_clock_gate u_cg (
+      .clk       (clk),
+      .enable    (write || result),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write) begin
+        head    <= record_head;
+        tail    <= record_tail;
+        length  <= record_length;
+        proto   <= record_proto;
+        reserve <= record_reserve;
+        tag     <= record_tag;
         for (int b = 0; b < 4; b++) begin
-          entry_fence[i][b] <= bank_pushed[b] + 6'(bank_push[b]);
+          fence[b] <= bank_pushed[b] + 6'(bank_push[b]);
         end
         if (record_pending && result_ready[record_tag]) begin
-          entry_hit[i]   <= result_hit[record_tag];
-          entry_beam[i]  <= result_beam[record_tag];
-          entry_class[i] <= result_class[record_tag];
+          hit           <= result_hit[record_tag];
+          beam          <= result_beam[record_tag];
+          traffic_class <= result_class[record_tag];
         end else begin
-          entry_hit[i]   <= record_hit;
-          entry_beam[i]  <= record_beam;
-          entry_class[i] <= record_class;
+          hit           <= record_hit;
+          beam          <= record_beam;
+          traffic_class <= record_class;
         end
-      end else if (entry_pending[i] && result_ready[entry_tag[i]]) begin
-        entry_hit[i]   <= result_hit[entry_tag[i]];
-        entry_beam[i]  <= result_beam[entry_tag[i]];
-        entry_class[i] <= result_class[entry_tag[i]];
+      end else begin
+        hit           <= result_hit[tag];
+        beam          <= result_beam[tag];
+        traffic_class <= result_class[tag];
       end
     end
-    if (pop) begin
-      cq_head   <= entry_head[read_ptr];
-      cq_length <= entry_length[read_ptr];
-      cq_beam   <= entry_beam[read_ptr];
-      cq_class  <= entry_class[read_ptr];
-      cq_proto  <= entry_proto[read_ptr];
-    end
+
+    assign entry_head[i]    = head;
+    assign entry_tail[i]    = tail;
+    assign entry_length[i]  = length;
+    assign entry_proto[i]   = proto;
+    assign entry_reserve[i] = reserve;
+    assign entry_tag[i]     = tag;
+    assign entry_hit[i]     = hit;
+    assign entry_beam[i]    = beam;
+    assign entry_class[i]   = traffic_class;
+    assign entry_fence[i]   = fence;
+  end
+
+  // Queue output
+  logic queue_clk;
+
+  bru_clock_gate u_cg_queue (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    cq_head   <= entry_head[read_ptr];
+    cq_length <= entry_length[read_ptr];
+    cq_beam   <= entry_beam[read_ptr];
+    cq_class  <= entry_class[read_ptr];
+    cq_proto  <= entry_proto[read_ptr];
   end
 
 endmodule

@@ -109,6 +109,7 @@ module bru_datapath #(
   bru_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .init_done     (init_done),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
@@ -127,6 +128,7 @@ module bru_datapath #(
   bru_parser u_parser (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .cfg_ptype_comp     (cfg_ptype_comp),
     .in_valid           (in_valid),
     .in_data            (in_data),
@@ -414,6 +416,7 @@ module bru_datapath #(
   ) u_complete (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .claim_valid    (lkp_pending),
     .claim_tag      (frag_label_tag),
     .res_valid      (res_valid),

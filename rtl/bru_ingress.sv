@@ -4,6 +4,7 @@
 module bru_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        init_done,
   input  logic [63:0] s_axis_tdata,
   input  logic [7:0]  s_axis_tkeep,
@@ -27,6 +28,8 @@ module bru_ingress (
   logic        accept;
   logic        main_load;
   logic        skid_valid_next;
+  logic        main_clk;
+  logic        skid_clk;
 
   assign accept          = s_axis_tvalid && s_axis_tready;
   assign main_load       = !word_valid || word_take;
@@ -41,19 +44,25 @@ module bru_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      if (skid_valid) begin
-        word_data <= skid_data;
-        word_keep <= skid_keep;
-        word_last <= skid_last;
-        word_user <= skid_user;
-      end else begin
-        word_data <= s_axis_tdata;
-        word_keep <= s_axis_tkeep;
-        word_last <= s_axis_tlast;
-        word_user <= s_axis_tuser;
-      end
+  // The data load only with a word, and are read only while word_valid is set
+  bru_clock_gate u_cg_main (
+    .clk       (clk),
+    .enable    (main_load && (skid_valid || accept)),
+    .scan_en   (scan_en),
+    .gated_clk (main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    if (skid_valid) begin
+      word_data <= skid_data;
+      word_keep <= skid_keep;
+      word_last <= skid_last;
+      word_user <= skid_user;
+    end else begin
+      word_data <= s_axis_tdata;
+      word_keep <= s_axis_tkeep;
+      word_last <= s_axis_tlast;
+      word_user <= s_axis_tuser;
     end
   end
 
@@ -68,13 +77,18 @@ module bru_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && !main_load) begin
-      skid_data <= s_axis_tdata;
-      skid_keep <= s_axis_tkeep;
-      skid_last <= s_axis_tlast;
-      skid_user <= s_axis_tuser;
-    end
+  bru_clock_gate u_cg_skid (
+    .clk       (clk),
+    .enable    (accept && !main_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= s_axis_tdata;
+    skid_keep <= s_axis_tkeep;
+    skid_last <= s_axis_tlast;
+    skid_user <= s_axis_tuser;
   end
 
 endmodule

@@ -4,6 +4,7 @@
 module bru_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_ptype_comp,
   // skid buffer output
   input  logic        in_valid,
@@ -290,13 +291,29 @@ module bru_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_take) begin
-      first_word <= in_data;
-    end
-    if (request_send) begin
-      lkp_label <= request_type ? {24'd0, label_bytes[47:24]} : label_bytes;
-    end
+  logic first_clk;
+  logic label_clk;
+
+  bru_clock_gate u_cg_first (
+    .clk       (clk),
+    .enable    (header_take),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_word <= in_data;
+  end
+
+  bru_clock_gate u_cg_label (
+    .clk       (clk),
+    .enable    (request_send),
+    .scan_en   (scan_en),
+    .gated_clk (label_clk)
+  );
+
+  always_ff @(posedge label_clk) begin
+    lkp_label <= request_type ? {24'd0, label_bytes[47:24]} : label_bytes;
   end
 
 endmodule
