@@ -521,6 +521,7 @@ ci-signoff: $(BENCH_CASES)/copied
 ci-generated:
 	$(PYTHON) grade/derive_grade.py --out build/grade --check
 	$(PYTHON) tests/cases/gen_cases.py > build/gen_cases.log
+	$(PYTHON) tests/cases/gen_slot_stress.py >> build/gen_cases.log
 	git diff --exit-code --stat -- tests/cases constraints/bru_grade.tcl
 
 ci-scan: $(BUILD)/3_global.odb
