@@ -326,6 +326,7 @@ module bru #(
   bru_label u_label (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .ram_block       (label_block),
     .lkp_valid       (lkp_valid),
     .lkp_type        (lkp_type),

@@ -4,6 +4,7 @@
 module bru_label (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ram_block,
 
   // Lookup
@@ -79,26 +80,65 @@ module bru_label (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic key_clk;
+  logic compare_clk;
+
+  bru_clock_gate u_cg_key (
+    .clk       (clk),
+    .enable    (lkp_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (key_clk)
+  );
+
+  always_ff @(posedge key_clk or negedge rst_n) begin
     if (!rst_n) begin
-      key_tag     <= 24'd0;
-      key_set0    <= 8'd0;
-      key_set1    <= 8'd0;
+      key_tag  <= 24'd0;
+      key_set0 <= 8'd0;
+      key_set1 <= 8'd0;
+    end else begin
+      key_tag  <= tag;
+      key_set0 <= set0;
+      key_set1 <= set1;
+    end
+  end
+
+  bru_clock_gate u_cg_compare (
+    .clk       (clk),
+    .enable    (read_way1 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk or negedge rst_n) begin
+    if (!rst_n) begin
       compare_tag <= 24'd0;
     end else begin
-      if (lkp_valid) begin
-        key_tag  <= tag;
-        key_set0 <= set0;
-        key_set1 <= set1;
-      end
-      if (read_way1) begin
-        compare_tag <= key_tag;
-      end
+      compare_tag <= key_tag;
     end
   end
 
   // RAM output register, with no logic in front of it
-  always_ff @(posedge clk) begin
+  // The table keeps its output until the next read, so the register loads
+  // only in the cycle after an access and sees the same value.
+  logic ram_access;
+  logic row_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_access <= 1'b0;
+    end else begin
+      ram_access <= ram_men;
+    end
+  end
+
+  bru_clock_gate u_cg_row (
+    .clk       (clk),
+    .enable    (ram_access),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row <= ram_dout;
   end
 

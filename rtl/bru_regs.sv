@@ -79,12 +79,19 @@ module bru_regs (
 
   // Copy the held request once, while request_seen shows it stable. A pclk
   // reset can reload the held registers while a table access still waits.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      access_write   <= held_write;
-      access_address <= held_address;
-      access_data    <= held_data;
-    end
+  logic access_clk;
+
+  bru_clock_gate u_cg_access (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write   <= held_write;
+    access_address <= held_address;
+    access_data    <= held_data;
   end
 
   // A request withdrawn by a pclk reset completes without acknowledge, so a
@@ -130,11 +137,19 @@ module bru_regs (
   logic        write_ctrl;
   logic        write_age;
   logic [31:0] cfg_age_period;
+  logic        config_clk;
 
   assign write_ctrl = execute && access_write && access_address == ADDR_CTRL[11:2];
   assign write_age  = execute && access_write && access_address == ADDR_AGE_PERIOD[11:2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bru_clock_gate u_cg_config (
+    .clk       (clk),
+    .enable    (write_ctrl || write_age || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ptype_comp    <= 1'b0;
       cfg_default_beam  <= 5'd0;
@@ -235,10 +250,19 @@ module bru_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (execute && !is_table && !access_write) begin
+  logic read_clk;
+
+  bru_clock_gate u_cg_read (
+    .clk       (clk),
+    .enable    (((execute && !is_table) || (table_wait && table_done)) && !access_write),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (execute && !is_table) begin
       read_data <= register_value;
-    end else if (table_wait && table_done && !access_write) begin
+    end else begin
       read_data <= table_read_data;
     end
   end
