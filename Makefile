@@ -483,6 +483,11 @@ grade-report: $(BUILD)/eco.def
 AGING_CHECK = $(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/aging_default \
   --limit $(SLOT_LIMIT) --runs +test=aging_default --time-limit 3000
 
+# Lockstep simulation of the RTL beside that of the baseline revision, which
+# is taken from git, so a checkout without that history fails it
+LOCKSTEP_REF   ?= bdd785e
+LOCKSTEP_CHECK  = $(PYTHON) tools/lockstep/run_lockstep.py --ref $(LOCKSTEP_REF) --work build/checks/lockstep
+
 # Whole sign-off, followed by the checks that the command doesn't make.
 # SIGNOFF_ARGS=--record renews the run's figures in runs/signoff.csv.
 # The checks are called directly rather than through a sub-make, so that
@@ -492,6 +497,7 @@ signoff: $(BUILD)/final.gds $(BENCH_CASES)/copied
 	$(SCAN_CHECK) build/signoff/$(DESIGN)/layout/final.v || status=1; \
 	$(RESET_CHECK) || status=1; \
 	$(AGING_CHECK) || status=1; \
+	$(LOCKSTEP_CHECK) || status=1; \
 	$(UTIL_CHECK) $(BUILD)/eco.def || status=1; \
 	$(GRADE_CHECK) --currents $(foreach net,VDD VSS,build/signoff/$(DESIGN)/ir/$(net).current.csv) \
 	  --def $(BUILD)/eco.def || status=1; \
@@ -574,7 +580,11 @@ SLOT_LIMIT ?= 5
 check-slots: $(BENCH_CASES)/copied
 	$(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/slots --limit $(SLOT_LIMIT) --also +test=slot_stress
 
-.PHONY: check-aging-default ci-aging-default
+.PHONY: check-aging-default ci-aging-default check-lockstep
+
+check-lockstep: $(BENCH_CASES)/copied
+	$(LOCKSTEP_CHECK)
+
 
 check-aging-default ci-aging-default: $(BENCH_CASES)/copied
 	$(AGING_CHECK)

@@ -14,3 +14,14 @@ synth = "build/bru/synth.v"
 def   = "build/bru/eco.def"
 gds   = "build/bru/final.gds"
 
+
+# =============================================================================
+# Power at the workload
+# =============================================================================
+
+# Release 2.0 must draw at most 10% less than revision 1.1 (56.62 mW in its
+# release run, so 50.9 mW), or less than the gating plan's estimate where that
+# is lower. The plan (specification, section 12.5) estimates 33.67 mW.
+[[goal]]
+figure = "power_mw"
+max    = 33.67
