@@ -375,6 +375,15 @@ check-view-files:
 check-abstract:
 	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --def $(VIEW_DEF)
 
+# Pins of the abstract against those of release 1.0, whose abstract is built
+# in a checkout of its commit 4925761 with 'make build/bru/views/bru.lef'
+PINS_REFERENCE ?= build/reference/bru_1.0.lef
+
+.PHONY: compare-pins
+
+compare-pins:
+	$(PYTHON) scripts/compare_pins.py --lef $(VIEWS_UNDER_CHECK)/$(DESIGN).lef --reference $(PINS_REFERENCE)
+
 # Block timing at one corner
 $(CHECK_VIEWS)/block_%.txt: $(MODEL_SDC) FORCE
 	@mkdir -p $(CHECK_VIEWS); rm -f $@
