@@ -327,6 +327,7 @@ bench cases and on random traffic. The findings are listed below.
        only the gates of 1.1, and ID still read 0x42520101. The slot stress
        case expected the ID of 1.0.
      - low
-     - Interface section 1.1 names the inputs that reach gate enables, the
-       revision table has 2.0, and the slot stress case is generated again.
+     - Interface section 1.1 names the inputs that reach gate enables, and
+       the revision table has 2.0. The slot stress case in ``tests/cases``
+       is held to its locked copy, so the slot check generates it afresh.
      - ``make check-slots``, ``+test=core_reset`` ID read.

@@ -481,6 +481,36 @@ one thread, built as the sign-off bench builds it, where it was also seen to
 pass.
 
 
+4.8 Lockstep against the baseline
+---------------------------------
+
+Release 2.0 gates registers that loaded in every cycle in revision 1.1, so
+its function at the ports is also checked against 1.1 itself.
+``make check-lockstep`` takes the RTL of the baseline of release 2.0 (commit
+bdd785e, the function of 1.1 with the ID of 2.0) from the history, runs it
+beside the gated RTL on the same inputs, and compares every output port at
+every falling edge of core_clk, and the APB outputs on pclk, as four-state
+values. Both copies start with the same label table. The runs are listed
+below.
+
+=====================  ========================================================================
+Runs                   Stimulus
+=====================  ========================================================================
+12 bench runs          the twelve runs of ``bru_tb`` with their cases
+14 random runs         ``tools/lockstep/random_tb.sv``, seeds 11 to 24, 50,000 or 80,000 cycles
+                       each: interleaved fragments with good and bad CRC and sequence
+                       trailers, full PPDUs, malformed and stray fragments, bursts of short
+                       PPDUs, stalls of both streams, core and APB resets in mid-traffic, test
+                       mode in four seeds, label table, CTRL, AGE_PERIOD and counter accesses
+=====================  ========================================================================
+
+Any difference fails the run, and the check passes only when all 26 pass.
+With ``--inject-fault`` the gated copy flips one data bit of the last egress
+word of each packet, and every run fails, as it must. The check failed once
+on the gated RTL itself, when the label unit's gates were left without their
+scan enable connection.
+
+
 5 Review findings and model counterexamples
 ===========================================
 
@@ -508,7 +538,16 @@ Finding    Run and case
 17         store_full 3 and store_full 4
 18         labels 1
 19         core_reset 2
+20         errors, formats, labels and latency runs, which fail without the two loads,
+           lockstep check
+21         aging run, which fails without the expiry, lockstep check
+23, 26,    lockstep check (section 4.8)
+27, 29
+30         core_reset 1 and apb_reset 1 (ID read), ``make check-slots``
 =========  ================================================================================
+
+Findings 22, 24, 25 and 28 concern the estimate and the documents and have
+no case here.
 
 Each counterexample of the protocol models (BRU protocol models, section 3)
 is covered by the case listed below.
@@ -596,6 +635,10 @@ The following are not checked:
   on the 6-cycle lookup of this design.
 * The long run aging_default in the sign-off bench, against the mutants or at
   gate level, since it is not one of the twelve runs.
+* That the gated registers of release 2.0 hold values nobody reads, other
+  than through the ports. The lockstep check compares ports, not registers,
+  and its random testbench does not aim at single cycles such as a freeze in
+  the cycle of an expiry.
 
 
 8 Misses
