@@ -264,8 +264,9 @@ bench cases and on random traffic. The findings are listed below.
        but 96% of the bank writes are partial words, so the mask toggles fall
        by only 9.4%.
      - medium
-     - The estimate takes the measured share, 0.16 mW.
-     - Section 12.4.
+     - The estimate took the measured share, 0.16 mW. The hold was later
+       dropped, because a fault in its logic cannot be seen at the ports.
+     - Section 12.4, mutant 6 of run B14.
    * - 23
      - The plan said the equivalence checks prove the gate enables. They prove
        the netlist equal to the RTL of 2.0, not 2.0 equal to 1.1, and faults 20

@@ -831,21 +831,25 @@ Label table     0.025         Two rows for each labelled start, and table access
 Descriptors     0.016 a port  One write and one read for each delivered packet.
 ==============  ============  ==========================================================
 
-The bank mask pins draw 1.68 mW. Release 2.0 holds the mask high while no
-write is made, which changes no write, but most writes are partial words, so
-the mask pins toggle only 9.4% less in simulation and save about 0.16 mW.
-Holding the data pins the same way would need a register a bank and is not
-done. Merging the two parts of a word before the write would save about a
+The bank mask pins draw 1.68 mW, because the mask follows the pushed word's
+byte mask whether or not a write is made. Holding the mask high while no
+write is made changes no write, but most writes are partial words, so the
+mask pins toggle only 9.4% less in simulation, about 0.16 mW. The hold was
+tried and dropped: a fault in its logic on lane 7 only rewrites a byte that
+the next part of the word writes again before any read, so it can never be
+seen at the ports, and its mutant fell below the mutation bar. Holding the
+data pins would need a register a bank and is not done. Merging the two parts of a word before the write would save about a
 third of the bank power, but it changes the write path and the write fence,
 which is an architecture change left out of this release.
 
 12.5 Estimate and bound
 -----------------------
 
-The gates save an estimated 23.40 mW and the held masks 0.16 mW, so release
-2.0 is estimated at 33.67 mW at the workload, 41% below revision 1.1. That is
-below the release's bound of 50.9 mW, 10% under 1.1, so the estimate is the
-goal held at sign-off.
+The gates save an estimated 23.40 mW, so release 2.0 is estimated at
+33.83 mW at the workload, 40% below revision 1.1. That is below the release's
+bound of 50.9 mW, 10% under 1.1. The goal held at sign-off is 33.67 mW, the
+estimate made while the bank masks were still held high, which is kept
+rather than relaxed now that the hold is dropped.
 
 The 132 spare flip-flops have their clock pins tied like their other inputs,
 so they draw only leakage (0.5 nW each) and stay off the clock tree. An ECO

@@ -57,11 +57,9 @@ module bru_bank #(
   assign sram_din   = drain ? entry_data[head] : push_data;
   assign write_mask = drain ? entry_mask[head] : push_mask;
 
-  // The mask is held high while no write is made, so that only the byte
-  // masks of partial words move its pins
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      sram_bm[8*i +: 8] = {8{write_mask[i] || !sram_wen}};
+      sram_bm[8*i +: 8] = {8{write_mask[i]}};
     end
   end
 

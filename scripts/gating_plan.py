@@ -118,10 +118,6 @@ PLAN = [
 ]
 
 
-# Share of the bank mask pins' toggles removed by holding the masks high, as
-# counted in simulation of the workload: most bank writes are partial words.
-MASK_SHARE = 0.094
-
 # Enable logic of a gate, as the context pipeline's 20 gates drew it in
 # trial run P1 beside the estimate of their registers alone
 ENABLE_UW = 8.0
@@ -136,7 +132,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--groups", required=True, help="register_groups.csv of power_breakdown.py")
     parser.add_argument("--clock-levels", required=True, help="clock_levels.csv of power_breakdown.py")
-    parser.add_argument("--sram", required=True, help="sram.csv of power_breakdown.py")
     parser.add_argument("--duty", required=True, help="duty.csv of the duty run")
     parser.add_argument("--baseline-mw", type=float, required=True, help="power of the run the groups come from")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
@@ -209,14 +204,6 @@ def main():
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     print(rule)
 
-    # Bank masks held high while no write is made
-    # Only partial words then move the mask pins: at most the first and last
-    # word of each fragment, against a toggle on every access now.
-    mask_mw = sum(float(row["BM mW"]) for row in csv.DictReader(open(options.sram, newline=""))
-                  if row["instance"].startswith("u_bank") and row["BM mW"] not in ("", "-"))
-    mask_saving_uw = mask_mw * 1e3 * MASK_SHARE
-    total_uw += mask_saving_uw
-    print(f"bank mask pins held high: {mask_mw:.3f} mW before, {mask_saving_uw / 1e3:.3f} mW saved")
     print(f"estimate {options.baseline_mw - total_uw / 1e3:.2f} mW from {options.baseline_mw:.2f} mW "
           f"(gate {gate_uw:.2f} uW and enable {ENABLE_UW:.1f} uW, gated idle flip-flop {gated_share * 100:.1f}% "
           f"of a free one, leaf {leaf_uw:.2f} uW a free flip-flop)")
