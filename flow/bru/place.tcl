@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Cells
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_output GCLK
+set clock_gate_enable GATE
 set scan_masters [concat [dict values $scan_flop_map] sg13g2_sdfbbp_1]
 
 # Scan enable

@@ -33,3 +33,4 @@ write_def $::env(STAGE_OUTPUT).def
 source $::env(PNR_HOOKS)/extract_timing.tcl
 write_timing_reports final
 write_corner_reports final
+write_gate_enable_reports final $clock_gate_master $clock_gate_enable

@@ -7,6 +7,33 @@ source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/reports.tcl
 source $::env(BLOCK_DIR)/place.tcl
 
+# Clock gates
+# Each gate is moved to the median of the registers on its output, so that
+# its gated branch starts among them. The repair's legalization follows.
+set block [ord::get_db_block]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm $clock_gate_output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  incr gates_moved
+}
+utl::info FLW 75 "$gates_moved clock gates moved to the median of their registers"
+
 # Spare cells
 # They join after the chains are stitched, so no chain takes their flip-flops,
 # and before the first legalization.
