@@ -27,6 +27,9 @@ was read on its rebuild at commit 5dbccb1, and the areas of runs 5 to 5e at
 global route. Each CI run repeats run 2's flow through global placement on
 its own commit, and the builds behind runs S4 and S5 and the checks of later
 flow changes rebuilt run 4 byte for byte; those repeats are not listed.
+Run 9 is the baseline of release 2.0 and runs 10 to 15 its clock gating,
+each on the flow of the baseline but for the gate placement that run 14
+tried and run 15 keeps.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 Run    Date        Commit    Stage reached        WNS (ns)  TNS      Hold    Overflow   DRC    Area (um2)     Util.  Record
@@ -61,6 +64,12 @@ E1r    2026-12-21  (trial)   ECO on 8f, route     n/r       n/r      n/r     n/a
 E1c    2026-12-21  f366ee3   ECO on 8f, GDS       +0.988    0        +0.083  n/a        0      2,469,727      55%    :doc:`11_revision_1_1`
 E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a        n/a    2,469,727      55%    :doc:`11_revision_1_1`
 9      2026-12-21  bdd785e   hold ECO, GDS        +0.973    0        +0.100  4 tracks   0      n/r            n/r    :doc:`12_power_breakdown`
+10     2026-12-21  91e476e   hold ECO, GDS        +0.942    0        +0.100  n/r        0      n/r            n/r    :doc:`13_clock_gating`
+11     2026-12-21  bcdc3cc   hold ECO, GDS        +1.015    0        +0.100  12 tracks  0      2,441,174      54%    :doc:`13_clock_gating`
+12     2026-12-21  0a4e301   hold ECO, GDS        +1.119    0        +0.100  1 track    0      2,428,157      54%    :doc:`13_clock_gating`
+13     2026-12-21  c3f6783   hold ECO, GDS        +1.248    0        +0.100  4 tracks   0      2,434,299      54%    :doc:`13_clock_gating`
+14     2026-12-21  (trial)   hold ECO, GDS        +1.121    0        +0.100  7 tracks   0      2,436,269      54%    :doc:`13_clock_gating`
+15     2026-12-21  f8dc20c   hold ECO, GDS        +0.518    0        +0.100  1 track    0      2,429,888      54%    :doc:`13_clock_gating`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -92,6 +101,11 @@ B12    2026-12-21  9bfe773   latency shapes, 1.1         two-word full behind he
 B13    2026-12-21  bdd785e   bench of the 2.0 baseline   12 of 12 runs pass, LOCK PASS;                :doc:`12_power_breakdown`
                                                          aging_default and four-state reset pass
 D1     2026-12-21  bdd785e   load duty at the workload   304 groups, 12,863 cycles                     :doc:`12_power_breakdown`
+B14    2026-12-21  (trial)   mutants, masks held high    25 of 30 (bar 26), 15 of 20 control; lane 7   :doc:`13_clock_gating`
+                                                         mask fault unseen at the ports
+B15    2026-12-21  e260e63   mutants                     26 of 30, 15 of 20 control                    :doc:`13_clock_gating`
+B16    2026-12-21  c3f6783   lockstep against bdd785e    26 of 26 runs equal at every port; all 26     :doc:`13_clock_gating`
+                                                         fail with an injected fault
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -145,4 +159,14 @@ R2     2026-12-21  badd833   1.0 and 1.1, all,    +0.988      +0.083 (func)   no
                              --release, clean
                              checkout
 P0     2026-12-21  bdd785e   power, on run 9      n/a         n/a             none; 57.23 mW                 :doc:`12_power_breakdown`
+P1     2026-12-21  91e476e   power, on run 10     n/a         n/a             none; 47.38 mW                 :doc:`13_clock_gating`
+P2     2026-12-21  bcdc3cc   power, on run 11     n/a         n/a             none; 39.09 mW                 :doc:`13_clock_gating`
+P3     2026-12-21  0a4e301   power, on run 12     n/a         n/a             none; 33.00 mW                 :doc:`13_clock_gating`
+P4     2026-12-21  c3f6783   power, on run 13     n/a         n/a             none; 32.16 mW                 :doc:`13_clock_gating`
+T13    2026-12-21  c3f6783   clocks, slack,       +1.116      +0.063 (func)   none                           :doc:`13_clock_gating`
+                             electrical, run 13
+P5     2026-12-21  (trial)   power, on run 14     n/a         n/a             none; 32.45 mW                 :doc:`13_clock_gating`
+T14    2026-12-21  (trial)   clocks, slack,       +1.123      +0.065 (func)   none                           :doc:`13_clock_gating`
+                             electrical, run 14
+P6     2026-12-21  f8dc20c   power, on run 15     n/a         n/a             none; 32.44 mW                 :doc:`13_clock_gating`
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
