@@ -79,8 +79,10 @@ SDC_FILES   := $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc $(dir $(SDC_FUNC))
 FLOW_COMMON := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/checks.tcl $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/scan.tcl $(BLOCK_DIR)/setup.tcl $(SDC_FILES)
 
 SYNTH_STAMP     := $(call stamp,synth,$(WB_DEPTH) $(RTL_FILES) $(LIB_SLOW) $(TECH_LEF) $(CELL_LEF),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
-FLOORPLAN_STAMP := $(call stamp,floorplan,$(LEF_FILES) $(LIB_SLOW),$(FLOW_COMMON) $(FLOW_LIB)/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl)
-GLOBAL_STAMP    := $(call stamp,global,$(THREADS),$(FLOW_COMMON) $(FLOW_LIB)/place_global.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/pins.tcl)
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(LEF_FILES) $(LIB_SLOW),$(FLOW_COMMON) $(FLOW_LIB)/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl \
+                     $(BLOCK_DIR)/pin_positions.tcl $(BLOCK_DIR)/pdn.tcl)
+GLOBAL_STAMP    := $(call stamp,global,$(THREADS),$(FLOW_COMMON) $(FLOW_LIB)/place_global.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/pins.tcl \
+                     $(BLOCK_DIR)/pin_positions.tcl)
 DETAIL_STAMP    := $(call stamp,detail,$(THREADS),$(FLOW_COMMON) $(FLOW_LIB)/place_detail.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/spares.tcl)
 
 # The stages after placement time two corners and take more threads.
