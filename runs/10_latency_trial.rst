@@ -203,3 +203,14 @@ against the mutants or at gate level, since its files are not part of
 bench`` still passed its 16 items. The release testbench cannot measure the
 case to its end, because its latency limits are fixed. Lookups at the
 8-cycle limit still cannot be forced from the ports.
+
+
+7 Scripts retired
+=================
+
+``tests/cases/gen_latency_trial.py`` built on the case builder of 1.0 and
+``gen_latency_shapes.py`` on that of the 1.1 copy in the build folder. Release
+2.0 folds 1.1 into the tree, where neither builder stands as they expected,
+and latency case 3 of the bench keeps the finding, so both scripts were
+removed from the tree. They run as described above in a checkout of commit
+badd833.
