@@ -477,6 +477,11 @@ The channel inside its halos is 751 um wide, and the band on the west edge
 498 um high. At three Metal4 tracks a pin (1.44 um) the south pins need
 245 um, and at six Metal3 tracks (2.52 um) the west pins need 260 um.
 
+Release 1.0 placed the pins within these spans in the order of its cell
+placement. Release 2.0 keeps every pin at the place that 1.0 gave it, read
+from 1.0's abstract, so that the abstracts of both releases have the same
+pins.
+
 6.5 Power grid
 --------------
 
