@@ -13,9 +13,10 @@ packet memory and scheduler to its south, with APB, clocks and scan on its
 west edge. Ports, registers and behaviour are specified in :doc:`interface`,
 and the floorplan in :doc:`spec`, section 6.
 
-Every figure below was measured on the layout of commit 6580bdf (run 8f),
-after the hold ECO and with the spare cells (``eco.def`` with SHA-256
-``696d1d2facf2…``, ``final.gds`` with ``08585ffbf7dd…``). Each table names
+Every figure below was measured on the layout of release 2.0, layout run 16
+of commit 0c2a934, after the hold ECO and with the spare cells (``eco.def``
+with SHA-256 ``ff0d8b03a457…``, ``final.gds`` with ``d346d181b13e…``), and
+the power figures come from sign-off run S10 on that layout. Each table names
 the make target that prints it in the form given here, and section 10 lists
 the commands in order.
 
@@ -86,8 +87,8 @@ below was computed with each strap held at the supply.
 2.2 Power at the workload
 -------------------------
 
-Power was measured by sign-off's power group on the final netlist, with the
-activity of the testbench's sustained workload (``+test=workload``,
+Power was measured by sign-off's power group (run S10) on the final netlist,
+with the activity of the testbench's sustained workload (``+test=workload``,
 112.1 us), in the functional mode at the typical corner and with extracted
 parasitics. Glitch power is left out, because the activity comes from a run
 without cell delays. The figures are listed below by component and by group
@@ -96,22 +97,22 @@ without cell delays. The figures are listed below by component and by group
 ===================  ===========
 Component            Power (mW)
 ===================  ===========
-Internal                   46.10
-Switching                  10.48
+Internal                   25.32
+Switching                   6.73
 Leakage                     0.02
-Total                      56.60
+Total                      32.06
 ===================  ===========
 
 ===================  ===========
 Group                Power (mW)
 ===================  ===========
-Clock network              11.01
-Registers                  29.73
-Logic                       4.25
-SRAM macros                11.62
+Clock network               5.38
+Registers                  10.84
+Logic                       4.22
+SRAM macros                11.61
 ===================  ===========
 
-At 1.20 V this is a mean current of 47.2 mA on each rail.
+At 1.20 V this is a mean current of 26.7 mA on each rail.
 
 2.3 IR drop
 -----------
@@ -125,8 +126,8 @@ above the straps are listed below (``make power-table``).
 =====  =========  =========  ========================
 Rail   Drop (mV)  Drop (%)   Left to the chip (%)
 =====  =========  =========  ========================
-VDD        0.730     0.061      2.939
-VSS        0.549     0.046      2.954
+VDD        0.511     0.043      2.957
+VSS        0.428     0.036      2.964
 =====  =========  =========  ========================
 
 The chip's share includes the drop along the block's TopMetal1 straps
@@ -153,12 +154,12 @@ earliest clock pin.
 ================  ========  ====================  ======  ====================  ======
 Corner            Clock     Derated (ns)          Spread  Nominal (ns)          Spread
 ================  ========  ====================  ======  ====================  ======
-slow_1p08V_125C   core_clk  1.261 to 2.218        0.957   1.327 to 2.023        0.695
-slow_1p08V_125C   pclk      0.396 to 0.478        0.082   0.417 to 0.435        0.018
-typ_1p20V_25C     core_clk  0.809 to 1.381        0.572   0.852 to 1.261        0.410
-typ_1p20V_25C     pclk      0.264 to 0.319        0.055   0.278 to 0.291        0.013
-fast_1p32V_m40C   core_clk  0.537 to 0.866        0.328   0.566 to 0.825        0.259
-fast_1p32V_m40C   pclk      0.186 to 0.215        0.030   0.195 to 0.205        0.009
+slow_1p08V_125C   core_clk  1.417 to 2.433        1.016   1.491 to 2.217        0.726
+slow_1p08V_125C   pclk      0.415 to 0.505        0.090   0.437 to 0.460        0.023
+typ_1p20V_25C     core_clk  0.890 to 1.501        0.612   0.936 to 1.370        0.434
+typ_1p20V_25C     pclk      0.275 to 0.335        0.060   0.289 to 0.305        0.016
+fast_1p32V_m40C   core_clk  0.583 to 0.935        0.352   0.614 to 0.891        0.277
+fast_1p32V_m40C   pclk      0.191 to 0.223        0.032   0.201 to 0.212        0.011
 ================  ========  ====================  ======  ====================  ======
 
 The earliest core_clk pins are SRAM clock pins, which the clock tree serves
@@ -199,9 +200,14 @@ Three consequences of a core reset concern the neighbours:
   contents are random, so the table must be written before use, because the
   block has no enable that would hold traffic back.
 
-After a core reset, aging is off (AGE_PERIOD = 0) in revision 1.0, and
-software sets the tick period again. In revision 1.1 it runs at once with
-the reset period of 2\ :sup:`23` cycles (section 11).
+After a core reset, release 2.0 ages contexts without software, as revision
+1.1 did. The first tick comes 2\ :sup:`23` cycles (72.9 ms at 115 MHz) after
+the core leaves reset, and a context left by its terminal is expired between
+72.9 ms and 145.9 ms after its last fragment. A return link whose gaps
+between the fragments of one packet can exceed 10 ms needs a longer period,
+written in step 4 above (BRU interface specification, section 7.1). In
+revision 1.0 aging is off after a core reset (AGE_PERIOD = 0) until software
+sets the tick period again.
 
 
 5 Constraints at the top
@@ -227,8 +233,9 @@ Scan, shift mode   both        10.0 ns    10.0 ns     chip test controller
 
 The budgets assume that every input is driven by an ``sg13g2_buf_4`` and that
 every output drives 20 fF. Every output comes from a flip-flop. Every input
-goes straight to a flip-flop, except ``m_axis_tready`` and ``dsc_rsp_ready``,
-which drive only load enables.
+goes straight to a flip-flop or to the enable of the clock gate in front of
+it, except ``m_axis_tready`` and ``dsc_rsp_ready``, which drive only load
+enables and clock gates (BRU interface specification, section 1.1).
 
 5.2 Timing the block by its model
 ---------------------------------
@@ -249,8 +256,8 @@ following:
   and ``set_false_path -hold``), never cut by clock groups.
 * The resets bounded in the same way from their source to ``core_rst_n``
   and ``preset_n``, with hold cut. The model turns these pins into ordinary
-  setup arcs against the clock pin (at the slow corner, -1.105 ns for
-  ``core_rst_n`` and +0.113 ns for ``preset_n``), which the bound replaces.
+  setup arcs against the clock pin (at the slow corner, -1.251 ns for
+  ``core_rst_n`` and +0.047 ns for ``preset_n``), which the bound replaces.
 * In the functional mode, ``scan_en`` and ``test_mode`` held at 0 by case
   analysis and a false path to the chip's destinations of ``scan_out``. The
   model keeps clock-to-output arcs on ``scan_out``, because the block's own
@@ -313,11 +320,11 @@ an estimate.
 -----------
 
 ``bru.v`` is written without supply connections and serves simulation and
-timing. It contains 69,880 instances, among them the 12,788 scan flip-flops
-of the eight chains, the eight SRAM macros, the six delay cells of the hold
-ECO, nine antenna diodes and the 792 cells of the spare groups (section
-8.1). The 163,193 filler cells have no pins and are left out. A netlist for
-LVS at the chip must add the VDD and VSS ports.
+timing. It contains 64,904 instances, among them the 12,796 scan flip-flops
+of the eight chains, the 366 clock gates, the eight SRAM macros, the six
+delay cells of the hold ECO and the 696 cells of the spare groups (section
+8.1), and no antenna diode. The 162,105 filler cells have no pins and are
+left out. A netlist for LVS at the chip must add the VDD and VSS ports.
 
 6.2 Parasitics
 --------------
@@ -330,7 +337,7 @@ sign-off applies the same factors. Resistance is the same at every corner,
 so every figure of the slow and fast corners that rests on these files is an
 estimate.
 
-Each file holds 69,800 nets. The 32 read outputs of port A of
+Each file holds 64,913 nets. The 32 read outputs of port A of
 ``u_dsc_ram`` have a driver and no load, and so no wire (section 8.2).
 
 6.3 Timing models
@@ -346,7 +353,7 @@ parasitics. The clock-to-output arcs contain the clock trees and parasitics
 but no derate, and so do the minimum and maximum clock tree paths of each
 clock pin. The top's grade derates complete them (section 5.2). The clock
 uncertainty is not in the arcs and counts only in the minimum period of each
-clock (7.670 ns for core_clk at the slow corner, which is the period less
+clock (7.828 ns for core_clk at the slow corner, which is the period less
 the worst internal slack).
 
 ``scan_en`` and ``test_mode`` are held at 0, so they and ``scan_in`` have no
@@ -371,8 +378,8 @@ exceptions are given in the committed files only.
 
 The port delays count from the clock pin of one register near the mean
 insertion delay of each tree. These are
-``u_datapath.g_bank[0].u_bank.entry_mask[20]$_DFFE_PP_`` for core_clk and
-``u_apb.address_q[8]$_DFF_P_`` for pclk.
+``u_egress.u_queue.g_entry[75].value[10]$_DFF_P_`` for core_clk and
+``u_rst_apb.stage[0]$_DFF_PN0_`` for pclk.
 
 6.5 Read-back of the views
 --------------------------
@@ -407,18 +414,18 @@ agree.
 ======================  =====  ================  ================  ================  ================
 Quantity                 Arcs  Tolerance (ns)    slow_1p08V_125C   typ_1p20V_25C     fast_1p32V_m40C
 ======================  =====  ================  ================  ================  ================
-Input setup               273  -0.005 to +0.005  -0.0006           -0.0006           -0.0005
-Input hold                270  -0.005 to +0.005  -0.0001           -0.0001           +0.0001
-Clock to output, late     394  -0.005 or more    +0.0113           +0.0099           +0.0012
-Late, without derates     394  -0.005 to +0.005  +0.0025           +0.0018           +0.0012
-Clock to output, early    394  -0.005 to +0.005  -0.0028           -0.0016           -0.0010
-Clock tree, minimum         2  -0.005 to +0.005  +0.0000           +0.0001           +0.0000
+Input setup               273  -0.005 to +0.005  -0.0002           -0.0002           -0.0002
+Input hold                270  -0.005 to +0.005  +0.0001           -0.0001           +0.0001
+Clock to output, late     394  -0.005 or more    +0.0088           +0.0072           +0.0006
+Late, without derates     394  -0.005 to +0.005  +0.0014           +0.0006           +0.0006
+Clock to output, early    394  -0.005 to +0.005  -0.0029           -0.0016           -0.0010
+Clock tree, minimum         2  -0.005 to +0.005  +0.0000           -0.0001           +0.0001
 Clock tree, maximum         2  -0.005 to +0.005  +0.0000           +0.0000           +0.0000
 ======================  =====  ================  ================  ================  ================
 
-The largest difference is +11.3 ps, on the derated late clock-to-output of
-``m_axis_tdata[40]`` at the slow corner, which is pessimism on the top's
-side. Without derates the largest is +2.5 ps. The 144 model arcs on
+The largest difference is +8.8 ps, on the derated late clock-to-output of
+``m_axis_tdata[56]`` at the slow corner, which is pessimism on the top's
+side. Without derates the largest is +1.4 ps. The 144 model arcs on
 ``scan_out`` have no functional path in the block and are not compared.
 Without the grade setup script the model's late clock-to-output falls short
 of the block's by the derate (on the layout of run 4, ``m_axis_tvalid`` at
@@ -432,11 +439,11 @@ written, on the final netlist and the slow corner's SPEF.
 =====  ==================  ==================  ==================  ==================
 Mode   Setup, committed    Setup, written      Hold, committed     Hold, written
 =====  ==================  ==================  ==================  ==================
-func            +1.027 ns           +1.027 ns           +0.233 ns           +0.233 ns
-shift           +1.328 ns           +1.328 ns           +0.193 ns           +0.193 ns
+func            +0.867 ns           +0.867 ns           +0.294 ns           +0.294 ns
+shift           +1.179 ns           +1.179 ns           +0.219 ns           +0.219 ns
 =====  ==================  ==================  ==================  ==================
 
-These slacks differ from sign-off's (+0.988 ns and +1.409 ns for setup),
+These slacks differ from sign-off's (+1.188 ns and +1.223 ns for setup),
 which come from parasitics that sign-off extracts itself. Sign-off's figures
 are the ones that judge the block.
 
@@ -451,18 +458,18 @@ domain, so no chain crosses a domain. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]`` without inversion. The chains are listed below with their
 ends (``make scan-chains``).
 
-=====  ==========  ==================================================  ==================================================
-Chain  Registers   First register (next to scan_in)                    Last register (drives scan_out)
-=====  ==========  ==================================================  ==================================================
-0           1807   u_datapath.u_aging.live[86]$_DFFE_PP0P_             u_rings.u_response.store[1][14]$_DFFE_PP_
-1           1808   u_datapath.u_aging.live[279]$_DFFE_PP0P_            u_datapath.u_aging.live[83]$_DFFE_PP0P_
-2           1808   u_datapath.u_aging.touched[398]$_DFFE_PP0P_         u_datapath.u_aging.live[46]$_DFFE_PP0P_
-3           1808   u_datapath.u_aging.touched[459]$_DFFE_PP0P_         u_datapath.u_aging.touched[279]$_DFFE_PP0P_
-4           1808   u_datapath.u_aging.touched[435]$_DFFE_PP0P_         u_datapath.u_aging.touched[471]$_DFFE_PP0P_
-5           1808   u_regs.u_request_sync.meta$_DFF_PP0_                u_datapath.u_aging.touched[432]$_DFFE_PP0P_
-6           1808   u_datapath.u_ctx_pipe.slot_image[649]$_DFFE_PP_     u_rst_core.stage[1]$_DFF_P_
-7            133   u_apb.data_q[20]$_DFF_P_                            u_apb.pready$_DFF_PP0_
-=====  ==========  ==================================================  ==================================================
+=====  ==========  ======================================================  ======================================================
+Chain  Registers   First register (next to scan_in)                        Last register (drives scan_out)
+=====  ==========  ======================================================  ======================================================
+0           1809   u_datapath.u_ctx_pipe.g_slot[5].image[112]$_DFFE_PP_    u_rings.u_response.out_data[14]$_DFF_PP0_
+1           1809   u_datapath.u_ctx_pipe.g_slot[4].image[99]$_DFFE_PP_     u_datapath.u_ctx_pipe.g_slot[0].image[111]$_DFFE_PP_
+2           1809   u_datapath.u_ctx_pipe.g_slot[5].image[108]$_DFFE_PP_    u_datapath.u_ctx_pipe.g_slot[4].image[98]$_DFFE_PP_
+3           1809   u_regs.g_counter[8].value[29]$_DFFE_PP0P_               u_datapath.u_ctx_pipe.g_slot[5].image[65]$_DFFE_PP_
+4           1809   u_regs.g_counter[9].value[30]$_DFFE_PP0P_               u_regs.g_counter[7].value[30]$_DFFE_PP0P_
+5           1809   u_regs.u_request_sync.meta$_DFF_PP0_                    u_regs.g_counter[9].value[31]$_DFFE_PP0P_
+6           1809   u_datapath.u_parser.first_word[15]$_DFF_P_              u_datapath.u_ctx_pipe.read_image[16]$_DFF_P_
+7            133   u_apb.data_q[24]$_DFF_P_                                u_apb.fresh$_DFFE_PP1P_
+=====  ==========  ======================================================  ======================================================
 
 The full order of each chain is that of the final netlist, in which each
 register's scan input is driven by the one before it. Scan shift follows
@@ -474,7 +481,7 @@ this protocol:
 3. ``scan_en`` is set to 1, which selects the scan input of every flip-flop
    and opens every clock gate (``sg13g2_slgcp_1``, scan enable pin).
 4. Both clocks shift at 20 MHz or less. One load of the longest chain takes
-   1,808 cycles, 90.4 us at 20 MHz.
+   1,809 cycles, 90.45 us at 20 MHz.
 5. To leave test, ``scan_en`` and then ``test_mode`` return to 0, and both
    domains are reset as in section 4 before functional use.
 
@@ -506,27 +513,27 @@ Tie cell        ``spare_N_tie``     drives the net ``spare_N_low``
 
 The masters are ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
 ``sg13g2_mux2_1``, ``sg13g2_dfrbp_1`` and ``sg13g2_tielo``, and ``N`` runs
-from 0 to 131. The 132 groups hold 660 spare cells, 1% of the cells before
-repair, and 132 tie cells. Every output is left open. The flip-flops are
-plain and belong to no scan chain, and with their clock pins tied they
+from 0 to 115. The 116 groups hold 580 spare cells, 1% of the 58,181 cells
+before repair, and 116 tie cells. Every output is left open. The flip-flops
+are plain and belong to no scan chain, and with their clock pins tied they
 belong to no clock tree either. The gates and tie cells are under
 dont_touch in the layout database.
 
-The groups stand on a square lattice of 140 um laid over the logic band
+The groups stand on a square lattice of 154 um laid over the logic band
 between the SRAM rows and over the I/O channel, both found from the placed
 macros and their 40 um halos. Each group is placed in one row, and
-legalization spreads its cells' origins over at most 26.4 um by 15.1 um.
+legalization spreads its cells' origins over at most 31.7 um by 18.9 um.
 The groups by region are listed below, with the region bounds at the halo
 edges.
 
 =======================================  ======
 Region                                   Groups
 =======================================  ======
-Band, context section (x < 1557.7 um)    44
+Band, context section (x < 1557.7 um)    40
 I/O channel, north of the band           4
 I/O channel, within the band             8
 I/O channel, south of the band           4
-Band, bank section                       52
+Band, bank section                       40
 Band, east of the banks (x > 3516.6 um)  20
 =======================================  ======
 
@@ -544,7 +551,7 @@ block have a load.
 Output                                 Count   Reason
 =====================================  ======  =============================================
 ``u_dsc_ram.u_macro/A_DOUT[31:0]``     32      port A of the descriptor ring SRAM only writes
-Outputs of the spare cells             792     spare cells (section 8.1), no net
+Outputs of the spare cells             696     spare cells (section 8.1), no net
 =====================================  ======  =============================================
 
 
@@ -560,11 +567,11 @@ rules for every window of 800 um by 800 um, stepped by 400 um.
 =========  ========  ===========  ============  ===========  ================  ======
 Layer      Global    Rule bounds  Window min    Window max   Window bounds     State
 =========  ========  ===========  ============  ===========  ================  ======
-Metal1        26.3%  35% to 60%          23.8%        28.2%  25% to 75%        missed
-Metal2        15.0%  35% to 60%           7.4%        15.8%  25% to 75%        missed
-Metal3        18.0%  35% to 60%           8.4%        20.6%  25% to 75%        missed
-Metal4        15.5%  35% to 60%           5.7%        15.5%  25% to 75%        missed
-Metal5        25.7%  35% to 60%          14.9%        27.8%  25% to 75%        missed
+Metal1        26.0%  35% to 60%          23.1%        28.4%  25% to 75%        missed
+Metal2        14.8%  35% to 60%           6.8%        16.8%  25% to 75%        missed
+Metal3        17.4%  35% to 60%           7.5%        21.2%  25% to 75%        missed
+Metal4        15.4%  35% to 60%           5.6%        16.8%  25% to 75%        missed
+Metal5        25.3%  35% to 60%          13.7%        27.6%  25% to 75%        missed
 TopMetal1      8.5%  25% to 70%              -            -  -                 missed
 TopMetal2      0.0%  25% to 70%              -            -  -                 missed
 =========  ========  ===========  ============  ===========  ================  ======
@@ -598,7 +605,13 @@ Command                             Tables
 ``make check-views``                sections 3 and 6.5
 ``make scan-chains``                section 7
 ``make density``                    section 9
+``make compare-pins``               section 12.1
 ==================================  ===========================================
+
+For release 2.0 the tables of sections 2.2 and 2.3 were printed with
+``make power-table POWER_RUN=build/signoff/s10``, which reads the report and
+IR drop of sign-off run S10, and the grade report of the views read the grid
+currents of the same run.
 
 The following were not checked for the hand-off:
 
@@ -618,95 +631,181 @@ The following were not checked for the hand-off:
 11 Revision 1.1
 ===============
 
-Revision 1.1 is made from the routed database of release 1.0 by a change of
-Metal1 to Metal5 and Via1 to Via4 alone, on the spare cells of section 8.1.
-Cells, their places, fill, pins, outline and the layers above Metal5 are
-those of 1.0, so the abstract and the figures of sections 1 to 9 hold for
-both revisions unless this section gives others. Software tells the two
-apart by ID. The differences at the registers are listed below.
+Revision 1.1 is commit badd833. It was a metal-only ECO of release 1.0,
+which connected ten of its spare cells by a change of Metal1 to Metal5 and
+Via1 to Via4 alone, so its cells, pins, outline and abstract were those of
+1.0. At the registers, ID read 0x42520101, AGE_PERIOD reset to 0x00800000
+instead of 0, and every write of AGE_PERIOD restarted the tick count (BRU
+interface specification, section 6.4). Its views are built in a checkout of
+that commit with ``make views REVISION=1.1``, which writes them into
+``build/eco1/views/``.
 
-==========  ==========  ==========  ==================================================
-Register    1.0 reset   1.1 reset   Behaviour in 1.1
-==========  ==========  ==========  ==================================================
-ID          0x42520100  0x42520101  MINOR field 1
-AGE_PERIOD  0x00000000  0x00800000  every write restarts the tick count, 0 stops it
-==========  ==========  ==========  ==================================================
+Release 2.0 holds the change of 1.1 in its RTL. AGE_PERIOD takes its reset
+value in ordinary scan flip-flops, so the written flag of 1.1, a spare
+flip-flop outside the scan chains, is gone, and with it the precaution that
+it needed in scan capture.
 
-After a core reset, revision 1.1 ages contexts without software: the first
-tick comes 2\ :sup:`23` cycles (72.9 ms at 115 MHz) after the core leaves
-reset, and a context left by its terminal is expired between 72.9 ms and
-145.9 ms after its last fragment. A return link whose gaps between the
-fragments of one packet can exceed 10 ms needs a longer period, written in
-step 4 of section 4 (BRU interface specification, section 7.1).
 
-11.1 Spare cells in use
------------------------
+12 Release 2.0
+==============
 
-The change takes ten spare cells from six groups, each the free cell of its
-kind nearest to the logic that it joins. They are listed below.
+Release 2.0 is a respin of revision 1.1 with new base layers. Its function
+at the ports and registers is that of 1.1, and ID reads 0x42520200 (MAJOR 2,
+MINOR 0). It adds 93 clock gates to the 273 of 1.1, 366 in all, in front of
+5,246 registers that take a new value in few cycles, which cuts the power at
+the workload by 43%. The figures of sections 1 to 10 are those of 2.0, and
+this section compares them with the earlier releases.
 
-==================  ======================================================
-Instance            Function in revision 1.1
-==================  ======================================================
-``spare_15_dff``    AGE_PERIOD written since the core reset
-``spare_15_nor2``   next state of the written flag, with ``spare_15_inv``
-``spare_15_inv``    (the flag or the write strobe)
-``spare_15_mux2``   bit 23 of AGE_PERIOD as read, 1 until written
-``spare_18_mux2``   bit 23 of the period that the tick count loads
-``spare_19_mux2``   tick count term, upper half not zero, held at 0 in a write
-``spare_23_mux2``   tick count term, lower half above one, held at 0 in a write
-``spare_27_mux2``   count-one term of the tick, held at 0 in a write
-``spare_11_nor2``   bit 0 of ID, with ``spare_11_inv``
-``spare_11_inv``    (set on a read of ID)
-==================  ======================================================
+12.1 Pins, outline and supplies
+-------------------------------
 
-The other 650 spare cells stay free for later changes, all 132 tie cells
-still drive their nets, and the spare cells left are listed below.
+The outline, macro placement, power grid and pin places are those of
+release 1.0. ``make compare-pins`` holds the abstract to the abstract of
+release 1.0, built from commit 4925761, and gave the line below.
 
-==========  =====  ====================================================
-Cell        Free   Groups whose cell is used
-==========  =====  ====================================================
-Inverter    130    11, 15
-NAND2       132    none
-NOR2        130    11, 15
-MUX2        127    15, 18, 19, 23, 27
-Flip-flop   131    15
-==========  =====  ====================================================
+.. code-block:: text
 
-The written flag is the only new register. It is a plain flip-flop, so it
-belongs to no scan chain, and it is clocked from the core_clk leaf
-``clknet_leaf_126_core_clk``, the nearest leaf with room, whose clock pins
-stay within the slew limit of the clock tree. Its reset pin is on the
-synchronized core reset. The scan chains are those of section 7, with the
-same 12,788 registers.
+   PINS PASS outline 4251.84 x 1077.3 um and 356 pins (466 shapes) equal to build/reference/bru_1.0.lef
 
-Scan capture can set the flag although no chain holds it, because its next
-state depends on the AGE_PERIOD write strobe, which scan flip-flops drive. Its output reaches scan flip-flops through the two bit-23
-multiplexers (the tick count and the read data). Pattern generation must
-therefore treat the flag as a state that no chain loads: ``core_rst_n`` is
-pulsed before each capture, which in test mode clears the flag at once, or
-the paths through the two multiplexers are masked. Faults on the flag and on
-the two gates of its next state are not observed through a chain. They are
-left to a functional test, in which software reads AGE_PERIOD at 0x00800000
-after a core reset and at the value written after a write.
+The 356 pins are the 354 signal pins of section 1 and the two supply pins,
+whose 112 TopMetal1 straps (section 2.1) are unchanged. The obstructions
+cover Metal1 to TopMetal1 over the whole outline, as in 1.0. The chip's
+floorplan, its TopMetal2 grid and the routes to the block's pins therefore
+need no change. The abstract differs from that of 1.0 only in the antenna
+data of its pins, which follow the new routing inside the block, so the
+antenna check at the chip must read the abstract of 2.0.
 
-11.2 Views of revision 1.1
+12.2 Power and IR drop
+----------------------
+
+The power and IR drop at the workload are listed below against revision
+1.1, both from sign-off at the typical corner.
+
+================================  ==========  ==========
+Figure                              1.1 (R2)   2.0 (S10)
+================================  ==========  ==========
+Clock network (mW)                     11.01        5.38
+Registers (mW)                         29.74       10.84
+Logic (mW)                              4.26        4.22
+SRAM macros (mW)                       11.62       11.61
+Total (mW)                             56.62       32.06
+Mean current on each rail (mA)          47.2        26.7
+IR drop, VDD (%)                       0.061       0.043
+================================  ==========  ==========
+
+The saving lies in the registers and the clock network. The logic and the
+SRAMs draw what they drew in 1.1. The share of the IR-drop limit left to the
+chip above the straps grows from 2.939% to 2.957% on VDD.
+
+12.3 Clock insertion delay
 --------------------------
 
-``make views REVISION=1.1`` writes the views of section 6 from the layout of
-revision 1.1 into ``build/eco1/views/``, and ``make check-views
-REVISION=1.1`` reads them back as section 6.5 does for 1.0. The abstract is
-the same file as that of 1.0, byte for byte, because pins, outline and
-obstructions are unchanged. The netlist, the parasitics and the timing
-models differ by the ten spare cells' connections and 98 rerouted nets. The
-read-back of the views of 1.1 gave the lines below.
+Each clock gate adds a cell to the clock path of its registers, and the
+clock tree was built anew on the new placement. The insertion delay of 2.0
+is listed below by corner against that of release 1.0 (run 8f), derated and
+nominal as in section 3.
+
+================  ========  ===================  ===================  ===================  ===================
+Corner            Clock     Derated, 1.0 (ns)    Derated, 2.0 (ns)    Nominal, 1.0 (ns)    Nominal, 2.0 (ns)
+================  ========  ===================  ===================  ===================  ===================
+slow_1p08V_125C   core_clk  1.261 to 2.218       1.417 to 2.433       1.327 to 2.023       1.491 to 2.217
+slow_1p08V_125C   pclk      0.396 to 0.478       0.415 to 0.505       0.417 to 0.435       0.437 to 0.460
+typ_1p20V_25C     core_clk  0.809 to 1.381       0.890 to 1.501       0.852 to 1.261       0.936 to 1.370
+typ_1p20V_25C     pclk      0.264 to 0.319       0.275 to 0.335       0.278 to 0.291       0.289 to 0.305
+fast_1p32V_m40C   core_clk  0.537 to 0.866       0.583 to 0.935       0.566 to 0.825       0.614 to 0.891
+fast_1p32V_m40C   pclk      0.186 to 0.215       0.191 to 0.223       0.195 to 0.205       0.201 to 0.212
+================  ========  ===================  ===================  ===================  ===================
+
+At the slow corner the nominal core_clk tree is 0.16 ns longer at its
+earliest pin and 0.19 ns longer at its latest, and its spread grows from
+0.695 ns to 0.726 ns. pclk has no new gate and moves by at most 0.03 ns with
+the new placement. The SRAM clock pins are still the earliest. A clock tree
+builder at the top that balances against the model's clock tree paths takes
+the new figures from the models of 2.0. A chip tree that was balanced by
+hand against the figures of 1.0 must deliver core_clk to the block about
+0.2 ns earlier at the slow corner, relative to the neighbours' registers,
+because the port budgets count from a register near the mean insertion
+(section 6.4), whose arrival moved by about as much (1.963 ns in run R2 of
+1.1, 2.148 ns in run S10).
+
+12.4 Timing models and parasitics
+---------------------------------
+
+The netlist of 2.0 differs from that of 1.0 in its cells and in most of its
+instance and net names, so its SPEF and timing models fit only that netlist,
+and the views of 1.0 or 1.1 must not be mixed with those of 2.0. For the
+chip the views change as follows:
+
+* The models have the pins and arcs of 1.0: 273 input setup arcs, 270 input
+  hold arcs and 394 clock-to-output arcs, of which 144 are on ``scan_out``.
+* Their clock tree paths carry the insertion of section 12.3, and every arc
+  moves with it. The clock-to-output arcs grow and the input setup arcs fall
+  by about the added insertion at the register concerned, together with the
+  change of its own path.
+* The minimum period of core_clk at the slow corner is 7.828 ns (7.670 ns in
+  1.0). The reset arcs at the slow corner are -1.251 ns for ``core_rst_n``
+  and +0.047 ns for ``preset_n`` (-1.105 ns and +0.113 ns in 1.0).
+* The port budgets of section 5.1 and the port constraints of the written
+  SDC are unchanged. Sign-off meets them in both modes at every corner, with
+  a least output setup slack of +2.898 ns at the slow corner
+  (``dsc_nonempty[0]``), and the core_clk port registers lie within
+  0.095 ns of the mean insertion (at most 0.5 ns).
+* Each SPEF holds 64,913 nets (69,800 in 1.0), with the corner factors of
+  section 6.2.
+
+12.5 Scan chains
+----------------
+
+The chains keep their ports, domains and lanes. Their order follows the new
+netlist and placement, so test patterns must be generated from the netlist
+of 2.0. The lengths of 2.0 are listed below against those of release 1.0.
+
+==========  ==========  ==========
+Chain            1.0         2.0
+==========  ==========  ==========
+0                1,807       1,809
+1 to 6           1,808       1,809
+7                  133         133
+All             12,788      12,796
+==========  ==========  ==========
+
+12.6 Spare cells
+----------------
+
+The spare cells were placed anew by the plan of section 8.1: about 1% of the
+cells before repair, in groups of one cell of each kind with their own tie
+cell, on a lattice over the logic band and the I/O channel. Release 2.0 has
+fewer cells, so it has fewer groups on a wider lattice. The figures are
+listed below against release 1.0.
+
+=======================  ==========  ==========
+Figure                   1.0         2.0
+=======================  ==========  ==========
+Groups                   132         116
+Spare cells              660         580
+Tie cells                132         116
+Lattice pitch            140 um      154 um
+=======================  ==========  ==========
+
+Revision 1.1 used ten of the spare cells of 1.0. Every spare cell of 2.0 is
+free. The names ``spare_N_*`` denote other cells at other places than in
+1.0, so no ECO written for 1.0 or 1.1 applies to 2.0.
+
+12.7 Views of release 2.0
+-------------------------
+
+The views of 2.0 are written by ``make views`` from layout run 16 into
+``build/bru/views/``, as section 6 describes. ``make check-views`` read them
+back and gave the lines below.
 
 .. code-block:: text
 
    VIEWS PASS 13 views present
-   ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/eco1/eco1.def
-   Largest difference +0.0113 ns: clock to output, late of m_axis_tdata[40] at slow_1p08V_125C
+   ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/bru/eco.def
+   Largest difference +0.0088 ns: clock to output, late of m_axis_tdata[56] at slow_1p08V_125C
    MODELS PASS 3 corners and 2 modes within tolerance
 
-The grade report of the views of 1.1 passed both grade results, with the
-grid currents of the revision's own power run.
+The grade report of the views passed both grade results with the grid
+currents of sign-off run S10 (``GRADE PASS 2 of 2 grade results within
+limits``). Its worst DC current on a grid wire or via is 24.4% of the halved
+limit.
