@@ -193,10 +193,12 @@ bank_collision    egress draining a backlog while long packets come in, four pha
                   on bank 0 until the write buffer fills and holds ingress
 ================  ============================================================================
 
-Revision 1.1 keeps these twelve runs. Its testbench, cases and model are the
-ECO patch applied to a copy (``make eco1-src``), and its testbench reads the
-cases from ``build/eco1/src/tests/cases``. Cases and checks that exist only
-in revision 1.1 are marked (1.1) below.
+Revision 1.1 kept these twelve runs, with its testbench, cases and model as
+an ECO patch applied to a copy in the build folder. Release 2.0 holds the
+testbench and cases of 1.1, with the ID of 2.0, in the tree. The testbench
+still reads its cases from ``build/eco1/src/tests/cases``, where 1.1
+generated them, so ``make cases`` copies ``tests/cases`` there before any
+run. Cases and checks that came with revision 1.1 are marked (1.1) below.
 
 
 4 Directed cases
@@ -458,7 +460,7 @@ The reset period of AGE_PERIOD, 2\ :sup:`23` cycles, is too long for the
 others but is not one of the twelve runs. ``make check-aging-default`` runs
 it alone in the simulator, with the slot monitor of ``make check-slots``
 bound in, which takes under a minute, and ``make signoff`` and CI run it
-after the revision's sign-off and bench. The case raises its cycle limit to
+after the sign-off and the bench. The case raises its cycle limit to
 4 x 2\ :sup:`23` + 200,000. Its waits are counted from the release of the last core reset. The
 cases are listed below.
 
