@@ -70,6 +70,7 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 13     2026-12-21  c3f6783   hold ECO, GDS        +1.248    0        +0.100  4 tracks   0      2,434,299      54%    :doc:`13_clock_gating`
 14     2026-12-21  (trial)   hold ECO, GDS        +1.121    0        +0.100  7 tracks   0      2,436,269      54%    :doc:`13_clock_gating`
 15     2026-12-21  f8dc20c   hold ECO, GDS        +0.518    0        +0.100  1 track    0      2,429,888      54%    :doc:`13_clock_gating`
+16     2026-12-21  0c2a934   hold ECO, GDS        +1.117    0        +0.100  6 tracks   0      2,426,874      54%    :doc:`14_release_2_0`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -118,7 +119,10 @@ whole run from a clean checkout at the release bars. S8, S8d and R2 are the
 runs of revision 1.1: S8a to S8c and S8e ran some groups on the ECO's trial
 layouts, S8 recorded its figures under ``bru_eco1``, S8d ran the
 DRC rule sets that a release leaves out, and R2 is the release run of both
-configurations from a clean checkout.
+configurations from a clean checkout. P0 to P6 ran the power group alone on
+the layouts of release 2.0's clock gating, T13 and T14 the clock, slack and
+electrical groups, S9 and S10 every group but DRC, S9d, S10d and S10e the DRC rule
+sets, and R3 is the release run of release 2.0.
 
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
 Run    Date        Commit    Groups               Setup slow  Hold (worst)    Failed                         Record
@@ -169,4 +173,17 @@ P5     2026-12-21  (trial)   power, on run 14     n/a         n/a             no
 T14    2026-12-21  (trial)   clocks, slack,       +1.123      +0.065 (func)   none                           :doc:`13_clock_gating`
                              electrical, run 14
 P6     2026-12-21  f8dc20c   power, on run 15     n/a         n/a             none; 32.44 mW                 :doc:`13_clock_gating`
+S9     2026-12-21  f8dc20c   all but DRC, run 15, +0.766      +0.076 (func)   none; figures recorded, then   :doc:`14_release_2_0`
+                             --record                             replaced by S10
+S9d    2026-12-21  f8dc20c   DRC with the extra   n/a         n/a             stopped when run 16 replaced   :doc:`14_release_2_0`
+                             rule sets, run 15                    run 15
+S10    2026-12-21  0c2a934   all but DRC, run 16, +1.188      +0.076 (func)   none; figures recorded         :doc:`14_release_2_0`
+                             --record
+S10d   2026-12-21  0c2a934   DRC with the extra   n/a         n/a             stopped by a shutdown of the   :doc:`14_release_2_0`
+                             rule sets, run 16                    machine, unfinished
+S10e   2026-12-21  64b1ba1   DRC with the extra   n/a         n/a             not yet ended                  :doc:`14_release_2_0`
+                             rule sets, run 16
+                             rebuilt
+R3     2026-12-21  66f87d2   all, --release,      +1.188      +0.076 (func)   none; SIGNOFF PASS             :doc:`14_release_2_0`
+                             clean checkout
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
