@@ -19,9 +19,11 @@ gds   = "build/bru/final.gds"
 # Power at the workload
 # =============================================================================
 
-# Release 2.0 must draw at most 10% less than revision 1.1 (56.62 mW in its
-# release run, so 50.9 mW), or less than the gating plan's estimate where that
-# is lower. The plan (specification, section 12.5) estimates 33.67 mW.
+# Release 2.0 must draw at least 10% less than revision 1.1 (56.62 mW in its
+# release run, so at most 50.9 mW), or at most the gating plan's estimate
+# where that is lower. The plan (specification, section 12.5) estimated
+# 33.67 mW with the bank masks held high and 33.83 mW once that hold was
+# dropped; the lower figure stays the goal.
 [[goal]]
 figure = "power_mw"
 max    = 33.67
