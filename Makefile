@@ -122,9 +122,10 @@ export REPORT_DIR = $(REPORTS)
 # ============================================================================
 # The bench opens its cases in build/eco1/src/tests/cases, the folder in which
 # revision 1.1 generated them, so every target that runs the bench copies
-# tests/cases there first.
+# tests/cases there first, with the cases of tests/mutant_cases beside them.
 BENCH_CASES := build/eco1/src/tests/cases
-CASES_STAMP := $(call stamp,cases,,$(sort $(wildcard tests/cases/*.hex)))
+CASE_FILES  := $(sort $(wildcard tests/cases/*.hex tests/mutant_cases/*.hex))
+CASES_STAMP := $(call stamp,cases,,$(CASE_FILES))
 
 # The tool include defines rules of its own, so the default goal is named.
 .DEFAULT_GOAL := all
@@ -144,7 +145,7 @@ cases: $(BENCH_CASES)/copied
 
 $(BENCH_CASES)/copied: $(CASES_STAMP)
 	rm -rf $(BENCH_CASES) && mkdir -p $(BENCH_CASES)
-	cp tests/cases/*.hex $(BENCH_CASES)/
+	cp $(CASE_FILES) $(BENCH_CASES)/
 	touch $@
 
 # ============================================================================
@@ -538,7 +539,8 @@ ci-signoff: $(BENCH_CASES)/copied
 ci-generated:
 	$(PYTHON) grade/derive_grade.py --out build/grade --check
 	$(PYTHON) tests/cases/gen_cases.py > build/gen_cases.log
-	git diff --exit-code --stat -- tests/cases constraints/bru_grade.tcl
+	$(PYTHON) tests/mutant_cases/gen_mutant_cases.py > build/gen_mutant_cases.log
+	git diff --exit-code --stat -- tests/cases tests/mutant_cases constraints/bru_grade.tcl
 
 ci-scan: $(BUILD)/3_global.odb
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD)/3_global.v

@@ -27,3 +27,16 @@ gds   = "build/bru/final.gds"
 [[goal]]
 figure = "power_mw"
 max    = 33.67
+
+
+# =============================================================================
+# Cases beyond the locked runs
+# =============================================================================
+
+# The locked bench runs the cases of tests/mutant_cases, which answer two
+# mutants that its twelve runs leave alive: a core reset with the free map
+# empty, and a late format error on the sixth context slot.
+[[extra_bench]]
+top      = "bru_tb"
+files    = ["tb/bru_tb.sv"]
+plusargs = ["+test=reset_full", "+test=late_format_slot5"]
