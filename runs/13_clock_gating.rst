@@ -120,7 +120,11 @@ Mutant 108 could be caught by a new case, a late format error on the sixth
 context in flight, and mutant 95 only by a start state that the bench can't
 set. The locked bench holds its twelve runs, the most that the sign-off
 command takes, so such a case would count only as an extra bench, which a
-release leaves out. Both stay counted as survivors.
+release leaves out. Both stay counted as survivors at the release.
+
+Run M1 (run record 14, section 5) later caught both with two new runs of the
+locked bench in an extra bench. Mutant 95 proved reachable without a special
+start state, by a core reset while every cell of the store is taken.
 
 5 Lockstep
 ==========
@@ -138,4 +142,4 @@ went unknown and loaded the compare tag a cycle early. With
 The trial power runs P1 to P4 used the placer's own gate positions, and the
 plan's estimate rests on the workload alone. The lockstep check compares
 ports, not the registers that now hold, and its random traffic does not aim
-at single cycles. Mutants 95 and 108 have no case.
+at single cycles. Mutants 95 and 108 had no case until run M1.

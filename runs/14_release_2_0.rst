@@ -95,7 +95,43 @@ POWER_RUN=build/signoff/s10`` and read back with ``make check-views``.
    Largest difference +0.0088 ns: clock to output, late of m_axis_tdata[56] at slow_1p08V_125C
    MODELS PASS 3 corners and 2 modes within tolerance
 
-5 What was not checked
+5 Cases for two survivors
+=========================
+
+Mutants 95 and 108 survived the twelve locked runs (run record 13, section
+4). Two new runs of the locked testbench answer them, with cases from
+``tests/mutant_cases/gen_mutant_cases.py`` (test plan, section 3), named in
+the sign-off configuration as an extra bench. ``reset_full`` asserts a core
+reset while every cell of the store is taken, so the free map is empty and
+a ``free_any`` that is not reset stays low and hands every later packet the
+same cell. ``late_format_slot5`` fills the slot file to slot 5 with labelled
+starts and then sends a continuation one word too long to each context, so
+that the late format correction falls on the context in slot 5. Each run
+was first seen to fail on a copy of the RTL with its own mutant made by
+hand, and to pass on the other, in under 0.4 s:
+
+.. code-block:: text
+
+   reset_full, free_any not reset:        BENCH FAIL mismatch: egress packet 0 word 0
+   late_format_slot5, slot 5 clear at 0:  BENCH FAIL mismatch: APB read of 0x110 gave 00000001, expected 00000000
+
+Run M1 ran the bench, coverage, gate-level and mutant groups on the
+layout of run 16 with the extra bench, and caught both drawn mutants there:
+
+.. code-block:: text
+
+   95,control,caught,bru_tb.test=reset_full,rtl/bru_cell_mgr.sv:197: u_datapath.u_cell_mgr.free_any is never reset
+   108,control,caught,bru_tb.test=late_format_slot5,"rtl/bru_ctx_pipe.sv:1237: 'info3.slot == SLOT_BITS'(i)' stuck at 0, ...
+   PASS  mutants      2 of 2 items passed, 509 s
+           note: control: 75.0% by the design's own bench alone, which is what binds at a release
+
+The control draw rose from 15 to 17 of 20, and the draw over all modules
+stayed at 26 of 30. The sign-off command leaves an extra bench out at a
+release, so the release figure stays 15 of 20. Coverage stayed at 99.4% of
+lines and 98.7% of branches, and the gate-level runs, which take the
+twelve runs only, passed 24 of 24.
+
+6 What was not checked
 ======================
 
 Run S10d, the DRC with the kit's extra rule sets, was stopped unfinished

@@ -122,7 +122,8 @@ DRC rule sets that a release leaves out, and R2 is the release run of both
 configurations from a clean checkout. P0 to P6 ran the power group alone on
 the layouts of release 2.0's clock gating, T13 and T14 the clock, slack and
 electrical groups, S9 and S10 every group but DRC, S9d, S10d and S10e the DRC rule
-sets, and R3 is the release run of release 2.0.
+sets, R3 is the release run of release 2.0, and M1 ran the function
+groups with the two cases that answer surviving mutants.
 
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================
 Run    Date        Commit    Groups               Setup slow  Hold (worst)    Failed                         Record
@@ -186,4 +187,7 @@ S10e   2026-12-21  64b1ba1   DRC with the extra   n/a         n/a             no
                              rebuilt
 R3     2026-12-21  66f87d2   all, --release,      +1.188      +0.076 (func)   none; SIGNOFF PASS             :doc:`14_release_2_0`
                              clean checkout
+M1     2026-12-21  0161134   bench, coverage,     n/a         n/a             none; mutants 26 of 30,        :doc:`14_release_2_0`
+                             gatesim, mutants,                    control 17 of 20
+                             with the extra bench
 =====  ==========  ========  ===================  ==========  ==============  =============================  ==================================

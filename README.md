@@ -53,7 +53,7 @@ of release 2.0. Figures come from sign-off run S10 on layout run 16 (commit
 | Function of 1.1 at the ports | unchanged | lockstep with the baseline RTL, 26 of 26 runs equal | `make check-lockstep` | met |
 | Gate-level simulation | every run, random starts | 24 of 24 | S10 | met |
 | Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S10 | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30; control 15 of 20 | S10 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30; control 15 of 20 (17 of 20 with the two runs of `tests/mutant_cases`, M1) | S10, M1 | met |
 
 ## Closed and open
 
@@ -72,12 +72,14 @@ Open:
   revision 1.1 generated them, so `make cases` copies `tests/cases` there. The
   locked slot stress case still expects the ID of 1.0, so `make check-slots`
   generates it afresh into that copy.
-- Nine mutants survive, inside both bars: the four of 1.0, three on the
-  seventh context slot, which no legal input takes, one on a late format
-  error in the sixth slot, and the free map's `free_any` without its reset,
-  which shows only from a start state at 0 (run record 13, section 4). The
-  first two kinds are argued unreachable at the ports; the last two would
-  need a case that the twelve locked runs do not hold.
+- Nine mutants survive the twelve locked runs, inside both bars: the four
+  of 1.0, three on the seventh context slot, which no legal input takes, one
+  on a late format error in the sixth slot, and the free map's `free_any`
+  without its reset (run record 13, section 4). The first two kinds are
+  argued unreachable at the ports. Two new runs of the locked testbench,
+  `reset_full` and `late_format_slot5` from `tests/mutant_cases`, catch the
+  last two (run M1, control 17 of 20), but the sign-off command leaves such
+  an extra bench out at a release, so the release counts 15 of 20.
 - Holding the bank masks high while no write is made was planned and dropped:
   it saved 0.16 mW and its logic could not be tested at the ports. Merging
   the two parts of a rotated word into one bank write would save about a
@@ -165,7 +167,8 @@ which shortens the mean clock arrival by 0.39 ns against the placer's own
 positions (run record 13).
 
 Release 2.0 is commit 66f87d2. Later commits change documents and run
-records only. The release run R3 cloned that commit into an empty folder and
+records, and add the two runs of `tests/mutant_cases` as an extra bench,
+which the sign-off command leaves out at a release. The release run R3 cloned that commit into an empty folder and
 ran `make signoff SIGNOFF_ARGS=--release` (22.9 minutes), which synthesized
 and laid out the block and ran every sign-off group at the release bars,
 then the own checks:
@@ -272,7 +275,7 @@ Only a `SIGNOFF PASS` of `signoff run signoff/bru.toml` signs the block off.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | testbench, slot monitor and the generated cases |
+| `tb/`, `tests/cases/`, `tests/mutant_cases/` | testbench, slot monitor, the generated cases, and the cases of two runs beyond the locked twelve |
 | `model/` | Python reference model |
 | `murphi/` | Murphi models |
 | `constraints/` | SDC by mode, generated grade file |
