@@ -40,8 +40,17 @@ skew fell from 0.328 ns to 0.194 ns.
 Run S10 ran every group but DRC on run 16 with ``--record``. S10d ran DRC
 alone on the same GDS, with the kit's extra rule sets, which a release of
 this size leaves out; a shutdown of the machine stopped it unfinished, and
-S10e runs it again on the GDS rebuilt from the same commit. The figures are listed below against those of
-revision 1.1.
+S10e ran it again on the GDS rebuilt from a later commit, equal to that of
+run 16 and R3 byte for byte (SHA-256 ``d346d181b13e…``). It found no
+marker in 862 rules, in 9,786 s, most of it in the first extra rule set:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9786 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, ... (the kit's)
+           note: density was not checked
+
+The figures of S10 are listed below against those of revision 1.1.
 
 ==============================  ==============  ==============
 Figure                          1.1 (R2)        2.0 (S10, R3)
@@ -134,8 +143,7 @@ twelve runs only, passed 24 of 24.
 6 What was not checked
 ======================
 
-Run S10d, the DRC with the kit's extra rule sets, was stopped unfinished
-when the machine shut down; it is run again as S10e (section 2), which has
-not yet ended. The release's own DRC ran the main and well rule sets only,
-and the kit's density rules were not run. The lockstep check compares the
+The release's own DRC ran the main and well rule sets only, and the extra
+rule sets ran outside it in S10e. The kit's density rules were not run, and
+the SRAM macros were checked as black boxes. The lockstep check compares the
 ports with the baseline RTL of commit bdd785e, not with the netlists of 1.1.

@@ -182,7 +182,7 @@ S10    2026-12-21  0c2a934   all but DRC, run 16, +1.188      +0.076 (func)   no
                              --record
 S10d   2026-12-21  0c2a934   DRC with the extra   n/a         n/a             stopped by a shutdown of the   :doc:`14_release_2_0`
                              rule sets, run 16                    machine, unfinished
-S10e   2026-12-21  64b1ba1   DRC with the extra   n/a         n/a             not yet ended                  :doc:`14_release_2_0`
+S10e   2026-12-21  64b1ba1   DRC with the extra   n/a         n/a             none; 0 markers in 862 rules   :doc:`14_release_2_0`
                              rule sets, run 16
                              rebuilt
 R3     2026-12-21  66f87d2   all, --release,      +1.188      +0.076 (func)   none; SIGNOFF PASS             :doc:`14_release_2_0`

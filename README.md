@@ -44,7 +44,7 @@ of release 2.0. Figures come from sign-off run S10 on layout run 16 (commit
 | Static IR drop | 3% per rail | 0.043%, fed at the block's TopMetal1 pins | S10 | met |
 | DC current on the grid (grade result 1) | half the LEF limits | 854,455 wire segments and vias within them | R3, grade report | met |
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at 0.40 um | `make check-trunks` | met |
-| DRC, LVS | no marker, no waiver | LVS 12 of 12 and DRC 3 of 3 (main and well rule sets), no marker; the kit's extra rule sets in run S10e, not yet complete | R3, S10e | met at the release bars; extra rule sets open |
+| DRC, LVS | no marker, no waiver | LVS 12 of 12 and DRC 3 of 3 (main and well rule sets) in R3; 862 rules with the kit's extra rule sets on the same GDS, no marker, in S10e | R3, S10e | met |
 | Utilization | 52% start | 52% sized, 53.9% routed | S10 | met |
 | Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S10 | met |
 | Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` | met |
@@ -166,12 +166,12 @@ commit 4925761). Each clock gate is placed at the median of its registers,
 which shortens the mean clock arrival by 0.39 ns against the placer's own
 positions (run record 13).
 
-Release 2.0 is commit 66f87d2. Later commits change documents and run
-records, and add the two runs of `tests/mutant_cases` as an extra bench,
-which the sign-off command leaves out at a release. The release run R3 cloned that commit into an empty folder and
-ran `make signoff SIGNOFF_ARGS=--release` (22.9 minutes), which synthesized
-and laid out the block and ran every sign-off group at the release bars,
-then the own checks:
+Release 2.0 is commit 66f87d2. Later commits change documents and run records,
+and add the two runs of `tests/mutant_cases` as an extra bench, which the
+sign-off command leaves out at a release. The release run R3 cloned that
+commit into an empty folder and ran `make signoff SIGNOFF_ARGS=--release`
+(22.9 minutes), which synthesized and laid out the block and ran every
+sign-off group at the release bars, then the own checks:
 
     SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SCAN PASS 8 chains hold all 12796 scan flops and return a pattern of 1873 bits
@@ -181,14 +181,16 @@ then the own checks:
     UTILIZATION PASS cells and macros fill 53.9% of the core (start 52%, bound 51.0% to 57.4%)
     GRADE PASS 2 of 2 grade results within limits
 
-Its layout equals that of run 16, on which S10 recorded its figures, byte
-for byte. At a release of over 10,000 cells the sign-off command leaves out
-the kit's extra DRC rule sets, so they are run on the same GDS in run S10e, which has not yet ended (run S10d was stopped by a shutdown of the machine).
-The views were built from that layout with `make views` and read back with
-`make check-views` (VIEWS, ABSTRACT and MODELS PASS), and `make compare-pins`
-found the outline and all 356 pins equal to those of 1.0. The integration
-notes ([doc/integration.rst](doc/integration.rst), section 12) say what the
-chip sees change. The run records are
+Its layout equals that of run 16, on which S10 recorded its figures, byte for
+byte. At a release of over 10,000 cells the sign-off command leaves out the
+kit's extra DRC rule sets, so run S10e ran them on the same GDS (SHA-256
+`d346d181b13e…`, rebuilt from a later commit) and found no marker in 862
+rules, in 9,786 s. Run S10d, its first try, was stopped by a shutdown of the
+machine. The views were built from that layout with `make views` and read back
+with `make check-views` (VIEWS, ABSTRACT and MODELS PASS), and `make
+compare-pins` found the outline and all 356 pins equal to those of 1.0. The
+integration notes ([doc/integration.rst](doc/integration.rst), section 12) say
+what the chip sees change. The run records are
 [runs/12_power_breakdown.rst](runs/12_power_breakdown.rst),
 [runs/13_clock_gating.rst](runs/13_clock_gating.rst) and
 [runs/14_release_2_0.rst](runs/14_release_2_0.rst).
