@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "cases"))
 import gen_cases  # noqa: E402
 from gen_cases import (Case, OP_CORE_RESET, OP_WAIT_CYCLES, OP_WAIT_INIT, OP_WAIT_RELEASE, OP_WAIT_SENT,  # noqa: E402
                        SINK_HIGH, SINK_LOW, closing, opening)
-from bru_model import CELL_BYTES, ID_VALUE, Alpdu, fragmented, self_test  # noqa: E402
+from bru_model import CELL_BYTES, ID_VALUE, Alpdu, fragmented  # noqa: E402
 
 # The case builder writes beside its own module, so it is pointed here.
 HERE = Path(__file__).resolve().parent
@@ -126,16 +126,8 @@ def run_late_format_slot5():
     return case
 
 
-RUNS = {"reset_full": run_reset_full, "late_format_slot5": run_late_format_slot5}
-
-
-def main(names):
-    self_test()
-    for name in names or RUNS:
-        case = RUNS[name]()
-        beats, out = case.write()
-        print("%-18s %6d beats in, %6d beats out, %4d packets" % (name, beats, out, len(case.descriptors)))
-
+# The case builder's own main writes and reports these runs in place of its own.
+gen_cases.RUNS = {"reset_full": run_reset_full, "late_format_slot5": run_late_format_slot5}
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    gen_cases.main(sys.argv[1:])
