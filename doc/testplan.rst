@@ -663,6 +663,11 @@ The following are not checked:
 * The latencies under the input holds with table accesses or at the
   8-cycle lookup limit. Latency 3 has no table access, and its figures rest
   on the 6-cycle lookup of this design.
+* That late_format_slot5 still reaches slot 5. Which context lands there
+  depends on the lookup latency and the write-back timing of this RTL, and
+  the case checks the ports only, so a change of that timing could move the
+  late format error off slot 5 while the run still passes. The two rounds
+  reach slot 5 by different routes as a margin.
 * The long run aging_default in the sign-off bench, against the mutants or at
   gate level, since it is not one of the twelve runs.
 * That the gated registers of release 2.0 hold values nobody reads, other

@@ -40,7 +40,8 @@ skew fell from 0.328 ns to 0.194 ns.
 Run S10 ran every group but DRC on run 16 with ``--record``. S10d ran DRC
 alone on the same GDS, with the kit's extra rule sets, which a release of
 this size leaves out; a shutdown of the machine stopped it unfinished, and
-S10e ran it again on the GDS rebuilt from a later commit, equal to that of
+S10e ran it again on the GDS of run 16r, a rebuild of run 16 from a later
+commit (5.8 minutes), whose ``eco.def`` and ``final.gds`` equal those of
 run 16 and R3 byte for byte (SHA-256 ``d346d181b13e…``). It found no
 marker in 862 rules, in 9,786 s, most of it in the first extra rule set:
 

@@ -71,6 +71,8 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 14     2026-12-21  (trial)   hold ECO, GDS        +1.121    0        +0.100  7 tracks   0      2,436,269      54%    :doc:`13_clock_gating`
 15     2026-12-21  f8dc20c   hold ECO, GDS        +0.518    0        +0.100  1 track    0      2,429,888      54%    :doc:`13_clock_gating`
 16     2026-12-21  0c2a934   hold ECO, GDS        +1.117    0        +0.100  6 tracks   0      2,426,874      54%    :doc:`14_release_2_0`
+16r    2026-12-21  64b1ba1   hold ECO, GDS,       +1.117    0        +0.100  6 tracks   0      2,426,874      54%    :doc:`14_release_2_0`
+                             rebuild of 16
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.

@@ -64,7 +64,9 @@ its review ([doc/design_review.rst](doc/design_review.rst), section 3), the
 gated RTL unit by unit with the measured saving of each step
 ([runs/13_clock_gating.rst](runs/13_clock_gating.rst)), the lockstep check
 against the function of 1.1, the layout with the gates placed among their
-registers, the pins of 1.0 kept, and the sign-off of the layout (S10).
+registers, the pins of 1.0 kept, the sign-off of the layout (S10), the
+release run from a clean checkout (R3), the kit's extra DRC rule sets on the
+release GDS (S10e), and two new runs that catch mutants 95 and 108 (M1).
 
 Open:
 
