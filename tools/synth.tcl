@@ -42,7 +42,10 @@ read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
 # Clock gates
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -stages $::env(SYNTH_STAGES)
+# Effort
+# The highest effort also builds at high and medium effort and keeps the
+# smallest netlist that holds the clock by its estimate.
+synthesize -stages $::env(SYNTH_STAGES) -effort max
 
 write_netlist -flat -paths $::env(SYNTH_OUTPUT)
 report_cell_usage

@@ -18,12 +18,13 @@ export PNR_HOOKS
 
 # A stage reruns when one of its hooks changes, as it does for its scripts.
 $(BUILD)/2_floorplan.odb: $(call stamp,floorplan_hooks,,$(PNR_HOOKS)/unmatched_constraints.tcl)
-$(BUILD)/3_global.odb:    $(call stamp,global_hooks,,$(PNR_HOOKS)/unmatched_constraints.tcl)
-$(BUILD)/5_cts.odb:       $(call stamp,cts_hooks,,$(PNR_HOOKS)/clock_tree.tcl)
-$(BUILD)/6_routed.odb:    $(call stamp,route_hooks,,$(PNR_HOOKS)/clock_net_layers.tcl $(PNR_HOOKS)/route_overflow.tcl \
+$(BUILD)/3_global.odb:    $(call stamp,global_hooks,,$(PNR_HOOKS)/unmatched_constraints.tcl $(PNR_HOOKS)/slack_for_area.tcl)
+$(BUILD)/4_placed.odb:    $(call stamp,place_hooks,,$(PNR_HOOKS)/slack_for_area.tcl)
+$(BUILD)/5_cts.odb:       $(call stamp,cts_hooks,,$(PNR_HOOKS)/clock_tree.tcl $(PNR_HOOKS)/slack_for_area.tcl)
+$(BUILD)/6_routed.odb:    $(call stamp,route_hooks,,$(PNR_HOOKS)/slack_for_area.tcl $(PNR_HOOKS)/clock_net_layers.tcl $(PNR_HOOKS)/route_overflow.tcl \
                             $(PNR_HOOKS)/detailed_route.tcl $(PNR_HOOKS)/routed_repair.tcl)
-$(BUILD)/final.odb:       $(call stamp,final_hooks,,$(PNR_HOOKS)/check_wiring.tcl $(PNR_HOOKS)/extract_timing.tcl)
-$(BUILD)/eco.odb:         $(call stamp,eco_hooks,,$(PNR_HOOKS)/extract_timing.tcl $(PNR_HOOKS)/check_wiring.tcl)
+$(BUILD)/final.odb:       $(call stamp,final_hooks,,$(PNR_HOOKS)/slack_for_area.tcl $(PNR_HOOKS)/check_wiring.tcl $(PNR_HOOKS)/extract_timing.tcl)
+$(BUILD)/eco.odb:         $(call stamp,eco_hooks,,$(PNR_HOOKS)/slack_for_area.tcl $(PNR_HOOKS)/extract_timing.tcl $(PNR_HOOKS)/check_wiring.tcl)
 
 # ============================================================================
 # Synthesis
