@@ -39,6 +39,12 @@ foreach clock {core_clk pclk} {
 # Density
 set place_density 0.60
 
+# Slack for area
+# Setup slack beyond the clock goes back into area in timed placement and
+# repair, because release 3.0 is an area respin whose paths met with 1 ns
+# to spare.
+source $::env(PNR_HOOKS)/slack_for_area.tcl
+
 # Pin-dense cells
 # The wide read multiplexers are built of AND-OR-invert and four-input NAND
 # cells whose pins crowd Metal2 where many abut. One site on each side gives

@@ -19,8 +19,10 @@ scan_stitch_chains $scan_masters $scan_clock_chains scan_en
 # Pins in the order of the placement, within their edges
 source $::env(BLOCK_DIR)/pins.tcl
 
-# Timing-driven placement
-global_placement -density $place_density -timing_driven
+# Timed and routable placement
+# Cells spread where the routes would fill more than 0.8 of the tracks, so
+# that global routing ends without overflow.
+global_placement -density $place_density -timing_driven -routability_driven -routability_target_rc_metric 0.8
 
 # Legal places, so that the checks and the early sign-off see cells in rows
 detailed_placement
