@@ -17,6 +17,12 @@ set trunk_rule   bru_clock_trunk
 set trunk_layers $clock_layers
 set leaf_layers  Metal2-Metal5
 
+# Trunk check
+# A narrowed piece of trunk is pin access if it is at most 5 um long and
+# within 5 um of a cell or port of its own net, as the trunk check counts it.
+set trunk_check_layers {Metal4 Metal5}
+set trunk_access       5.0
+
 # Extraction rules
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 

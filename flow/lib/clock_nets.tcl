@@ -63,3 +63,48 @@ proc net_fanout {net} {
   }
   return $count
 }
+
+# Narrowed trunk wire
+# A piece of a trunk net on a trunk layer below the rule's width is pin
+# access only if it is short and near a cell of its own net, as the trunk
+# check counts it, or near a port. Every other such piece is returned as {net layer box}.
+proc trunk_tapers {nets rule layers access_um} {
+  set block  [ord::get_db_block]
+  set ndr    [$block findNonDefaultRule $rule]
+  set access [expr {round($access_um * [$block getDefUnits])}]
+  set tapers {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set cells [concat [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}] \
+                      [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    set shapes [odb::dbWireShapeItr]
+    set shape  [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [lsearch -exact $layers [[$shape getTechLayer] getName]] < 0} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      lassign $box x0 y0 x1 y1
+      if {min($x1 - $x0, $y1 - $y0) >= [[$ndr getLayerRule $layer] getWidth]} {
+        continue
+      }
+      set near 0
+      foreach cell $cells {
+        if {$x0 <= [$cell xMax] + $access && $x1 >= [$cell xMin] - $access &&
+            $y0 <= [$cell yMax] + $access && $y1 >= [$cell yMin] - $access} {
+          set near 1
+          break
+        }
+      }
+      if {!$near || max($x1 - $x0, $y1 - $y0) > $access} {
+        lappend tapers [list $net $layer $box]
+      }
+    }
+  }
+  return $tapers
+}

@@ -68,6 +68,48 @@ source $::env(PNR_HOOKS)/detailed_route.tcl
 
 # Repair on extracted wires
 source $::env(PNR_HOOKS)/routed_repair.tcl
+
+# Narrowed trunks
+# Where the router cannot keep the trunk rule's spacing, also away from any
+# pin (DRT-9920), it narrows the trunk to the default width. Beside the
+# landing of a supply via on Metal5 that left 0.22 um to the via where the
+# rule asks 0.24. Each such net is routed again with the narrowed piece and
+# the rule's width and spacing around it blocked on that layer.
+set trunk_nets [dict get $kinds trunk]
+set tapers [trunk_tapers $trunk_nets $trunk_rule $trunk_check_layers $trunk_access]
+set ndr [[ord::get_db_block] findNonDefaultRule $trunk_rule]
+for {set round 1} {$round <= 3 && [llength $tapers] > 0} {incr round} {
+  global_route -start_incremental
+  set blockages {}
+  set rerouted {}
+  foreach taper $tapers {
+    lassign $taper net layer box
+    lassign $box x0 y0 x1 y1
+    set rule [$ndr getLayerRule $layer]
+    set margin [expr {[$rule getWidth] + [$rule getSpacing]}]
+    lappend blockages [odb::dbObstruction_create [ord::get_db_block] $layer \
+      [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    if {[lsearch -exact $rerouted $net] < 0} {
+      lappend rerouted $net
+    }
+  }
+  foreach net $rerouted {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORT_DIR)/route_taper_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1]
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  set tapers [trunk_tapers $trunk_nets $trunk_rule $trunk_check_layers $trunk_access]
+  utl::info FLW 32 "narrowed trunks, round $round: [llength $rerouted] nets routed again, [llength $tapers] narrowed pieces left"
+}
+foreach taper $tapers {
+  lassign $taper net layer box
+  utl::warn FLW 33 "[$net getName] narrowed on [$layer getName] at $box"
+}
 check_antennas -report_file $::env(REPORT_DIR)/antenna.rpt
 write_corner_reports routed
 
