@@ -615,8 +615,8 @@ IR drop of sign-off run S10, and the grade report of the views read the grid
 currents of the same run.
 
 For release 3.0 the same commands print the tables of section 13 from
-layout run 19, with ``make power-table POWER_RUN=build/signoff/bru`` after
-sign-off run S12, and ``make compare-pins`` gives section 13.1.
+layout run 21, with ``make power-table POWER_RUN=build/signoff/bru`` after
+sign-off run S14, and ``make compare-pins`` gives section 13.1.
 
 The following were not checked for the hand-off:
 
@@ -825,11 +825,12 @@ area. Its function at the ports and registers is that of 2.0, and ID reads
 of seven, which no input can tell apart (:doc:`interface`, section 6.4).
 The tie cells are shared, the scan enable reaches its pins through a tree
 that the flow builds, and the chains are stitched again by clock leaf after
-the clock tree (:doc:`spec`, section 13). Sections 1 to 12 give the figures
-of 2.0. This section gives those of 3.0 where they differ, measured on
-layout run 19 of commit 35f9117 (``eco.def`` with SHA-256
-``734e6baf5556…``, ``final.gds`` with ``b64f73eba1e7…``), with the power
-and IR drop of sign-off run S12 on that layout.
+the clock tree (:doc:`spec`, section 13). Synthesis runs at its highest
+effort, and placement and repair give spare setup slack back as area. Sections
+1 to 12 give the figures of 2.0. This section gives those of 3.0 where they
+differ, measured on layout run 21 of commit 7210aa6 (``eco.def`` with SHA-256
+``33f77581…``, ``final.gds`` with ``6d995773…``), with the power and IR
+drop of sign-off run S14 on that layout.
 
 13.1 Pins, outline and supplies
 -------------------------------
@@ -852,56 +853,57 @@ no change.
 
 The power and IR drop at the workload are listed below against release
 2.0, both from sign-off at the typical corner (``make power-table
-POWER_RUN=build/signoff/bru`` after S12).
+POWER_RUN=build/signoff/bru`` after S14).
 
 ================================  ==========  ==========
-Figure                             2.0 (S10)   3.0 (S12)
+Figure                             2.0 (S10)   3.0 (S14)
 ================================  ==========  ==========
-Clock network (mW)                      5.38        5.58
-Registers (mW)                         10.84       10.91
-Logic (mW)                              4.22        4.07
+Clock network (mW)                      5.38        5.35
+Registers (mW)                         10.84       10.87
+Logic (mW)                              4.22        3.85
 SRAM macros (mW)                       11.61       11.61
-Total (mW)                             32.06       32.17
-Mean current on each rail (mA)          26.7        26.8
-IR drop, VDD (%)                       0.043       0.063
-IR drop, VSS (%)                         n/r       0.051
+Total (mW)                             32.06       31.69
+Mean current on each rail (mA)          26.7        26.4
+IR drop, VDD (%)                       0.043       0.051
+IR drop, VSS (%)                         n/r       0.046
 ================================  ==========  ==========
 
-The power stays within 2.0's goal of 33.67 mW. The worst VDD drop lies at a
-clock buffer of the core_clk tree, and the share of the IR-drop limit left
-to the chip above the straps is 2.937% on VDD and 2.949% on VSS.
+The power stays within 2.0's goal of 33.67 mW. The worst VDD drop lies at an
+output buffer on the south edge (x = 1,826 um), and the share of the IR-drop
+limit left to the chip above the straps is 2.949% on VDD and 2.954% on VSS.
 
 13.3 Clock insertion delay
 --------------------------
 
 The clock tree was built anew, with its leaves aimed at a slew of 0.22 ns
-at the slow corner (:doc:`spec`, section 13.6) and the bank SRAMs' clock
-pins one level further up their branch. The insertion delay of 3.0 is
+at the slow corner (:doc:`spec`, section 13.6), the bank SRAMs' clock pins
+one level further up their branch, and smaller cells where setup slack was
+spare. The insertion delay of 3.0 is
 listed below by corner against that of 2.0, derated and nominal as in
 section 3 (``make check-views``).
 
 ================  ========  ===================  ===================  ===================  ===================
 Corner            Clock     Derated, 2.0 (ns)    Derated, 3.0 (ns)    Nominal, 2.0 (ns)    Nominal, 3.0 (ns)
 ================  ========  ===================  ===================  ===================  ===================
-slow_1p08V_125C   core_clk  1.417 to 2.433       1.481 to 2.914       1.491 to 2.217       1.558 to 2.655
-slow_1p08V_125C   pclk      0.415 to 0.505       0.369 to 0.446       0.437 to 0.460       0.389 to 0.406
-typ_1p20V_25C     core_clk  0.890 to 1.501       0.900 to 1.769       0.936 to 1.370       0.948 to 1.613
-typ_1p20V_25C     pclk      0.275 to 0.335       0.246 to 0.299       0.289 to 0.305       0.259 to 0.272
-fast_1p32V_m40C   core_clk  0.583 to 0.935       0.564 to 1.069       0.614 to 0.891       0.594 to 1.018
-fast_1p32V_m40C   pclk      0.191 to 0.223       0.173 to 0.202       0.201 to 0.212       0.182 to 0.192
+slow_1p08V_125C   core_clk  1.417 to 2.433       1.702 to 3.053       1.491 to 2.217       1.792 to 2.780
+slow_1p08V_125C   pclk      0.415 to 0.505       0.372 to 0.452       0.437 to 0.460       0.392 to 0.411
+typ_1p20V_25C     core_clk  0.890 to 1.501       1.043 to 1.857       0.936 to 1.370       1.098 to 1.692
+typ_1p20V_25C     pclk      0.275 to 0.335       0.248 to 0.302       0.289 to 0.305       0.261 to 0.275
+fast_1p32V_m40C   core_clk  0.583 to 0.935       0.661 to 1.109       0.614 to 0.891       0.696 to 1.056
+fast_1p32V_m40C   pclk      0.191 to 0.223       0.174 to 0.203       0.201 to 0.212       0.183 to 0.194
 ================  ========  ===================  ===================  ===================  ===================
 
-At the slow corner the nominal core_clk tree ends 0.44 ns later at its
-latest pin, and its spread grows from 0.726 ns to 1.096 ns, because the
+At the slow corner the nominal core_clk tree ends 0.56 ns later at its
+latest pin, and its spread grows from 0.726 ns to 0.988 ns, because the
 slower leaves add delay at the registers while the SRAM clock pins stay
 early. The mean arrival at the registers, which the port budgets count from
-(section 6.4), moves from 2.148 ns (S10) to 2.526 ns (S12), and the port
-registers lie within 0.115 ns of it (at most 0.5 ns). A chip tree that
+(section 6.4), moves from 2.148 ns (S10) to 2.543 ns (S14), and the port
+registers lie within 0.137 ns of it (at most 0.5 ns). A chip tree that
 balances against the model's clock tree paths takes the new figures from
 the models of 3.0. One balanced by hand against the figures of 2.0 must
-deliver core_clk to the block about 0.38 ns earlier at the slow corner,
+deliver core_clk to the block about 0.40 ns earlier at the slow corner,
 relative to the neighbours' registers. The clock pin slew at the typical
-corner is 138 ps (104 ps in 2.0), within the limit of 150 ps. pclk arrives
+corner is 137 ps (104 ps in 2.0), within the limit of 150 ps. pclk arrives
 about 0.05 ns earlier.
 
 13.4 Timing models and parasitics
@@ -914,14 +916,16 @@ the chip the views change as follows:
 
 * The models have the pins of 1.0 and 2.0. Their clock tree paths carry the
   insertion of section 13.3, and every arc moves with it.
-* The minimum period of core_clk at the slow corner is 7.635 ns. The reset
-  arcs at the slow corner are -1.778 ns for ``core_rst_n`` and +0.114 ns
-  for ``preset_n`` (-1.251 ns and +0.047 ns in 2.0).
+* The minimum period of core_clk at the slow corner is 8.369 ns, because
+  layout gave spare setup slack back as area; the block meets 8.6956 ns with
+  0.327 ns to spare in the model's session and 0.579 ns in sign-off. The
+  reset arcs at the slow corner are -1.840 ns for ``core_rst_n`` and
+  +0.091 ns for ``preset_n`` (-1.251 ns and +0.047 ns in 2.0).
 * The port budgets of section 5.1 and the port constraints of the written
   SDC are unchanged. Sign-off meets them in both modes at every corner,
-  with a least output setup slack of +2.761 ns at the slow corner
-  (``dsc_nonempty[10]``).
-* Each SPEF holds 60,974 nets (64,913 in 2.0), with the corner factors of
+  with a least output setup slack of +2.951 ns at the slow corner
+  (``dsc_nonempty[15]``).
+* Each SPEF holds 60,389 nets (64,913 in 2.0), with the corner factors of
   section 6.2.
 
 13.5 Scan chains and scan enable
@@ -937,23 +941,23 @@ those of 2.0, with the ends of 3.0 (``make scan-chains``).
 =====  ==========  ==========  ======================================================  ======================================================
 Chain  2.0         3.0         First register of 3.0 (next to scan_in)                 Last register of 3.0 (drives scan_out)
 =====  ==========  ==========  ======================================================  ======================================================
-0           1,809       1,790  u_datapath.u_ctx_pipe.g_slot[0].image[110]$_DFFE_PP_    u_rings.u_response.out_data[21]$_DFF_PN0_
-1           1,809       1,790  u_egress.u_queue.g_entry[100].value[16]$_DFF_P_         u_egress.u_queue.g_entry[83].value[11]$_DFF_P_
-2           1,809       1,791  u_datapath.u_cell_mgr.free_map[120]$_DFF_PN1_           u_datapath.u_complete.result_beam[28]$_DFFE_PP_
-3           1,809       1,790  u_datapath.u_ctx_pipe.g_slot[1].image[61]$_DFFE_PP_     u_regs.g_counter[6].value[29]$_DFFE_PN0P_
-4           1,809       1,791  u_datapath.u_ctx_pipe.read_image[56]$_DFF_P_            u_datapath.u_aging.touched[298]$_DFFE_PN0P_
-5           1,809       1,790  u_datapath.u_ctx_pipe.read_image[0]$_DFF_P_             u_datapath.u_cell_mgr.free_select[81]$_DFFE_PN0P_
-6           1,809       1,791  u_datapath.u_ctx_pipe.read_image[2]$_DFF_P_             u_datapath.u_aging.live[150]$_DFFE_PN0P_
-7             133         133  u_apb.data_q[7]$_DFF_P_                                 u_apb.fresh$_DFFE_PN1P_
+0           1,809       1,790  u_datapath.u_aging.live[191]$_DFFE_PN0P_                u_rings.u_response.skid_data[1]$_DFF_P_
+1           1,809       1,790  u_datapath.u_aging.live[102]$_DFFE_PN0P_                u_datapath.u_ctx_pipe.read_image[69]$_DFF_P_
+2           1,809       1,791  u_datapath.u_aging.live[354]$_DFFE_PN0P_                u_datapath.u_aging.live[295]$_DFFE_PN0P_
+3           1,809       1,790  u_datapath.u_aging.touched[174]$_DFFE_PN0P_             u_datapath.u_aging.touched[155]$_DFFE_PN0P_
+4           1,809       1,791  u_datapath.u_aging.touched[387]$_DFFE_PN0P_             u_datapath.u_aging.touched[26]$_DFFE_PN0P_
+5           1,809       1,790  u_datapath.u_ctx_pipe.read_image[0]$_DFF_P_             u_datapath.u_aging.touched[273]$_DFFE_PN0P_
+6           1,809       1,791  u_datapath.u_ctx_pipe.read_image[2]$_DFF_P_             u_rst_core.stage[1]$_DFF_P_
+7             133         133  u_apb.data_q[7]$_DFF_P_                                 u_rst_apb.stage[1]$_DFF_PN0_
 All        12,796      12,666
 =====  ==========  ==========  ======================================================  ======================================================
 
 One load of the longest chain takes 1,791 cycles, 89.55 us at 20 MHz.
 ``scan_en`` now reaches its 13,031 pins through a tree of four levels that
-the flow builds from the loads up (1,889 cells, depth 15 from the port at
+the flow builds from the loads up (1,891 cells, depth 13 from the port at
 most). The final layout stage times it at the functional period with 2.0 ns
-of input delay: its latest arrival at the slow corner is 5.757 ns, with a
-worst slew of 0.442 ns at an enable pin. In the protocol of section 7 it
+of input delay: its latest arrival at the slow corner is 6.275 ns, with a
+worst slew of 0.418 ns at an enable pin. In the protocol of section 7 it
 changes only between shift and capture, at least 10 ns after a shift clock
 edge, so it is settled well before the next edge at 20 MHz.
 
@@ -969,7 +973,7 @@ Figure                   2.0         3.0
 Groups                   116         114
 Spare cells              580         570
 Tie cells                116         114
-Lattice pitch            154 um      153 um
+Lattice pitch            154 um      157 um
 =======================  ==========  ==========
 
 ``N`` of ``spare_N_*`` runs from 0 to 113. Every spare cell of 3.0 is free,
@@ -978,7 +982,7 @@ and no ECO written for an earlier release applies to 3.0.
 13.7 Views of release 3.0
 -------------------------
 
-The views of 3.0 are written by ``make views`` from layout run 19 into
+The views of 3.0 are written by ``make views`` from layout run 21 into
 ``build/bru/views/``, as section 6 describes. ``make check-views`` read them
 back and gave the lines below.
 
@@ -986,13 +990,14 @@ back and gave the lines below.
 
    VIEWS PASS 13 views present
    ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/bru/eco.def
-   Largest difference +0.0073 ns: clock to output, late of m_axis_tdata[47] at slow_1p08V_125C
+   Largest difference +0.0058 ns: clock to output, late of dsc_nonempty[10] at slow_1p08V_125C
    MODELS PASS 3 corners and 2 modes within tolerance
 
 The grade report of the views passed both grade results with the grid
-currents of the views' own power and IR run, which gave the figures of S12
+currents of the views' own power and IR run, which gave the figures of S14
 (``GRADE PASS 2 of 2 grade results within limits``). Its worst DC
-current on a grid wire or via is 18.9% of the halved limit.
+current on a grid wire or via is 29.3% of the halved limit, on a Metal1
+rail of VSS.
 
 13.8 Fill and density
 ---------------------
@@ -1004,11 +1009,11 @@ so the fill over the block stays the chip's, as section 9 describes.
 =========  ========  ===========  ============  ===========  ================  ======
 Layer      Global    Rule bounds  Window min    Window max   Window bounds     State
 =========  ========  ===========  ============  ===========  ================  ======
-Metal1        25.8%  35% to 60%          23.0%        28.1%  25% to 75%        missed
-Metal2        15.0%  35% to 60%           8.0%        16.6%  25% to 75%        missed
-Metal3        18.1%  35% to 60%           8.9%        21.7%  25% to 75%        missed
-Metal4        15.7%  35% to 60%           6.4%        16.9%  25% to 75%        missed
-Metal5        25.8%  35% to 60%          14.8%        28.3%  25% to 75%        missed
+Metal1        25.7%  35% to 60%          21.4%        27.4%  25% to 75%        missed
+Metal2        15.0%  35% to 60%           6.8%        16.3%  25% to 75%        missed
+Metal3        17.9%  35% to 60%           7.5%        21.2%  25% to 75%        missed
+Metal4        15.5%  35% to 60%           5.1%        15.8%  25% to 75%        missed
+Metal5        25.5%  35% to 60%          14.3%        27.7%  25% to 75%        missed
 TopMetal1      8.5%  25% to 70%              -            -  -                 missed
 TopMetal2      0.0%  25% to 70%              -            -  -                 missed
 =========  ========  ===========  ============  ===========  ================  ======

@@ -31,9 +31,12 @@ Run 9 is the baseline of release 2.0 and runs 10 to 15 its clock gating,
 each on the flow of the baseline but for the gate placement that run 14
 tried and run 15 keeps. Runs 17a to 17g are trials of the area recovery of
 release 3.0 on the netlist of 2.0, and runs 17 to 19 its layouts of the
-six-slot netlist; run 19 is the layout of release 3.0, 19r its rebuild on
+six-slot netlist; run 19 is the layout of S12 and R4, 19r its rebuild on
 a fresh machine, byte for byte, and 8fr a rebuild of release 1.0 for its
-abstract, the pin reference of 3.0. From run 17a on, the area is the cell area without fillers
+abstract, the pin reference of 3.0. Runs 20a to 20i are trials of the
+fourth area attempt, judged at the clock stage or at global route, whose
+area and slack they give, and runs 20 and 21 its layouts; run 21 is the
+layout of release 3.0. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -92,6 +95,17 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
                              rebuild of 19
 8fr    2026-12-21  4925761   hold ECO, abstract,  +1.030    0        n/r     n/r        n/r    n/r            n/r    :doc:`17_release_3_0`
                              rebuild of 8f (1.0)
+20a    2026-12-22  (trial)   clock tree           +0.604    0        n/r     n/a        n/a    2,387,177      53%    :doc:`18_slack_for_area`
+20b    2026-12-22  (trial)   clock tree           +1.039    0        n/r     n/a        n/a    2,386,555      53%    :doc:`18_slack_for_area`
+20c    2026-12-22  (trial)   clock tree           +0.295    0        n/r     n/a        n/a    2,382,841      53%    :doc:`18_slack_for_area`
+20d    2026-12-22  (trial)   global route         +0.666    0        n/r     8 tracks   n/a    2,378,825      53%    :doc:`18_slack_for_area`
+20e    2026-12-22  (trial)   global route         +0.264    0        n/r     9 tracks   n/a    2,376,606      53%    :doc:`18_slack_for_area`
+20f    2026-12-22  (trial)   global route         +0.666    0        n/r     8 tracks   n/a    2,378,825      53%    :doc:`18_slack_for_area`
+20g    2026-12-22  (trial)   global route         +0.459    0        n/r     6 tracks   n/a    2,376,594      53%    :doc:`18_slack_for_area`
+20h    2026-12-22  (trial)   global route         +0.252    0        n/r     8 tracks   n/a    2,380,239      53%    :doc:`18_slack_for_area`
+20i    2026-12-22  (trial)   clock tree           n/r       n/r      n/r     n/a        n/a    2,375,788      53%    :doc:`18_slack_for_area`
+20     2026-12-22  99f5701   hold ECO, GDS        +0.614    0        +0.100  6 tracks   0      2,378,337      53%    :doc:`18_slack_for_area`
+21     2026-12-22  7210aa6   hold ECO, GDS        +0.614    0        +0.100  6 tracks   0      2,378,337      53%    :doc:`18_slack_for_area`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -153,7 +167,9 @@ sets, R3 is the release run of release 2.0, and M1 ran the function
 groups with the two cases that answer surviving mutants. S11 and S12 ran
 every group but DRC on layout runs 18 and 19 of release 3.0, S12e the DRC
 rule sets on run 19, P7 the power and IR groups of the views of run 19, and
-R4 is the release run of release 3.0.
+R4 is the release run of release 3.0 on run 19. S13 and S14 ran every group
+but DRC on layout runs 20 and 21, and P8 the power and IR groups of the
+views of run 21.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -230,4 +246,9 @@ S12e  2026-12-21  35f9117  DRC with the extra    n/a         n/a             non
 R4    2026-12-21  e755479  all, --release,       +1.017      +0.085 (func)   goals (cell area, open at        :doc:`17_release_3_0`
                            clean checkout                                    the release bars); own checks
                                                                              pass
+S13   2026-12-22  99f5701  all but DRC, run 20,  +0.579      +0.064 (func)   none; cell area open; trunk      :doc:`18_slack_for_area`
+                           --record                                          check failed outside sign-off
+S14   2026-12-22  7210aa6  all but DRC, run 21,  +0.579      +0.064 (func)   none; cell area open;            :doc:`18_slack_for_area`
+                           --record                                          figures recorded
+P8    2026-12-22  7210aa6  power, ir, on run 21  n/a         n/a             none; 31.69 mW (views)           :doc:`18_slack_for_area`
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

@@ -1,0 +1,208 @@
+.. =============================================================================
+.. 18_slack_for_area.rst : fourth area attempt of release 3.0
+.. =============================================================================
+
+##################################################################
+Runs 20a to 21, S13, S14, S14e and R5: slack given back as area
+##################################################################
+
+1 Cause
+=======
+
+Layout run 19 met setup with 1.066 ns to spare at the final stage (+1.017 ns
+in sign-off), a ninth of the period, while its cell area missed the goal by
+30,117 um\ :sup:`2`. Two sources of that spare time were found. Synthesis
+judged the clock missed by 0.44 ns on its own layout estimate, so it kept the
+default effort's netlist, and laypnr's timed placement and setup repair priced
+period against area at their defaults, which buy speed beyond the clock. The
+repair tables of run 19 show it: at the clock stage, setup repair started at
++0.167 ns and sized 2,605 cells up and 1,459 down to reach +0.895 ns.
+
+The rest of the repair area is electrical. Of the 1,003 nets of the
+synthesized netlist over the fanout limit of eight, the signal nets need at
+least 4,225 buffers (30,700 um\ :sup:`2` of ``sg13g2_buf_1``), tie nets and
+clock nets aside. Without the placer's buffers, 699 nets of at most eight
+loads still break the 0.8 ns slew limit at the slow corner, at a median
+spread of 352 um.
+
+2 Trials
+========
+
+The synthesis trials are listed below. Each ran on the RTL of 3.0 with the
+script of commit 64badc5 and one change; the area is the synthesis estimate
+with the SRAMs, and every trial kept 12,666 registers but the last.
+
+==============================================  =======  ============  ========
+Change                                          Cells    Area (um2)    Change
+==============================================  =======  ============  ========
+none (run 19)                                   49,158   2,093,989     0
+``-effort high``                                48,453   2,087,958     -6,031
+``-effort max``                                 48,358   2,087,122     -6,867
+``-goal area``                                  49,040   2,093,113     -877
+layout estimate: wire loads at half             49,003   2,091,259     -2,731
+layout estimate: aim at 1.1 of the period       49,342   2,096,864     +2,875
+layout estimate: no clock tree latency          49,157   2,094,223     +233
+layout estimate: derate -0.1, crowded pins 1    49,158   2,093,989     0
+registers not kept (12,590 registers)           48,550   2,086,076     -7,913
+==============================================  =======  ============  ========
+
+The highest effort was taken. Registers that are not kept cannot be paired
+by the sign-off RTL check, so that trial was not.
+
+The layout trials are listed below, judged at the clock stage by its
+design area with the macros and its worst setup slack, and at global route
+by the overflow. Trials 20a to 20c ran on the netlist of run 19, 20d to 20h
+on the netlist of the highest effort, and 20i on the placement of run 20.
+
+=====  ======================================================  ==========  ======  ========  =========================================
+Run    Change                                                  Area (um2)  WNS     Overflow  Outcome
+=====  ======================================================  ==========  ======  ========  =========================================
+19     none                                                    2,390,419   +0.943  24        reference
+20a    ``repair_timing -recover_power 100`` after setup        2,387,177   +0.604  n/r       -3,242, left for 20c
+       repair, 0.3 ns kept
+20b    timed placement without its own buffers                 2,386,555   +1.039  n/r       placement repair put in 8,493 buffers
+20c    spare slack given back as area in timed placement       2,382,841   +0.295  n/r       -7,578; 20a on top was taken back by
+       and setup repair                                                                      the repair (RSZ-9930)
+20d    20c, synthesis at the highest effort                    2,378,825   +0.666  8         -11,594
+20e    20d, placement density 0.55                             2,376,606   +0.264  9         overflow no lower
+20f    20d, routability-driven placement at 1.0 of the tracks  2,378,825   +0.666  8         the same DEF as 20d
+20g    20d, routability-driven placement at 0.8 of the tracks  2,376,594   +0.459  6         taken, run 20
+20h    20d, routability-driven placement at 0.7 of the tracks  2,380,239   +0.252  8         dropped
+20i    run 20, buffers on nets of at most eight loads removed  2,375,788   n/r     n/r       repair put 1,647 back in 1,465 nets
+       (2,434, 19,568 um2), then repaired                                                    (655 over the slew limit, 430 too close
+                                                                                             to it for routing); -794, dropped
+=====  ======================================================  ==========  ======  ========  =========================================
+
+Trial 20i shows that the buffers on short nets are mostly there for slew at
+the slow corner, not for timing. Two more global routes of run 20, without
+timing weights and with a second route on the first, ended 6 tracks over as
+well.
+
+3 Layout runs 20 and 21
+=======================
+
+Run 20 is the layout of commit 99f5701: synthesis at the highest effort,
+the hook ``slack_for_area.tcl`` in every layout stage, and placement that
+spreads cells where routes would fill more than 0.8 of the tracks. Its cell
+area is 1,247,467 um\ :sup:`2`. Its clock trunks failed the trunk check:
+the router narrowed ``clknet_leaf_31_core_clk`` to 0.2 um for 0.2 um on
+Metal5 beside the landing of a VSS via stack, where the rule's spacing of
+0.24 um met 0.22 um (DRT-9920).
+
+.. code-block:: text
+
+   FAIL: 2 trunk wires off Metal4 and Metal5 or below double width
+     clknet_leaf_31_core_clk: 0.18 um on Metal5 at 0.200 um
+     clknet_leaf_31_core_clk: 0.02 um on Metal5 at 0.200 um
+
+Run 21, commit 7210aa6, routes each trunk that is narrowed away from its
+pins again, with the narrowed piece and the rule's width and spacing around
+it blocked on its layer. One round took the one net and left none. The
+cells and places are those of run 20, and its final stage reports:
+
+.. code-block:: text
+
+   [INFO FLW-0031] global route: 6 tracks over derated capacity, 0.0% of the die over what detailed routing can fill
+   [INFO FLW-0032] narrowed trunks, round 1: 1 nets routed again, 0 narrowed pieces left
+   [INFO FLW-0077] 902 hold cells, 0 within 1.0 ns of the setup limit, worst setup slack through one 1.542 ns
+   [INFO FLW-0078] scan_en: latest arrival 6.275 ns, setup slack 1.295 ns, hold slack 2.330 ns, worst slew at an enable pin 0.418 ns
+   [INFO FLW-0061] 7 delay cells: eco_hold22324 eco_hold22325 eco_hold22326 eco_hold22327 eco_hold22328 eco_hold22329 eco_hold22330
+
+=================  ========  ========  ========  ========
+Corner, check      Setup     Hold      TNS       Failing
+=================  ========  ========  ========  ========
+slow               +0.614    +0.246    0         0
+fast               +3.339    +0.100    0         0
+=================  ========  ========  ========  ========
+
+The trunk check then passes (every trunk wire on Metal4 or Metal5 at
+0.400 um), the router's DRC report of the final stage is empty, and a second
+build of run 21 in another folder gave the same ``eco.def`` and
+``final.gds`` byte for byte.
+
+The kinds of cell area of run 21 are listed below against runs 16 (2.0) and
+19, by ``scripts/cell_breakdown.py`` on the final DEF and the synthesized
+netlist.
+
+==================================  ==========  ==========  ==========  =========
+Kind                                2.0 (16)    Run 19      Run 21      21 - 19
+==================================  ==========  ==========  ==========  =========
+Flip-flops                          813,201     805,350     805,269     -81
+Synthesized logic                   294,759     286,523     282,044     -4,479
+Repair buffers                      52,772      53,831      54,310      +479
+Clock tree                          28,169      34,203      29,319      -4,884
+Hold cells                          25,605      10,906      10,901      -5
+Tie cells                           19,908      10,908      10,807      -101
+Scan enable tree                    17,990      16,591      14,519      -2,072
+Spare cells                         11,365      11,169      11,169      0
+Clock gates                         11,289      11,258      11,258      0
+Trees of wide registers             9,217       9,357       8,568       -789
+Other repair                        8,767       8,431       6,367       -2,064
+Port buffers                        2,945       2,775       2,936       +161
+Total                               1,295,988   1,261,307   1,247,467   -13,840
+==================================  ==========  ==========  ==========  =========
+
+Run 21 is 3.7% below 2.0 and 16,277 um\ :sup:`2` over the goal of
+1,231,190 um\ :sup:`2`. The logic fell with the highest effort, the clock
+tree and the scan enable tree with smaller cells where slack was spare, and
+the repair buffers stayed. The tree has 2,513 cells, 1,311 of them
+``sg13g2_buf_2``, with a skew of 192 ps by the tree builder.
+
+4 Overflow
+==========
+
+Global routing ends 6 tracks over the derated capacity on 6 gcell edges,
+the figure of 2.0, against 24 in run 19. Each edge is one track over on
+vertical tracks. Five of them lie under the TopMetal1 straps of the grid,
+whose via stacks leave a derated capacity of 7 tracks where 17 is usual:
+three at x of 1,303 to 1,318 um, one at 1,462 um and one at 2,815 um. The
+sixth, at 2,506 um, has 17. The router ends its rounds because every such
+edge still has free tracks, and detailed routing ends with no violation.
+The target stays open in ``signoff/pending``.
+
+5 Sign-off
+==========
+
+Run S13 ran every group but DRC on run 20, and run S14 on run 21 with
+``--record``, so ``runs/signoff.csv`` holds the figures of S14. Both passed
+every group but the goals, and gave the same figures but for the wire of the
+one rerouted trunk (4,319,312 and 4,319,319 um). S14 ended as below.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 395 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  lvs          12 of 12 items passed, 1415 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail cell_area_um2: 1.2475e+06 (at most 1.2312e+06) [open: ...]
+   SIGNOFF PARTIAL bru (not signed off): 27 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+
+The figures of S14 are listed below against those of S12 on run 19.
+
+==============================  ==============  ==============
+Figure                          Run 19 (S12)    Run 21 (S14)
+==============================  ==============  ==============
+Cell area                       1,261,307 um2   1,247,467 um2
+Cells after synthesis, placed   49,150, 60,951  48,350, 60,367
+Power at the workload           32.17 mW        31.69 mW
+Setup slack, func / shift       +1.017 ns /     +0.579 ns /
+                                +1.990 ns       +1.333 ns
+Hold slack                      +0.085 ns       +0.064 ns
+Mean core_clk arrival, slow     2.526 ns        2.543 ns
+Clock skew                      0.281 ns        0.302 ns
+Clock pin slew, typical         138 ps          137 ps
+IR drop, VDD                    0.063%          0.051%
+Utilization, routed             53.2%           52.9%
+Wire length                     4.482 m         4.319 m
+Mutants, all / control          27 of 30 /      27 of 30 /
+                                20 of 20        20 of 20
+Coverage, lines / branches      99.4% / 98.7%   99.4% / 98.7%
+==============================  ==============  ==============
+
+The worst setup path now runs inside the cell manager, from
+``walk_head[0]`` to a link row (+0.579 ns), since the repair no longer buys
+slack beyond the clock; the shift mode's runs from ``core_rst_n`` to a clock
+gate's enable. Hold is worst at the fast corner on the context SRAM's write
+data (+0.064 ns). The power fell by 0.48 mW, most of it in the logic
+(3.85 against 4.07 mW) and the clock network (5.35 against 5.58 mW).
