@@ -1040,7 +1040,8 @@ trees of the flow's own for every net over the fanout limit, which repair
 then rebuilt or which cost 15,000 um\ :sup:`2` more when kept; placement
 that gives spare slack back as area; and placement without timing, which adds
 its buffers later instead. Synthesis at its high effort saved
-5,900 um\ :sup:`2` of logic and was not taken further. The flip-flops (62.7%)
+5,900 um\ :sup:`2` of logic and was first not taken further; the fourth
+attempt takes the highest effort (run record 18). The flip-flops (62.7%)
 are the kit's smallest scan flip-flop, and the spare cells and clock gates
 stay as planned.
 

@@ -206,3 +206,44 @@ slack beyond the clock; the shift mode's runs from ``core_rst_n`` to a clock
 gate's enable. Hold is worst at the fast corner on the context SRAM's write
 data (+0.064 ns). The power fell by 0.48 mW, most of it in the logic
 (3.85 against 4.07 mW) and the clock network (5.35 against 5.58 mW).
+
+6 Release run
+=============
+
+Run R5 cloned commit 067a169, which holds the figures of S14 in
+``runs/signoff.csv``, into an empty folder and ran ``make signoff
+SIGNOFF_ARGS=--release`` (36.2 minutes). It rebuilt the block to GDS, whose
+``eco.def`` and ``final.gds`` equal those of run 21 byte for byte (SHA-256
+``33f77581…`` and ``6d995773…``), and ended as below.
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1492 s
+   PASS  drc          3 of 3 items passed, 1551 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail cell_area_um2: 1.2475e+06 (at most 1.2312e+06) [open: 1,247,467 um2 in layout run 21, ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL bru (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+   SCAN PASS 8 chains hold all 12666 scan flops and return a pattern of 1855 bits
+   XCHECK PASS no control output unknown in 1271 core_clk and 440 pclk cycles after reset (s_axis_tready high 743 cycles, 2 APB answers, 1 descriptor responses)
+   SLOTS PASS highest occupancy 5, bound 5, 16 of 16 runs passed
+   SLOTS PASS highest occupancy 2, bound 5, 1 of 1 runs passed
+   LOCKSTEP PASS 29 of 29 runs passed against 66f87d2, ID 0x42520200 read as 0x42520300 in 9707 pclk cycles
+   UTILIZATION PASS cells and macros fill 52.9% of the core (start 52%, bound 51.0% to 57.4%)
+   floorplan check passed
+   GRADE PASS 2 of 2 grade results within limits
+
+The release bars allow nothing open, so the cell area fails there, and
+release 3.0 is not signed off. A CI rehearsal (B20) on a clean clone of the
+same commit, with only ``PATH`` set and an empty HOME, gave ``ci: 10 passed,
+0 failed`` in 10.7 minutes, beside R5 and S14e on the same machine.
+
+7 Not checked
+=============
+
+The kit's extra DRC rule sets ran outside the release, in S14e. The kit's
+density rules were not run, and the block carries no fill. The model
+minimum period of 8.369 ns and the setup slack of +0.579 ns are the price of
+the area given back; a later change that needs time on the cell manager's
+link rows or the context SRAM's write data must buy it back.

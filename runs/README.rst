@@ -148,6 +148,8 @@ B18    2026-12-21  63ddd8c   lockstep and slot checks    lockstep 29 of 29 equal
                              with the extra bench        29 with the injected fault; slots 16 of 16
 B19    2026-12-21  e269058   CI on a clean clone, only   10 of 10 targets, 8.7 minutes                 :doc:`17_release_3_0`
                              PATH, empty HOME
+B20    2026-12-22  067a169   CI on a clean clone, only   10 of 10 targets, 10.7 minutes beside R5      :doc:`18_slack_for_area`
+                             PATH, empty HOME            and S14e
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -168,8 +170,8 @@ groups with the two cases that answer surviving mutants. S11 and S12 ran
 every group but DRC on layout runs 18 and 19 of release 3.0, S12e the DRC
 rule sets on run 19, P7 the power and IR groups of the views of run 19, and
 R4 is the release run of release 3.0 on run 19. S13 and S14 ran every group
-but DRC on layout runs 20 and 21, and P8 the power and IR groups of the
-views of run 21.
+but DRC on layout runs 20 and 21, P8 the power and IR groups of the views
+of run 21, and R5 is the release run of release 3.0 on run 21.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -251,4 +253,7 @@ S13   2026-12-22  99f5701  all but DRC, run 20,  +0.579      +0.064 (func)   non
 S14   2026-12-22  7210aa6  all but DRC, run 21,  +0.579      +0.064 (func)   none; cell area open;            :doc:`18_slack_for_area`
                            --record                                          figures recorded
 P8    2026-12-22  7210aa6  power, ir, on run 21  n/a         n/a             none; 31.69 mW (views)           :doc:`18_slack_for_area`
+R5    2026-12-22  067a169  all, --release,       +0.579      +0.064 (func)   goals (cell area, open at        :doc:`18_slack_for_area`
+                           clean checkout                                    the release bars); own checks
+                                                                             pass
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

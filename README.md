@@ -19,8 +19,11 @@ short of its goal of 5%.
 **Status: release 3.0 is not signed off; release 2.0 (commit 66f87d2) is the
 last signed-off release.** Sign-off run S14 on layout run 21 passed every
 group it ran but the goals, where the cell area of 1,247,467 um2 misses the
-goal of at most 1,231,190 um2. The release bars allow no open item, so a
-release run cannot pass while the goal is open. Both open targets, the cell
+goal of at most 1,231,190 um2. The release run R5, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 067a169, rebuilt the
+same layout byte for byte and ended `SIGNOFF FAIL bru: 29 passed; failed:
+goals`, because the release bars allow no open item, and every own check
+after it passed. Both open targets, the cell
 area and the global-route overflow, are listed in
 [signoff/pending](signoff/pending) with their best figures and what limits
 them; each has had more than three attempts. Releases 1.0 (commit 4925761),
@@ -44,7 +47,7 @@ the measured results. Figures come from sign-off run S14 on layout run 21
 | core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.579 ns (func), +1.333 ns (shift) | S14 | met |
 | Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.064 ns (fast corner) | S14 | met |
 | pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S14 | met |
-| Scan shift | 20 MHz, eight chains | shift mode timed; every chain shifted in simulation | S14, `make signoff` | met |
+| Scan shift | 20 MHz, eight chains | shift mode timed; every chain shifted in simulation | S14, R5 | met |
 | Power at the workload (goal kept from 2.0) | at most 33.67 mW | 31.69 mW | S14 | met |
 | Ingress, egress words per cycle | >= 1.0 | 1.0, 1.0 | bench `workload` | met |
 | Cycles per fragment | <= 2.0 | 2.0 | bench `frag_rate` | met |
@@ -54,13 +57,13 @@ the measured results. Figures come from sign-off run S14 on layout run 21
 | Static IR drop | 3% per rail | 0.051% (VDD), 0.046% (VSS), fed at the block's TopMetal1 pins | S14 | met |
 | DC current on the grid (grade result 1) | half the LEF limits | 821,454 wire segments and vias within them | views' grade report | met |
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at 0.40 um | `make check-trunks` | met |
-| DRC, LVS | no marker, no waiver | LVS 12 of 12 in S14; DRC with the kit's extra rule sets in S14e | S14, S14e | see S14e |
+| DRC, LVS | no marker, no waiver | DRC 3 of 3 (main and well rule sets) and LVS 12 of 12 in R5; LVS 12 of 12 in S14; the kit's extra rule sets in S14e | R5, S14, S14e | met (main, well); extra see S14e |
 | Utilization | 52% start | 52% sized, 52.9% routed | `make check-utilization` | met |
 | Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S14 | met |
 | Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` | met |
 | Cells | about 55,000, ceiling 64,000 after synthesis | 48,350 after synthesis (`size` 2 of 2); 60,367 placed | S14 | met |
 | Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` 6 of 6 and `rtl` 7 of 7 | S14 | met |
-| Function of 2.0 at the ports | unchanged | lockstep with the RTL of 2.0 (commit 66f87d2), 29 of 29 runs equal at every port, the ID read aside | B18 | met |
+| Function of 2.0 at the ports | unchanged | lockstep with the RTL of 2.0 (commit 66f87d2), 29 of 29 runs equal at every port, the ID read aside | R5 | met |
 | Gate-level simulation | every run, random starts | 24 of 24 | S14 | met |
 | Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S14 | met |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 by the design's bench; 27 of 30, 20 of 20 with the extra bench | S14 | met |
@@ -193,10 +196,27 @@ passed each but the goals:
 
     SIGNOFF PARTIAL bru (not signed off): 27 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
 
-Run one by one on the same layout, the views' grade report gave `GRADE PASS
-2 of 2 grade results within limits`, `make check-utilization` gave
-`UTILIZATION PASS cells and macros fill 52.9% of the core`, the floorplan
-and chain check passed, and `make check-trunks` passed. The views were built from run 21 with `make views` and read
+The release run R5 cloned commit 067a169, which holds the figures of S14 in
+`runs/signoff.csv`, into an empty folder and ran `make signoff
+SIGNOFF_ARGS=--release` (36.2 minutes). It synthesized and laid out the
+block, with an `eco.def` and a `final.gds` equal to those of run 21 byte for
+byte (SHA-256 `33f77581…` and `6d995773…`), ran every sign-off group at the
+release bars, then the own checks:
+
+    SIGNOFF FAIL bru (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    SCAN PASS 8 chains hold all 12666 scan flops and return a pattern of 1855 bits
+    XCHECK PASS no control output unknown in 1271 core_clk and 440 pclk cycles after reset (s_axis_tready high 743 cycles, 2 APB answers, 1 descriptor responses)
+    SLOTS PASS highest occupancy 5, bound 5, 16 of 16 runs passed
+    SLOTS PASS highest occupancy 2, bound 5, 1 of 1 runs passed
+    LOCKSTEP PASS 29 of 29 runs passed against 66f87d2, ID 0x42520200 read as 0x42520300 in 9707 pclk cycles
+    UTILIZATION PASS cells and macros fill 52.9% of the core (start 52%, bound 51.0% to 57.4%)
+    floorplan check passed
+    GRADE PASS 2 of 2 grade results within limits
+
+Every group passed but the goals, where the cell area fails at the release
+bars, which allow nothing open. DRC passed its main and well rule sets and
+LVS 12 of 12, and the record check held the run's figures to those of S14
+(19 of 19). The views were built from run 21 with `make views` and read
 back with `make check-views` (VIEWS, ABSTRACT and MODELS PASS), and `make
 compare-pins` found the outline and all 356 pins equal to those of 1.0,
 built again from commit 4925761. The integration notes
