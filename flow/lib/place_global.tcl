@@ -19,6 +19,32 @@ scan_stitch_chains $scan_masters $scan_clock_chains scan_en
 # Pins in the order of the placement, within their edges
 source $::env(BLOCK_DIR)/pins.tcl
 
+# Room under the straps
+# The via stacks under each strap of the top supply layer leave 7 of the 17
+# vertical routing tracks of a gcell, where global routing ended one track
+# over. Cells fill at most a share of a band around each strap.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set band  [expr {round($strap_band_margin * [$block getDefUnits])}]
+set bands 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $strap_layer || [$wire getDY] < [$wire getDX]} {
+        continue
+      }
+      set blockage [odb::dbBlockage_create $block [expr {[$wire xMin] - $band}] [$core yMin] \
+        [expr {[$wire xMax] + $band}] [$core yMax]]
+      $blockage setMaxDensity $strap_band_density
+      incr bands
+    }
+  }
+}
+utl::info FLW 34 "$bands bands under $strap_layer straps filled to at most $strap_band_density%"
+
 # Timed and routable placement
 # Cells spread where the routes would fill more than 0.8 of the tracks, so
 # that global routing ends without overflow.
