@@ -28,4 +28,9 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Cells
 set diode_cell   sg13g2_antennanp
+
+# SRAM inputs
+# The gate of an SRAM input allows 200 x 0.20085 um2 of metal, less the pin's
+# own 10.63 um2 on Metal2: 29.5 um2, or 148 um of Metal2 at its 0.2 um width.
+set sram_diode_span 150
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -24,6 +24,45 @@ foreach name $trunk_names {
 source $::env(PNR_HOOKS)/clock_net_layers.tcl
 utl::info FLW 30 "[llength $trunk_names] clock trunk nets, [llength $leaf_names] leaf nets"
 
+# Diodes at the SRAM inputs
+# An SRAM input gives its gate area on Metal3 while its pin lies on Metal2,
+# and the layout's antenna check counts from Metal3 on, so it never repairs
+# the Metal2 below. Each input whose net spans more than the Metal2 that the
+# gate allows gets a diode beside the pin before routing.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster $diode_cell]
+set span   [expr {round($sram_diode_span * [$block getDefUnits])}]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    set box [$net getTermBBox]
+    if {$tied || [$box dx] + [$box dy] < $span} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set cell [odb::dbInst_create $block $diode "sram_diode_[incr diodes]"]
+    $cell setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+  }
+}
+utl::info FLW 35 "$diodes diodes at SRAM inputs whose nets span $sram_diode_span um or more"
+detailed_placement
+global_connect
+
 # Global route
 file delete -force $::env(REPORT_DIR)/congestion.rpt
 utl::teeStringBegin
