@@ -1049,33 +1049,34 @@ stay as planned.
 ------------------------
 
 The saving of each change is listed below against 2.0, as estimated before
-the layout and as measured in layout runs 18, 19 and 21. Run 19's synthesis
+the layout and as measured in layout runs 18, 19 and 23. Run 19's synthesis
 keeps the synchronizers' borders, which run 18's did not (run record 17,
 section 1), and its placement, clock tree and hold cells differ from run
-18's. Run 21 is the layout of release 3.0: synthesis at its highest effort,
-and spare setup slack given back as area in placement and repair (run
-record 18).
+18's. Run 23 is the layout of release 3.0: synthesis at its highest effort,
+spare setup slack given back as area in placement and repair, bands under
+the supply straps filled to at most 40%, and diodes at the SRAM inputs of
+long nets (run record 18).
 
 =====================================  ==========  ==========  ==========  ==========
-Change                                 Estimate    Run 18      Run 19      Run 21
+Change                                 Estimate    Run 18      Run 19      Run 23
 =====================================  ==========  ==========  ==========  ==========
-Shared tie cells                       -9,100      -9,065      -9,000      -9,101
-Scan enable tree                       -3,300      -2,635      -1,399      -3,471
-Six context slots                      -13,000     -16,216     -16,087     -20,647
-Chains by clock leaf, bank SRAM clock  -11,000     -19,891     -14,699     -14,704
-Clock tree                             +3,700      -334        +6,034      +1,150
-Repair, ports, gates, spares           0           -1,185      +466        -1,747
-Release 3.0                            1,263,300   1,246,662   1,261,307   1,247,467
+Shared tie cells                       -9,100      -9,065      -9,000      -8,797
+Scan enable tree                       -3,300      -2,635      -1,399      -3,301
+Six context slots                      -13,000     -16,216     -16,087     -21,315
+Chains by clock leaf, bank SRAM clock  -11,000     -19,891     -14,699     -17,564
+Clock tree                             +3,700      -334        +6,034      +742
+Repair, ports, gates, spares           0           -1,185      +466        +2,203
+Release 3.0                            1,263,300   1,246,662   1,261,307   1,247,955
 =====================================  ==========  ==========  ==========  ==========
 
-The six slots' line counts their flip-flops and logic, and in run 21 also
-the highest synthesis effort (4,479 um\ :sup:`2` of logic less than run 19).
+The six slots' line counts their flip-flops and logic, and in run 23 also
+the highest synthesis effort (5,112 um\ :sup:`2` of logic less than run 19).
 The hold line gained from the leaves' slew aim as well. Run 18 is 3.8% below
-2.0, run 19 2.7% and run 21 3.7%, short of the goal of 1,231,190
-um\ :sup:`2` by 15,472, 30,117 and 16,277 um\ :sup:`2`. Runs 19 and 21
+2.0, run 19 2.7% and run 23 3.7%, short of the goal of 1,231,190
+um\ :sup:`2` by 15,472, 30,117 and 16,765 um\ :sup:`2`. Runs 19 and 23
 meet the plan's estimate. Between runs 18 and 19 the clock tree (6,368
-um\ :sup:`2`) and the hold cells (5,192 um\ :sup:`2`) differ; run 21 took
-4,884 um\ :sup:`2` off run 19's tree and 2,072 off the scan enable tree by
+um\ :sup:`2`) and the hold cells (5,192 um\ :sup:`2`) differ; run 23 took
+5,292 um\ :sup:`2` off run 19's tree and 1,902 off the scan enable tree by
 smaller cells where slack was spare. The goal stays open, with the repair
 buffers, which the fanout limit and the slow corner's slew limit call for,
 and the clock tree as its limits.

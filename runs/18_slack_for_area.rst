@@ -2,9 +2,9 @@
 .. 18_slack_for_area.rst : fourth area attempt of release 3.0
 .. =============================================================================
 
-##################################################################
-Runs 20a to 21, S13, S14, S14e and R5: slack given back as area
-##################################################################
+######################################################################
+Runs 20a to 23, S13 to S16e, R5 and R6: slack given back as area
+######################################################################
 
 1 Cause
 =======
@@ -148,19 +148,122 @@ tree and the scan enable tree with smaller cells where slack was spare, and
 the repair buffers stayed. The tree has 2,513 cells, 1,311 of them
 ``sg13g2_buf_2``, with a skew of 192 ps by the tree builder.
 
-4 Overflow
-==========
+4 Overflow and run 22
+=====================
 
-Global routing ends 6 tracks over the derated capacity on 6 gcell edges,
-the figure of 2.0, against 24 in run 19. Each edge is one track over on
-vertical tracks. Five of them lie under the TopMetal1 straps of the grid,
+Global routing of run 21 ends 6 tracks over the derated capacity on 6 gcell
+edges, the figure of 2.0, against 24 in run 19. Each edge is one track over
+on vertical tracks. Five of them lie under the TopMetal1 straps of the grid,
 whose via stacks leave a derated capacity of 7 tracks where 17 is usual:
 three at x of 1,303 to 1,318 um, one at 1,462 um and one at 2,815 um. The
 sixth, at 2,506 um, has 17. The router ends its rounds because every such
-edge still has free tracks, and detailed routing ends with no violation.
-The target stays open in ``signoff/pending``.
+edge still has free tracks, and neither a route without timing weights nor a
+second route on the first lowered it.
 
-5 Sign-off
+The cells under the straps bring pins that need those tracks. Trials 22a to
+22c put a partial placement blockage on a band 1 um wider than each of the
+112 TopMetal1 straps on either side, before the timed placement, and are
+listed below at the clock stage and global route.
+
+=====  ==========================  ==========  ======  ========  ==============================
+Run    Band filled to at most      Area (um2)  WNS     Overflow  Outcome
+=====  ==========================  ==========  ======  ========  ==============================
+21     no band                     2,376,594   +0.459  6         reference
+22a    30%                         2,380,814   +0.408  0         +4,220 um2
+22b    60%                         2,383,098   +0.371  6         overflow stays
+22c    40%                         2,376,501   +0.464  0         taken, run 22
+=====  ==========================  ==========  ======  ========  ==============================
+
+Run 22, commit 9d34764, is run 21 with the bands at 40%. Its final stage
+reports:
+
+.. code-block:: text
+
+   [INFO FLW-0034] 112 bands under TopMetal1 straps filled to at most 40%
+   [INFO FLW-0031] global route: 0 tracks over derated capacity, 0.0% of the die over what detailed routing can fill
+   [INFO FLW-0077] 820 hold cells, 0 within 1.0 ns of the setup limit, worst setup slack through one 1.503 ns
+   [INFO FLW-0078] scan_en: latest arrival 6.192 ns, setup slack 1.438 ns, hold slack 2.270 ns, worst slew at an enable pin 0.417 ns
+   [INFO FLW-0061] 7 delay cells: eco_hold22917 eco_hold22918 eco_hold22919 eco_hold22920 eco_hold22921 eco_hold22922 eco_hold22923
+
+=================  ========  ========  ========  ========
+Corner, check      Setup     Hold      TNS       Failing
+=================  ========  ========  ========  ========
+slow               +0.599    +0.234    0         0
+fast               +3.266    +0.101    0         0
+=================  ========  ========  ========  ========
+
+Global routing ends with no gcell edge over the derated capacity, the
+router narrowed no trunk away from its pins, the final stage's DRC report
+is empty, and the trunk check passes. The cell area is 1,246,950
+um\ :sup:`2`, 517 less than run 21. Its spare cells form 116 groups for
+57,583 cells (114 in run 21), at a lattice pitch of 155 um.
+
+5 Antenna and run 23
+====================
+
+Run S15 ran every group but DRC on run 22 and failed the antenna check on
+one net, which the layout's own antenna check had passed:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 134 s
+           fail nets: 1 nets break an antenna rule: net19815 on Metal2 at u_ctx_ram0.u_macro/A_ADDR[3] (ratio 244.17, at most 200.00)
+
+The net carries bit 3 of the context SRAMs' address, 689 um of wire from
+one ``sg13g2_buf_8`` to both context SRAMs. The SRAM's abstract gives the
+pin's gate area (0.20085 um\ :sup:`2`) on Metal3 while the pin lies on
+Metal2 with 10.63 um\ :sup:`2` of its own metal there. laypnr's check
+counts the net from Metal3 on (ratio 22.19 there), so its repair saw
+nothing; sign-off counts Metal2 too. The gate allows 200 times its area,
+40.2 um\ :sup:`2`, so 29.5 um\ :sup:`2` of routed Metal2, 148 um at its
+width of 0.2 um.
+
+Run 23, commit 86512f8, puts an ``sg13g2_antennanp`` beside each SRAM input
+whose net spans 150 um or more, before global routing, and legalizes it:
+
+.. code-block:: text
+
+   [INFO FLW-0035] 184 diodes at SRAM inputs whose nets span 150 um or more
+   [INFO FLW-0031] global route: 0 tracks over derated capacity, 0.0% of the die over what detailed routing can fill
+   [INFO FLW-0077] 818 hold cells, 0 within 1.0 ns of the setup limit, worst setup slack through one 1.529 ns
+   [INFO FLW-0078] scan_en: latest arrival 6.224 ns, setup slack 1.404 ns, hold slack 2.279 ns, worst slew at an enable pin 0.422 ns
+   [INFO FLW-0061] 7 delay cells: eco_hold22924 eco_hold22925 eco_hold22926 eco_hold22927 eco_hold22928 eco_hold22929 eco_hold22930
+
+=================  ========  ========  ========  ========
+Corner, check      Setup     Hold      TNS       Failing
+=================  ========  ========  ========  ========
+slow               +0.553    +0.216    0         0
+fast               +3.285    +0.101    0         0
+=================  ========  ========  ========  ========
+
+A trial build of the same commit in another folder gave the same
+``eco.def`` and ``final.gds`` byte for byte, and the sign-off antenna
+check passed on it before the commit. Run 23 is the layout of release 3.0.
+Its kinds of cell area are listed below against runs 16 (2.0) and 21.
+
+==================================  ==========  ==========  ==========  =========
+Kind                                2.0 (16)    Run 21      Run 23      23 - 16
+==================================  ==========  ==========  ==========  =========
+Flip-flops                          813,201     805,269     805,234     -7,967
+Synthesized logic                   294,759     282,044     281,411     -13,348
+Repair buffers                      52,772      54,310      55,708      +2,936
+Clock tree                          28,169      29,319      28,911      +742
+Hold cells                          25,605      10,901      8,041       -17,564
+Tie cells                           19,908      10,807      11,111      -8,797
+Scan enable tree                    17,990      14,519      14,689      -3,301
+Spare cells                         11,365      11,169      11,365      0
+Clock gates                         11,289      11,258      11,258      -31
+Trees of wide registers             9,217       8,568       8,375       -842
+Other repair and diodes             8,767       6,367       8,497       -270
+Port buffers                        2,945       2,936       3,355       +410
+Total                               1,295,988   1,247,467   1,247,955   -48,033
+==================================  ==========  ==========  ==========  =========
+
+Run 23 is 3.7% below 2.0 and 16,765 um\ :sup:`2` over the goal of
+1,231,190 um\ :sup:`2`. The diodes take 1,002 um\ :sup:`2`, and the hold
+cells fell by 2,860 um\ :sup:`2` against run 21 with the new placement.
+
+6 Sign-off
 ==========
 
 Run S13 ran every group but DRC on run 20, and run S14 on run 21 with
@@ -207,8 +310,8 @@ gate's enable. Hold is worst at the fast corner on the context SRAM's write
 data (+0.064 ns). The power fell by 0.48 mW, most of it in the logic
 (3.85 against 4.07 mW) and the clock network (5.35 against 5.58 mW).
 
-6 Release run
-=============
+7 Release runs
+==============
 
 Run R5 cloned commit 067a169, which holds the figures of S14 in
 ``runs/signoff.csv``, into an empty folder and ran ``make signoff
@@ -239,7 +342,7 @@ release 3.0 is not signed off. A CI rehearsal (B20) on a clean clone of the
 same commit, with only ``PATH`` set and an empty HOME, gave ``ci: 10 passed,
 0 failed`` in 10.7 minutes, beside R5 and S14e on the same machine.
 
-7 Not checked
+8 Not checked
 =============
 
 The kit's extra DRC rule sets ran outside the release, in S14e. The kit's

@@ -35,8 +35,9 @@ six-slot netlist; run 19 is the layout of S12 and R4, 19r its rebuild on
 a fresh machine, byte for byte, and 8fr a rebuild of release 1.0 for its
 abstract, the pin reference of 3.0. Runs 20a to 20i are trials of the
 fourth area attempt, judged at the clock stage or at global route, whose
-area and slack they give, and runs 20 and 21 its layouts; run 21 is the
-layout of release 3.0. From run 17a on, the area is the cell area without fillers
+area and slack they give, and runs 20 and 21 its layouts. Runs 22a to 22c
+are trials of bands under the supply straps for the global-route overflow,
+and run 22 is the layout of release 3.0. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -106,6 +107,10 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 20i    2026-12-22  (trial)   clock tree           n/r       n/r      n/r     n/a        n/a    2,375,788      53%    :doc:`18_slack_for_area`
 20     2026-12-22  99f5701   hold ECO, GDS        +0.614    0        +0.100  6 tracks   0      2,378,337      53%    :doc:`18_slack_for_area`
 21     2026-12-22  7210aa6   hold ECO, GDS        +0.614    0        +0.100  6 tracks   0      2,378,337      53%    :doc:`18_slack_for_area`
+22a    2026-12-22  (trial)   global route         +0.408    0        n/r     0          n/a    2,380,814      53%    :doc:`18_slack_for_area`
+22b    2026-12-22  (trial)   global route         +0.371    0        n/r     6 tracks   n/a    2,383,098      53%    :doc:`18_slack_for_area`
+22c    2026-12-22  (trial)   global route         +0.464    0        n/r     0          n/a    2,376,501      53%    :doc:`18_slack_for_area`
+22     2026-12-22  9d34764   hold ECO, GDS        +0.599    0        +0.101  0          0      2,377,820      53%    :doc:`18_slack_for_area`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.

@@ -3,19 +3,19 @@ bru,bench_eop_to_sop_cycles,14
 bru,bench_frag_cycles,2
 bru,bench_in_words_per_cycle,1
 bru,bench_out_words_per_cycle,1
-bru,cell_area_um2,1.24747e+06
+bru,cell_area_um2,1.24796e+06
 bru,core_area_um2,4.4999e+06
 bru,die_area_um2,4.58051e+06
-bru,excepted_endpoints,6908
+bru,excepted_endpoints,6906
 bru,exceptions,12
-bru,hold_slack_ns,0.064358
+bru,hold_slack_ns,0.050683
 bru,max_delays_ns,8
 bru,period_ns,8.6956
-bru,power_mw,31.6928
-bru,setup_slack_ns,0.579329
+bru,power_mw,31.5821
+bru,setup_slack_ns,0.788036
 bru,synth_cells,48350
-bru,timed_endpoints,59837
-bru,wire_length_um,4.31932e+06
+bru,timed_endpoints,59836
+bru,wire_length_um,4.46298e+06
 bru_eco1,bench_eop_to_sop_cycles,14
 bru_eco1,bench_frag_cycles,2
 bru_eco1,bench_in_words_per_cycle,1
