@@ -615,8 +615,8 @@ IR drop of sign-off run S10, and the grade report of the views read the grid
 currents of the same run.
 
 For release 3.0 the same commands print the tables of section 13 from
-layout run 21, with ``make power-table POWER_RUN=build/signoff/bru`` after
-sign-off run S14, and ``make compare-pins`` gives section 13.1.
+layout run 23, with ``make power-table POWER_RUN=build/signoff/bru`` after
+sign-off run S16, and ``make compare-pins`` gives section 13.1.
 
 The following were not checked for the hand-off:
 
@@ -826,11 +826,13 @@ of seven, which no input can tell apart (:doc:`interface`, section 6.4).
 The tie cells are shared, the scan enable reaches its pins through a tree
 that the flow builds, and the chains are stitched again by clock leaf after
 the clock tree (:doc:`spec`, section 13). Synthesis runs at its highest
-effort, and placement and repair give spare setup slack back as area. Sections
-1 to 12 give the figures of 2.0. This section gives those of 3.0 where they
-differ, measured on layout run 21 of commit 7210aa6 (``eco.def`` with SHA-256
-``33f77581…``, ``final.gds`` with ``6d995773…``), with the power and IR
-drop of sign-off run S14 on that layout.
+effort, placement and repair give spare setup slack back as area, the band
+under each TopMetal1 strap is filled to at most 40%, and long nets into the
+SRAM inputs carry a diode. Sections 1 to 12 give the figures of 2.0. This
+section gives those of 3.0 where they differ, measured on layout run 23 of
+commit 86512f8 (``eco.def`` with SHA-256 ``6eb3a96675a2…``, ``final.gds``
+with ``5e93a57f2ddd…``), with the power and IR drop of sign-off run S16 on
+that layout.
 
 13.1 Pins, outline and supplies
 -------------------------------
@@ -853,24 +855,24 @@ no change.
 
 The power and IR drop at the workload are listed below against release
 2.0, both from sign-off at the typical corner (``make power-table
-POWER_RUN=build/signoff/bru`` after S14).
+POWER_RUN=build/signoff/bru`` after S16).
 
 ================================  ==========  ==========
-Figure                             2.0 (S10)   3.0 (S14)
+Figure                             2.0 (S10)   3.0 (S16)
 ================================  ==========  ==========
-Clock network (mW)                      5.38        5.35
-Registers (mW)                         10.84       10.87
-Logic (mW)                              4.22        3.85
+Clock network (mW)                      5.38        5.36
+Registers (mW)                         10.84       10.89
+Logic (mW)                              4.22        3.72
 SRAM macros (mW)                       11.61       11.61
-Total (mW)                             32.06       31.69
-Mean current on each rail (mA)          26.7        26.4
-IR drop, VDD (%)                       0.043       0.051
-IR drop, VSS (%)                         n/r       0.046
+Total (mW)                             32.06       31.58
+Mean current on each rail (mA)          26.7        26.3
+IR drop, VDD (%)                       0.043       0.045
+IR drop, VSS (%)                         n/r       0.066
 ================================  ==========  ==========
 
-The power stays within 2.0's goal of 33.67 mW. The worst VDD drop lies at an
-output buffer on the south edge (x = 1,826 um), and the share of the IR-drop
-limit left to the chip above the straps is 2.949% on VDD and 2.954% on VSS.
+The power stays within 2.0's goal of 33.67 mW. The worst drops lie at output
+buffers on the south edge (x = 1,826 um), and the share of the IR-drop limit
+left to the chip above the straps is 2.955% on VDD and 2.934% on VSS.
 
 13.3 Clock insertion delay
 --------------------------
@@ -885,25 +887,25 @@ section 3 (``make check-views``).
 ================  ========  ===================  ===================  ===================  ===================
 Corner            Clock     Derated, 2.0 (ns)    Derated, 3.0 (ns)    Nominal, 2.0 (ns)    Nominal, 3.0 (ns)
 ================  ========  ===================  ===================  ===================  ===================
-slow_1p08V_125C   core_clk  1.417 to 2.433       1.702 to 3.053       1.491 to 2.217       1.792 to 2.780
-slow_1p08V_125C   pclk      0.415 to 0.505       0.372 to 0.452       0.437 to 0.460       0.392 to 0.411
-typ_1p20V_25C     core_clk  0.890 to 1.501       1.043 to 1.857       0.936 to 1.370       1.098 to 1.692
-typ_1p20V_25C     pclk      0.275 to 0.335       0.248 to 0.302       0.289 to 0.305       0.261 to 0.275
-fast_1p32V_m40C   core_clk  0.583 to 0.935       0.661 to 1.109       0.614 to 0.891       0.696 to 1.056
-fast_1p32V_m40C   pclk      0.191 to 0.223       0.174 to 0.203       0.201 to 0.212       0.183 to 0.194
+slow_1p08V_125C   core_clk  1.417 to 2.433       1.691 to 3.021       1.491 to 2.217       1.780 to 2.753
+slow_1p08V_125C   pclk      0.415 to 0.505       0.376 to 0.450       0.437 to 0.460       0.396 to 0.409
+typ_1p20V_25C     core_clk  0.890 to 1.501       1.042 to 1.853       0.936 to 1.370       1.097 to 1.690
+typ_1p20V_25C     pclk      0.275 to 0.335       0.251 to 0.300       0.289 to 0.305       0.264 to 0.273
+fast_1p32V_m40C   core_clk  0.583 to 0.935       0.665 to 1.123       0.614 to 0.891       0.700 to 1.070
+fast_1p32V_m40C   pclk      0.191 to 0.223       0.176 to 0.201       0.201 to 0.212       0.185 to 0.192
 ================  ========  ===================  ===================  ===================  ===================
 
-At the slow corner the nominal core_clk tree ends 0.56 ns later at its
-latest pin, and its spread grows from 0.726 ns to 0.988 ns, because the
+At the slow corner the nominal core_clk tree ends 0.54 ns later at its
+latest pin, and its spread grows from 0.726 ns to 0.973 ns, because the
 slower leaves add delay at the registers while the SRAM clock pins stay
 early. The mean arrival at the registers, which the port budgets count from
-(section 6.4), moves from 2.148 ns (S10) to 2.543 ns (S14), and the port
-registers lie within 0.137 ns of it (at most 0.5 ns). A chip tree that
+(section 6.4), moves from 2.148 ns (S10) to 2.613 ns (S16), and the port
+registers lie within 0.131 ns of it (at most 0.5 ns). A chip tree that
 balances against the model's clock tree paths takes the new figures from
 the models of 3.0. One balanced by hand against the figures of 2.0 must
-deliver core_clk to the block about 0.40 ns earlier at the slow corner,
+deliver core_clk to the block about 0.47 ns earlier at the slow corner,
 relative to the neighbours' registers. The clock pin slew at the typical
-corner is 137 ps (104 ps in 2.0), within the limit of 150 ps. pclk arrives
+corner is 135 ps (104 ps in 2.0), within the limit of 150 ps. pclk arrives
 about 0.05 ns earlier.
 
 13.4 Timing models and parasitics
@@ -916,16 +918,16 @@ the chip the views change as follows:
 
 * The models have the pins of 1.0 and 2.0. Their clock tree paths carry the
   insertion of section 13.3, and every arc moves with it.
-* The minimum period of core_clk at the slow corner is 8.369 ns, because
+* The minimum period of core_clk at the slow corner is 8.418 ns, because
   layout gave spare setup slack back as area; the block meets 8.6956 ns with
-  0.327 ns to spare in the model's session and 0.579 ns in sign-off. The
-  reset arcs at the slow corner are -1.840 ns for ``core_rst_n`` and
-  +0.091 ns for ``preset_n`` (-1.251 ns and +0.047 ns in 2.0).
+  0.278 ns to spare in the model's session and 0.788 ns in sign-off. The
+  reset arcs at the slow corner are -1.921 ns for ``core_rst_n`` and
+  +0.099 ns for ``preset_n`` (-1.251 ns and +0.047 ns in 2.0).
 * The port budgets of section 5.1 and the port constraints of the written
   SDC are unchanged. Sign-off meets them in both modes at every corner,
-  with a least output setup slack of +2.951 ns at the slow corner
+  with a least output setup slack of +2.734 ns at the slow corner
   (``dsc_nonempty[15]``).
-* Each SPEF holds 60,389 nets (64,913 in 2.0), with the corner factors of
+* Each SPEF holds 60,402 nets (64,913 in 2.0), with the corner factors of
   section 6.2.
 
 13.5 Scan chains and scan enable
@@ -941,23 +943,23 @@ those of 2.0, with the ends of 3.0 (``make scan-chains``).
 =====  ==========  ==========  ======================================================  ======================================================
 Chain  2.0         3.0         First register of 3.0 (next to scan_in)                 Last register of 3.0 (drives scan_out)
 =====  ==========  ==========  ======================================================  ======================================================
-0           1,809       1,790  u_datapath.u_aging.live[191]$_DFFE_PN0P_                u_rings.u_response.skid_data[1]$_DFF_P_
-1           1,809       1,790  u_datapath.u_aging.live[102]$_DFFE_PN0P_                u_datapath.u_ctx_pipe.read_image[69]$_DFF_P_
-2           1,809       1,791  u_datapath.u_aging.live[354]$_DFFE_PN0P_                u_datapath.u_aging.live[295]$_DFFE_PN0P_
-3           1,809       1,790  u_datapath.u_aging.touched[174]$_DFFE_PN0P_             u_datapath.u_aging.touched[155]$_DFFE_PN0P_
-4           1,809       1,791  u_datapath.u_aging.touched[387]$_DFFE_PN0P_             u_datapath.u_aging.touched[26]$_DFFE_PN0P_
-5           1,809       1,790  u_datapath.u_ctx_pipe.read_image[0]$_DFF_P_             u_datapath.u_aging.touched[273]$_DFFE_PN0P_
-6           1,809       1,791  u_datapath.u_ctx_pipe.read_image[2]$_DFF_P_             u_rst_core.stage[1]$_DFF_P_
-7             133         133  u_apb.data_q[7]$_DFF_P_                                 u_rst_apb.stage[1]$_DFF_PN0_
+0           1,809       1,790  u_datapath.u_aging.live[191]$_DFFE_PN0P_                u_datapath.u_ctx_pipe.read_image[70]$_DFF_P_
+1           1,809       1,790  u_datapath.u_aging.live[407]$_DFFE_PN0P_                u_datapath.u_ctx_pipe.read_image[69]$_DFF_P_
+2           1,809       1,791  u_datapath.u_aging.live[371]$_DFFE_PN0P_                u_datapath.u_aging.live[291]$_DFFE_PN0P_
+3           1,809       1,790  u_datapath.u_aging.touched[175]$_DFFE_PN0P_             u_datapath.u_aging.touched[155]$_DFFE_PN0P_
+4           1,809       1,791  u_datapath.u_aging.touched[436]$_DFFE_PN0P_             u_datapath.u_aging.touched[45]$_DFFE_PN0P_
+5           1,809       1,790  u_datapath.u_ctx_pipe.read_image[0]$_DFF_P_             u_datapath.u_aging.touched[390]$_DFFE_PN0P_
+6           1,809       1,791  u_datapath.u_ctx_pipe.read_image[5]$_DFF_P_             u_regs.execute$_DFF_PN0_
+7             133         133  u_rst_apb.stage[1]$_DFF_PN0_                            u_apb.prdata[31]$_DFFE_PN0P_
 All        12,796      12,666
 =====  ==========  ==========  ======================================================  ======================================================
 
 One load of the longest chain takes 1,791 cycles, 89.55 us at 20 MHz.
 ``scan_en`` now reaches its 13,031 pins through a tree of four levels that
-the flow builds from the loads up (1,891 cells, depth 13 from the port at
+the flow builds from the loads up (1,888 cells, depth 13 from the port at
 most). The final layout stage times it at the functional period with 2.0 ns
-of input delay: its latest arrival at the slow corner is 6.275 ns, with a
-worst slew of 0.418 ns at an enable pin. In the protocol of section 7 it
+of input delay: its latest arrival at the slow corner is 6.224 ns, with a
+worst slew of 0.422 ns at an enable pin. In the protocol of section 7 it
 changes only between shift and capture, at least 10 ns after a shift clock
 edge, so it is settled well before the next edge at 20 MHz.
 
@@ -970,19 +972,19 @@ figures are listed below against release 2.0.
 =======================  ==========  ==========
 Figure                   2.0         3.0
 =======================  ==========  ==========
-Groups                   116         114
-Spare cells              580         570
-Tie cells                116         114
-Lattice pitch            154 um      157 um
+Groups                   116         116
+Spare cells              580         580
+Tie cells                116         116
+Lattice pitch            154 um      155 um
 =======================  ==========  ==========
 
-``N`` of ``spare_N_*`` runs from 0 to 113. Every spare cell of 3.0 is free,
+``N`` of ``spare_N_*`` runs from 0 to 115. Every spare cell of 3.0 is free,
 and no ECO written for an earlier release applies to 3.0.
 
 13.7 Views of release 3.0
 -------------------------
 
-The views of 3.0 are written by ``make views`` from layout run 21 into
+The views of 3.0 are written by ``make views`` from layout run 23 into
 ``build/bru/views/``, as section 6 describes. ``make check-views`` read them
 back and gave the lines below.
 
@@ -990,14 +992,14 @@ back and gave the lines below.
 
    VIEWS PASS 13 views present
    ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/bru/eco.def
-   Largest difference +0.0058 ns: clock to output, late of dsc_nonempty[10] at slow_1p08V_125C
+   Largest difference +0.0100 ns: clock to output, late of m_axis_tvalid at slow_1p08V_125C
    MODELS PASS 3 corners and 2 modes within tolerance
 
 The grade report of the views passed both grade results with the grid
-currents of the views' own power and IR run, which gave the figures of S14
+currents of the views' own power and IR run, which gave the figures of S16
 (``GRADE PASS 2 of 2 grade results within limits``). Its worst DC
-current on a grid wire or via is 29.3% of the halved limit, on a Metal1
-rail of VSS.
+current on a grid wire or via is 44.7% of the halved limit, on a Metal1
+rail of VDD.
 
 13.8 Fill and density
 ---------------------
@@ -1009,11 +1011,11 @@ so the fill over the block stays the chip's, as section 9 describes.
 =========  ========  ===========  ============  ===========  ================  ======
 Layer      Global    Rule bounds  Window min    Window max   Window bounds     State
 =========  ========  ===========  ============  ===========  ================  ======
-Metal1        25.7%  35% to 60%          21.4%        27.4%  25% to 75%        missed
-Metal2        15.0%  35% to 60%           6.8%        16.3%  25% to 75%        missed
-Metal3        17.9%  35% to 60%           7.5%        21.2%  25% to 75%        missed
-Metal4        15.5%  35% to 60%           5.1%        15.8%  25% to 75%        missed
-Metal5        25.5%  35% to 60%          14.3%        27.7%  25% to 75%        missed
+Metal1        25.7%  35% to 60%          22.2%        27.1%  25% to 75%        missed
+Metal2        15.1%  35% to 60%           7.5%        16.1%  25% to 75%        missed
+Metal3        18.1%  35% to 60%           8.5%        20.9%  25% to 75%        missed
+Metal4        15.7%  35% to 60%           5.7%        16.0%  25% to 75%        missed
+Metal5        25.6%  35% to 60%          14.5%        27.8%  25% to 75%        missed
 TopMetal1      8.5%  25% to 70%              -            -  -                 missed
 TopMetal2      0.0%  25% to 70%              -            -  -                 missed
 =========  ========  ===========  ============  ===========  ================  ======

@@ -266,87 +266,91 @@ cells fell by 2,860 um\ :sup:`2` against run 21 with the new placement.
 6 Sign-off
 ==========
 
-Run S13 ran every group but DRC on run 20, and run S14 on run 21 with
-``--record``, so ``runs/signoff.csv`` holds the figures of S14. Both passed
-every group but the goals, and gave the same figures but for the wire of the
-one rerouted trunk (4,319,312 and 4,319,319 um). S14 ended as below.
+Runs S13 to S16 ran every group but DRC with ``--record`` on runs 20 to
+23, so ``runs/signoff.csv`` holds the figures of S16. S13 and S14 passed
+every group but the goals; run 20's trunk fault lies outside sign-off, in
+the grade's trunk check. S15 failed the antenna check on run 22 (section
+5). S16 ended as below.
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 395 s
+   PASS  antenna      1 of 1 items passed, 110 s
+   PASS  mutants      2 of 2 items passed
            note: all: 86.7% by the design's own bench alone, which is what binds at a release
            note: control: 90.0% by the design's own bench alone, which is what binds at a release
-   PASS  lvs          12 of 12 items passed, 1415 s
+   PASS  lvs          12 of 12 items passed, 1142 s
    OPEN  goals        6 of 7 items passed, 0 s
-           fail cell_area_um2: 1.2475e+06 (at most 1.2312e+06) [open: ...]
    SIGNOFF PARTIAL bru (not signed off): 27 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
 
-The figures of S14 are listed below against those of S12 on run 19.
+The figures of S14 and S16 are listed below against those of S12 on run 19.
 
-==============================  ==============  ==============
-Figure                          Run 19 (S12)    Run 21 (S14)
-==============================  ==============  ==============
-Cell area                       1,261,307 um2   1,247,467 um2
-Cells after synthesis, placed   49,150, 60,951  48,350, 60,367
-Power at the workload           32.17 mW        31.69 mW
-Setup slack, func / shift       +1.017 ns /     +0.579 ns /
-                                +1.990 ns       +1.333 ns
-Hold slack                      +0.085 ns       +0.064 ns
-Mean core_clk arrival, slow     2.526 ns        2.543 ns
-Clock skew                      0.281 ns        0.302 ns
-Clock pin slew, typical         138 ps          137 ps
-IR drop, VDD                    0.063%          0.051%
-Utilization, routed             53.2%           52.9%
-Wire length                     4.482 m         4.319 m
-Mutants, all / control          27 of 30 /      27 of 30 /
-                                20 of 20        20 of 20
-Coverage, lines / branches      99.4% / 98.7%   99.4% / 98.7%
-==============================  ==============  ==============
+==============================  ==============  ==============  ==============
+Figure                          Run 19 (S12)    Run 21 (S14)    Run 23 (S16)
+==============================  ==============  ==============  ==============
+Cell area                       1,261,307 um2   1,247,467 um2   1,247,955 um2
+Cells after synthesis, placed   49,150, 60,951  48,350, 60,367  48,350, 60,573
+Power at the workload           32.17 mW        31.69 mW        31.58 mW
+Setup slack, func               +1.017 ns       +0.579 ns       +0.788 ns
+Setup slack, shift              +1.990 ns       +1.333 ns       +0.860 ns
+Hold slack                      +0.085 ns       +0.064 ns       +0.051 ns
+Mean core_clk arrival, slow     2.526 ns        2.543 ns        2.613 ns
+Clock skew                      0.281 ns        0.302 ns        0.330 ns
+Clock pin slew, typical         138 ps          137 ps          135 ps
+IR drop, worst rail             0.063%          0.051%          0.066%
+Utilization, routed             53.2%           52.9%           52.9%
+Wire length                     4.482 m         4.319 m         4.463 m
+Mutants, all / control          27 of 30,       27 of 30,       27 of 30,
+                                20 of 20        20 of 20        20 of 20
+Coverage, lines / branches      99.4%, 98.7%    99.4%, 98.7%    99.4%, 98.7%
+==============================  ==============  ==============  ==============
 
-The worst setup path now runs inside the cell manager, from
-``walk_head[0]`` to a link row (+0.579 ns), since the repair no longer buys
-slack beyond the clock; the shift mode's runs from ``core_rst_n`` to a clock
-gate's enable. Hold is worst at the fast corner on the context SRAM's write
-data (+0.064 ns). The power fell by 0.48 mW, most of it in the logic
-(3.85 against 4.07 mW) and the clock network (5.35 against 5.58 mW).
+In S16 the worst setup path runs in the context pipeline, from ``info5[51]``
+to a slot image (+0.788 ns), and the shift mode's from ``core_rst_n`` to a
+clock gate's enable. Hold is worst at the fast corner on a context SRAM's
+write data (+0.051 ns). The power fell by 0.59 mW against run 19, most of it
+in the logic (3.72 against 4.07 mW) and the clock network (5.36 against
+5.58 mW). Run S16e ran DRC with the kit's extra rule sets on the GDS of run
+23; it had not ended at this commit.
 
 7 Release runs
 ==============
 
-Run R5 cloned commit 067a169, which holds the figures of S14 in
-``runs/signoff.csv``, into an empty folder and ran ``make signoff
-SIGNOFF_ARGS=--release`` (36.2 minutes). It rebuilt the block to GDS, whose
-``eco.def`` and ``final.gds`` equal those of run 21 byte for byte (SHA-256
-``33f77581…`` and ``6d995773…``), and ended as below.
+Run R5 cloned commit 067a169, which holds the figures of S14, into an
+empty folder and ran ``make signoff SIGNOFF_ARGS=--release`` on run 21
+(36.2 minutes), with the same ``eco.def`` and ``final.gds`` as run 21 byte
+for byte (SHA-256 ``33f77581…`` and ``6d995773…``). It ended
+``SIGNOFF FAIL bru (not signed off): 29 passed; failed: goals``, with DRC 3
+of 3 and LVS 12 of 12, and every own check passed.
+
+Run R6 cloned commit 615cfe5, which holds the figures of S16, into an
+empty folder and ran ``make signoff SIGNOFF_ARGS=--release`` on run 23
+(about 20 minutes, beside S16e). It rebuilt the same ``eco.def`` and
+``final.gds`` as run 23 byte for byte (SHA-256 ``6eb3a96675a2…`` and
+``5e93a57f2ddd…``) and ended as R5 did:
 
 .. code-block:: text
 
-   PASS  lvs          12 of 12 items passed, 1492 s
-   PASS  drc          3 of 3 items passed, 1551 s
-           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          12 of 12 items passed, 882 s
+   PASS  drc          3 of 3 items passed, 909 s
    FAIL  goals        6 of 7 items passed, 0 s
-           fail cell_area_um2: 1.2475e+06 (at most 1.2312e+06) [open: 1,247,467 um2 in layout run 21, ...]
+           fail cell_area_um2: 1.248e+06 (at most 1.2312e+06) [open: ...]
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL bru (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
-   SCAN PASS 8 chains hold all 12666 scan flops and return a pattern of 1855 bits
-   XCHECK PASS no control output unknown in 1271 core_clk and 440 pclk cycles after reset (s_axis_tready high 743 cycles, 2 APB answers, 1 descriptor responses)
-   SLOTS PASS highest occupancy 5, bound 5, 16 of 16 runs passed
-   SLOTS PASS highest occupancy 2, bound 5, 1 of 1 runs passed
-   LOCKSTEP PASS 29 of 29 runs passed against 66f87d2, ID 0x42520200 read as 0x42520300 in 9707 pclk cycles
-   UTILIZATION PASS cells and macros fill 52.9% of the core (start 52%, bound 51.0% to 57.4%)
-   floorplan check passed
-   GRADE PASS 2 of 2 grade results within limits
 
-The release bars allow nothing open, so the cell area fails there, and
-release 3.0 is not signed off. A CI rehearsal (B20) on a clean clone of the
-same commit, with only ``PATH`` set and an empty HOME, gave ``ci: 10 passed,
-0 failed`` in 10.7 minutes, beside R5 and S14e on the same machine.
+Every own check after it passed: ``SCAN PASS`` (8 chains, 12,666 scan
+flops), ``XCHECK PASS`` (four-state reset), ``SLOTS PASS`` over 16 of 16
+runs and the aging-default run, ``LOCKSTEP PASS 29 of 29`` against
+66f87d2, ``UTILIZATION PASS`` (52.9%), the floorplan check and
+``GRADE PASS 2 of 2``.
 
 8 Not checked
 =============
 
-The kit's extra DRC rule sets ran outside the release, in S14e. The kit's
-density rules were not run, and the block carries no fill. The model
-minimum period of 8.369 ns and the setup slack of +0.579 ns are the price of
-the area given back; a later change that needs time on the cell manager's
-link rows or the context SRAM's write data must buy it back.
+The kit's extra DRC rule sets ran outside the release, in S16e; S14e and
+S15e were stopped when a new layout replaced theirs. The kit's density rules
+were not run, and the block carries no fill. The model minimum period of
+8.418 ns and the setup slack of +0.788 ns are the price of the area given
+back; a later change that needs time in the context pipeline or the cell
+manager must buy it back. The diode rule at the SRAM inputs rests on their
+nets' span before routing; a shorter net with a long Metal2 detour would not
+get one, and only sign-off's antenna check would find it.

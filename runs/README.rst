@@ -37,7 +37,8 @@ abstract, the pin reference of 3.0. Runs 20a to 20i are trials of the
 fourth area attempt, judged at the clock stage or at global route, whose
 area and slack they give, and runs 20 and 21 its layouts. Runs 22a to 22c
 are trials of bands under the supply straps for the global-route overflow,
-and run 22 is the layout of release 3.0. From run 17a on, the area is the cell area without fillers
+run 22 their layout, and run 23, with diodes at the long SRAM inputs, the
+layout of release 3.0. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -111,6 +112,7 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 22b    2026-12-22  (trial)   global route         +0.371    0        n/r     6 tracks   n/a    2,383,098      53%    :doc:`18_slack_for_area`
 22c    2026-12-22  (trial)   global route         +0.464    0        n/r     0          n/a    2,376,501      53%    :doc:`18_slack_for_area`
 22     2026-12-22  9d34764   hold ECO, GDS        +0.599    0        +0.101  0          0      2,377,820      53%    :doc:`18_slack_for_area`
+23     2026-12-22  86512f8   hold ECO, GDS        +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -176,7 +178,10 @@ every group but DRC on layout runs 18 and 19 of release 3.0, S12e the DRC
 rule sets on run 19, P7 the power and IR groups of the views of run 19, and
 R4 is the release run of release 3.0 on run 19. S13 and S14 ran every group
 but DRC on layout runs 20 and 21, P8 the power and IR groups of the views
-of run 21, and R5 is the release run of release 3.0 on run 21.
+of run 21, and R5 is the release run of release 3.0 on run 21. S15 and S16
+ran every group but DRC on runs 22 and 23, S16e the DRC rule sets on run
+23, P9 the power and IR groups of the views of run 23, and R6 is the
+release run of release 3.0 on run 23.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -257,8 +262,20 @@ S13   2026-12-22  99f5701  all but DRC, run 20,  +0.579      +0.064 (func)   non
                            --record                                          check failed outside sign-off
 S14   2026-12-22  7210aa6  all but DRC, run 21,  +0.579      +0.064 (func)   none; cell area open;            :doc:`18_slack_for_area`
                            --record                                          figures recorded
+S14e  2026-12-22  7210aa6  DRC with the extra    n/a         n/a             stopped when run 22 replaced     :doc:`18_slack_for_area`
+                           rule sets, run 21                                 run 21
 P8    2026-12-22  7210aa6  power, ir, on run 21  n/a         n/a             none; 31.69 mW (views)           :doc:`18_slack_for_area`
 R5    2026-12-22  067a169  all, --release,       +0.579      +0.064 (func)   goals (cell area, open at        :doc:`18_slack_for_area`
+                           clean checkout                                    the release bars); own checks
+                                                                             pass
+S15   2026-12-22  9d34764  all but DRC, run 22,  +0.858      +0.065 (func)   antenna (one SRAM address net    :doc:`18_slack_for_area`
+                           --record                                          at 244 times its gate area)
+S15e  2026-12-22  9d34764  DRC with the extra    n/a         n/a             stopped when run 23 replaced     :doc:`18_slack_for_area`
+                           rule sets, run 22                                 run 22
+S16   2026-12-22  86512f8  all but DRC, run 23,  +0.788      +0.051 (func)   none; cell area open;            :doc:`18_slack_for_area`
+                           --record                                          figures recorded
+P9    2026-12-22  86512f8  power, ir, on run 23  n/a         n/a             none; 31.58 mW (views)           :doc:`18_slack_for_area`
+R6    2026-12-22  615cfe5  all, --release,       +0.788      +0.051 (func)   goals (cell area, open at        :doc:`18_slack_for_area`
                            clean checkout                                    the release bars); own checks
                                                                              pass
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

@@ -11,22 +11,22 @@ of release 2.0 with new base layers: the same function at the ports and
 registers, ID 0x42520300, six context slots instead of seven, shared tie
 cells, a scan enable tree built by the flow, scan chains stitched by clock
 leaf, synthesis at its highest effort and spare setup slack given back as
-area. It cuts the cell area from 1,295,990 um2 to 1,247,467 um2 (3.7%),
-short of its goal of 5%.
+area. It cuts the cell area from 1,295,990 um2 to 1,247,955 um2 (3.7%),
+short of its goal of 5%, and ends global routing without overflow.
 
-![Routed BRU, release 3.0, layout run 21, commit 7210aa6](doc/images/bru_routed.png)
+![Routed BRU, release 3.0, layout run 23, commit 86512f8](doc/images/bru_routed.png)
 
 **Status: release 3.0 is not signed off; release 2.0 (commit 66f87d2) is the
-last signed-off release.** Sign-off run S14 on layout run 21 passed every
-group it ran but the goals, where the cell area of 1,247,467 um2 misses the
-goal of at most 1,231,190 um2. The release run R5, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 067a169, rebuilt the
-same layout byte for byte and ended `SIGNOFF FAIL bru: 29 passed; failed:
-goals`, because the release bars allow no open item, and every own check
-after it passed. Both open targets, the cell
-area and the global-route overflow, are listed in
-[signoff/pending](signoff/pending) with their best figures and what limits
-them; each has had more than three attempts. Releases 1.0 (commit 4925761),
+last signed-off release.** Sign-off run S16 on layout run 23 passed every
+group it ran but the goals, where the cell area of 1,247,955 um2 misses the
+goal of at most 1,231,190 um2. The release run R6, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 615cfe5, rebuilt
+run 23 byte for byte and ended `SIGNOFF FAIL bru (not signed off): 29
+passed; failed: goals`, on the cell area goal alone, with every own check
+passing.
+The cell area goal is listed in [signoff/pending](signoff/pending) with its
+best figure and what limits it, after four attempts; the global-route
+overflow, the other open target before run 22, is met. Releases 1.0 (commit 4925761),
 1.1 (commit badd833) and 2.0 (commit 66f87d2) were signed off and rebuild
 from their commits. The tools that the build needs are named in
 [tools/README.rst](tools/README.rst), and only a `SIGNOFF PASS` of the
@@ -35,38 +35,39 @@ installed `signoff` command signs the block off.
 ## Targets and results of release 3.0
 
 The targets of the statement of work and of release 3.0 are listed against
-the measured results. Figures come from sign-off run S14 on layout run 21
-(commit 7210aa6; later commits change documents, pictures, run records and
+the measured results. Figures come from sign-off run S16 on layout run 23
+(commit 86512f8; later commits change documents, pictures, run records and
 `signoff/pending`) unless a row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Cell area (release goal) | at most 1,231,190 um2, 5% below 2.0's 1,295,990 um2 (the plan's estimate, 1,263,300 um2, is higher) | 1,247,467 um2, 3.7% below 2.0, 16,277 um2 over the goal (run 19: 1,261,307 um2; run 18: 1,246,662 um2, which failed crossings) | S14 | **open** |
-| Global-route overflow | no gcell edge over the derated capacity | 6 tracks on 6 edges, as 2.0 (24 on 21 in run 19); 0 violations after detailed routing | run 21 | **open** |
-| ID | 0x42520300 | 0x42520300; the locked cases read it | S14 `bench` | met |
-| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.579 ns (func), +1.333 ns (shift) | S14 | met |
-| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.064 ns (fast corner) | S14 | met |
-| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S14 | met |
-| Scan shift | 20 MHz, eight chains | shift mode timed; every chain shifted in simulation | S14, R5 | met |
-| Power at the workload (goal kept from 2.0) | at most 33.67 mW | 31.69 mW | S14 | met |
+| Cell area (release goal) | at most 1,231,190 um2, 5% below 2.0's 1,295,990 um2 (the plan's estimate, 1,263,300 um2, is higher) | 1,247,955 um2, 3.7% below 2.0, 16,765 um2 over the goal (best 1,246,662 um2 in run 18, which failed crossings; 1,246,950 um2 in run 22, which failed the antenna check) | S16 | **open** |
+| Global-route overflow | no gcell edge over the derated capacity | 0 tracks (24 on 21 edges in run 19, 6 in 2.0); 0 violations after detailed routing | run 23 | met |
+| ID | 0x42520300 | 0x42520300; the locked cases read it | S16 `bench` | met |
+| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.788 ns (func), +0.860 ns (shift) | S16 | met |
+| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.051 ns (fast corner) | S16 | met |
+| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S16 | met |
+| Scan shift | 20 MHz, eight chains | shift mode timed; every chain shifted in simulation | S16, R6 | met |
+| Power at the workload (goal kept from 2.0) | at most 33.67 mW | 31.58 mW | S16 | met |
 | Ingress, egress words per cycle | >= 1.0 | 1.0, 1.0 | bench `workload` | met |
 | Cycles per fragment | <= 2.0 | 2.0 | bench `frag_rate` | met |
 | End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
-| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S14 | met |
-| Clock slew at the typical corner | 150 ps | 137 ps | S14 | met |
-| Static IR drop | 3% per rail | 0.051% (VDD), 0.046% (VSS), fed at the block's TopMetal1 pins | S14 | met |
-| DC current on the grid (grade result 1) | half the LEF limits | 821,454 wire segments and vias within them | views' grade report | met |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S16 | met |
+| Clock slew at the typical corner | 150 ps | 135 ps | S16 | met |
+| Static IR drop | 3% per rail | 0.045% (VDD), 0.066% (VSS), fed at the block's TopMetal1 pins | S16 | met |
+| DC current on the grid (grade result 1) | half the LEF limits | 809,744 wire segments and vias within them | views' grade report | met |
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at 0.40 um | `make check-trunks` | met |
-| DRC, LVS | no marker, no waiver | DRC 3 of 3 (main and well rule sets) and LVS 12 of 12 in R5; LVS 12 of 12 in S14; the kit's extra rule sets in S14e | R5, S14, S14e | met (main, well); extra see S14e |
+| DRC, LVS | no marker, no waiver | DRC 3 of 3 (main and well rule sets) and LVS 12 of 12 in R6; the kit's extra rule sets on the same GDS run in S16e, not ended at this commit | R6, S16, S16e | met in R6; extra rule sets open |
+| Antennas | no net over the rule | `antenna` 1 of 1 (run 22 failed it on one SRAM address net, run 23 puts diodes at long SRAM inputs) | S16 | met |
 | Utilization | 52% start | 52% sized, 52.9% routed | `make check-utilization` | met |
-| Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S14 | met |
+| Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S16 | met |
 | Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` | met |
-| Cells | about 55,000, ceiling 64,000 after synthesis | 48,350 after synthesis (`size` 2 of 2); 60,367 placed | S14 | met |
-| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` 6 of 6 and `rtl` 7 of 7 | S14 | met |
-| Function of 2.0 at the ports | unchanged | lockstep with the RTL of 2.0 (commit 66f87d2), 29 of 29 runs equal at every port, the ID read aside | R5 | met |
-| Gate-level simulation | every run, random starts | 24 of 24 | S14 | met |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S14 | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 by the design's bench; 27 of 30, 20 of 20 with the extra bench | S14 | met |
+| Cells | about 55,000, ceiling 64,000 after synthesis | 48,350 after synthesis (`size` 2 of 2); 60,573 placed | S16 | met |
+| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` 6 of 6 and `rtl` 7 of 7 | S16 | met |
+| Function of 2.0 at the ports | unchanged | lockstep with the RTL of 2.0 (commit 66f87d2), 29 of 29 runs equal at every port, the ID read aside | R6 | met |
+| Gate-level simulation | every run, random starts | 24 of 24 | S16 | met |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S16 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 by the design's bench; 27 of 30, 20 of 20 with the extra bench | S16 | met |
 
 ## Closed and open
 
@@ -80,26 +81,24 @@ slots with the slot model and the slot check at six, the lockstep check
 against the RTL of 2.0, the shared tie cells, the scan enable tree and the
 chains stitched by clock leaf, the layouts of the area recovery
 ([runs/16_area_recovery.rst](runs/16_area_recovery.rst)), the crossing fault
-of run 18 and its fix, the fourth area attempt and the narrowed clock trunk
-of run 20 with its fix ([runs/18_slack_for_area.rst](runs/18_slack_for_area.rst)),
-the sign-off of layout run 21 (S14), the views of 3.0 and the integration
-notes ([doc/integration.rst](doc/integration.rst), section 13).
+of run 18 and its fix, the fourth area attempt, the narrowed clock trunk of
+run 20, the global-route overflow (ended in run 22 by bands under the supply
+straps) and the antenna fault of run 22, each with its fix
+([runs/18_slack_for_area.rst](runs/18_slack_for_area.rst)), the sign-off of
+layout run 23 (S16), the views of 3.0 and the integration notes
+([doc/integration.rst](doc/integration.rst), section 13).
 
 Open:
 
-- The cell area goal. Layout run 21, the layout of 3.0, places
-  1,247,467 um2, 16,277 um2 (1.3%) over the goal. Four attempts (balanced
+- The cell area goal. Layout run 23, the layout of 3.0, places
+  1,247,955 um2, 16,765 um2 (1.4%) over the goal. Four attempts (balanced
   trees of the flow's own, placement without timing, the plan's shared ties,
   scan enable tree and six slots, and spare slack given back as area with
   synthesis at its highest effort) did not reach it. What remains beside the
-  scan flip-flops (805,269 um2) is mostly electrical: 54,310 um2 of repair
+  scan flip-flops (805,234 um2) is mostly electrical: 55,708 um2 of repair
   buffers for the fanout limit of eight and the slow corner's slew limit of
-  0.8 ns, which came back when removed, a clock tree of 29,319 um2 and
-  10,901 um2 of hold cells. Listed in `signoff/pending`.
-- The global-route overflow: 6 tracks on 6 gcell edges in run 21, the figure
-  of 2.0, against none. Five of the edges lie under TopMetal1 straps whose
-  via stacks leave 7 vertical tracks. Detailed routing ends with no
-  violation. Listed in `signoff/pending`.
+  0.8 ns, which came back when removed, a clock tree of 28,911 um2 and
+  8,041 um2 of hold cells. Listed in `signoff/pending`.
 - The three extra runs of the locked testbench, `reset_full`,
   `late_format_slot5` and `aging_long_period`, stand as an extra bench in
   the sign-off configuration, because the design's bench takes no more runs
@@ -107,12 +106,16 @@ Open:
   (26 of 30, 18 of 20).
 - Survivors 11, 16 and 22 of the draw over all modules are those of 2.0,
   argued unreachable at the ports in run record 13, section 4.
-- The clock tree of run 21 is later and wider than that of 2.0: mean
-  core_clk arrival 2.543 ns against 2.148 ns at the slow corner, skew
-  0.302 ns against 0.194 ns, clock pin slew 137 ps against 104 ps at the
+- The clock tree of run 23 is later and wider than that of 2.0: mean
+  core_clk arrival 2.613 ns against 2.148 ns at the slow corner, skew
+  0.330 ns against 0.194 ns, clock pin slew 135 ps against 104 ps at the
   typical corner. The integration notes (section 13.3) give the chip the new
-  insertion delays. Giving slack back as area leaves +0.579 ns of setup
-  against +1.188 ns in 2.0, and a model minimum period of 8.369 ns.
+  insertion delays. Giving slack back as area leaves +0.788 ns of setup
+  against +1.188 ns in 2.0, and a model minimum period of 8.418 ns.
+- The SRAM input diodes rest on a span rule (150 um) derived from the
+  SRAM's antenna data, because the layout tool's antenna check counts from
+  Metal3 where sign-off counts Metal2; a net under that span is not
+  repaired by the flow.
 - The block carries no metal fill, and the kit's density rules were not
   run, so fill over the block is the chip's (integration notes, section 9).
 - The hand-off views have the known limits given in the integration notes:
@@ -151,85 +154,87 @@ pins and spare-cell plan, and removes those cells at their cause
 - The route stage routes again every clock trunk that the router narrowed
   away from its pins, after run 20's trunk beside a supply via failed the
   trunk check.
+- The band under each TopMetal1 strap, whose via stacks leave 7 of 17
+  vertical tracks, is filled to at most 40%, which ended the global-route
+  overflow, and each SRAM input on a net of 150 um or more gets a diode,
+  after run 22 failed the antenna check on one SRAM address net.
 
 The cell area by kind is listed below for 2.0 (run 16), run 19 and 3.0
-(run 21), by `scripts/cell_breakdown.py` on each final DEF.
+(run 23), by `scripts/cell_breakdown.py` on each final DEF.
 
-| Kind | 2.0 (run 16), um2 | Run 19, um2 | 3.0 (run 21), um2 | Change from 2.0 |
+| Kind | 2.0 (run 16), um2 | Run 19, um2 | 3.0 (run 23), um2 | Change from 2.0 |
 |---|---|---|---|---|
-| Flip-flops | 813,201 | 805,350 | 805,269 | -7,932 |
-| Synthesized logic | 294,759 | 286,523 | 282,044 | -12,715 |
-| Repair buffers | 52,772 | 53,831 | 54,310 | +1,538 |
-| Clock tree | 28,169 | 34,203 | 29,319 | +1,150 |
-| Hold cells | 25,605 | 10,906 | 10,901 | -14,704 |
-| Tie cells | 19,908 | 10,908 | 10,807 | -9,101 |
-| Scan enable tree | 17,990 | 16,591 | 14,519 | -3,471 |
-| Spare cells | 11,365 | 11,169 | 11,169 | -196 |
+| Flip-flops | 813,201 | 805,350 | 805,234 | -7,967 |
+| Synthesized logic | 294,759 | 286,523 | 281,411 | -13,348 |
+| Repair buffers | 52,772 | 53,831 | 55,708 | +2,936 |
+| Clock tree | 28,169 | 34,203 | 28,911 | +742 |
+| Hold cells | 25,605 | 10,906 | 8,041 | -17,564 |
+| Tie cells | 19,908 | 10,908 | 11,111 | -8,797 |
+| Scan enable tree | 17,990 | 16,591 | 14,689 | -3,301 |
+| Spare cells | 11,365 | 11,169 | 11,365 | 0 |
 | Clock gates | 11,289 | 11,258 | 11,258 | -31 |
-| Trees of wide registers | 9,217 | 9,357 | 8,568 | -649 |
-| Other repair | 8,767 | 8,431 | 6,367 | -2,400 |
-| Port buffers | 2,945 | 2,775 | 2,936 | -9 |
-| Total | 1,295,988 | 1,261,307 | 1,247,467 | -48,521 |
+| Trees of wide registers | 9,217 | 9,357 | 8,375 | -842 |
+| Other repair and diodes | 8,767 | 8,431 | 8,497 | -270 |
+| Port buffers | 2,945 | 2,775 | 3,355 | +410 |
+| Total | 1,295,988 | 1,261,307 | 1,247,955 | -48,033 |
 
 The figures of 3.0 are listed below against those of 2.0 and of run 19.
 
-| Figure | 2.0 (S10) | Run 19 (S12) | 3.0 (S14) |
+| Figure | 2.0 (S10) | Run 19 (S12) | 3.0 (S16) |
 |---|---|---|---|
-| Cell area | 1,295,990 um2 | 1,261,307 um2 | 1,247,467 um2 |
-| Cells after synthesis, placed | 49,485, 64,896 | 49,150, 60,951 | 48,350, 60,367 |
+| Cell area | 1,295,990 um2 | 1,261,307 um2 | 1,247,955 um2 |
+| Cells after synthesis, placed | 49,485, 64,896 | 49,150, 60,951 | 48,350, 60,573 |
 | Scan flip-flops | 12,796 | 12,666 | 12,666 |
-| Power at the workload | 32.06 mW | 32.17 mW | 31.69 mW |
-| Setup slack, func / shift | +1.188 ns / +1.223 ns | +1.017 ns / +1.990 ns | +0.579 ns / +1.333 ns |
-| Hold slack | +0.076 ns | +0.085 ns | +0.064 ns |
-| Mean register clock arrival, slow corner | 2.148 ns | 2.526 ns | 2.543 ns |
-| Clock skew | 0.194 ns | 0.281 ns | 0.302 ns |
-| Clock pin slew, typical corner | 104 ps | 138 ps | 137 ps |
-| IR drop, VDD | 0.043% | 0.063% | 0.051% |
+| Power at the workload | 32.06 mW | 32.17 mW | 31.58 mW |
+| Setup slack, func / shift | +1.188 ns / +1.223 ns | +1.017 ns / +1.990 ns | +0.788 ns / +0.860 ns |
+| Hold slack | +0.076 ns | +0.085 ns | +0.051 ns |
+| Mean register clock arrival, slow corner | 2.148 ns | 2.526 ns | 2.613 ns |
+| Clock skew | 0.194 ns | 0.281 ns | 0.330 ns |
+| Clock pin slew, typical corner | 104 ps | 138 ps | 135 ps |
+| IR drop, worst rail | 0.043% | 0.063% | 0.066% |
 | Utilization, routed | 53.9% | 53.2% | 52.9% |
-| Wire length | 4.105 m | 4.482 m | 4.319 m |
-| Global-route overflow | 6 tracks | 24 tracks | 6 tracks |
+| Wire length | 4.105 m | 4.482 m | 4.463 m |
+| Global-route overflow | 6 tracks | 24 tracks | 0 |
 | Mutants, all / control, release count | 26 of 30, 15 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
 | Coverage, lines / branches | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% |
 
-Sign-off run S14 ran every group but DRC on run 21 with `--record`, and
+Sign-off run S16 ran every group but DRC on run 23 with `--record`, and
 passed each but the goals:
 
     SIGNOFF PARTIAL bru (not signed off): 27 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
 
-The release run R5 cloned commit 067a169, which holds the figures of S14 in
-`runs/signoff.csv`, into an empty folder and ran `make signoff
-SIGNOFF_ARGS=--release` (36.2 minutes). It synthesized and laid out the
-block, with an `eco.def` and a `final.gds` equal to those of run 21 byte for
-byte (SHA-256 `33f77581…` and `6d995773…`), ran every sign-off group at the
-release bars, then the own checks:
+The release run R6 cloned commit 615cfe5 into an empty build folder and ran
+`make signoff SIGNOFF_ARGS=--release` (about 20 minutes). It rebuilt run 23
+byte for byte (`eco.def` with SHA-256 `6eb3a96675a2…`, `final.gds` with
+`5e93a57f2ddd…`), gave the figures of S16, and ended:
 
     SIGNOFF FAIL bru (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
-    SCAN PASS 8 chains hold all 12666 scan flops and return a pattern of 1855 bits
-    XCHECK PASS no control output unknown in 1271 core_clk and 440 pclk cycles after reset (s_axis_tready high 743 cycles, 2 APB answers, 1 descriptor responses)
-    SLOTS PASS highest occupancy 5, bound 5, 16 of 16 runs passed
-    SLOTS PASS highest occupancy 2, bound 5, 1 of 1 runs passed
-    LOCKSTEP PASS 29 of 29 runs passed against 66f87d2, ID 0x42520200 read as 0x42520300 in 9707 pclk cycles
-    UTILIZATION PASS cells and macros fill 52.9% of the core (start 52%, bound 51.0% to 57.4%)
-    floorplan check passed
-    GRADE PASS 2 of 2 grade results within limits
 
-Every group passed but the goals, where the cell area fails at the release
-bars, which allow nothing open. DRC passed its main and well rule sets and
-LVS 12 of 12, and the record check held the run's figures to those of S14
-(19 of 19). The views were built from run 21 with `make views` and read
+The goal of cell area (1,247,955 um2 against at most 1,231,190 um2) was its
+only failure; DRC passed 3 of 3 (main and well rule sets) and LVS 12 of 12.
+The own checks that the release runs after the sign-off command passed: the
+scan shift of all eight chains (`SCAN PASS`), the four-state reset check
+(`XCHECK PASS`), the slot check over 16 of 16 runs and the aging-default run
+(`SLOTS PASS`, at most five busy slots), the lockstep check against 2.0
+(`LOCKSTEP PASS 29 of 29`), the utilization (52.9%), the floorplan check and
+both grade results (`GRADE PASS 2 of 2`).
+
+The views were built from run 23 with `make views` and read
 back with `make check-views` (VIEWS, ABSTRACT and MODELS PASS), and `make
 compare-pins` found the outline and all 356 pins equal to those of 1.0,
 built again from commit 4925761. The integration notes
 ([doc/integration.rst](doc/integration.rst), section 13) say what the chip
 sees change: the new ID, area, power and IR drop, a core_clk tree about
-0.40 ns later at the slow corner, a model minimum period of 8.369 ns, the
-chains' new order, and 114 spare groups.
+0.47 ns later at the slow corner, a model minimum period of 8.418 ns, and
+the chains' new order.
 
 Layout run 19 (commit 35f9117) was the layout of 3.0 before the fourth area
 attempt. Its sign-off run S12 passed every group but the goals, run S12e
 found no marker with the kit's extra DRC rule sets, and the release run R4
 (commit e755479) ended `SIGNOFF FAIL bru: 29 passed; failed: goals` with
-every own check passing; run record 17 keeps them.
+every own check passing; run record 17 keeps them. Layout run 21 (commit
+7210aa6) went the same way in S14 and the release run R5 (commit 067a169),
+with 6 tracks of overflow; run record 18 keeps them.
 
 The run records are
 [runs/15_area_breakdown.rst](runs/15_area_breakdown.rst),
