@@ -310,7 +310,13 @@ clock gate's enable. Hold is worst at the fast corner on a context SRAM's
 write data (+0.051 ns). The power fell by 0.59 mW against run 19, most of it
 in the logic (3.72 against 4.07 mW) and the clock network (5.36 against
 5.58 mW). Run S16e ran DRC with the kit's extra rule sets on the GDS of run
-23; it had not ended at this commit.
+23, rebuilt byte for byte in another folder (``final.gds`` with SHA-256
+``5e93a57f2ddd…``), and found no marker in 862 rules (32 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1922 s
+   SIGNOFF PARTIAL bru (not signed off): 1 passed; not run: lock, design, ...
 
 7 Release runs
 ==============
@@ -324,8 +330,8 @@ of 3 and LVS 12 of 12, and every own check passed.
 
 Run R6 cloned commit 615cfe5, which holds the figures of S16, into an
 empty folder and ran ``make signoff SIGNOFF_ARGS=--release`` on run 23
-(about 20 minutes, beside S16e). It rebuilt the same ``eco.def`` and
-``final.gds`` as run 23 byte for byte (SHA-256 ``6eb3a96675a2…`` and
+(about 20 minutes, beside the rebuild of run 23 for S16e). It rebuilt the
+same ``eco.def`` and ``final.gds`` as run 23 byte for byte (SHA-256 ``6eb3a96675a2…`` and
 ``5e93a57f2ddd…``) and ended as R5 did:
 
 .. code-block:: text
@@ -342,6 +348,10 @@ flops), ``XCHECK PASS`` (four-state reset), ``SLOTS PASS`` over 16 of 16
 runs and the aging-default run, ``LOCKSTEP PASS 29 of 29`` against
 66f87d2, ``UTILIZATION PASS`` (52.9%), the floorplan check and
 ``GRADE PASS 2 of 2``.
+
+The CI rehearsals B20 (commit 067a169) and B21 (commit d8f1c52, which
+records R6) ran ``.ci/run`` on clean clones with only ``PATH`` set and an
+empty home folder; each passed its 10 targets, in 10.7 and 6.6 minutes.
 
 8 Not checked
 =============

@@ -157,6 +157,8 @@ B19    2026-12-21  e269058   CI on a clean clone, only   10 of 10 targets, 8.7 m
                              PATH, empty HOME
 B20    2026-12-22  067a169   CI on a clean clone, only   10 of 10 targets, 10.7 minutes beside R5      :doc:`18_slack_for_area`
                              PATH, empty HOME            and S14e
+B21    2026-12-22  d8f1c52   CI on a clean clone, only   10 of 10 targets, 6.6 minutes                 :doc:`18_slack_for_area`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -275,6 +277,8 @@ S15e  2026-12-22  9d34764  DRC with the extra    n/a         n/a             sto
 S16   2026-12-22  86512f8  all but DRC, run 23,  +0.788      +0.051 (func)   none; cell area open;            :doc:`18_slack_for_area`
                            --record                                          figures recorded
 P9    2026-12-22  86512f8  power, ir, on run 23  n/a         n/a             none; 31.58 mW (views)           :doc:`18_slack_for_area`
+S16e  2026-12-22  86512f8  DRC with the extra    n/a         n/a             none; 0 markers in 862 rules     :doc:`18_slack_for_area`
+                           rule sets, run 23
 R6    2026-12-22  615cfe5  all, --release,       +0.788      +0.051 (func)   goals (cell area, open at        :doc:`18_slack_for_area`
                            clean checkout                                    the release bars); own checks
                                                                              pass

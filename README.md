@@ -57,7 +57,7 @@ the measured results. Figures come from sign-off run S16 on layout run 23
 | Static IR drop | 3% per rail | 0.045% (VDD), 0.066% (VSS), fed at the block's TopMetal1 pins | S16 | met |
 | DC current on the grid (grade result 1) | half the LEF limits | 809,744 wire segments and vias within them | views' grade report | met |
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at 0.40 um | `make check-trunks` | met |
-| DRC, LVS | no marker, no waiver | DRC 3 of 3 (main and well rule sets) and LVS 12 of 12 in R6; the kit's extra rule sets on the same GDS run in S16e, not ended at this commit | R6, S16, S16e | met in R6; extra rule sets open |
+| DRC, LVS | no marker, no waiver | DRC 3 of 3 (main and well rule sets) and LVS 12 of 12 in R6; 862 rules with the kit's extra rule sets on the same GDS, no marker, in S16e | R6, S16, S16e | met |
 | Antennas | no net over the rule | `antenna` 1 of 1 (run 22 failed it on one SRAM address net, run 23 puts diodes at long SRAM inputs) | S16 | met |
 | Utilization | 52% start | 52% sized, 52.9% routed | `make check-utilization` | met |
 | Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S16 | met |
