@@ -12,11 +12,12 @@ Runs 20a to 23, S13 to S16e, R5 and R6: slack given back as area
 Layout run 19 met setup with 1.066 ns to spare at the final stage (+1.017 ns
 in sign-off), a ninth of the period, while its cell area missed the goal by
 30,117 um\ :sup:`2`. Two sources of that spare time were found. Synthesis
-judged the clock missed by 0.44 ns on its own layout estimate, so it kept the
-default effort's netlist, and laypnr's timed placement and setup repair priced
-period against area at their defaults, which buy speed beyond the clock. The
-repair tables of run 19 show it: at the clock stage, setup repair started at
-+0.167 ns and sized 2,605 cells up and 1,459 down to reach +0.895 ns.
+judged the clock missed by 0.44 ns on its own layout estimate, so it kept
+the default effort's netlist, and the layout tool's timed placement and
+setup repair priced period against area at their defaults, which buy speed
+beyond the clock. The repair tables of run 19 show it: at the clock stage,
+setup repair started at +0.167 ns and sized 2,605 cells up and 1,459 down to
+reach +0.895 ns.
 
 The rest of the repair area is electrical. Of the 1,003 nets of the
 synthesized netlist over the fanout limit of eight, the signal nets need at
@@ -209,12 +210,12 @@ one net, which the layout's own antenna check had passed:
    FAIL  antenna      0 of 1 items passed, 134 s
            fail nets: 1 nets break an antenna rule: net19815 on Metal2 at u_ctx_ram0.u_macro/A_ADDR[3] (ratio 244.17, at most 200.00)
 
-The net carries bit 3 of the context SRAMs' address, 689 um of wire from
-one ``sg13g2_buf_8`` to both context SRAMs. The SRAM's abstract gives the
-pin's gate area (0.20085 um\ :sup:`2`) on Metal3 while the pin lies on
-Metal2 with 10.63 um\ :sup:`2` of its own metal there. laypnr's check
-counts the net from Metal3 on (ratio 22.19 there), so its repair saw
-nothing; sign-off counts Metal2 too. The gate allows 200 times its area,
+The net carries bit 3 of the context SRAMs' address, 689 um of wire from one
+``sg13g2_buf_8`` to both context SRAMs. The SRAM's abstract gives the pin's
+gate area (0.20085 um\ :sup:`2`) on Metal3 while the pin lies on Metal2 with
+10.63 um\ :sup:`2` of its own metal there. The layout tool's check counts
+the net from Metal3 on (ratio 22.19 there), so its repair saw nothing;
+sign-off counts Metal2 too. The gate allows 200 times its area,
 40.2 um\ :sup:`2`, so 29.5 um\ :sup:`2` of routed Metal2, 148 um at its
 width of 0.2 um.
 
