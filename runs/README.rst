@@ -38,7 +38,8 @@ fourth area attempt, judged at the clock stage or at global route, whose
 area and slack they give, and runs 20 and 21 its layouts. Runs 22a to 22c
 are trials of bands under the supply straps for the global-route overflow,
 run 22 their layout, and run 23, with diodes at the long SRAM inputs, the
-layout of release 3.0. From run 17a on, the area is the cell area without fillers
+layout of release 3.0; 23r rebuilt it byte for byte on a fresh machine for
+S16e, beside the rebuild inside R6. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -113,6 +114,8 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 22c    2026-12-22  (trial)   global route         +0.464    0        n/r     0          n/a    2,376,501      53%    :doc:`18_slack_for_area`
 22     2026-12-22  9d34764   hold ECO, GDS        +0.599    0        +0.101  0          0      2,377,820      53%    :doc:`18_slack_for_area`
 23     2026-12-22  86512f8   hold ECO, GDS        +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+23r    2026-12-22  615cfe5   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+                             rebuild of 23
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
