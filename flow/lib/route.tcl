@@ -27,8 +27,9 @@ utl::info FLW 30 "[llength $trunk_names] clock trunk nets, [llength $leaf_names]
 # Diodes at the SRAM inputs
 # An SRAM input gives its gate area on Metal3 while its pin lies on Metal2,
 # and the layout's antenna check counts from Metal3 on, so it never repairs
-# the Metal2 below. Each input whose net spans more than the Metal2 that the
-# gate allows gets a diode beside the pin before routing.
+# the Metal2 below. Each input whose net's pins span sram_diode_span or more
+# (half the perimeter of their box), about the Metal2 that the gate allows,
+# gets a diode beside the pin before routing.
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster $diode_cell]
 set span   [expr {round($sram_diode_span * [$block getDefUnits])}]
@@ -46,6 +47,7 @@ foreach inst [$block getInsts] {
     foreach other [$net getITerms] {
       if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
         set tied 1
+        break
       }
     }
     set box [$net getTermBBox]
