@@ -365,3 +365,12 @@ back; a later change that needs time in the context pipeline or the cell
 manager must buy it back. The diode rule at the SRAM inputs rests on their
 nets' span before routing; a shorter net with a long Metal2 detour would not
 get one, and only sign-off's antenna check would find it.
+
+The route stage finds narrowed trunk pieces with its own Tcl copy of the
+rule of ``scripts/check_clock_trunks.py``, because it must decide inside the
+layout session. The access length of 5 um is set twice, as
+``trunk_access`` in the block's route settings and as the check's default
+``--access-um``, and the stage counts a piece as near its cell when the
+piece's box reaches within 5 um of the cell's box, where the check asks it
+of the piece's ends. The stage can therefore pass a piece that the check
+fails; ``make check-trunks`` is what judges, and it passed on run 23.

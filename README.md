@@ -36,8 +36,9 @@ installed `signoff` command signs the block off.
 
 The targets of the statement of work and of release 3.0 are listed against
 the measured results. Figures come from sign-off run S16 on layout run 23
-(commit 86512f8; later commits change documents, pictures, run records and
-`signoff/pending`) unless a row names another run.
+(commit 86512f8; later commits change documents, pictures, run records,
+`signoff/pending`, and a comment and a loop exit in the route stage, after
+which the layout rebuilt byte for byte) unless a row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
