@@ -350,9 +350,11 @@ runs and the aging-default run, ``LOCKSTEP PASS 29 of 29`` against
 66f87d2, ``UTILIZATION PASS`` (52.9%), the floorplan check and
 ``GRADE PASS 2 of 2``.
 
-The CI rehearsals B20 (commit 067a169) and B21 (commit d8f1c52, which
-records R6) ran ``.ci/run`` on clean clones with only ``PATH`` set and an
-empty home folder; each passed its 10 targets, in 10.7 and 6.6 minutes.
+The CI rehearsals B20 (commit 067a169), B21 (commit d8f1c52, which
+records R6) and B22 (commit 501140e, the last change to the route stage's
+comments) ran ``.ci/run`` on clean clones with only ``PATH`` set and an
+empty home folder; each passed its 10 targets, in 10.7, 6.6 and 5.8
+minutes.
 
 8 Not checked
 =============

@@ -162,6 +162,8 @@ B20    2026-12-22  067a169   CI on a clean clone, only   10 of 10 targets, 10.7 
                              PATH, empty HOME            and S14e
 B21    2026-12-22  d8f1c52   CI on a clean clone, only   10 of 10 targets, 6.6 minutes                 :doc:`18_slack_for_area`
                              PATH, empty HOME
+B22    2026-12-22  501140e   CI on a clean clone, only   10 of 10 targets, 5.8 minutes                 :doc:`18_slack_for_area`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
