@@ -92,7 +92,7 @@ HOLD_MARGIN    ?= 0.1
 LAYOUT_COMMON  := $(FLOW_COMMON) $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/clock_nets.tcl $(FLOW_LIB)/corner_reports.tcl \
                   $(BLOCK_DIR)/place.tcl
 CTS_STAMP       := $(call stamp,cts,$(LAYOUT_THREADS) $(HOLD_MARGIN) $(LIB_FAST),$(LAYOUT_COMMON) $(FLOW_LIB)/clock.tcl $(FLOW_LIB)/ties.tcl $(FLOW_LIB)/fanout_trees.tcl $(BLOCK_DIR)/clock.tcl)
-ROUTE_STAMP     := $(call stamp,route,$(LAYOUT_THREADS) $(LIB_FAST),$(LAYOUT_COMMON) $(FLOW_LIB)/route.tcl $(BLOCK_DIR)/route.tcl)
+ROUTE_STAMP     := $(call stamp,route,$(LAYOUT_THREADS) $(LIB_FAST),$(LAYOUT_COMMON) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/fanout_trees.tcl $(BLOCK_DIR)/route.tcl)
 FINAL_STAMP     := $(call stamp,final,$(LAYOUT_THREADS) $(LIB_FAST),$(LAYOUT_COMMON) $(FLOW_LIB)/final.tcl $(BLOCK_DIR)/route.tcl)
 ECO_STAMP       := $(call stamp,eco,$(LAYOUT_THREADS) $(LIB_FAST) $(LIB_TYP),$(FLOW_COMMON) $(SDC_SHIFT) $(FLOW_LIB)/eco.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/route.tcl)
 

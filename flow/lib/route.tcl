@@ -8,6 +8,7 @@ source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/reports.tcl
 source $::env(FLOW_LIB)/clock_nets.tcl
+source $::env(FLOW_LIB)/fanout_trees.tcl
 source $::env(FLOW_LIB)/corner_reports.tcl
 source $::env(BLOCK_DIR)/place.tcl
 source $::env(BLOCK_DIR)/route.tcl
@@ -43,20 +44,12 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set tied 0
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-        set tied 1
-        break
-      }
-    }
     set box [$net getTermBBox]
-    if {$tied || [$box dx] + [$box dy] < $span} {
+    if {[$box dx] + [$box dy] < $span} {
       continue
     }
-    set pin [$iterm getBBox]
     set cell [odb::dbInst_create $block $diode "sram_diode_[incr diodes]"]
-    $cell setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $cell setLocation {*}[pin_location $iterm]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
   }
