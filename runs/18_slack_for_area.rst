@@ -344,6 +344,17 @@ same ``eco.def`` and ``final.gds`` as run 23 byte for byte (SHA-256 ``6eb3a96675
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL bru (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
 
+Three later rebuilds gave the same ``eco.def`` and ``final.gds`` byte for
+byte: 23s at commit 8ef4ce0, which corrected the route stage's comment on
+the diode rule and stopped its tie search at the first tie driver; 23t at
+commit 528db21, from an empty build folder (3.2 minutes from synthesis); and
+23u at commit de80c6f, which dropped the rule's exemption for nets driven by
+a tie cell, from 23t's clock-tree database on. On that database none of the
+1,353 tied SRAM inputs has a net spanning more than 127 um, because a shared
+tie serves pins within a 100 um box and sits among them, so the exemption
+never applied; 23u also places the diodes with the flow's own
+``pin_location``.
+
 Every own check after it passed: ``SCAN PASS`` (8 chains, 12,666 scan
 flops), ``XCHECK PASS`` (four-state reset), ``SLOTS PASS`` over 16 of 16
 runs and the aging-default run, ``LOCKSTEP PASS 29 of 29`` against

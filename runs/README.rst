@@ -39,7 +39,8 @@ area and slack they give, and runs 20 and 21 its layouts. Runs 22a to 22c
 are trials of bands under the supply straps for the global-route overflow,
 run 22 their layout, and run 23, with diodes at the long SRAM inputs, the
 layout of release 3.0; 23r rebuilt it byte for byte on a fresh machine for
-S16e, beside the rebuild inside R6. From run 17a on, the area is the cell area without fillers
+S16e, beside the rebuild inside R6, and 23s to 23u rebuilt it byte for
+byte as the route stage's diode rule was mended. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -115,6 +116,12 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 22     2026-12-22  9d34764   hold ECO, GDS        +0.599    0        +0.101  0          0      2,377,820      53%    :doc:`18_slack_for_area`
 23     2026-12-22  86512f8   hold ECO, GDS        +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
 23r    2026-12-22  615cfe5   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+                             rebuild of 23
+23s    2026-12-22  8ef4ce0   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+                             rebuild of 23
+23t    2026-12-22  528db21   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+                             rebuild of 23
+23u    2026-12-22  de80c6f   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 

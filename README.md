@@ -37,8 +37,10 @@ installed `signoff` command signs the block off.
 The targets of the statement of work and of release 3.0 are listed against
 the measured results. Figures come from sign-off run S16 on layout run 23
 (commit 86512f8; later commits change documents, pictures, run records,
-`signoff/pending`, and a comment and a loop exit in the route stage, after
-which the layout rebuilt byte for byte) unless a row names another run.
+`signoff/pending`, and the route stage's diode rule, whose comment was
+corrected and whose tie-driver exemption, which never applied, was dropped;
+the layout rebuilt byte for byte after each, in runs 23s to 23u) unless a row
+names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
