@@ -344,7 +344,7 @@ same ``eco.def`` and ``final.gds`` as run 23 byte for byte (SHA-256 ``6eb3a96675
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL bru (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
 
-Three later rebuilds gave the same ``eco.def`` and ``final.gds`` byte for
+Four later rebuilds gave the same ``eco.def`` and ``final.gds`` byte for
 byte: 23s at commit 8ef4ce0, which corrected the route stage's comment on
 the diode rule and stopped its tie search at the first tie driver; 23t at
 commit 528db21, from an empty build folder (3.2 minutes from synthesis); and
@@ -353,7 +353,8 @@ a tie cell, from 23t's clock-tree database on. On that database none of the
 1,353 tied SRAM inputs has a net spanning more than 127 um, because a shared
 tie serves pins within a 100 um box and sits among them, so the exemption
 never applied; 23u also places the diodes with the flow's own
-``pin_location``.
+``pin_location``. 23v rebuilt commit 054cb03, which holds 23u's flow, from a
+clean clone and an empty build folder.
 
 Every own check after it passed: ``SCAN PASS`` (8 chains, 12,666 scan
 flops), ``XCHECK PASS`` (four-state reset), ``SLOTS PASS`` over 16 of 16
@@ -365,7 +366,8 @@ The CI rehearsals B20 (commit 067a169), B21 (commit d8f1c52, which
 records R6) and B22 (commit 501140e, the last change to the route stage's
 comments) ran ``.ci/run`` on clean clones with only ``PATH`` set and an
 empty home folder; each passed its 10 targets, in 10.7, 6.6 and 5.8
-minutes.
+minutes. B23 (commit 054cb03, after the route stage's inputs gained
+``fanout_trees.tcl``) passed its 10 in 6.1 minutes, beside the rebuild 23v.
 
 8 Not checked
 =============

@@ -39,7 +39,7 @@ area and slack they give, and runs 20 and 21 its layouts. Runs 22a to 22c
 are trials of bands under the supply straps for the global-route overflow,
 run 22 their layout, and run 23, with diodes at the long SRAM inputs, the
 layout of release 3.0; 23r rebuilt it byte for byte on a fresh machine for
-S16e, beside the rebuild inside R6, and 23s to 23u rebuilt it byte for
+S16e, beside the rebuild inside R6, and 23s to 23v rebuilt it byte for
 byte as the route stage's diode rule was mended. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
@@ -123,6 +123,8 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
                              rebuild of 23
 23u    2026-12-22  de80c6f   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
+23v    2026-12-22  054cb03   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+                             rebuild of 23
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -170,6 +172,8 @@ B20    2026-12-22  067a169   CI on a clean clone, only   10 of 10 targets, 10.7 
 B21    2026-12-22  d8f1c52   CI on a clean clone, only   10 of 10 targets, 6.6 minutes                 :doc:`18_slack_for_area`
                              PATH, empty HOME
 B22    2026-12-22  501140e   CI on a clean clone, only   10 of 10 targets, 5.8 minutes                 :doc:`18_slack_for_area`
+                             PATH, empty HOME
+B23    2026-12-22  054cb03   CI on a clean clone, only   10 of 10 targets, 6.1 minutes beside 23v      :doc:`18_slack_for_area`
                              PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 

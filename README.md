@@ -39,7 +39,7 @@ the measured results. Figures come from sign-off run S16 on layout run 23
 (commit 86512f8; later commits change documents, pictures, run records,
 `signoff/pending`, and the route stage's diode rule, whose comment was
 corrected and whose tie-driver exemption, which never applied, was dropped;
-the layout rebuilt byte for byte after each, in runs 23s to 23u) unless a row
+the layout rebuilt byte for byte after each, in runs 23s to 23v) unless a row
 names another run.
 
 | Target | Specification | Measured | Run | State |
