@@ -412,10 +412,22 @@ $(CHECK_VIEWS)/model_%.txt: FORCE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 DENSITY_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
-.PHONY: density scan-chains power-table
+.PHONY: density scan-chains power-table check-antenna-gds
 
 density: $(VIEW_GDS)
 	$(KLAYOUT_PYTHON) scripts/metal_density.py --gds $< --layermap $(PLATFORM_DIR)/sg13g2.map --rules $(DENSITY_RULES)
+
+# ============================================================================
+# Antenna ratios of the merged GDS
+# ============================================================================
+# The kit's antenna deck with its diode test made per metal level, on the GDS
+# with the SRAMs' full layouts, after three drawn controls. About 20 minutes
+# at eight threads; outside CI and outside sign-off.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+check-antenna-gds: $(VIEW_GDS)
+	$(KLAYOUT_PYTHON) scripts/check_antenna_gds.py --gds $< --top $(DESIGN) --kit-deck $(ANTENNA_DECK) \
+	  --work build/checks/antenna_gds --threads $(LAYOUT_THREADS) --control
 
 # ============================================================================
 # Pictures and checks
