@@ -2,9 +2,9 @@
 .. 18_slack_for_area.rst : fourth area attempt of release 3.0
 .. =============================================================================
 
-######################################################################
-Runs 20a to 23, S13 to S16e, R5 and R6: slack given back as area
-######################################################################
+############################################################################
+Runs 20a to 23, S13 to S16e, S15a, S16a, R5 and R6: slack given back as area
+############################################################################
 
 1 Cause
 =======
@@ -369,7 +369,53 @@ empty home folder; each passed its 10 targets, in 10.7, 6.6 and 5.8
 minutes. B23 (commit 054cb03, after the route stage's inputs gained
 ``fanout_trees.tcl``) passed its 10 in 6.1 minutes, beside the rebuild 23v.
 
-8 Not checked
+8 Antenna ratios of the GDS by metal level
+==========================================
+
+The layout's own antenna check and sign-off's both read the SRAMs'
+abstract, and the kit's antenna deck, which reads the GDS, asks once over a
+whole net whether a diode is joined, so it passes a net whose driver is
+joined only by a higher metal. ``make check-antenna-gds`` (commit edfdf5c)
+runs a copy of the kit's deck, written at run time, in which a net's ratio
+at each level counts as protected only where a diode of more than
+0.16 um\ :sup:`2` is joined by the metals up to that level, on the merged
+GDS with the SRAMs' full layouts. Each run first proves the copy on three
+layouts that the script draws, a 0.13 um\ :sup:`2` gate on a Metal2 plate
+of 1,000 um\ :sup:`2`: without a diode it marks every level from Metal2
+up, with a diode joined on Metal1 nothing, and with a diode joined only
+through Metal3 the same six rules as without, where the kit's own deck,
+run on the same layout, gave no marker. A missing report, a rule missing
+from it or a marker of an unknown rule fails the check; its first run
+failed so, on a report path that the deck resolved against another folder.
+
+=====  ===============================  =========================  ==========  =============================
+Run    GDS                              Result                     Time        Note
+=====  ===============================  =========================  ==========  =============================
+S15a   run 22, rebuilt at 9d34764       0 markers in 31 rules      18.1 min    six threads, beside S16a
+       (SHA-256 ``7045675c4a61…``)
+S16a   run 23, rebuilt at 258e41b       0 markers in 31 rules,     17.8 min    eight threads, the make
+       (SHA-256 ``5e93a57f2ddd…``)      controls as expected                   target at commit edfdf5c
+=====  ===============================  =========================  ==========  =============================
+
+.. code-block:: text
+
+   control control_bare: markers on Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   control control_low_diode: markers on no rule
+   control control_high_diode: markers on Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
+   PASS: 0 antenna markers in 31 rules on build/bru/final.gds
+
+S15a finds no marker on run 22, whose net ``net19815`` sign-off's check
+failed at a ratio of 244 (section 5). That agrees with the SRAM's abstract,
+which gives the pin's gate area on Metal3, that is, the pin's Metal2 joins
+the SRAM's gates only through Metal3, by when the driver's diffusion is
+joined; the net was not traced inside the SRAM to show it. The diodes of run
+23 answer sign-off's reading of the abstract, which stays the binding check,
+and the deck finds no net of either GDS over the rule at any level. S15a was run by the
+script of commit edfdf5c on run 22's GDS, without the controls; the first
+trial on run 22, by the same edits of the deck made by hand, gave the same
+result in 20.6 minutes.
+
+9 Not checked
 =============
 
 The kit's extra DRC rule sets ran outside the release, in S16e; S14e and
@@ -379,7 +425,9 @@ were not run, and the block carries no fill. The model minimum period of
 back; a later change that needs time in the context pipeline or the cell
 manager must buy it back. The diode rule at the SRAM inputs rests on their
 nets' span before routing; a shorter net with a long Metal2 detour would not
-get one, and only sign-off's antenna check would find it.
+get one, and only sign-off's antenna check, which reads the abstract, and
+``make check-antenna-gds`` (section 8), which reads the SRAMs' layouts,
+would find it.
 
 The route stage finds narrowed trunk pieces with its own Tcl copy of the
 rule of ``scripts/check_clock_trunks.py``, because it must decide inside the

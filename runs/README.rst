@@ -199,7 +199,9 @@ but DRC on layout runs 20 and 21, P8 the power and IR groups of the views
 of run 21, and R5 is the release run of release 3.0 on run 21. S15 and S16
 ran every group but DRC on runs 22 and 23, S16e the DRC rule sets on run
 23, P9 the power and IR groups of the views of run 23, and R6 is the
-release run of release 3.0 on run 23.
+release run of release 3.0 on run 23. S15a and S16a are the project's own
+antenna check by metal level on the GDS of runs 22 and 23
+(``make check-antenna-gds``), outside sign-off.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -290,11 +292,17 @@ S15   2026-12-22  9d34764  all but DRC, run 22,  +0.858      +0.065 (func)   ant
                            --record                                          at 244 times its gate area)
 S15e  2026-12-22  9d34764  DRC with the extra    n/a         n/a             stopped when run 23 replaced     :doc:`18_slack_for_area`
                            rule sets, run 22                                 run 22
+S15a  2026-12-22  edfdf5c  antenna by metal      n/a         n/a             none; 0 markers in 31 rules      :doc:`18_slack_for_area`
+                           level on the GDS of                               (sign-off's check, on the SRAM
+                           run 22 (9d34764)                                  abstract, failed one net)
 S16   2026-12-22  86512f8  all but DRC, run 23,  +0.788      +0.051 (func)   none; cell area open;            :doc:`18_slack_for_area`
                            --record                                          figures recorded
 P9    2026-12-22  86512f8  power, ir, on run 23  n/a         n/a             none; 31.58 mW (views)           :doc:`18_slack_for_area`
 S16e  2026-12-22  86512f8  DRC with the extra    n/a         n/a             none; 0 markers in 862 rules     :doc:`18_slack_for_area`
                            rule sets, run 23
+S16a  2026-12-22  edfdf5c  antenna by metal      n/a         n/a             none; 0 markers in 31 rules,     :doc:`18_slack_for_area`
+                           level on the GDS of                               three controls as expected
+                           run 23
 R6    2026-12-22  615cfe5  all, --release,       +0.788      +0.051 (func)   goals (cell area, open at        :doc:`18_slack_for_area`
                            clean checkout                                    the release bars); own checks
                                                                              pass

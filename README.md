@@ -37,7 +37,8 @@ installed `signoff` command signs the block off.
 The targets of the statement of work and of release 3.0 are listed against
 the measured results. Figures come from sign-off run S16 on layout run 23
 (commit 86512f8; later commits change documents, pictures, run records,
-`signoff/pending`, and the route stage's diode rule, whose comment was
+`signoff/pending`, an own antenna check of the GDS that `make signoff` does
+not run, and the route stage's diode rule, whose comment was
 corrected and whose tie-driver exemption, which never applied, was dropped;
 the layout rebuilt byte for byte after each, in runs 23s to 23v) unless a row
 names another run.
@@ -61,7 +62,7 @@ names another run.
 | DC current on the grid (grade result 1) | half the LEF limits | 809,744 wire segments and vias within them | views' grade report | met |
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at 0.40 um | `make check-trunks` | met |
 | DRC, LVS | no marker, no waiver | DRC 3 of 3 (main and well rule sets) and LVS 12 of 12 in R6; 862 rules with the kit's extra rule sets on the same GDS, no marker, in S16e | R6, S16, S16e | met |
-| Antennas | no net over the rule | `antenna` 1 of 1 (run 22 failed it on one SRAM address net, run 23 puts diodes at long SRAM inputs) | S16 | met |
+| Antennas | no net over the rule | `antenna` 1 of 1 (run 22 failed it on one SRAM address net, run 23 puts diodes at long SRAM inputs); the kit's antenna deck with its diode test by metal level, on the GDS with the SRAMs' full layouts, 0 markers in 31 rules (`make check-antenna-gds`) | S16, S16a | met |
 | Utilization | 52% start | 52% sized, 52.9% routed | `make check-utilization` | met |
 | Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S16 | met |
 | Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` | met |
@@ -118,7 +119,10 @@ Open:
 - The SRAM input diodes rest on a span rule (150 um) derived from the
   SRAM's antenna data, because the layout tool's antenna check counts from
   Metal3 where sign-off counts Metal2; a net under that span is not
-  repaired by the flow.
+  repaired by the flow. The antenna check by metal level on the GDS, which
+  reads the SRAMs' own layouts, finds no marker on run 23, nor on run 22
+  whose one SRAM address net sign-off failed (S15a, S16a), so sign-off's
+  reading of the abstract is the binding one.
 - The block carries no metal fill, and the kit's density rules were not
   run, so fill over the block is the chip's (integration notes, section 9).
 - The hand-off views have the known limits given in the integration notes:
@@ -443,7 +447,9 @@ and the grade results.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
 Other targets: `synth`, `floorplan`, `global`, `place`, `cts`, `route`,
 `final`, `gds`, `picture`, `equiv`, `grade` (the space grade from the kit),
-`grade-report`, `check-trunks`, `check-slots` (context slot occupancy over
+`grade-report`, `check-trunks`, `check-antenna-gds` (the kit's antenna deck
+with its diode test made per metal level, on the GDS, after three drawn
+controls; about 20 minutes, outside CI), `check-slots` (context slot occupancy over
 every testbench run, the extra bench's runs and a stress run, outside CI), and `model` (the Murphi
 models, outside CI; needs Debian's `rumur`). `make -j4 views` writes the
 hand-off views from the routed layout into `build/bru/views/`: the GDS, the
@@ -474,7 +480,7 @@ Only a `SIGNOFF PASS` of `signoff run signoff/bru.toml` signs the block off.
 | `constraints/` | SDC by mode, generated grade file |
 | `grade/` | grade setup script |
 | `flow/` | Tcl flow library and the block's setup, floorplan, pins, grid, spare cell, placement, clock, route and ECO files |
-| `scripts/` | own checks (floorplan and scan, scan shift, utilization, DC current, clock trunks, grade report, view read-back, abstract pins, density) and the power breakdown and gating plan |
+| `scripts/` | own checks (floorplan and scan, scan shift, utilization, DC current, clock trunks, antenna ratios of the GDS by metal level, grade report, view read-back, abstract pins, density) and the power breakdown and gating plan |
 | `signoff/` | sign-off configuration, its shared settings, specification limits, open items |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, review, test plan, models |
