@@ -138,7 +138,10 @@ all: gds views
 synth: $(BUILD)/synth.v $(BUILD)/cells_by_unit.txt
 
 # The netlist is replaced only when its content changes, so an unchanged
-# synthesis result reruns no layout stage.
+# synthesis result reruns no layout stage. After a synthesis run the stamp
+# synth.done is newer than the netlist, so make runs this empty recipe and
+# then finds the netlist's date unchanged; 'make -n' can't look again and
+# therefore lists every later stage, which a real run does not rebuild.
 $(BUILD)/synth.v: $(BUILD)/stamps/synth.done ;
 
 $(BUILD)/cells_by_unit.txt: $(BUILD)/synth.v flow/cells_by_unit.py
