@@ -413,7 +413,8 @@ $(CHECK_VIEWS)/model_%.txt: FORCE
 # A measurement for the integration notes. The block carries no fill, so it
 # is expected below the kit's density rules.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-DENSITY_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+KIT_DRC_DECKS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DENSITY_RULES  := $(KIT_DRC_DECKS)/sg13g2_tech_default.json
 
 .PHONY: density scan-chains power-table check-antenna-gds
 
@@ -426,7 +427,7 @@ density: $(VIEW_GDS)
 # The kit's antenna deck with its diode test made per metal level, on the GDS
 # with the SRAMs' full layouts, after three drawn controls. About 20 minutes
 # at eight threads; outside CI and outside sign-off.
-ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DECK := $(KIT_DRC_DECKS)/antenna.drc
 
 check-antenna-gds: $(VIEW_GDS)
 	$(KLAYOUT_PYTHON) scripts/check_antenna_gds.py --gds $< --top $(DESIGN) --kit-deck $(ANTENNA_DECK) \
