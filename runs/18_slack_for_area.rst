@@ -393,10 +393,12 @@ failed so, on a report path that the deck resolved against another folder.
 =====  ===============================  =========================  ==========  =============================
 Run    GDS                              Result                     Time        Note
 =====  ===============================  =========================  ==========  =============================
-S15a   run 22, rebuilt at 9d34764       0 markers in 31 rules      18.1 min    six threads, beside S16a
-       (SHA-256 ``7045675c4a61…``)
-S16a   run 23, rebuilt at 258e41b       0 markers in 31 rules,     17.8 min    eight threads, the make
-       (SHA-256 ``5e93a57f2ddd…``)      controls as expected                   target at commit edfdf5c
+S15a   run 22, rebuilt as 22r at        0 markers in 31 rules      18.1 min    six threads, beside S16a
+       9d34764 (SHA-256
+       ``7045675c4a61…``)
+S16a   run 23, rebuilt as 23w at        0 markers in 31 rules,     17.8 min    eight threads, the make
+       258e41b (SHA-256                 controls as expected                   target at commit edfdf5c
+       ``5e93a57f2ddd…``)
 =====  ===============================  =========================  ==========  =============================
 
 .. code-block:: text
@@ -405,6 +407,14 @@ S16a   run 23, rebuilt at 258e41b       0 markers in 31 rules,     17.8 min    e
    control control_low_diode: markers on no rule
    control control_high_diode: markers on Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
    PASS: 0 antenna markers in 31 rules on build/bru/final.gds
+
+Rebuild 22r ran from an empty folder in 3.5 minutes and gave run 22's
+figures at the final stage (setup +0.599 ns, hold +0.101 ns, design area
+2,377,820 um\ :sup:`2`, overflow 0, an empty DRC report); run 22's files
+had no recorded hash to compare with. Rebuild 23w ran in a build folder
+last built at an earlier commit, whose route stamp no longer matched the
+route stage's inputs, so it redid the route stage and those after it, and
+gave run 23's ``eco.def`` and ``final.gds`` byte for byte.
 
 S15a finds no marker on run 22, whose net ``net19815`` sign-off's check
 failed at a ratio of 244 (section 5). That agrees with the SRAM's abstract,

@@ -40,7 +40,10 @@ are trials of bands under the supply straps for the global-route overflow,
 run 22 their layout, and run 23, with diodes at the long SRAM inputs, the
 layout of release 3.0; 23r rebuilt it byte for byte on a fresh machine for
 S16e, beside the rebuild inside R6, and 23s to 23v rebuilt it byte for
-byte as the route stage's diode rule was mended. From run 17a on, the area is the cell area without fillers
+byte as the route stage's diode rule was mended. 22r rebuilt run 22 from
+an empty folder for the GDS antenna check S15a, with run 22's figures (its
+files' hashes had not been recorded), and 23w rebuilt run 23 byte for byte
+from the route stage on for S16a. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -124,6 +127,10 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 23u    2026-12-22  de80c6f   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
 23v    2026-12-22  054cb03   hold ECO, GDS,       +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+                             rebuild of 23
+22r    2026-12-22  9d34764   hold ECO, GDS,       +0.599    0        +0.101  0          0      2,377,820      53%    :doc:`18_slack_for_area`
+                             rebuild of 22
+23w    2026-12-22  258e41b   route to GDS,        +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 

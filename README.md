@@ -89,8 +89,9 @@ of run 18 and its fix, the fourth area attempt, the narrowed clock trunk of
 run 20, the global-route overflow (ended in run 22 by bands under the supply
 straps) and the antenna fault of run 22, each with its fix
 ([runs/18_slack_for_area.rst](runs/18_slack_for_area.rst)), the sign-off of
-layout run 23 (S16), the views of 3.0 and the integration notes
-([doc/integration.rst](doc/integration.rst), section 13).
+layout run 23 (S16), the antenna check by metal level on the GDS of runs
+22 and 23 (S15a, S16a, run record 18, section 8), the views of 3.0 and the
+integration notes ([doc/integration.rst](doc/integration.rst), section 13).
 
 Open:
 
