@@ -186,6 +186,8 @@ B24    2026-12-22  22112b3   CI on a clean clone, only   10 of 10 targets, 6.4 m
                              PATH, empty HOME
 B25    2026-12-22  e8c0f0b   CI on a clean clone, only   10 of 10 targets, 6.7 minutes                 :doc:`18_slack_for_area`
                              PATH, empty HOME
+B26    2026-12-22  116df0b   CI on a clean clone, only   10 of 10 targets, 6.9 minutes                 :doc:`18_slack_for_area`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
