@@ -46,10 +46,9 @@ set place_density 0.60
 source $::env(PNR_HOOKS)/slack_for_area.tcl
 
 # Bands under the straps
-# A band 1 um wider than each TopMetal1 strap on either side is filled to at
-# most 40%, which ended the global-route overflow on the straps' gcells
-# without more cell area (run record 18).
-set strap_layer        TopMetal1
+# A band 1 um wider than each supply strap (strap_layer) on either side is
+# filled to at most 40%, which ended the global-route overflow on the
+# straps' gcells without more cell area (run record 18).
 set strap_band_margin  1.0
 set strap_band_density 40
 

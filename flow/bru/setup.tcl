@@ -24,6 +24,11 @@ set clock_layers          Metal4-Metal5
 set pin_layer_north_south Metal4
 set pin_layer_west        Metal3
 
+# Supply layer
+# TopMetal1 carries the block's supply pins and straps: the grid is built on
+# it, and placement keeps room in a band under each of its straps.
+set strap_layer           TopMetal1
+
 # Macro rows, listed from west to east
 set north_row      {u_ctx_ram0 u_lbl_ram u_bank0_ram u_bank1_ram}
 set south_row      {u_ctx_ram1 u_dsc_ram u_bank2_ram u_bank3_ram}
