@@ -354,7 +354,11 @@ a tie cell, from 23t's clock-tree database on. On that database none of the
 tie serves pins within a 100 um box and sits among them, so the exemption
 never applied; 23u also places the diodes with the flow's own
 ``pin_location``. 23v rebuilt commit 054cb03, which holds 23u's flow, from a
-clean clone and an empty build folder.
+clean clone and an empty build folder. 23x rebuilt commit 70a40f0, which names the
+supply strap layer once in the block's settings for the power grid and the
+placement bands, from the floorplan stage on in 2.8 minutes, and gave the
+same floorplan, placed, clock-tree and routed DEF files, ``eco.def`` and
+``final.gds`` byte for byte.
 
 Every own check after it passed: ``SCAN PASS`` (8 chains, 12,666 scan
 flops), ``XCHECK PASS`` (four-state reset), ``SLOTS PASS`` over 16 of 16

@@ -42,8 +42,10 @@ layout of release 3.0; 23r rebuilt it byte for byte on a fresh machine for
 S16e, beside the rebuild inside R6, and 23s to 23v rebuilt it byte for
 byte as the route stage's diode rule was mended. 22r rebuilt run 22 from
 an empty folder for the GDS antenna check S15a, with run 22's figures (its
-files' hashes had not been recorded), and 23w rebuilt run 23 byte for byte
-from the route stage on for S16a. From run 17a on, the area is the cell area without fillers
+files' hashes had not been recorded), 23w rebuilt run 23 byte for byte
+from the route stage on for S16a, and 23x byte for byte from the floorplan
+stage on after the supply strap layer was named once in the block's
+settings. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -131,6 +133,8 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 22r    2026-12-22  9d34764   hold ECO, GDS,       +0.599    0        +0.101  0          0      2,377,820      53%    :doc:`18_slack_for_area`
                              rebuild of 22
 23w    2026-12-22  258e41b   route to GDS,        +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+                             rebuild of 23
+23x    2026-12-22  70a40f0   floorplan to GDS,    +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 

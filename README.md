@@ -36,12 +36,13 @@ installed `signoff` command signs the block off.
 
 The targets of the statement of work and of release 3.0 are listed against
 the measured results. Figures come from sign-off run S16 on layout run 23
-(commit 86512f8; later commits change documents, pictures, run records,
-`signoff/pending`, an own antenna check of the GDS that `make signoff` does
-not run, and the route stage's diode rule, whose comment was
-corrected and whose tie-driver exemption, which never applied, was dropped;
-the layout rebuilt byte for byte after each, in runs 23s to 23v) unless a row
-names another run.
+(commit 86512f8) unless a row names another run. Later commits change
+documents, pictures, run records, `signoff/pending` and an own antenna
+check of the GDS that `make signoff` does not run; they also correct the
+comment of the route stage's diode rule and drop its tie-driver exemption,
+which never applied, and name the supply strap layer once in the block's
+settings. The layout rebuilt byte for byte after each of these flow
+changes, in runs 23s to 23v and 23x.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
