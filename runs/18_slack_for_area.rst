@@ -374,8 +374,9 @@ minutes. B23 (commit 054cb03, after the route stage's inputs gained
 ``fanout_trees.tcl``) passed its 10 in 6.1 minutes, beside the rebuild 23v.
 B24 (commit 22112b3, after the antenna check of section 8) and B25 (commit
 e8c0f0b, a comment in the Makefile) passed their 10 in 6.4 and 6.7 minutes,
-and B26 (commit 116df0b, after the Makefile named the kit's deck folder
-once) in 6.9 minutes.
+B26 (commit 116df0b, after the Makefile named the kit's deck folder
+once) in 6.9 minutes, and B27 (commit dd63cf1, after the block's settings
+named the supply strap layer once and rebuild 23x) in 6.9 minutes.
 
 8 Antenna ratios of the GDS by metal level
 ==========================================

@@ -192,6 +192,8 @@ B25    2026-12-22  e8c0f0b   CI on a clean clone, only   10 of 10 targets, 6.7 m
                              PATH, empty HOME
 B26    2026-12-22  116df0b   CI on a clean clone, only   10 of 10 targets, 6.9 minutes                 :doc:`18_slack_for_area`
                              PATH, empty HOME
+B27    2026-12-22  dd63cf1   CI on a clean clone, only   10 of 10 targets, 6.9 minutes                 :doc:`18_slack_for_area`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
