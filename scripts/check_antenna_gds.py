@@ -146,7 +146,7 @@ def main():
     ap.add_argument("--kit-deck", required=True, help="the kit's antenna.drc")
     ap.add_argument("--work", required=True)
     ap.add_argument("--threads", type=int, default=8)
-    ap.add_argument("--control", action="store_true", help="first prove the deck on two drawn layouts")
+    ap.add_argument("--control", action="store_true", help="first prove the deck on the three drawn layouts of CONTROLS")
     args = ap.parse_args()
 
     work = Path(args.work)
