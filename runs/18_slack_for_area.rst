@@ -360,6 +360,22 @@ placement bands, from the floorplan stage on in 2.8 minutes, and gave the
 same floorplan, placed, clock-tree and routed DEF files, ``eco.def`` and
 ``final.gds`` byte for byte.
 
+23y rebuilt commit d93c661 from an empty build folder with ``make views
+check-views`` at eight threads: synthesis to GDS in 4.3 minutes, with the
+same ``eco.def`` and ``final.gds`` byte for byte (SHA-256 ``6eb3a96675a2…``
+and ``5e93a57f2ddd…``), and the views and their read-back in 11.3 minutes in
+all. It confirms that each corner's timing model is written and read back in
+a session that loads only that corner's libraries and parasitics, because a
+session with several corners loaded gives the fast model the slow corner's
+clock-to-output and hides hold misses at the chip. The fast model's nominal
+core_clk insertion delay is 0.700 to 1.070 ns, against 1.780 to 2.753 ns in
+the slow one, and every model agrees with the block timed at its own corner:
+
+.. code-block:: text
+
+   Largest difference +0.0100 ns: clock to output, late of m_axis_tvalid at slow_1p08V_125C
+   MODELS PASS 3 corners and 2 modes within tolerance
+
 Every own check after it passed: ``SCAN PASS`` (8 chains, 12,666 scan
 flops), ``XCHECK PASS`` (four-state reset), ``SLOTS PASS`` over 16 of 16
 runs and the aging-default run, ``LOCKSTEP PASS 29 of 29`` against

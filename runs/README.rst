@@ -45,7 +45,8 @@ an empty folder for the GDS antenna check S15a, with run 22's figures (its
 files' hashes had not been recorded), 23w rebuilt run 23 byte for byte
 from the route stage on for S16a, and 23x byte for byte from the floorplan
 stage on after the supply strap layer was named once in the block's
-settings. From run 17a on, the area is the cell area without fillers
+settings. 23y rebuilt it byte for byte from an empty build folder, with the
+views and their read-back. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -135,6 +136,8 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 23w    2026-12-22  258e41b   route to GDS,        +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
 23x    2026-12-22  70a40f0   floorplan to GDS,    +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
+                             rebuild of 23
+23y    2026-12-22  d93c661   synthesis to views,  +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 

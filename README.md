@@ -42,7 +42,8 @@ check of the GDS that `make signoff` does not run; they also correct the
 comment of the route stage's diode rule and drop its tie-driver exemption,
 which never applied, and name the supply strap layer once in the block's
 settings. The layout rebuilt byte for byte after each of these flow
-changes, in runs 23s to 23v and 23x.
+changes, in runs 23s to 23v and 23x, and from an empty build folder at
+commit d93c661, with the views built and read back again, in run 23y.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
