@@ -412,6 +412,10 @@ through Metal3 the same six rules as without, where the kit's own deck,
 run on the same layout, gave no marker. A missing report, a rule missing
 from it or a marker of an unknown rule fails the check; its first run
 failed so, on a report path that the deck resolved against another folder.
+After S16a, the rules that must be reported became those of every
+level up to TopMetal2, where they had stopped at Metal5: S16a's report and the
+three controls' reports still read with all 31 rules, and a copy of S16a's
+report without ``Ant.b_TopMetal2`` fails with ``rules missing``.
 
 =====  ===============================  =========================  ==========  =============================
 Run    GDS                              Result                     Time        Note

@@ -42,12 +42,14 @@ EDITS = (
     (r"area\(#\{var\}\)", r"area(d) > 0.16 ? 0 : \g<0>", 1),
 )
 
-# Rules that a run must report, diodes or not.
-REQUIRED = ("Ant.a", "Ant.b_Metal1", "Ant.b_Metal2", "Ant.b_Metal3", "Ant.b_Metal4", "Ant.b_Metal5")
+# Diode rules of the levels from Metal2 up, each of which a gate on a
+# Metal2 plate without a diode breaks.
+UPPER = {"Ant.b_Metal2", "Ant.b_Metal3", "Ant.b_Metal4", "Ant.b_Metal5", "Ant.b_TopMetal1", "Ant.b_TopMetal2"}
 
+# Rules that a run must report, diodes or not: every level.
+REQUIRED = ("Ant.a", "Ant.b_Metal1", *sorted(UPPER))
 
 # Drawn layouts, their diode and the rules that must mark them.
-UPPER = {"Ant.b_Metal2", "Ant.b_Metal3", "Ant.b_Metal4", "Ant.b_Metal5", "Ant.b_TopMetal1", "Ant.b_TopMetal2"}
 CONTROLS = (
     ("control_bare", None, UPPER),
     ("control_low_diode", "low", set()),
