@@ -425,7 +425,7 @@ density: $(VIEW_GDS)
 # Antenna ratios of the merged GDS
 # ============================================================================
 # The kit's antenna deck with its diode test made per metal level, on the GDS
-# with the SRAMs' full layouts, after three drawn controls. About 20 minutes
+# with the SRAMs' full layouts, after three drawn controls. About 18 minutes
 # at eight threads; outside CI and outside sign-off.
 ANTENNA_DECK := $(KIT_DRC_DECKS)/antenna.drc
 

@@ -59,6 +59,20 @@ CONTROLS = (
 )
 
 
+# Layers that the controls are drawn on, by the kit deck's names.
+CONTROL_LAYERS = ("activ", "gatpoly", "cont", "metal1", "via1", "metal2", "via2", "metal3")
+
+
+def deck_layers(kit_deck):
+    """(layer, datatype) of each drawing layer that the kit's deck reads, by its name."""
+    found = re.findall(r"(?m)^\s*(\w+)_drw = get_polygons\((\d+), (\d+)\)", Path(kit_deck).read_text())
+    layers = {name: (int(layer), int(datatype)) for name, layer, datatype in found}
+    missing = [name for name in CONTROL_LAYERS if name not in layers]
+    if missing:
+        raise RuntimeError(f"{kit_deck}: no drawing layer for {', '.join(missing)}")
+    return layers
+
+
 def write_deck(kit_deck, out):
     """The kit's deck with the edits above; each must match exactly as often as expected."""
     text = Path(kit_deck).read_text()
@@ -106,36 +120,37 @@ def read_report(report):
     return counts
 
 
-def draw_control(path, diode):
+def draw_control(path, diode, layers):
     """A 0.13 um2 gate joined through Metal1 to a Metal2 plate of 1,000 um2,
-    with no diode, a diode on Metal1 ('low') or one joined through Metal3 ('high')."""
+    with no diode, a diode on Metal1 ('low') or one joined through Metal3 ('high').
+    The shapes go on the layers that the kit's deck reads (deck_layers)."""
     import klayout.db as db
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("control")
     um = lambda x0, y0, x1, y1: db.Box(int(x0 * 1000), int(y0 * 1000), int(x1 * 1000), int(y1 * 1000))
     shapes = {
-        (1, 0): [um(0, 0, 2, 1)],                       # Activ
-        (5, 0): [um(0.935, -0.5, 1.065, 2.6)],          # GatPoly across it, 0.13 um wide
-        (6, 0): [um(0.92, 2.3, 1.08, 2.46)],            # Cont on the poly over field
-        (8, 0): [um(0.8, 2.2, 1.2, 3.2)],               # Metal1
-        (19, 0): [um(0.905, 2.9, 1.095, 3.09)],         # Via1
-        (10, 0): [um(0, 2.8, 10, 102.8)],               # Metal2 plate, 10 x 100 um
+        "activ": [um(0, 0, 2, 1)],
+        "gatpoly": [um(0.935, -0.5, 1.065, 2.6)],       # across it, 0.13 um wide
+        "cont": [um(0.92, 2.3, 1.08, 2.46)],            # on the poly over field
+        "metal1": [um(0.8, 2.2, 1.2, 3.2)],
+        "via1": [um(0.905, 2.9, 1.095, 3.09)],
+        "metal2": [um(0, 2.8, 10, 102.8)],              # the plate, 10 x 100 um
     }
     if diode == "low":
-        shapes[(1, 0)].append(um(3, 2.2, 4, 3.2))         # a 1 um2 n diffusion ...
-        shapes[(6, 0)].append(um(3.42, 2.62, 3.58, 2.78))  # ... contacted ...
-        shapes[(8, 0)].append(um(1.2, 2.2, 4, 3.2))       # ... and joined on Metal1
+        shapes["activ"].append(um(3, 2.2, 4, 3.2))        # a 1 um2 n diffusion ...
+        shapes["cont"].append(um(3.42, 2.62, 3.58, 2.78))  # ... contacted ...
+        shapes["metal1"].append(um(1.2, 2.2, 4, 3.2))     # ... and joined on Metal1
     elif diode == "high":
-        shapes[(1, 0)].append(um(12, 2.2, 13, 3.2))       # the diffusion beside the plate ...
-        shapes[(6, 0)].append(um(12.42, 2.62, 12.58, 2.78))
-        shapes[(8, 0)].append(um(12, 2.2, 13, 3.2))
-        shapes[(19, 0)].append(um(12.4, 2.6, 12.59, 2.79))
-        shapes[(10, 0)].append(um(12, 2.2, 13, 4.0))      # ... up to a Metal2 island ...
-        shapes[(29, 0)] = [um(12.4, 3.5, 12.59, 3.69), um(6.4, 3.5, 6.59, 3.69)]
-        shapes[(30, 0)] = [um(6, 3.0, 13, 4.0)]           # ... and over Metal3 to the plate
-    for (layer, datatype), boxes in shapes.items():
-        index = layout.layer(layer, datatype)
+        shapes["activ"].append(um(12, 2.2, 13, 3.2))      # the diffusion beside the plate ...
+        shapes["cont"].append(um(12.42, 2.62, 12.58, 2.78))
+        shapes["metal1"].append(um(12, 2.2, 13, 3.2))
+        shapes["via1"].append(um(12.4, 2.6, 12.59, 2.79))
+        shapes["metal2"].append(um(12, 2.2, 13, 4.0))     # ... up to a Metal2 island ...
+        shapes["via2"] = [um(12.4, 3.5, 12.59, 3.69), um(6.4, 3.5, 6.59, 3.69)]
+        shapes["metal3"] = [um(6, 3.0, 13, 4.0)]          # ... and over Metal3 to the plate
+    for name, boxes in shapes.items():
+        index = layout.layer(*layers[name])
         for box in boxes:
             top.shapes(index).insert(box)
     layout.write(str(path))
@@ -157,9 +172,10 @@ def main():
     try:
         write_deck(args.kit_deck, deck)
         if args.control:
+            layers = deck_layers(args.kit_deck)
             for name, diode, expected in CONTROLS:
                 gds = work / f"{name}.gds"
-                draw_control(gds, diode)
+                draw_control(gds, diode, layers)
                 report = work / f"{name}.lyrdb"
                 report.unlink(missing_ok=True)
                 run_deck(deck, gds, "control", report, 1, work / f"{name}.log")

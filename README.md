@@ -452,7 +452,7 @@ Other targets: `synth`, `floorplan`, `global`, `place`, `cts`, `route`,
 `final`, `gds`, `picture`, `equiv`, `grade` (the space grade from the kit),
 `grade-report`, `check-trunks`, `check-antenna-gds` (the kit's antenna deck
 with its diode test made per metal level, on the GDS, after three drawn
-controls; about 20 minutes, outside CI), `check-slots` (context slot occupancy over
+controls; about 18 minutes, outside CI), `check-slots` (context slot occupancy over
 every testbench run, the extra bench's runs and a stress run, outside CI), and `model` (the Murphi
 models, outside CI; needs Debian's `rumur`). `make -j4 views` writes the
 hand-off views from the routed layout into `build/bru/views/`: the GDS, the
