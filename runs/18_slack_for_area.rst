@@ -415,7 +415,13 @@ failed so, on a report path that the deck resolved against another folder.
 After S16a, the rules that must be reported became those of every
 level up to TopMetal2, where they had stopped at Metal5: S16a's report and the
 three controls' reports still read with all 31 rules, and a copy of S16a's
-report without ``Ant.b_TopMetal2`` fails with ``rules missing``.
+report without ``Ant.b_TopMetal2`` fails with ``rules missing``. At commit
+f615d36 the controls are drawn on the layers that the kit's deck reads,
+taken from its ``get_polygons`` lines, where the layer numbers had been
+typed into the script: the three layouts hold the same shapes on the same
+layers as before, and a copy of the deck without its Metal3 line fails with
+``no drawing layer for metal3`` before any run. S16b then ran the check
+whole on run 23's GDS.
 
 =====  ===============================  =========================  ==========  =============================
 Run    GDS                              Result                     Time        Note
@@ -426,6 +432,9 @@ S15a   run 22, rebuilt as 22r at        0 markers in 31 rules      18.1 min    s
 S16a   run 23, rebuilt as 23w at        0 markers in 31 rules,     17.8 min    eight threads, the make
        258e41b (SHA-256                 controls as expected                   target at commit edfdf5c
        ``5e93a57f2ddd…``)
+S16b   run 23, rebuilt as 23y at        0 markers in 31 rules,     14.1 min    eight threads, the make
+       d93c661 (SHA-256                 controls as expected                   target's command at commit
+       ``5e93a57f2ddd…``)                                                      f615d36, beside a CI rehearsal
 =====  ===============================  =========================  ==========  =============================
 
 .. code-block:: text

@@ -223,7 +223,8 @@ ran every group but DRC on runs 22 and 23, S16e the DRC rule sets on run
 23, P9 the power and IR groups of the views of run 23, and R6 is the
 release run of release 3.0 on run 23. S15a and S16a are the project's own
 antenna check by metal level on the GDS of runs 22 and 23
-(``make check-antenna-gds``), outside sign-off.
+(``make check-antenna-gds``), outside sign-off, and S16b repeats it on run
+23 with the controls drawn on the layers that the kit's deck reads.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -325,6 +326,9 @@ S16e  2026-12-22  86512f8  DRC with the extra    n/a         n/a             non
 S16a  2026-12-22  edfdf5c  antenna by metal      n/a         n/a             none; 0 markers in 31 rules,     :doc:`18_slack_for_area`
                            level on the GDS of                               three controls as expected
                            run 23
+S16b  2026-12-22  f615d36  antenna by metal      n/a         n/a             none; 0 markers in 31 rules,     :doc:`18_slack_for_area`
+                           level on the GDS of                               controls drawn on the deck's
+                           run 23                                            layers, as expected
 R6    2026-12-22  615cfe5  all, --release,       +0.788      +0.051 (func)   goals (cell area, open at        :doc:`18_slack_for_area`
                            clean checkout                                    the release bars); own checks
                                                                              pass
