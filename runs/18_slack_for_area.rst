@@ -421,7 +421,11 @@ taken from its ``get_polygons`` lines, where the layer numbers had been
 typed into the script: the three layouts hold the same shapes on the same
 layers as before, and a copy of the deck without its Metal3 line fails with
 ``no drawing layer for metal3`` before any run. S16b then ran the check
-whole on run 23's GDS.
+whole on run 23's GDS. After S16b the script draws all three layouts before
+the first run and names the layers it lacks from the shapes it draws, so the
+list of layers is written once; the layouts are unchanged, the deck without
+Metal3 still fails before any run, and the controls with the low-diode
+layout as the block passed in 11 seconds. S16b was not repeated.
 
 =====  ===============================  =========================  ==========  =============================
 Run    GDS                              Result                     Time        Note

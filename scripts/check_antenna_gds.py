@@ -59,18 +59,10 @@ CONTROLS = (
 )
 
 
-# Layers that the controls are drawn on, by the kit deck's names.
-CONTROL_LAYERS = ("activ", "gatpoly", "cont", "metal1", "via1", "metal2", "via2", "metal3")
-
-
 def deck_layers(kit_deck):
     """(layer, datatype) of each drawing layer that the kit's deck reads, by its name."""
     found = re.findall(r"(?m)^\s*(\w+)_drw = get_polygons\((\d+), (\d+)\)", Path(kit_deck).read_text())
-    layers = {name: (int(layer), int(datatype)) for name, layer, datatype in found}
-    missing = [name for name in CONTROL_LAYERS if name not in layers]
-    if missing:
-        raise RuntimeError(f"{kit_deck}: no drawing layer for {', '.join(missing)}")
-    return layers
+    return {name: (int(layer), int(datatype)) for name, layer, datatype in found}
 
 
 def write_deck(kit_deck, out):
@@ -149,6 +141,9 @@ def draw_control(path, diode, layers):
         shapes["metal2"].append(um(12, 2.2, 13, 4.0))     # ... up to a Metal2 island ...
         shapes["via2"] = [um(12.4, 3.5, 12.59, 3.69), um(6.4, 3.5, 6.59, 3.69)]
         shapes["metal3"] = [um(6, 3.0, 13, 4.0)]          # ... and over Metal3 to the plate
+    missing = sorted(name for name in shapes if name not in layers)
+    if missing:
+        raise RuntimeError(f"the kit's deck has no drawing layer for {', '.join(missing)}")
     for name, boxes in shapes.items():
         index = layout.layer(*layers[name])
         for box in boxes:
@@ -172,10 +167,12 @@ def main():
     try:
         write_deck(args.kit_deck, deck)
         if args.control:
+            # All three are drawn before the first run, so a missing layer stops the check at once.
             layers = deck_layers(args.kit_deck)
-            for name, diode, expected in CONTROLS:
+            for name, diode, _ in CONTROLS:
+                draw_control(work / f"{name}.gds", diode, layers)
+            for name, _, expected in CONTROLS:
                 gds = work / f"{name}.gds"
-                draw_control(gds, diode, layers)
                 report = work / f"{name}.lyrdb"
                 report.unlink(missing_ok=True)
                 run_deck(deck, gds, "control", report, 1, work / f"{name}.log")

@@ -64,7 +64,7 @@ commit d93c661, with the views built and read back again, in run 23y.
 | DC current on the grid (grade result 1) | half the LEF limits | 809,744 wire segments and vias within them | views' grade report | met |
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at 0.40 um | `make check-trunks` | met |
 | DRC, LVS | no marker, no waiver | DRC 3 of 3 (main and well rule sets) and LVS 12 of 12 in R6; 862 rules with the kit's extra rule sets on the same GDS, no marker, in S16e | R6, S16, S16e | met |
-| Antennas | no net over the rule | `antenna` 1 of 1 (run 22 failed it on one SRAM address net, run 23 puts diodes at long SRAM inputs); the kit's antenna deck with its diode test by metal level, on the GDS with the SRAMs' full layouts, 0 markers in 31 rules (`make check-antenna-gds`) | S16, S16a | met |
+| Antennas | no net over the rule | `antenna` 1 of 1 (run 22 failed it on one SRAM address net, run 23 puts diodes at long SRAM inputs); the kit's antenna deck with its diode test by metal level, on the GDS with the SRAMs' full layouts, 0 markers in 31 rules (`make check-antenna-gds`) | S16, S16a, S16b | met |
 | Utilization | 52% start | 52% sized, 52.9% routed | `make check-utilization` | met |
 | Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S16 | met |
 | Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` | met |
