@@ -9,8 +9,8 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases  # noqa: E402
-from gen_cases import (Case, OP_CORE_RESET, OP_WAIT_CYCLES, OP_WAIT_INIT, OP_WAIT_RELEASE, OP_WAIT_SENT,  # noqa: E402
-                       SINK_HIGH, SINK_LOW, closing, opening)
+from gen_cases import (Case, OP_CORE_RESET, OP_NONEMPTY, OP_WAIT_CYCLES, OP_WAIT_INIT, OP_WAIT_RELEASE,  # noqa: E402
+                       OP_WAIT_SENT, SINK_HIGH, SINK_LOW, closing, opening)
 from bru_model import CELL_BYTES, COUNTER_BASE, EVENTS, ID_VALUE, Alpdu, fragmented  # noqa: E402
 
 # Case files name the generator that wrote them
@@ -149,9 +149,66 @@ def run_aging_long_period():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Run: ring_drop
+# -----------------------------------------------------------------------------
+def run_ring_drop():
+    case = Case("ring_drop", 44)
+    opening(case, 0, 12, 2, autopop=False)
+    case.sink(SINK_HIGH)
+    rng = case.rng
+    DROP_RING = EVENTS.index("DROP_RING")
+
+    def packet_of(cells, terminal):
+        """Full PPDU up to 16 cells, else three fragments with a sequence trailer, up to the largest PDU."""
+        length = min((cells - 1) * CELL_BYTES + rng.randint(1, CELL_BYTES), 2047 if cells <= 16 else 4094)
+        alpdu = case.random_alpdu(length, 2, "none")
+        if cells <= 16:
+            return [case.full_frame(terminal, alpdu)]
+        return case.packet_frames(terminal, 0, alpdu, 3, False, start_least=200, least=200)
+
+    # ring 12 filled with short packets, no pops
+    case.note(1)
+    case.send([packet_of(1, terminal)[0] for terminal in range(16)])
+    case.settle()
+    case.cmd(OP_NONEMPTY, 0, 1 << 12)
+
+    # Every later packet to beam 12 meets the full ring, and its chain is
+    # released along the link table.
+    case.note(2)
+    sizes = [1, 2, 3, 4, 9, 16, 31, 32]
+    frames = []
+    for terminal, cells in enumerate(sizes):
+        frames += packet_of(cells, 20 + terminal)
+    case.send(frames)
+    case.settle(200)
+    assert case.model.counters[DROP_RING] == len(sizes) and case.model.free_cells == 128
+    case.check_counters()
+    case.pop(12, 16)
+    case.cmd(OP_NONEMPTY, 0, 0)
+
+    # The store is filled exactly behind a held sink, so a cell that a walk
+    # left taken drops a packet for want of cells, and a cell counted free
+    # once too often lets the last one-cell packet in. The first packet is
+    # long so that none of its cells can free while the sink is low.
+    case.note(3)
+    case.sink(SINK_LOW)
+    sizes = [16] * 7 + [8, 4, 2, 1, 1]
+    case.send([packet_of(cells, 40 + terminal)[0] for terminal, cells in enumerate(sizes)])
+    assert case.model.free_cells == 0
+    case.send([packet_of(1, 60)[0]])
+    case.cmd(OP_WAIT_SENT)
+    case.cmd(OP_WAIT_CYCLES, 100)
+    case.check_counters()
+    case.sink(SINK_HIGH)
+    case.settle()
+    closing(case)
+    return case
+
+
 # The case builder's own main writes and reports these runs in place of its own.
 gen_cases.RUNS = {"reset_full": run_reset_full, "late_format_slot5": run_late_format_slot5,
-                  "aging_long_period": run_aging_long_period}
+                  "aging_long_period": run_aging_long_period, "ring_drop": run_ring_drop}
 
 if __name__ == "__main__":
     gen_cases.main(sys.argv[1:])
