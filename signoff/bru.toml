@@ -46,12 +46,14 @@ max    = 1231190
 # Cases beyond the locked runs
 # =============================================================================
 
-# The locked bench runs three more cases of tests/cases, which answer
+# The locked bench runs four more cases of tests/cases, which answer
 # mutants that its twelve runs leave alive: a core reset with the free map
-# empty, a late format error on the sixth context slot, and an age period
-# that sets the upper half of the tick count. They stand here because the
-# design's own bench takes at most twelve runs.
+# empty, a late format error on the sixth context slot, an age period that
+# sets the upper half of the tick count, and packets of 1 to 32 cells
+# dropped at a full ring, whose release must free the whole chain and no
+# cell past its tail. They stand here because the design's own bench takes
+# at most twelve runs.
 [[extra_bench]]
 top      = "bru_tb"
 files    = ["tb/bru_tb.sv"]
-plusargs = ["+test=reset_full", "+test=late_format_slot5", "+test=aging_long_period"]
+plusargs = ["+test=reset_full", "+test=late_format_slot5", "+test=aging_long_period", "+test=ring_drop"]
