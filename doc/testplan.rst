@@ -246,9 +246,9 @@ or the run ends before its lower half first counts down to 1.
 mutants of 2.0 on the seventh context slot went with the slot, and so did the
 mutant of the pin count that acted on that slot alone.
 
-``ring_drop`` checks the release of a packet dropped at a full ring. Rings 2
-drops two packets of three cells, but no later case of the twelve runs needs
-the whole store, so they pass on a release walk that frees only the head
+``ring_drop`` checks the release of a packet dropped at a full ring. Case 2
+of ``rings`` drops two packets of three cells, but no later case of the
+twelve runs needs the whole store, so they pass on a release walk that frees only the head
 cell. On that change ``ring_drop`` leaves 90 cells taken and fails at the
 counter read of its case 3 (DROP_NOCELL 9 for 1). A walk that goes one cell
 past the tail adds one cell too many to the count of free cells at each

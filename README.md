@@ -106,11 +106,13 @@ Open:
   buffers for the fanout limit of eight and the slow corner's slew limit of
   0.8 ns, which came back when removed, a clock tree of 28,911 um2 and
   8,041 um2 of hold cells. Listed in `signoff/pending`.
-- The three extra runs of the locked testbench, `reset_full`,
-  `late_format_slot5` and `aging_long_period`, stand as an extra bench in
-  the sign-off configuration, because the design's bench takes no more runs
-  than the locked twelve; a release counts the mutants without them
-  (26 of 30, 18 of 20).
+- The four extra runs of the locked testbench, `reset_full`,
+  `late_format_slot5`, `aging_long_period` and `ring_drop`, stand as an
+  extra bench in the sign-off configuration, because the design's bench
+  takes no more runs than the locked twelve; a release counts the mutants
+  without them (26 of 30, 18 of 20). The twelve runs pass on a release walk
+  after a ring-full drop that frees only the head cell of the packet;
+  `ring_drop` fails on it.
 - Survivors 11, 16 and 22 of the draw over all modules are those of 2.0,
   argued unreachable at the ports in run record 13, section 4.
 - The clock tree of run 23 is later and wider than that of 2.0: mean
@@ -477,7 +479,7 @@ Only a `SIGNOFF PASS` of `signoff run signoff/bru.toml` signs the block off.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | testbench and slot monitor; the locked cases, and the project's own cases with their generators: the slot stress case and the cases of the three extra runs |
+| `tb/`, `tests/cases/` | testbench and slot monitor; the locked cases, and the project's own cases with their generators: the slot stress case and the cases of the four extra runs |
 | `model/` | Python reference model |
 | `murphi/` | Murphi models |
 | `constraints/` | SDC by mode, generated grade file |
