@@ -124,20 +124,21 @@ module bru #(
   // Completion queue
   logic        cq_valid;
   logic [6:0]  cq_head;
-  logic [11:0] cq_length;
+  logic [6:0]  cq_offset;
   logic [4:0]  cq_beam;
   logic [1:0]  cq_class;
   logic [1:0]  cq_proto;
 
   // Egress reads and cell release
-  logic        rd_valid;
-  logic [6:0]  rd_cell;
-  logic [3:0]  rd_word;
-  logic [63:0] rd_data;
-  logic [6:0]  lnk_cell;
-  logic [6:0]  lnk_next;
-  logic        fr_valid;
-  logic [6:0]  fr_cell;
+  logic         rd_valid;
+  logic [6:0]   rd_cell;
+  logic [3:0]   rd_word;
+  logic [63:0]  rd_data;
+  logic [6:0]   lnk_cell;
+  logic [6:0]   lnk_next;
+  logic [127:0] tail_map;
+  logic         fr_valid;
+  logic [6:0]   fr_cell;
 
   // Ring reservation and commit
   logic        rsv_valid;
@@ -228,7 +229,7 @@ module bru #(
     .res_class         (res_class),
     .cq_valid          (cq_valid),
     .cq_head           (cq_head),
-    .cq_length         (cq_length),
+    .cq_offset         (cq_offset),
     .cq_beam           (cq_beam),
     .cq_class          (cq_class),
     .cq_proto          (cq_proto),
@@ -238,6 +239,7 @@ module bru #(
     .rd_data           (rd_data),
     .lnk_cell          (lnk_cell),
     .lnk_next          (lnk_next),
+    .tail_map          (tail_map),
     .fr_valid          (fr_valid),
     .fr_cell           (fr_cell),
     .cfg_ptype_comp    (cfg_ptype_comp),
@@ -260,7 +262,7 @@ module bru #(
     .init_done     (init_done),
     .cq_valid      (cq_valid),
     .cq_head       (cq_head),
-    .cq_length     (cq_length),
+    .cq_offset     (cq_offset),
     .cq_beam       (cq_beam),
     .cq_class      (cq_class),
     .cq_proto      (cq_proto),
@@ -270,6 +272,7 @@ module bru #(
     .rd_data       (rd_data),
     .lnk_cell      (lnk_cell),
     .lnk_next      (lnk_next),
+    .tail_map      (tail_map),
     .fr_valid      (fr_valid),
     .fr_cell       (fr_cell),
     .m_axis_tdata  (m_axis_tdata),

@@ -2,35 +2,36 @@
 // bru_cell_mgr.sv : free cells, reservations and link table
 // -----------------------------------------------------------------------------
 module bru_cell_mgr (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       scan_en,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
   // reservation count
-  input  logic [6:0] reserve_count,
-  input  logic [6:0] return_header,
-  input  logic [6:0] return_format,
-  input  logic [6:0] return_check,
-  input  logic [6:0] return_label,
-  output logic       avail_low,
-  output logic [7:0] avail,
+  input  logic [6:0]                reserve_count,
+  input  logic [6:0]                return_header,
+  input  logic [6:0]                return_format,
+  input  logic [6:0]                return_check,
+  input  logic [6:0]                return_label,
+  output logic                      avail_low,
+  output logic [7:0]                avail,
   // cell taken by the data phase, linked behind the old tail
-  input  logic       take_valid,
-  output logic [6:0] take_cell,
-  input  logic       link_valid,
-  input  logic [6:0] link_cell,
+  input  logic                      take_valid,
+  output logic [6:0]                take_cell,
+  input  logic                      link_valid,
+  input  logic [6:0]                link_cell,
   // aborted chains: first word of a fragment, and last word or label miss
-  input  logic       first_valid,
-  input  logic [6:0] first_head,
-  input  logic [6:0] first_tail,
-  input  logic       last_valid,
-  input  logic [6:0] last_head,
-  input  logic [6:0] last_tail,
-  output logic       chain_full,
+  input  logic                      first_valid,
+  input  logic [6:0]                first_head,
+  input  logic [6:0]                first_tail,
+  input  logic                      last_valid,
+  input  logic [6:0]                last_head,
+  input  logic [6:0]                last_tail,
+  output logic                      chain_full,
   // egress side
-  input  logic       fr_valid,
-  input  logic [6:0] fr_cell,
-  input  logic [6:0] lnk_cell,
-  output logic [6:0] lnk_next
+  input  logic                      fr_valid,
+  input  logic [6:0]                fr_cell,
+  input  logic [6:0]                lnk_cell,
+  output logic [6:0]                lnk_next,
+  output logic [bru_pkg::CELLS-1:0] tail_map
 );
 
   localparam int CELLS  = bru_pkg::CELLS;
@@ -324,6 +325,32 @@ module bru_cell_mgr (
   end
 
   assign lnk_next = link[lnk_cell];
+
+  // ---------------------------------------------------------------------------
+  // Chain tails
+  // ---------------------------------------------------------------------------
+  // A taken cell is marked as the tail of its chain and the cell it is linked
+  // behind loses its mark, so egress finds the last cell of a completed packet
+  // without the packet's length.
+  logic tail_clk;
+
+  bru_clock_gate u_cg_tail (
+    .clk       (clk),
+    .enable    (take_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_map <= '0;
+    end else begin
+      if (link_valid) begin
+        tail_map[link_cell] <= 1'b0;
+      end
+      tail_map[take_cell] <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Free and unreserved cells

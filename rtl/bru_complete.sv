@@ -46,7 +46,7 @@ module bru_complete #(
   // completion queue push
   output logic            cq_valid,
   output logic [6:0]      cq_head,
-  output logic [11:0]     cq_length,
+  output logic [6:0]      cq_offset,
   output logic [4:0]      cq_beam,
   output logic [1:0]      cq_class,
   output logic [1:0]      cq_proto
@@ -94,7 +94,7 @@ module bru_complete #(
   // Records
   logic [6:0]                 entry_head    [DEPTH];
   logic [6:0]                 entry_tail    [DEPTH];
-  logic [11:0]                entry_length  [DEPTH];
+  logic [6:0]                 entry_offset  [DEPTH];
   logic [1:0]                 entry_proto   [DEPTH];
   logic [6:0]                 entry_reserve [DEPTH];
   logic [DEPTH-1:0]           entry_pending;
@@ -165,7 +165,7 @@ module bru_complete #(
     logic            entry_clk;
     logic [6:0]      head;
     logic [6:0]      tail;
-    logic [11:0]     length;
+    logic [6:0]      offset;
     logic [1:0]      proto;
     logic [6:0]      reserve;
     logic [2:0]      tag;
@@ -188,7 +188,7 @@ module bru_complete #(
       if (write) begin
         head    <= record_head;
         tail    <= record_tail;
-        length  <= record_length;
+        offset  <= 7'(record_length - 12'd1);
         proto   <= record_proto;
         reserve <= record_reserve;
         tag     <= record_tag;
@@ -213,7 +213,7 @@ module bru_complete #(
 
     assign entry_head[i]    = head;
     assign entry_tail[i]    = tail;
-    assign entry_length[i]  = length;
+    assign entry_offset[i]  = offset;
     assign entry_proto[i]   = proto;
     assign entry_reserve[i] = reserve;
     assign entry_tag[i]     = tag;
@@ -235,7 +235,7 @@ module bru_complete #(
 
   always_ff @(posedge queue_clk) begin
     cq_head   <= entry_head[read_ptr];
-    cq_length <= entry_length[read_ptr];
+    cq_offset <= entry_offset[read_ptr];
     cq_beam   <= entry_beam[read_ptr];
     cq_class  <= entry_class[read_ptr];
     cq_proto  <= entry_proto[read_ptr];

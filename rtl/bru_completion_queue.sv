@@ -2,7 +2,7 @@
 // bru_completion_queue.sv : queue of completed packets, one entry per cell
 // -----------------------------------------------------------------------------
 module bru_completion_queue #(
-  parameter int WIDTH   = 28,
+  parameter int WIDTH   = 23,
   parameter int ENTRIES = 128
 ) (
   input  logic             clk,

@@ -41,7 +41,7 @@ module bru_datapath #(
   // completion queue push
   output logic                 cq_valid,
   output logic [6:0]           cq_head,
-  output logic [11:0]          cq_length,
+  output logic [6:0]           cq_offset,
   output logic [4:0]           cq_beam,
   output logic [1:0]           cq_class,
   output logic [1:0]           cq_proto,
@@ -53,6 +53,7 @@ module bru_datapath #(
   // link table read and cell release
   input  logic [6:0]           lnk_cell,
   output logic [6:0]           lnk_next,
+  output logic [127:0]         tail_map,
   input  logic                 fr_valid,
   input  logic [6:0]           fr_cell,
   // configuration and status
@@ -353,7 +354,8 @@ module bru_datapath #(
     .fr_valid      (fr_valid),
     .fr_cell       (fr_cell),
     .lnk_cell      (lnk_cell),
-    .lnk_next      (lnk_next)
+    .lnk_next      (lnk_next),
+    .tail_map      (tail_map)
   );
 
   // ---------------------------------------------------------------------------
@@ -451,7 +453,7 @@ module bru_datapath #(
     .full           (record_full),
     .cq_valid       (cq_valid),
     .cq_head        (cq_head),
-    .cq_length      (cq_length),
+    .cq_offset      (cq_offset),
     .cq_beam        (cq_beam),
     .cq_class       (cq_class),
     .cq_proto       (cq_proto)

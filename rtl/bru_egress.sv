@@ -8,7 +8,7 @@ module bru_egress (
   input  logic                         init_done,
   input  logic                         cq_valid,
   input  logic [6:0]                   cq_head,
-  input  logic [11:0]                  cq_length,
+  input  logic [6:0]                   cq_offset,
   input  logic [4:0]                   cq_beam,
   input  logic [1:0]                   cq_class,
   input  logic [1:0]                   cq_proto,
@@ -18,6 +18,7 @@ module bru_egress (
   input  logic [63:0]                  rd_data,
   output logic [6:0]                   lnk_cell,
   input  logic [6:0]                   lnk_next,
+  input  logic [bru_pkg::CELLS-1:0]    tail_map,
   output logic                         fr_valid,
   output logic [6:0]                   fr_cell,
   output logic [63:0]                  m_axis_tdata,
@@ -44,12 +45,15 @@ module bru_egress (
   // Completion queue
   // ===========================================================================
 
+  // An entry holds the offset of the packet's last byte in its tail cell
+  // instead of the length. The reader stops in the cell that the cell manager
+  // marks as the tail, and the descriptor's length is counted at the output.
   typedef struct packed {
-    logic [6:0]  head;
-    logic [11:0] length;
-    logic [4:0]  beam;
-    logic [1:0]  traffic_class;
-    logic [1:0]  proto;
+    logic [6:0] head;
+    logic [6:0] offset;
+    logic [4:0] beam;
+    logic [1:0] traffic_class;
+    logic [1:0] proto;
   } packet_t;
 
   packet_t cq_entry;
@@ -59,7 +63,7 @@ module bru_egress (
 
   assign cq_entry = '{
     head:          cq_head,
-    length:        cq_length,
+    offset:        cq_offset,
     beam:          cq_beam,
     traffic_class: cq_class,
     proto:         cq_proto
@@ -117,7 +121,8 @@ module bru_egress (
   // ===========================================================================
   // Every cell but the last holds 16 words, so the link of the current cell
   // is registered one cycle after the cell is entered and is ready long
-  // before the cell ends.
+  // before the cell ends. The tail mark of the next cell is read through that
+  // register at the cell's last word.
   //
   // The packet registers load whenever a packet waits and the reader is
   // free, whether or not it starts, so their wide enable does not wait for
@@ -127,20 +132,24 @@ module bru_egress (
     logic [4:0]  beam;
     logic [1:0]  traffic_class;
     logic [1:0]  proto;
-    logic [11:0] length;
+    logic [3:0]  last_index;
     logic [7:0]  keep;
     logic [15:0] number;
   } stream_t;
 
   logic [6:0] read_cell;
   logic [3:0] word;
-  logic [8:0] remaining;
+  logic       in_tail;
   logic [6:0] link;
   stream_t    packet;
-  logic [8:0] last_index;
+  logic [3:0] last_index;
   logic [2:0] last_byte;
+  logic       head_tail;
+  logic       link_tail;
 
-  assign {last_index, last_byte} = next_packet.length - 1'b1;
+  assign {last_index, last_byte} = next_packet.offset;
+  assign head_tail               = tail_map[next_packet.head];
+  assign link_tail               = tail_map[link];
   assign rd_cell                 = read_cell;
   assign rd_word                 = word;
 
@@ -158,20 +167,22 @@ module bru_egress (
     if (!rst_n) begin
       read_cell <= '0;
       word      <= '0;
-      remaining <= '0;
+      in_tail   <= 1'b0;
       last_word <= 1'b0;
     end else if (free) begin
       read_cell <= next_packet.head;
       word      <= '0;
-      remaining <= last_index;
-      last_word <= (last_index == '0);
+      in_tail   <= head_tail;
+      last_word <= head_tail && (last_index == '0);
     end else if (rd_valid) begin
       if (word == 4'd15) begin
         read_cell <= link;
+        in_tail   <= link_tail;
+        last_word <= link_tail && (packet.last_index == '0);
+      end else begin
+        last_word <= in_tail && (word + 4'd1 == packet.last_index);
       end
-      word      <= word + 1'b1;
-      remaining <= remaining - 1'b1;
-      last_word <= (remaining == 9'd1);
+      word <= word + 1'b1;
     end
   end
 
@@ -195,7 +206,7 @@ module bru_egress (
         beam:          next_packet.beam,
         traffic_class: next_packet.traffic_class,
         proto:         next_packet.proto,
-        length:        next_packet.length,
+        last_index:    last_index,
         keep:          8'hFF >> (3'd7 - last_byte),
         number:        packet_count
       };
@@ -215,23 +226,19 @@ module bru_egress (
   // ===========================================================================
 
   logic [6:0] drop_cell;
-  logic [4:0] drop_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropping  <= 1'b0;
       drop_cell <= '0;
-      drop_left <= '0;
     end else if (drop) begin
       dropping  <= 1'b1;
       drop_cell <= next_packet.head;
-      drop_left <= last_index[8:4];
     end else if (dropping) begin
-      if (drop_left == '0) begin
+      if (tail_map[drop_cell]) begin
         dropping <= 1'b0;
       end
       drop_cell <= lnk_next;
-      drop_left <= drop_left - 1'b1;
     end
   end
 
@@ -268,7 +275,6 @@ module bru_egress (
     logic [15:0] number;
     logic [1:0]  traffic_class;
     logic [1:0]  proto;
-    logic [11:0] length;
   } side_t;
 
   side_t side_issue;
@@ -283,8 +289,7 @@ module bru_egress (
     beam:          packet.beam,
     number:        packet.number,
     traffic_class: packet.traffic_class,
-    proto:         packet.proto,
-    length:        packet.length
+    proto:         packet.proto
   };
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -343,13 +348,11 @@ module bru_egress (
       side_read.number        <= '0;
       side_read.traffic_class <= '0;
       side_read.proto         <= '0;
-      side_read.length        <= '0;
     end else begin
       side_read.beam          <= side_issue.beam;
       side_read.number        <= side_issue.number;
       side_read.traffic_class <= side_issue.traffic_class;
       side_read.proto         <= side_issue.proto;
-      side_read.length        <= side_issue.length;
     end
   end
 
@@ -359,13 +362,11 @@ module bru_egress (
       side_data.number        <= '0;
       side_data.traffic_class <= '0;
       side_data.proto         <= '0;
-      side_data.length        <= '0;
     end else begin
       side_data.beam          <= side_read.beam;
       side_data.number        <= side_read.number;
       side_data.traffic_class <= side_read.traffic_class;
       side_data.proto         <= side_read.proto;
-      side_data.length        <= side_read.length;
     end
   end
 
@@ -418,6 +419,30 @@ module bru_egress (
 
   assign delivered = m_axis_tvalid && m_axis_tready && m_axis_tlast;
 
+  // Packet length from the words delivered and the lanes of the last one
+  logic [8:0]  beat_count;
+  logic [2:0]  final_lane;
+  logic [11:0] length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+    end else if (m_axis_tvalid && m_axis_tready) begin
+      beat_count <= m_axis_tlast ? 9'd0 : beat_count + 1'b1;
+    end
+  end
+
+  always_comb begin
+    final_lane = '0;
+    for (int i = 1; i < 8; i++) begin
+      if (beat_out.side.keep[i]) begin
+        final_lane = 3'(i);
+      end
+    end
+  end
+
+  assign length = {beat_count, final_lane} + 12'd1;
+
   logic commit_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -445,7 +470,7 @@ module bru_egress (
         beat_out.side.number,
         beat_out.side.traffic_class,
         beat_out.side.proto,
-        beat_out.side.length
+        length
       };
     end
   end
