@@ -11,7 +11,8 @@ cases through it and recomputing its budgets. Every fault that could be shown
 with a failing case was fixed in the plan, and each fix is a design decision
 of the block. A second review of the fixed plan found six more faults, which
 were fixed in the same way. The clock gating of release 2.0 was reviewed on
-its own (section 3), as was the area recovery of release 3.0 (section 4).
+its own (section 3), as were the area recovery of release 3.0 (section 4)
+and its change to the completion queue entries (section 5).
 
 Each finding is listed with its failing case, severity, fix and the test or
 run that covers it. Bench runs are named by their plusargs with the case they
@@ -421,3 +422,55 @@ and held at five busy slots in every case. The findings are listed below.
      - ``make signoff`` runs the floorplan and chain check on the ECO
        database as well.
      - ``make signoff``.
+
+
+5 Review of the completion queue entries of release 3.0
+=======================================================
+
+The fifth area change of release 3.0 (specification, sections 2.6, 2.9 and
+13.8) drops the length from the completion queue entries. It changes the
+architecture of the cell manager and egress, so it was reviewed against the
+statement of work, the specification and the RTL by a reviewer who had no
+part in it. The changed RTL was simulated beside the RTL of commit a9dae4a on
+the same inputs, with every port, the descriptor commits, the free bitmap
+and the free count compared in every cycle. The cases were the locked runs,
+21 runs of the project's cases with other seeds and 11 cases written for the
+review: one-cell packets, packets of exactly 16 words, packets ending at word
+0 of a cell, packets of 128 x k bytes up to 31 cells and of 2,048 bytes and
+more, a context started again while its last packet waited in the queue,
+takes from the release walker and from chains aborted in the same cycle, a
+label miss, 40 drops at a full ring of 1 to 31 cells, back-to-back one-word
+packets, ``tlast`` held by ``m_axis_tready`` for 614 cycles, and a core reset
+with packets queued. No difference was found, and no cell leaked or was
+released twice. The findings are listed below.
+
+.. list-table:: Findings of the review of the completion queue entries
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The specification still gave the entry as head cell, length, beam,
+       class and protocol code of 28 bits, did not name the tail marks, and
+       the queue's default width was still 28.
+     - low
+     - Sections 2.6, 2.9 and 5 give the tail marks and the entry of 23 bits,
+       and the queue's default width is 23.
+     - Specification, sections 2.6, 2.9 and 5.
+   * - 39
+     - No locked run checks where the release walk of a packet dropped at a
+       full ring ends. A walk that stops after the head cell, one that stops
+       one cell early and one that releases one cell past the tail all pass
+       the fifteen runs, and so does the walk of the design before the
+       change with its count forced to zero. No run drops a packet of one
+       cell at a full ring.
+     - medium
+     - The extra run ``ring_drop`` drops packets of 1, 2, 3, 4, 9, 16, 31
+       and 32 cells at a full ring and then fills the store to its last
+       cell, so a leaked or doubly released cell changes the count of
+       packets dropped for want of cells.
+     - Extra bench, ``ring_drop`` (test plan, section 3).

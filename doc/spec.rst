@@ -179,9 +179,11 @@ A start or full PPDU reserves all the cells that its PDU length needs, from a
 count of free and unreserved cells. If too few are free the packet is dropped
 whole, so the store never blocks ingress. Cells are taken from a 128-bit free
 bitmap as the data crosses each 128-byte boundary, never beyond the
-reservation, and a link table of 128 x 7 bits chains them. Aborted chains are
-returned one cell per cycle, and egress releases each cell after its last
-word, so two releases can meet in one cycle.
+reservation, and a link table of 128 x 7 bits chains them. A map of 128 tail
+marks beside it marks the last cell of every chain: a taken cell is marked,
+and the cell that it is linked behind loses its mark in the same cycle.
+Aborted chains are returned one cell per cycle, and egress releases each cell
+after its last word, so two releases can meet in one cycle.
 
 The aligner rotates the payload to the packet's byte offset. When the offset
 spills, a fragment's payload covers one word more than its input, so the
@@ -244,13 +246,17 @@ input for one fragment slot.
 
 Completed packets wait in a completion queue of 128 entries, one per cell, so
 the store always fills before the queue and one long packet held at the
-egress sink cannot make the queue overflow. Each entry holds head cell,
-length, beam, class and protocol code (28 bits). The egress reader reserves a
-slot in the beam's ring, or drops the packet if the ring is full, then reads
-one word per cycle along the cell chain and frees each cell after its last
-word. An output FIFO covers the two-cycle read latency under
-``m_axis_tready``, and a two-entry output stage lets that input drive only
-load enables.
+egress sink cannot make the queue overflow. Each entry holds the head cell,
+the offset of the last byte in the tail cell ((PDU length - 1) mod 128), beam,
+class and protocol code (23 bits). The egress reader reserves a slot in the
+beam's ring, or drops the packet if the ring is full, then reads one word per
+cycle along the cell chain and frees each cell after its last word. The
+packet ends at word (offset div 8) of the cell with the tail mark, and a
+packet dropped at a full ring is released along the chain up to that cell.
+An output FIFO covers the two-cycle read latency under ``m_axis_tready``,
+and a two-entry output stage lets that input drive only load enables. The
+descriptor's length is counted at the output, as 8 times the words delivered
+before ``tlast`` plus the lanes of the last word.
 
 Each ring has a head, a committed count and a reserved count in flip-flops.
 Pops and ``dsc_nonempty`` use the committed count, the full test uses the sum,
@@ -377,9 +383,10 @@ Bank                             512 rows x 64 bits, byte-masked writes
 Store                            128 cells, 16 KiB, rows 4c to 4c + 3 of every bank
 Link table                       128 x 7 bits, flip-flops
 Free bitmap                      128 bits
+Tail marks                       128 bits
 Aging bitmaps                    2 x 512 bits
 Write buffer entry               81 bits (address 9, data 64, byte mask 8)
-Completion queue                 128 x 28 bits
+Completion queue                 128 x 23 bits
 Label table                      512 x 32 bits, 2 ways x 256 sets
 Descriptor rings                 32 x 16 x 32 bits, row = {beam, slot}
 Counters                         11 x 32 bits
@@ -1077,6 +1084,67 @@ um\ :sup:`2` by 15,472, 30,117 and 16,765 um\ :sup:`2`. Runs 19 and 23
 meet the plan's estimate. Between runs 18 and 19 the clock tree (6,368
 um\ :sup:`2`) and the hold cells (5,192 um\ :sup:`2`) differ; run 23 took
 5,292 um\ :sup:`2` off run 19's tree and 1,902 off the scan enable tree by
-smaller cells where slack was spare. The goal stays open, with the repair
-buffers, which the fanout limit and the slow corner's slew limit call for,
-and the clock tree as its limits.
+smaller cells where slack was spare. After these four changes the goal was
+still open, with the repair buffers, which the fanout limit and the slow
+corner's slew limit call for, and the clock tree as its limits. The change
+of section 13.8 meets it in layout run 24.
+
+13.8 Completion queue entries
+-----------------------------
+
+After run 23 the flip-flops were 64.5% of the cell area, and the largest
+group of them was the completion queue: 128 entries of 28 bits and a head
+register, 3,627 flip-flops. Each entry held the packet's 12-bit length only
+to find the last word and to fill the descriptor. The entry now holds the
+offset of the last byte in the tail cell (7 bits), the cell manager marks
+the tail cell of every chain (section 2.6), and the descriptor's length is
+counted at the output (section 2.9). The completion records drop the same
+five bits, and the length leaves the packet register, the word sideband and
+the output FIFO. Nothing changes at the ports or registers.
+
+The synthesis figures by unit are listed below, before and after the change,
+at the highest effort.
+
+==================================  ==========  ==========  ==========  ==========
+Unit                                Flip-flops  Flip-flops  Area        Area
+                                    before      after       before      after
+==================================  ==========  ==========  ==========  ==========
+Completion queue                    3,627       2,982       220,886     182,729
+Cell manager, with the tail marks   1,296       1,424       107,808     117,663
+Completion records                  397         372         33,832      32,229
+Rest of egress                      818         722         49,008      47,268
+Whole block                         12,666      12,028      956,138     924,433
+==================================  ==========  ==========  ==========  ==========
+
+The estimate of the saving is the synthesis area, 31,705 um\ :sup:`2`, and
+the scan swap of the 638 flip-flops that go (14.52 um\ :sup:`2` each, the
+difference between ``sg13g2_sdfrbpq_1`` and ``sg13g2_dfrbpq_1``), 9,261
+um\ :sup:`2`, so 40,966 um\ :sup:`2` in all, and 1,206,989 um\ :sup:`2`
+for release 3.0 against run 23. The goal stays the 5% bound, because the
+plan's estimate of section 13.7, 1,263,300 um\ :sup:`2`, is higher.
+
+Layout run 24 places 1,202,708 um\ :sup:`2`, 45,247 less than run 23, 7.2%
+below 2.0 and 28,482 um\ :sup:`2` under the goal. Its kinds of cell area
+are listed below against run 23, by ``scripts/cell_breakdown.py``.
+
+==================================  ==========  ==========  ==========
+Kind                                Run 23      Run 24      Change
+==================================  ==========  ==========  ==========
+Flip-flops                          805,234     764,828     -40,406
+Synthesized logic                   281,411     283,802     +2,391
+Repair buffers                      55,708      53,951      -1,757
+Clock tree                          28,911      24,623      -4,288
+Hold cells                          8,041       10,656      +2,615
+Tie cells                           11,111      10,357      -754
+Scan enable tree                    14,689      13,748      -941
+Spare cells                         11,365      10,778      -587
+Clock gates                         11,258      11,289      +31
+Trees of wide registers             8,375       7,980       -395
+Other repair and diodes             8,497       7,510       -987
+Port buffers                        3,355       3,186       -169
+Total                               1,247,955   1,202,708   -45,247
+==================================  ==========  ==========  ==========
+
+The flip-flops fell by the 638 of the change. The placement differs from
+run 23's, so the clock tree, the hold cells and the repair moved by a few
+thousand um\ :sup:`2` each, partly against each other.
