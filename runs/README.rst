@@ -46,7 +46,9 @@ files' hashes had not been recorded), 23w rebuilt run 23 byte for byte
 from the route stage on for S16a, and 23x byte for byte from the floorplan
 stage on after the supply strap layer was named once in the block's
 settings. 23y rebuilt it byte for byte from an empty build folder, with the
-views and their read-back. From run 17a on, the area is the cell area without fillers
+views and their read-back. Run 24 is the layout of the fifth area
+attempt, the completion queue entries without the length, and the layout
+of release 3.0. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -139,6 +141,7 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
                              rebuild of 23
 23y    2026-12-22  d93c661   synthesis to views,  +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
+24     2026-12-22  e9c62e1   hold ECO, GDS        +0.770    0        +0.101  0          0      2,333,578      52%    :doc:`19_queue_entries`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -197,6 +200,10 @@ B26    2026-12-22  116df0b   CI on a clean clone, only   10 of 10 targets, 6.9 m
                              PATH, empty HOME
 B27    2026-12-22  dd63cf1   CI on a clean clone, only   10 of 10 targets, 6.9 minutes                 :doc:`18_slack_for_area`
                              PATH, empty HOME
+B28    2026-12-22  e143adf   ring_drop, release walks    walk after the head, one cell early and one   :doc:`19_queue_entries`
+                             changed by hand             cell late fail it; the twelve runs pass
+B29    2026-12-22  e9c62e1   bench, coverage, mutants    16 of 16; 99.4% lines, 98.8% branches;        :doc:`19_queue_entries`
+                             on the queue entries        26 of 30, 18 of 20 as before
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -224,7 +231,10 @@ ran every group but DRC on runs 22 and 23, S16e the DRC rule sets on run
 release run of release 3.0 on run 23. S15a and S16a are the project's own
 antenna check by metal level on the GDS of runs 22 and 23
 (``make check-antenna-gds``), outside sign-off, and S16b repeats it on run
-23 with the controls drawn on the layers that the kit's deck reads.
+23 with the controls drawn on the layers that the kit's deck reads. S17t
+ran every group on layout run 24 before its pending row and recorded
+figures were renewed, S17 every group but DRC on run 24 with ``--record``,
+and S17b the antenna check by metal level on its GDS.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -332,4 +342,12 @@ S16b  2026-12-22  f615d36  antenna by metal      n/a         n/a             non
 R6    2026-12-22  615cfe5  all, --release,       +0.788      +0.051 (func)   goals (cell area, open at        :doc:`18_slack_for_area`
                            clean checkout                                    the release bars); own checks
                                                                              pass
+S17t  2026-12-22  (trial)  all, run 24, before   +0.915      +0.083 (shift)  goals (pending row of the cell   :doc:`19_queue_entries`
+                           the pending row and                               area to remove), record (old
+                           record were renewed                               figures); DRC 3 of 3
+S17   2026-12-22  e9c62e1  all but DRC, run 24,  +0.915      +0.083 (shift)  none; cell area met; figures     :doc:`19_queue_entries`
+                           --record                                          recorded
+S17b  2026-12-22  e9c62e1  antenna by metal      n/a         n/a             none; 0 markers in 31 rules,     :doc:`19_queue_entries`
+                           level on the GDS of                               three controls as expected
+                           run 24
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
