@@ -615,8 +615,8 @@ IR drop of sign-off run S10, and the grade report of the views read the grid
 currents of the same run.
 
 For release 3.0 the same commands print the tables of section 13 from
-layout run 23, with ``make power-table POWER_RUN=build/signoff/bru`` after
-sign-off run S16, and ``make compare-pins`` gives section 13.1.
+layout run 24, with ``make power-table POWER_RUN=build/signoff/bru`` after
+sign-off run S17, and ``make compare-pins`` gives section 13.1.
 
 The following were not checked for the hand-off:
 
@@ -828,11 +828,13 @@ that the flow builds, and the chains are stitched again by clock leaf after
 the clock tree (:doc:`spec`, section 13). Synthesis runs at its highest
 effort, placement and repair give spare setup slack back as area, the band
 under each TopMetal1 strap is filled to at most 40%, and long nets into the
-SRAM inputs carry a diode. Sections 1 to 12 give the figures of 2.0. This
-section gives those of 3.0 where they differ, measured on layout run 23 of
-commit 86512f8 (``eco.def`` with SHA-256 ``6eb3a96675a2…``, ``final.gds``
-with ``5e93a57f2ddd…``), with the power and IR drop of sign-off run S16 on
-that layout.
+SRAM inputs carry a diode. The completion queue entries hold the offset of
+the last byte in the tail cell instead of the length (:doc:`spec`, section
+13.8). Sections 1 to 12 give the figures of 2.0. This section gives those
+of 3.0 where they differ, measured on layout run 24 of commit e9c62e1
+(``eco.def`` with SHA-256 ``cfdef404f8bb…``, ``final.gds`` with
+``b4177362e481…``), with the power and IR drop of sign-off run S17 on that
+layout.
 
 13.1 Pins, outline and supplies
 -------------------------------
@@ -855,24 +857,24 @@ no change.
 
 The power and IR drop at the workload are listed below against release
 2.0, both from sign-off at the typical corner (``make power-table
-POWER_RUN=build/signoff/bru`` after S16).
+POWER_RUN=build/signoff/bru`` after S17).
 
 ================================  ==========  ==========
-Figure                             2.0 (S10)   3.0 (S16)
+Figure                             2.0 (S10)   3.0 (S17)
 ================================  ==========  ==========
-Clock network (mW)                      5.38        5.36
-Registers (mW)                         10.84       10.89
-Logic (mW)                              4.22        3.72
+Clock network (mW)                      5.38        5.68
+Registers (mW)                         10.84       10.94
+Logic (mW)                              4.22        4.10
 SRAM macros (mW)                       11.61       11.61
-Total (mW)                             32.06       31.58
-Mean current on each rail (mA)          26.7        26.3
-IR drop, VDD (%)                       0.043       0.045
-IR drop, VSS (%)                         n/r       0.066
+Total (mW)                             32.06       32.33
+Mean current on each rail (mA)          26.7        26.9
+IR drop, VDD (%)                       0.043       0.054
+IR drop, VSS (%)                         n/r       0.045
 ================================  ==========  ==========
 
-The power stays within 2.0's goal of 33.67 mW. The worst drops lie at output
-buffers on the south edge (x = 1,826 um), and the share of the IR-drop limit
-left to the chip above the straps is 2.955% on VDD and 2.934% on VSS.
+The power stays within 2.0's goal of 33.67 mW. The share of the IR-drop
+limit left to the chip above the straps is 2.946% on VDD and 2.955% on
+VSS.
 
 13.3 Clock insertion delay
 --------------------------
@@ -887,25 +889,25 @@ section 3 (``make check-views``).
 ================  ========  ===================  ===================  ===================  ===================
 Corner            Clock     Derated, 2.0 (ns)    Derated, 3.0 (ns)    Nominal, 2.0 (ns)    Nominal, 3.0 (ns)
 ================  ========  ===================  ===================  ===================  ===================
-slow_1p08V_125C   core_clk  1.417 to 2.433       1.691 to 3.021       1.491 to 2.217       1.780 to 2.753
-slow_1p08V_125C   pclk      0.415 to 0.505       0.376 to 0.450       0.437 to 0.460       0.396 to 0.409
-typ_1p20V_25C     core_clk  0.890 to 1.501       1.042 to 1.853       0.936 to 1.370       1.097 to 1.690
-typ_1p20V_25C     pclk      0.275 to 0.335       0.251 to 0.300       0.289 to 0.305       0.264 to 0.273
-fast_1p32V_m40C   core_clk  0.583 to 0.935       0.665 to 1.123       0.614 to 0.891       0.700 to 1.070
-fast_1p32V_m40C   pclk      0.191 to 0.223       0.176 to 0.201       0.201 to 0.212       0.185 to 0.192
+slow_1p08V_125C   core_clk  1.417 to 2.433       1.667 to 2.868       1.491 to 2.217       1.755 to 2.614
+slow_1p08V_125C   pclk      0.415 to 0.505       0.372 to 0.447       0.437 to 0.460       0.392 to 0.406
+typ_1p20V_25C     core_clk  0.890 to 1.501       1.037 to 1.758       0.936 to 1.370       1.092 to 1.605
+typ_1p20V_25C     pclk      0.275 to 0.335       0.249 to 0.299       0.289 to 0.305       0.262 to 0.272
+fast_1p32V_m40C   core_clk  0.583 to 0.935       0.672 to 1.074       0.614 to 0.891       0.707 to 1.022
+fast_1p32V_m40C   pclk      0.191 to 0.223       0.175 to 0.201       0.201 to 0.212       0.185 to 0.192
 ================  ========  ===================  ===================  ===================  ===================
 
-At the slow corner the nominal core_clk tree ends 0.54 ns later at its
-latest pin, and its spread grows from 0.726 ns to 0.973 ns, because the
+At the slow corner the nominal core_clk tree ends 0.40 ns later at its
+latest pin, and its spread grows from 0.726 ns to 0.859 ns, because the
 slower leaves add delay at the registers while the SRAM clock pins stay
 early. The mean arrival at the registers, which the port budgets count from
-(section 6.4), moves from 2.148 ns (S10) to 2.613 ns (S16), and the port
-registers lie within 0.131 ns of it (at most 0.5 ns). A chip tree that
+(section 6.4), moves from 2.148 ns (S10) to 2.422 ns (S17), and the port
+registers lie within 0.154 ns of it (at most 0.5 ns). A chip tree that
 balances against the model's clock tree paths takes the new figures from
 the models of 3.0. One balanced by hand against the figures of 2.0 must
-deliver core_clk to the block about 0.47 ns earlier at the slow corner,
+deliver core_clk to the block about 0.27 ns earlier at the slow corner,
 relative to the neighbours' registers. The clock pin slew at the typical
-corner is 135 ps (104 ps in 2.0), within the limit of 150 ps. pclk arrives
+corner is 136 ps (104 ps in 2.0), within the limit of 150 ps. pclk arrives
 about 0.05 ns earlier.
 
 13.4 Timing models and parasitics
@@ -918,16 +920,14 @@ the chip the views change as follows:
 
 * The models have the pins of 1.0 and 2.0. Their clock tree paths carry the
   insertion of section 13.3, and every arc moves with it.
-* The minimum period of core_clk at the slow corner is 8.418 ns, because
+* The minimum period of core_clk at the slow corner is 8.149 ns, because
   layout gave spare setup slack back as area; the block meets 8.6956 ns with
-  0.278 ns to spare in the model's session and 0.788 ns in sign-off. The
-  reset arcs at the slow corner are -1.921 ns for ``core_rst_n`` and
-  +0.099 ns for ``preset_n`` (-1.251 ns and +0.047 ns in 2.0).
+  0.547 ns to spare in the model's session and 0.915 ns in sign-off. The
+  reset arcs at the slow corner are -1.709 ns for ``core_rst_n`` and
+  +0.098 ns for ``preset_n`` (-1.251 ns and +0.047 ns in 2.0).
 * The port budgets of section 5.1 and the port constraints of the written
-  SDC are unchanged. Sign-off meets them in both modes at every corner,
-  with a least output setup slack of +2.734 ns at the slow corner
-  (``dsc_nonempty[15]``).
-* Each SPEF holds 60,402 nets (64,913 in 2.0), with the corner factors of
+  SDC are unchanged. Sign-off meets them in both modes at every corner.
+* Each SPEF holds 59,495 nets (64,913 in 2.0), with the corner factors of
   section 6.2.
 
 13.5 Scan chains and scan enable
@@ -943,23 +943,23 @@ those of 2.0, with the ends of 3.0 (``make scan-chains``).
 =====  ==========  ==========  ======================================================  ======================================================
 Chain  2.0         3.0         First register of 3.0 (next to scan_in)                 Last register of 3.0 (drives scan_out)
 =====  ==========  ==========  ======================================================  ======================================================
-0           1,809       1,790  u_datapath.u_aging.live[191]$_DFFE_PN0P_                u_datapath.u_ctx_pipe.read_image[70]$_DFF_P_
-1           1,809       1,790  u_datapath.u_aging.live[407]$_DFFE_PN0P_                u_datapath.u_ctx_pipe.read_image[69]$_DFF_P_
-2           1,809       1,791  u_datapath.u_aging.live[371]$_DFFE_PN0P_                u_datapath.u_aging.live[291]$_DFFE_PN0P_
-3           1,809       1,790  u_datapath.u_aging.touched[175]$_DFFE_PN0P_             u_datapath.u_aging.touched[155]$_DFFE_PN0P_
-4           1,809       1,791  u_datapath.u_aging.touched[436]$_DFFE_PN0P_             u_datapath.u_aging.touched[45]$_DFFE_PN0P_
-5           1,809       1,790  u_datapath.u_ctx_pipe.read_image[0]$_DFF_P_             u_datapath.u_aging.touched[390]$_DFFE_PN0P_
-6           1,809       1,791  u_datapath.u_ctx_pipe.read_image[5]$_DFF_P_             u_regs.execute$_DFF_PN0_
-7             133         133  u_rst_apb.stage[1]$_DFF_PN0_                            u_apb.prdata[31]$_DFFE_PN0P_
-All        12,796      12,666
+0           1,809       1,699  u_datapath.u_ctx_pipe.g_slot[1].image[110]$_DFFE_PP_    u_datapath.u_ctx_pipe.read_image[72]$_DFF_P_
+1           1,809       1,699  u_datapath.u_ctx_pipe.g_slot[0].image[99]$_DFFE_PP_     u_datapath.u_ctx_pipe.g_slot[2].image[120]$_DFFE_PP_
+2           1,809       1,699  u_datapath.u_ctx_pipe.g_slot[5].image[100]$_DFFE_PP_    u_datapath.u_ctx_pipe.g_slot[3].image[98]$_DFFE_PP_
+3           1,809       1,700  u_datapath.u_ctx_pipe.read_image[46]$_DFF_P_            u_regs.g_counter[9].value[20]$_DFFE_PN0P_
+4           1,809       1,699  u_datapath.u_ctx_pipe.read_image[59]$_DFF_P_            u_regs.g_counter[9].value[7]$_DFFE_PN0P_
+5           1,809       1,699  u_regs.g_counter[0].value[13]$_DFFE_PN0P_               u_regs.read_data[30]$_DFF_P_
+6           1,809       1,700  u_datapath.u_ctx_pipe.read_image[0]$_DFF_P_             u_regs.read_data[2]$_DFF_P_
+7             133         133  u_apb.data_q[9]$_DFF_P_                                 u_apb.pready$_DFF_PN0_
+All        12,796      12,028
 =====  ==========  ==========  ======================================================  ======================================================
 
-One load of the longest chain takes 1,791 cycles, 89.55 us at 20 MHz.
-``scan_en`` now reaches its 13,031 pins through a tree of four levels that
-the flow builds from the loads up (1,888 cells, depth 13 from the port at
+One load of the longest chain takes 1,700 cycles, 85.0 us at 20 MHz.
+``scan_en`` now reaches its 12,394 pins through a tree of four levels that
+the flow builds from the loads up (1,791 cells, depth 12 from the port at
 most). The final layout stage times it at the functional period with 2.0 ns
-of input delay: its latest arrival at the slow corner is 6.224 ns, with a
-worst slew of 0.422 ns at an enable pin. In the protocol of section 7 it
+of input delay: its latest arrival at the slow corner is 6.129 ns, with a
+worst slew of 0.424 ns at an enable pin. In the protocol of section 7 it
 changes only between shift and capture, at least 10 ns after a shift clock
 edge, so it is settled well before the next edge at 20 MHz.
 
@@ -972,19 +972,19 @@ figures are listed below against release 2.0.
 =======================  ==========  ==========
 Figure                   2.0         3.0
 =======================  ==========  ==========
-Groups                   116         116
-Spare cells              580         580
-Tie cells                116         116
-Lattice pitch            154 um      155 um
+Groups                   116         110
+Spare cells              580         550
+Tie cells                116         110
+Lattice pitch            154 um      158 um
 =======================  ==========  ==========
 
-``N`` of ``spare_N_*`` runs from 0 to 115. Every spare cell of 3.0 is free,
+``N`` of ``spare_N_*`` runs from 0 to 109. Every spare cell of 3.0 is free,
 and no ECO written for an earlier release applies to 3.0.
 
 13.7 Views of release 3.0
 -------------------------
 
-The views of 3.0 are written by ``make views`` from layout run 23 into
+The views of 3.0 are written by ``make views`` from layout run 24 into
 ``build/bru/views/``, as section 6 describes. ``make check-views`` read them
 back and gave the lines below.
 
@@ -992,14 +992,14 @@ back and gave the lines below.
 
    VIEWS PASS 13 views present
    ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/bru/eco.def
-   Largest difference +0.0100 ns: clock to output, late of m_axis_tvalid at slow_1p08V_125C
+   Largest difference +0.0092 ns: clock to output, late of m_axis_tvalid at slow_1p08V_125C
    MODELS PASS 3 corners and 2 modes within tolerance
 
 The grade report of the views passed both grade results with the grid
-currents of the views' own power and IR run, which gave the figures of S16
+currents of the views' own power and IR run, which gave the figures of S17
 (``GRADE PASS 2 of 2 grade results within limits``). Its worst DC
-current on a grid wire or via is 44.7% of the halved limit, on a Metal1
-rail of VDD.
+current on a grid wire or via is 39.8% of the halved limit, on a Metal1
+rail of VSS.
 
 13.8 Fill and density
 ---------------------
@@ -1011,11 +1011,11 @@ so the fill over the block stays the chip's, as section 9 describes.
 =========  ========  ===========  ============  ===========  ================  ======
 Layer      Global    Rule bounds  Window min    Window max   Window bounds     State
 =========  ========  ===========  ============  ===========  ================  ======
-Metal1        25.7%  35% to 60%          22.2%        27.1%  25% to 75%        missed
-Metal2        15.1%  35% to 60%           7.5%        16.1%  25% to 75%        missed
-Metal3        18.1%  35% to 60%           8.5%        20.9%  25% to 75%        missed
-Metal4        15.7%  35% to 60%           5.7%        16.0%  25% to 75%        missed
-Metal5        25.6%  35% to 60%          14.5%        27.8%  25% to 75%        missed
+Metal1        25.4%  35% to 60%          20.8%        27.6%  25% to 75%        missed
+Metal2        14.9%  35% to 60%           6.5%        16.5%  25% to 75%        missed
+Metal3        17.9%  35% to 60%           6.8%        21.3%  25% to 75%        missed
+Metal4        15.4%  35% to 60%           4.4%        16.6%  25% to 75%        missed
+Metal5        25.4%  35% to 60%          13.1%        27.8%  25% to 75%        missed
 TopMetal1      8.5%  25% to 70%              -            -  -                 missed
 TopMetal2      0.0%  25% to 70%              -            -  -                 missed
 =========  ========  ===========  ============  ===========  ================  ======

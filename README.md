@@ -10,23 +10,20 @@ payload processor places four copies. Release 3.0 is an area-recovery respin
 of release 2.0 with new base layers: the same function at the ports and
 registers, ID 0x42520300, six context slots instead of seven, shared tie
 cells, a scan enable tree built by the flow, scan chains stitched by clock
-leaf, synthesis at its highest effort and spare setup slack given back as
-area. It cuts the cell area from 1,295,990 um2 to 1,247,955 um2 (3.7%),
-short of its goal of 5%, and ends global routing without overflow.
+leaf, synthesis at its highest effort, spare setup slack given back as
+area, and completion queue entries that hold the last byte's offset in the
+tail cell instead of the length. It cuts the cell area from 1,295,990 um2
+to 1,202,708 um2 (7.2%), past its goal of 5%, and ends global routing
+without overflow.
 
-![Routed BRU, release 3.0, layout run 23, commit 86512f8](doc/images/bru_routed.png)
+![Routed BRU, release 3.0, layout run 24, commit e9c62e1](doc/images/bru_routed.png)
 
-**Status: release 3.0 is not signed off; release 2.0 (commit 66f87d2) is the
-last signed-off release.** Sign-off run S16 on layout run 23 passed every
-group it ran but the goals, where the cell area of 1,247,955 um2 misses the
-goal of at most 1,231,190 um2. The release run R6, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 615cfe5, rebuilt
-run 23 byte for byte and ended `SIGNOFF FAIL bru (not signed off): 29
-passed; failed: goals`, on the cell area goal alone, with every own check
-passing.
-The cell area goal is listed in [signoff/pending](signoff/pending) with its
-best figure and what limits it, after four attempts; the global-route
-overflow, the other open target before run 22, is met. Releases 1.0 (commit 4925761),
+**Status: release 3.0 is not yet signed off; release 2.0 (commit 66f87d2) is
+the last signed-off release.** Sign-off run S17 on layout run 24 passed
+every group it ran, the goals included, and run S17t passed DRC with the
+kit's extra rule sets on the same GDS; the release run from a clean
+checkout of the commit that records S17 comes next. `signoff/pending` is
+empty. Releases 1.0 (commit 4925761),
 1.1 (commit badd833) and 2.0 (commit 66f87d2) were signed off and rebuild
 from their commits. The tools that the build needs are named in
 [tools/README.rst](tools/README.rst), and only a `SIGNOFF PASS` of the
@@ -35,45 +32,38 @@ installed `signoff` command signs the block off.
 ## Targets and results of release 3.0
 
 The targets of the statement of work and of release 3.0 are listed against
-the measured results. Figures come from sign-off run S16 on layout run 23
-(commit 86512f8) unless a row names another run. Later commits change
-documents, pictures, run records, `signoff/pending` and an own antenna
-check of the GDS that `make signoff` does not run; they also correct the
-comment of the route stage's diode rule and drop its tie-driver exemption,
-which never applied, and name the supply strap layer once in the block's
-settings. The layout rebuilt byte for byte after each of these flow
-changes, in runs 23s to 23v and 23x, and from an empty build folder at
-commit d93c661, with the views built and read back again, in run 23y.
+the measured results. Figures come from sign-off run S17 on layout run 24
+(commit e9c62e1) unless a row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Cell area (release goal) | at most 1,231,190 um2, 5% below 2.0's 1,295,990 um2 (the plan's estimate, 1,263,300 um2, is higher) | 1,247,955 um2, 3.7% below 2.0, 16,765 um2 over the goal (best 1,246,662 um2 in run 18, which failed crossings; 1,246,950 um2 in run 22, which failed the antenna check) | S16 | **open** |
-| Global-route overflow | no gcell edge over the derated capacity | 0 tracks (24 on 21 edges in run 19, 6 in 2.0); 0 violations after detailed routing | run 23 | met |
-| ID | 0x42520300 | 0x42520300; the locked cases read it | S16 `bench` | met |
-| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.788 ns (func), +0.860 ns (shift) | S16 | met |
-| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.051 ns (fast corner) | S16 | met |
-| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S16 | met |
-| Scan shift | 20 MHz, eight chains | shift mode timed; every chain shifted in simulation | S16, R6 | met |
-| Power at the workload (goal kept from 2.0) | at most 33.67 mW | 31.58 mW | S16 | met |
+| Cell area (release goal) | at most 1,231,190 um2, 5% below 2.0's 1,295,990 um2 (the plan's estimate, 1,263,300 um2, is higher) | 1,202,708 um2, 7.2% below 2.0, 28,482 um2 under the goal (1,247,955 um2 in run 23, after four attempts on the layout side) | S17 | met |
+| Global-route overflow | no gcell edge over the derated capacity | 0 tracks (24 on 21 edges in run 19, 6 in 2.0); 0 violations after detailed routing | run 24 | met |
+| ID | 0x42520300 | 0x42520300; the locked cases read it | S17 `bench` | met |
+| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.915 ns (func), +1.635 ns (shift) | S17 | met |
+| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.083 ns (fast corner, shift), +0.100 ns (fast corner, func) | S17 | met |
+| pclk | 40 MHz, asynchronous | timed in `func`, crossings 9 of 9, bounded at 8.0 ns | S17 | met |
+| Scan shift | 20 MHz, eight chains | shift mode timed; every chain shifted in simulation | S17 | met |
+| Power at the workload (goal kept from 2.0) | at most 33.67 mW | 32.33 mW | S17 | met |
 | Ingress, egress words per cycle | >= 1.0 | 1.0, 1.0 | bench `workload` | met |
 | Cycles per fragment | <= 2.0 | 2.0 | bench `frag_rate` | met |
 | End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
-| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S16 | met |
-| Clock slew at the typical corner | 150 ps | 135 ps | S16 | met |
-| Static IR drop | 3% per rail | 0.045% (VDD), 0.066% (VSS), fed at the block's TopMetal1 pins | S16 | met |
-| DC current on the grid (grade result 1) | half the LEF limits | 809,744 wire segments and vias within them | views' grade report | met |
-| Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at 0.40 um | `make check-trunks` | met |
-| DRC, LVS | no marker, no waiver | DRC 3 of 3 (main and well rule sets) and LVS 12 of 12 in R6; 862 rules with the kit's extra rule sets on the same GDS, no marker, in S16e | R6, S16, S16e | met |
-| Antennas | no net over the rule | `antenna` 1 of 1 (run 22 failed it on one SRAM address net, run 23 puts diodes at long SRAM inputs); the kit's antenna deck with its diode test by metal level, on the GDS with the SRAMs' full layouts, 0 markers in 31 rules (`make check-antenna-gds`) | S16, S16a, S16b | met |
-| Utilization | 52% start | 52% sized, 52.9% routed | `make check-utilization` | met |
-| Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S16 | met |
-| Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` | met |
-| Cells | about 55,000, ceiling 64,000 after synthesis | 48,350 after synthesis (`size` 2 of 2); 60,573 placed | S16 | met |
-| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` 6 of 6 and `rtl` 7 of 7 | S16 | met |
-| Function of 2.0 at the ports | unchanged | lockstep with the RTL of 2.0 (commit 66f87d2), 29 of 29 runs equal at every port, the ID read aside | R6 | met |
-| Gate-level simulation | every run, random starts | 24 of 24 | S16 | met |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | S16 | met |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 by the design's bench; 27 of 30, 20 of 20 with the extra bench | S16 | met |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S17 | met |
+| Clock slew at the typical corner | 150 ps | 136 ps | S17 | met |
+| Static IR drop | 3% per rail | 0.054% (VDD), 0.045% (VSS), fed at the block's TopMetal1 pins | S17 | met |
+| DC current on the grid (grade result 1) | half the LEF limits | 795,580 wire segments and vias within them | S17, grade report | met |
+| Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at double width | S17, grade report | met |
+| DRC, LVS | no marker, no waiver | DRC 3 of 3 with the kit's extra rule sets (S17t) and LVS 12 of 12 (S17), on the GDS of run 24 | S17t, S17 | met |
+| Antennas | no net over the rule | `antenna` 1 of 1; the kit's antenna deck with its diode test by metal level, on the GDS with the SRAMs' full layouts, 0 markers in 31 rules (`make check-antenna-gds`) | S17, S17b | met |
+| Utilization | 52% start | 52% sized, 51.9% routed | S17, `make check-utilization` | met |
+| Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S17 | met |
+| Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` on run 24 | met |
+| Cells | about 55,000, ceiling 64,000 after synthesis | 47,641 after synthesis (`size` 2 of 2); 59,618 placed | S17 | met |
+| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` 6 of 6 and `rtl` 7 of 7 | S17 | met |
+| Function of 2.0 at the ports | unchanged | lockstep with the RTL of 2.0 (commit 66f87d2), 30 of 30 runs equal at every port, the ID read aside | S17 | met |
+| Gate-level simulation | every run, random starts | 24 of 24 | S17 | met |
+| Coverage | 90% lines and branches | 99.4% lines, 98.8% branches | S17 | met |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 by the design's bench; 27 of 30, 20 of 20 with the extra bench | S17 | met |
 
 ## Closed and open
 
@@ -90,22 +80,17 @@ chains stitched by clock leaf, the layouts of the area recovery
 of run 18 and its fix, the fourth area attempt, the narrowed clock trunk of
 run 20, the global-route overflow (ended in run 22 by bands under the supply
 straps) and the antenna fault of run 22, each with its fix
-([runs/18_slack_for_area.rst](runs/18_slack_for_area.rst)), the sign-off of
-layout run 23 (S16), the antenna check by metal level on the GDS of runs
-22 and 23 (S15a, S16a, run record 18, section 8), the views of 3.0 and the
-integration notes ([doc/integration.rst](doc/integration.rst), section 13).
+([runs/18_slack_for_area.rst](runs/18_slack_for_area.rst)), the cell area
+goal, met by the fifth attempt (completion queue entries without the
+length, with its review in [doc/design_review.rst](doc/design_review.rst),
+section 5, and the extra run `ring_drop`), the sign-off of layout run 24
+(S17, S17t), the antenna check by metal level on the GDS of runs 22 to 24
+(S15a, S16a, S17b), the views of 3.0 and the integration notes
+([doc/integration.rst](doc/integration.rst), section 13).
 
 Open:
 
-- The cell area goal. Layout run 23, the layout of 3.0, places
-  1,247,955 um2, 16,765 um2 (1.4%) over the goal. Four attempts (balanced
-  trees of the flow's own, placement without timing, the plan's shared ties,
-  scan enable tree and six slots, and spare slack given back as area with
-  synthesis at its highest effort) did not reach it. What remains beside the
-  scan flip-flops (805,234 um2) is mostly electrical: 55,708 um2 of repair
-  buffers for the fanout limit of eight and the slow corner's slew limit of
-  0.8 ns, which came back when removed, a clock tree of 28,911 um2 and
-  8,041 um2 of hold cells. Listed in `signoff/pending`.
+- The release run of release 3.0 on layout run 24.
 - The four extra runs of the locked testbench, `reset_full`,
   `late_format_slot5`, `aging_long_period` and `ring_drop`, stand as an
   extra bench in the sign-off configuration, because the design's bench
@@ -115,19 +100,22 @@ Open:
   `ring_drop` fails on it.
 - Survivors 11, 16 and 22 of the draw over all modules are those of 2.0,
   argued unreachable at the ports in run record 13, section 4.
-- The clock tree of run 23 is later and wider than that of 2.0: mean
-  core_clk arrival 2.613 ns against 2.148 ns at the slow corner, skew
-  0.330 ns against 0.194 ns, clock pin slew 135 ps against 104 ps at the
+- The clock tree of run 24 is later and wider than that of 2.0: mean
+  core_clk arrival 2.422 ns against 2.148 ns at the slow corner, skew
+  0.367 ns against 0.194 ns, clock pin slew 136 ps against 104 ps at the
   typical corner. The integration notes (section 13.3) give the chip the new
-  insertion delays. Giving slack back as area leaves +0.788 ns of setup
-  against +1.188 ns in 2.0, and a model minimum period of 8.418 ns.
+  insertion delays. Giving slack back as area leaves +0.915 ns of setup
+  against +1.188 ns in 2.0, and a model minimum period of 8.149 ns.
+- The power at the workload rose from 31.58 mW on run 23 to 32.33 mW on
+  run 24, in the clock network and the logic, within the goal of 33.67 mW.
+  The rise was not traced by unit.
 - The SRAM input diodes rest on a span rule (150 um) derived from the
   SRAM's antenna data, because the layout tool's antenna check counts from
   Metal3 where sign-off counts Metal2; a net under that span is not
   repaired by the flow. The antenna check by metal level on the GDS, which
-  reads the SRAMs' own layouts, finds no marker on run 23, nor on run 22
-  whose one SRAM address net sign-off failed (S15a, S16a), so sign-off's
-  reading of the abstract is the binding one.
+  reads the SRAMs' own layouts, finds no marker on runs 23 and 24, nor on
+  run 22 whose one SRAM address net sign-off failed (S15a, S16a, S17b), so
+  sign-off's reading of the abstract is the binding one.
 - The block carries no metal fill, and the kit's density rules were not
   run, so fill over the block is the chip's (integration notes, section 9).
 - The hand-off views have the known limits given in the integration notes:
@@ -170,76 +158,82 @@ pins and spare-cell plan, and removes those cells at their cause
   vertical tracks, is filled to at most 40%, which ended the global-route
   overflow, and each SRAM input on a net of 150 um or more gets a diode,
   after run 22 failed the antenna check on one SRAM address net.
+- The completion queue's 128 entries hold the offset of the last byte in
+  the packet's tail cell instead of its length (23 bits instead of 28): the
+  cell manager marks the tail cell of every chain, egress stops at the
+  marked cell, and the descriptor's length is counted at the output. This
+  fifth attempt, after four on the layout side left run 23 16,765 um2 over
+  the goal, takes 638 scan flip-flops out and was reviewed before it landed
+  ([runs/19_queue_entries.rst](runs/19_queue_entries.rst)).
 
-The cell area by kind is listed below for 2.0 (run 16), run 19 and 3.0
-(run 23), by `scripts/cell_breakdown.py` on each final DEF.
+The cell area by kind is listed below for 2.0 (run 16), run 23 and 3.0
+(run 24), by `scripts/cell_breakdown.py` on each final DEF.
 
-| Kind | 2.0 (run 16), um2 | Run 19, um2 | 3.0 (run 23), um2 | Change from 2.0 |
+| Kind | 2.0 (run 16), um2 | Run 23, um2 | 3.0 (run 24), um2 | Change from 2.0 |
 |---|---|---|---|---|
-| Flip-flops | 813,201 | 805,350 | 805,234 | -7,967 |
-| Synthesized logic | 294,759 | 286,523 | 281,411 | -13,348 |
-| Repair buffers | 52,772 | 53,831 | 55,708 | +2,936 |
-| Clock tree | 28,169 | 34,203 | 28,911 | +742 |
-| Hold cells | 25,605 | 10,906 | 8,041 | -17,564 |
-| Tie cells | 19,908 | 10,908 | 11,111 | -8,797 |
-| Scan enable tree | 17,990 | 16,591 | 14,689 | -3,301 |
-| Spare cells | 11,365 | 11,169 | 11,365 | 0 |
-| Clock gates | 11,289 | 11,258 | 11,258 | -31 |
-| Trees of wide registers | 9,217 | 9,357 | 8,375 | -842 |
-| Other repair and diodes | 8,767 | 8,431 | 8,497 | -270 |
-| Port buffers | 2,945 | 2,775 | 3,355 | +410 |
-| Total | 1,295,988 | 1,261,307 | 1,247,955 | -48,033 |
+| Flip-flops | 813,201 | 805,234 | 764,828 | -48,373 |
+| Synthesized logic | 294,759 | 281,411 | 283,802 | -10,957 |
+| Repair buffers | 52,772 | 55,708 | 53,951 | +1,179 |
+| Clock tree | 28,169 | 28,911 | 24,623 | -3,546 |
+| Hold cells | 25,605 | 8,041 | 10,656 | -14,949 |
+| Tie cells | 19,908 | 11,111 | 10,357 | -9,551 |
+| Scan enable tree | 17,990 | 14,689 | 13,748 | -4,242 |
+| Spare cells | 11,365 | 11,365 | 10,778 | -587 |
+| Clock gates | 11,289 | 11,258 | 11,289 | 0 |
+| Trees of wide registers | 9,217 | 8,375 | 7,980 | -1,237 |
+| Other repair and diodes | 8,767 | 8,497 | 7,510 | -1,257 |
+| Port buffers | 2,945 | 3,355 | 3,186 | +241 |
+| Total | 1,295,988 | 1,247,955 | 1,202,708 | -93,280 |
 
-The figures of 3.0 are listed below against those of 2.0 and of run 19.
+The figures of 3.0 are listed below against those of 2.0 and of run 23.
 
-| Figure | 2.0 (S10) | Run 19 (S12) | 3.0 (S16) |
+| Figure | 2.0 (S10) | Run 23 (S16) | 3.0 (S17) |
 |---|---|---|---|
-| Cell area | 1,295,990 um2 | 1,261,307 um2 | 1,247,955 um2 |
-| Cells after synthesis, placed | 49,485, 64,896 | 49,150, 60,951 | 48,350, 60,573 |
-| Scan flip-flops | 12,796 | 12,666 | 12,666 |
-| Power at the workload | 32.06 mW | 32.17 mW | 31.58 mW |
-| Setup slack, func / shift | +1.188 ns / +1.223 ns | +1.017 ns / +1.990 ns | +0.788 ns / +0.860 ns |
-| Hold slack | +0.076 ns | +0.085 ns | +0.051 ns |
-| Mean register clock arrival, slow corner | 2.148 ns | 2.526 ns | 2.613 ns |
-| Clock skew | 0.194 ns | 0.281 ns | 0.330 ns |
-| Clock pin slew, typical corner | 104 ps | 138 ps | 135 ps |
-| IR drop, worst rail | 0.043% | 0.063% | 0.066% |
-| Utilization, routed | 53.9% | 53.2% | 52.9% |
-| Wire length | 4.105 m | 4.482 m | 4.463 m |
-| Global-route overflow | 6 tracks | 24 tracks | 0 |
+| Cell area | 1,295,990 um2 | 1,247,955 um2 | 1,202,708 um2 |
+| Cells after synthesis, placed | 49,485, 64,896 | 48,350, 60,573 | 47,641, 59,618 |
+| Scan flip-flops | 12,796 | 12,666 | 12,028 |
+| Power at the workload | 32.06 mW | 31.58 mW | 32.33 mW |
+| Setup slack, func / shift | +1.188 ns / +1.223 ns | +0.788 ns / +0.860 ns | +0.915 ns / +1.635 ns |
+| Hold slack | +0.076 ns | +0.051 ns | +0.083 ns |
+| Mean register clock arrival, slow corner | 2.148 ns | 2.613 ns | 2.422 ns |
+| Clock skew | 0.194 ns | 0.330 ns | 0.367 ns |
+| Clock pin slew, typical corner | 104 ps | 135 ps | 136 ps |
+| IR drop, worst rail | 0.043% | 0.066% | 0.054% |
+| Utilization, routed | 53.9% | 52.9% | 51.9% |
+| Wire length | 4.105 m | 4.463 m | 4.276 m |
+| Global-route overflow | 6 tracks | 0 | 0 |
 | Mutants, all / control, release count | 26 of 30, 15 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| Coverage, lines / branches | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.7% |
+| Coverage, lines / branches | 99.4%, 98.7% | 99.4%, 98.7% | 99.4%, 98.8% |
 
-Sign-off run S16 ran every group but DRC on run 23 with `--record`, and
-passed each but the goals:
+Sign-off run S17 ran every group but DRC on run 24 with `--record`, and
+passed each, the goals included; S17t, the same layout's whole run before
+the pending row and the recorded figures were renewed, passed DRC 3 of 3
+with the kit's extra rule sets:
 
-    SIGNOFF PARTIAL bru (not signed off): 27 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
+    SIGNOFF PARTIAL bru (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
 
-The release run R6 cloned commit 615cfe5 into an empty build folder and ran
-`make signoff SIGNOFF_ARGS=--release` (about 20 minutes). It rebuilt run 23
-byte for byte (`eco.def` with SHA-256 `6eb3a96675a2…`, `final.gds` with
-`5e93a57f2ddd…`), gave the figures of S16, and ended:
+The own checks that `make signoff` runs after the sign-off command passed
+on S17: the scan shift of all eight chains (`SCAN PASS`, 12,028 scan
+flops), the four-state reset check (`XCHECK PASS`), the slot check over 17
+of 17 runs and the aging-default run (`SLOTS PASS`, at most five busy
+slots), the lockstep check against 2.0 (`LOCKSTEP PASS 30 of 30`), the
+utilization (51.9%), the floorplan check and both grade results (`GRADE
+PASS 2 of 2`).
 
-    SIGNOFF FAIL bru (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
-
-The goal of cell area (1,247,955 um2 against at most 1,231,190 um2) was its
-only failure; DRC passed 3 of 3 (main and well rule sets) and LVS 12 of 12.
-The own checks that the release runs after the sign-off command passed: the
-scan shift of all eight chains (`SCAN PASS`), the four-state reset check
-(`XCHECK PASS`), the slot check over 16 of 16 runs and the aging-default run
-(`SLOTS PASS`, at most five busy slots), the lockstep check against 2.0
-(`LOCKSTEP PASS 29 of 29`), the utilization (52.9%), the floorplan check and
-both grade results (`GRADE PASS 2 of 2`).
-
-The views were built from run 23 with `make views` and read
-back with `make check-views` (VIEWS, ABSTRACT and MODELS PASS), and `make
+The views were built from run 24 with `make views` and read back with
+`make check-views` (VIEWS, ABSTRACT and MODELS PASS), and `make
 compare-pins` found the outline and all 356 pins equal to those of 1.0,
 built again from commit 4925761. The integration notes
 ([doc/integration.rst](doc/integration.rst), section 13) say what the chip
 sees change: the new ID, area, power and IR drop, a core_clk tree about
-0.47 ns later at the slow corner, a model minimum period of 8.418 ns, and
+0.27 ns later at the slow corner, a model minimum period of 8.149 ns, and
 the chains' new order.
 
+Run 23 (commit 86512f8) was the layout of 3.0 before the fifth attempt. Its
+sign-off run S16 passed every group but the goals, and the release run R6
+(commit 615cfe5) rebuilt it byte for byte and ended `SIGNOFF FAIL bru (not
+signed off): 29 passed; failed: goals`, on the cell area goal alone, with
+every own check passing; run record 18 keeps them.
 Layout run 19 (commit 35f9117) was the layout of 3.0 before the fourth area
 attempt. Its sign-off run S12 passed every group but the goals, run S12e
 found no marker with the kit's extra DRC rule sets, and the release run R4
@@ -251,8 +245,9 @@ with 6 tracks of overflow; run record 18 keeps them.
 The run records are
 [runs/15_area_breakdown.rst](runs/15_area_breakdown.rst),
 [runs/16_area_recovery.rst](runs/16_area_recovery.rst),
-[runs/17_release_3_0.rst](runs/17_release_3_0.rst) and
-[runs/18_slack_for_area.rst](runs/18_slack_for_area.rst).
+[runs/17_release_3_0.rst](runs/17_release_3_0.rst),
+[runs/18_slack_for_area.rst](runs/18_slack_for_area.rst) and
+[runs/19_queue_entries.rst](runs/19_queue_entries.rst).
 
 ## Release 2.0
 
