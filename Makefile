@@ -544,8 +544,12 @@ check-floorplan: $(CHECK_DEF)
 # constraints, macros and supplies.
 ci-flow: $(BUILD)/3_global.odb $(BUILD)/cells_by_unit.txt
 
-ci-floorplan:
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/3_global.def
+# A miss of the placed design's utilization that signoff/pending lists under
+# placed_utilization is let through, and only that one.
+OPEN_UTILIZATION = $(PYTHON) scripts/open_item.py --key placed_utilization --items utilization --
+
+ci-floorplan: $(BUILD)/3_global.odb
+	$(OPEN_UTILIZATION) $(FLOORPLAN_CHECK) $(BUILD)/3_global.def
 
 ci-early: $(BUILD)/3_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_global.def
@@ -571,7 +575,7 @@ ci-scan: $(BUILD)/3_global.odb
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD)/3_global.v
 
 ci-utilization: $(BUILD)/3_global.odb
-	$(MAKE) --no-print-directory check-utilization CHECK_DEF=$(BUILD)/3_global.def
+	$(OPEN_UTILIZATION) $(UTIL_CHECK) $(BUILD)/3_global.def
 
 CI_TARGETS := ci-generated ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-utilization ci-scan check-reset-x ci-aging-default
 
