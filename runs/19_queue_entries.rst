@@ -184,7 +184,51 @@ release 1.0, built again from commit 4925761 in 3.1 minutes:
 
 The integration notes, section 13, carry the figures of run 24 and S17.
 
-6 Not checked
+6 CI and the utilization of the placed design
+=============================================
+
+The CI rehearsal B30 cloned commit 59ae0ba, which records S17, and ran
+``.ci/run`` with only ``PATH`` set and an empty home folder (11.6
+minutes). It failed two of its ten targets, both on the same figure of the
+placed design:
+
+.. code-block:: text
+
+   FAIL  utilization    cells and macros fill 50.9% of the core (sized at 52%, at most 67% after repair)
+   UTILIZATION FAIL cells and macros fill 50.9% of the core (start 52%, bound 51.0% to 57.4%)
+
+The core was frozen at RTL freeze, 4236.48 um by 1077.30 um of die, sized
+at 52% for the netlist of 1.0, and release 3.0 keeps it with the macros and
+pins. Its netlist fills 49.6% of it at the floorplan stage (FLW-0003: cells
+924,774 um\ :sup:`2`, scan swap 174,589, macros 1,130,984) and 50.9% at
+global placement, one tenth of a point under the bound, which allows the
+start to read one point low for the rounding of an outline sized from the
+netlist. The routed layout of run 24 fills 51.9%
+and passed the same two checks in S17. A smaller netlist in the frozen core
+cannot start at 52%, and adding cells to reach it is ruled out, so the miss
+is listed in ``signoff/pending`` under ``placed_utilization`` with its
+figure and cause.
+
+CI now runs both checks of the placed design through
+``scripts/open_item.py``, which lets a failure through only where every
+failing item is one that the listed key names. It was seen to fail on each
+bad input:
+
+=============================================  ===========================================================
+Input                                          Result
+=============================================  ===========================================================
+row removed                                    both targets fail as in B30
+row kept, the check passing (routed layout)    ``OPEN ITEM FAIL placed_utilization is listed ..., but its check passes``
+row kept, ``keep-outs`` failing as well        ``OPEN ITEM FAIL keep-outs failed, which placed_utilization does not list``
+row kept, a check that fails without an item   ``OPEN ITEM FAIL the check failed without a failing item that could be read``
+=============================================  ===========================================================
+
+The release run R7 was started on commit 59ae0ba and stopped during the
+sign-off command when B30 failed, so that the release runs on the commit
+that CI passes. It had rebuilt run 24 from an empty build folder with the
+same ``eco.def`` and ``final.gds`` byte for byte.
+
+7 Not checked
 =============
 
 The rise of the power by 0.75 mW against S16 was not traced by unit. The

@@ -204,6 +204,8 @@ B28    2026-12-22  e143adf   ring_drop, release walks    walk after the head, on
                              changed by hand             cell late fail it; the twelve runs pass
 B29    2026-12-22  e9c62e1   bench, coverage, mutants    16 of 16; 99.4% lines, 98.8% branches;        :doc:`19_queue_entries`
                              on the queue entries        26 of 30, 18 of 20 as before
+B30    2026-12-22  59ae0ba   CI on a clean clone, only   8 of 10 targets, 11.6 minutes; the placed     :doc:`19_queue_entries`
+                             PATH, empty HOME            design's utilization (50.9%) failed twice
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -234,7 +236,8 @@ antenna check by metal level on the GDS of runs 22 and 23
 23 with the controls drawn on the layers that the kit's deck reads. S17t
 ran every group on layout run 24 before its pending row and recorded
 figures were renewed, S17 every group but DRC on run 24 with ``--record``,
-and S17b the antenna check by metal level on its GDS.
+and S17b the antenna check by metal level on its GDS. R7, a release run on
+the commit that records S17, was stopped when that commit failed CI.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -350,4 +353,6 @@ S17   2026-12-22  e9c62e1  all but DRC, run 24,  +0.915      +0.083 (shift)  non
 S17b  2026-12-22  e9c62e1  antenna by metal      n/a         n/a             none; 0 markers in 31 rules,     :doc:`19_queue_entries`
                            level on the GDS of                               three controls as expected
                            run 24
+R7    2026-12-22  59ae0ba  all, --release,       n/a         n/a             stopped when B30 failed; run 24  :doc:`19_queue_entries`
+                           clean checkout                                    rebuilt byte for byte
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

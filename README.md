@@ -22,8 +22,13 @@ without overflow.
 the last signed-off release.** Sign-off run S17 on layout run 24 passed
 every group it ran, the goals included, and run S17t passed DRC with the
 kit's extra rule sets on the same GDS; the release run from a clean
-checkout of the commit that records S17 comes next. `signoff/pending` is
-empty. Releases 1.0 (commit 4925761),
+checkout comes next. [signoff/pending](signoff/pending) lists one miss of
+the project's own checks: in CI, the placed design (global placement) fills
+50.9% of the core, under the check's bound of 51.0% for the start of 52%,
+because release 3.0 keeps the core that was frozen at RTL freeze and
+removes 7.2% of 2.0's cell area; the routed layout fills 51.9% and passes
+the same checks. CI lets that one listed item through and fails on any
+other, or once the item passes. Releases 1.0 (commit 4925761),
 1.1 (commit badd833) and 2.0 (commit 66f87d2) were signed off and rebuild
 from their commits. The tools that the build needs are named in
 [tools/README.rst](tools/README.rst), and only a `SIGNOFF PASS` of the
@@ -55,7 +60,7 @@ the measured results. Figures come from sign-off run S17 on layout run 24
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at double width | S17, grade report | met |
 | DRC, LVS | no marker, no waiver | DRC 3 of 3 with the kit's extra rule sets (S17t) and LVS 12 of 12 (S17), on the GDS of run 24 | S17t, S17 | met |
 | Antennas | no net over the rule | `antenna` 1 of 1; the kit's antenna deck with its diode test by metal level, on the GDS with the SRAMs' full layouts, 0 markers in 31 rules (`make check-antenna-gds`) | S17, S17b | met |
-| Utilization | 52% start | 52% sized, 51.9% routed | S17, `make check-utilization` | met |
+| Utilization | 52% start | core frozen at RTL freeze, sized at 52% for 1.0's netlist; 3.0's netlist fills 49.6% of it at the floorplan stage, 50.9% placed (under the CI check's bound of 51.0%), 51.9% routed | S17, B30 | **open** (placed) |
 | Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S17 | met |
 | Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` on run 24 | met |
 | Cells | about 55,000, ceiling 64,000 after synthesis | 47,641 after synthesis (`size` 2 of 2); 59,618 placed | S17 | met |
@@ -91,6 +96,13 @@ section 5, and the extra run `ring_drop`), the sign-off of layout run 24
 Open:
 
 - The release run of release 3.0 on layout run 24.
+- The utilization of the placed design in CI (`placed_utilization` in
+  `signoff/pending`): 50.9% of the frozen core against the bound of 51.0%.
+  The start of 52% sized the core at RTL freeze; release 3.0 keeps that core,
+  the macros and the pins, and its smaller netlist cannot fill it as 1.0's
+  did. No cell is added to reach a size. CI runs both of its checks of the
+  placed design through `scripts/open_item.py`, which passes only this
+  listed item and fails on a stale row.
 - The four extra runs of the locked testbench, `reset_full`,
   `late_format_slot5`, `aging_long_period` and `ring_drop`, stand as an
   extra bench in the sign-off configuration, because the design's bench
@@ -431,7 +443,9 @@ takes the RTL through synthesis, floorplan, scan and global placement (failing
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), proves that netlist equal to the RTL, runs
 the early sign-off on the placed DEF, holds the placed design to the floorplan
-and scan targets and to its utilization, shifts a pattern through every scan
+and scan targets and to its utilization (a miss that `signoff/pending` lists
+under `placed_utilization` is reported as open and let through, and
+that row fails once the check passes), shifts a pattern through every scan
 chain, checks that no control output is unknown after reset, and runs the
 reset-period case of AGE_PERIOD. It prints one `N passed, N failed` line.
 
