@@ -831,7 +831,8 @@ under each TopMetal1 strap is filled to at most 40%, and long nets into the
 SRAM inputs carry a diode. The completion queue entries hold the offset of
 the last byte in the tail cell instead of the length (:doc:`spec`, section
 13.8). Sections 1 to 12 give the figures of 2.0. This section gives those
-of 3.0 where they differ, measured on layout run 24 of commit e9c62e1
+of 3.0 where they differ (release commit cd34698, signed off by release
+run R8), measured on layout run 24 of commit e9c62e1
 (``eco.def`` with SHA-256 ``cfdef404f8bb…``, ``final.gds`` with
 ``b4177362e481…``), with the power and IR drop of sign-off run S17 on that
 layout.

@@ -3,7 +3,7 @@
 .. =============================================================================
 
 ###############################################################
-Run 24, S17t, S17, S17b and R7: completion queue entries
+Run 24, S17t, S17, S17b, R7 and R8: completion queue entries
 ###############################################################
 
 1 Cause
@@ -228,10 +228,47 @@ sign-off command when B30 failed, so that the release runs on the commit
 that CI passes. It had rebuilt run 24 from an empty build folder with the
 same ``eco.def`` and ``final.gds`` byte for byte.
 
-7 Not checked
+7 Release run
 =============
 
-The rise of the power by 0.75 mW against S16 was not traced by unit. The
+CI rehearsal B31 ran ``.ci/run`` on a clean clone of commit cd34698, which
+adds the listed item and its gate, with only ``PATH`` set and an empty home
+folder: 10 of 10 targets passed in 11.9 minutes, beside R8, with the two
+checks of the placed design reported as open:
+
+.. code-block:: text
+
+   OPEN placed_utilization: utilization fails as listed in signoff/pending: ...
+   ci: 10 passed, 0 failed
+
+Run R8 cloned commit cd34698 into an empty folder and ran ``make signoff
+SIGNOFF_ARGS=--release`` (37.8 minutes). It rebuilt run 24 byte for byte
+(``eco.def`` with SHA-256 ``cfdef404f8bb…``, ``final.gds`` with
+``b4177362e481…``), gave every figure of S17, and ended:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1540 s
+   PASS  drc          3 of 3 items passed, 1562 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check after it passed: ``SCAN PASS`` (12,028 scan flops),
+``XCHECK PASS``, ``SLOTS PASS`` over 17 of 17 runs and the aging-default
+run, ``LOCKSTEP PASS 30 of 30 runs passed against 66f87d2``,
+``UTILIZATION PASS`` (51.9%), the floorplan check and ``GRADE PASS 2 of 2``.
+Release 3.0 is commit cd34698.
+
+8 Not checked
+=============
+
+The rise of the power by 0.75 mW against S16 was not traced by unit. Run 23
+was rebuilt byte for byte at commit a9dae4a and its power group gave
+31.582 mW again, but ``scripts/power_breakdown.py`` stops on its final
+netlist, whose last chain ends in ``assign scan_out[0] = net21491``, a
+statement that the script refuses in a flat netlist; run 24's netlist has
+none and splits by unit. The
 tail marks' reset changes nothing that any input can see, because every
 mark is written at a take before egress reads it. The kit's density rules
 are missed without fill, as on run 23 (``make density``). The views were

@@ -206,6 +206,8 @@ B29    2026-12-22  e9c62e1   bench, coverage, mutants    16 of 16; 99.4% lines, 
                              on the queue entries        26 of 30, 18 of 20 as before
 B30    2026-12-22  59ae0ba   CI on a clean clone, only   8 of 10 targets, 11.6 minutes; the placed     :doc:`19_queue_entries`
                              PATH, empty HOME            design's utilization (50.9%) failed twice
+B31    2026-12-22  cd34698   CI on a clean clone, only   10 of 10 targets, 11.9 minutes beside R8;     :doc:`19_queue_entries`
+                             PATH, empty HOME            placed utilization open as listed
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -237,7 +239,8 @@ antenna check by metal level on the GDS of runs 22 and 23
 ran every group on layout run 24 before its pending row and recorded
 figures were renewed, S17 every group but DRC on run 24 with ``--record``,
 and S17b the antenna check by metal level on its GDS. R7, a release run on
-the commit that records S17, was stopped when that commit failed CI.
+the commit that records S17, was stopped when that commit failed CI, and
+R8 is the release run of release 3.0.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -355,4 +358,6 @@ S17b  2026-12-22  e9c62e1  antenna by metal      n/a         n/a             non
                            run 24
 R7    2026-12-22  59ae0ba  all, --release,       n/a         n/a             stopped when B30 failed; run 24  :doc:`19_queue_entries`
                            clean checkout                                    rebuilt byte for byte
+R8    2026-12-22  cd34698  all, --release,       +0.915      +0.083 (shift)  none; SIGNOFF PASS; own checks   :doc:`19_queue_entries`
+                           clean checkout                                    pass
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

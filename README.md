@@ -18,11 +18,13 @@ without overflow.
 
 ![Routed BRU, release 3.0, layout run 24, commit e9c62e1](doc/images/bru_routed.png)
 
-**Status: release 3.0 is not yet signed off; release 2.0 (commit 66f87d2) is
-the last signed-off release.** Sign-off run S17 on layout run 24 passed
-every group it ran, the goals included, and run S17t passed DRC with the
-kit's extra rule sets on the same GDS; the release run from a clean
-checkout comes next. [signoff/pending](signoff/pending) lists one miss of
+**Status: release 3.0 is signed off at commit cd34698.** Its release run
+R8, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
+commit, rebuilt layout run 24 byte for byte and ended `SIGNOFF PASS bru: 30
+passed`, with the cell area and power goals met and every own check that
+`make signoff` runs passing. Sign-off run S17 on the same layout recorded
+its figures, and run S17t passed DRC with the kit's extra rule sets on the
+same GDS. [signoff/pending](signoff/pending) lists one miss of
 the project's own checks: in CI, the placed design (global placement) fills
 50.9% of the core, under the check's bound of 51.0% for the start of 52%,
 because release 3.0 keeps the core that was frozen at RTL freeze and
@@ -38,7 +40,8 @@ installed `signoff` command signs the block off.
 
 The targets of the statement of work and of release 3.0 are listed against
 the measured results. Figures come from sign-off run S17 on layout run 24
-(commit e9c62e1) unless a row names another run.
+(commit e9c62e1), which the release run R8 (commit cd34698) repeated
+figure for figure, unless a row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -89,13 +92,12 @@ straps) and the antenna fault of run 22, each with its fix
 goal, met by the fifth attempt (completion queue entries without the
 length, with its review in [doc/design_review.rst](doc/design_review.rst),
 section 5, and the extra run `ring_drop`), the sign-off of layout run 24
-(S17, S17t), the antenna check by metal level on the GDS of runs 22 to 24
+(S17, S17t) and its release run (R8, `SIGNOFF PASS`), the antenna check by metal level on the GDS of runs 22 to 24
 (S15a, S16a, S17b), the views of 3.0 and the integration notes
 ([doc/integration.rst](doc/integration.rst), section 13).
 
 Open:
 
-- The release run of release 3.0 on layout run 24.
 - The utilization of the placed design in CI (`placed_utilization` in
   `signoff/pending`): 50.9% of the frozen core against the bound of 51.0%.
   The start of 52% sized the core at RTL freeze; release 3.0 keeps that core,
@@ -224,8 +226,18 @@ with the kit's extra rule sets:
 
     SIGNOFF PARTIAL bru (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
 
+Release 3.0 is commit cd34698. The release run R8 cloned that commit into
+an empty folder and ran `make signoff SIGNOFF_ARGS=--release` (37.8
+minutes). It rebuilt run 24 byte for byte (`eco.def` with SHA-256
+`cfdef404f8bb…`, `final.gds` with `b4177362e481…`), gave the figures of
+S17, with DRC 3 of 3 (main and well rule sets) and LVS 12 of 12, and ended:
+
+    SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The same command in a checkout of cd34698 rebuilds and signs it off.
+
 The own checks that `make signoff` runs after the sign-off command passed
-on S17: the scan shift of all eight chains (`SCAN PASS`, 12,028 scan
+on S17 and again in R8: the scan shift of all eight chains (`SCAN PASS`, 12,028 scan
 flops), the four-state reset check (`XCHECK PASS`), the slot check over 17
 of 17 runs and the aging-default run (`SLOTS PASS`, at most five busy
 slots), the lockstep check against 2.0 (`LOCKSTEP PASS 30 of 30`), the
