@@ -11,9 +11,12 @@ import re
 import subprocess
 import sys
 
-ITEM_LINES = [
-    (re.compile(r"^FAIL\s+(\S+)"), None),
-    (re.compile(r"^UTILIZATION FAIL\b"), "utilization"),
+# Verdict lines of the checks that this runs, and the items each one names.
+# Only the last line of a check's output is read, so a failure printed before
+# a crash is not taken for the verdict.
+VERDICTS = [
+    (re.compile(r"^floorplan check FAILED: (.+)$"), lambda match: set(match.group(1).split())),
+    (re.compile(r"^UTILIZATION FAIL cells and macros fill "), lambda match: {"utilization"}),
 ]
 
 
@@ -28,13 +31,13 @@ def pending_reason(path, key):
 
 
 def failing_items(output):
-    items = set()
-    for line in output.splitlines():
-        for pattern, item in ITEM_LINES:
-            match = pattern.match(line)
-            if match:
-                items.add(item or match.group(1))
-    return items
+    """Items of the verdict on the output's last line, or an empty set."""
+    lines = output.strip().splitlines()
+    for pattern, items in VERDICTS:
+        match = pattern.match(lines[-1]) if lines else None
+        if match:
+            return items(match)
+    return set()
 
 
 def main():
@@ -62,7 +65,7 @@ def main():
     if reason is None:
         return result.returncode
     if not items:
-        print(f"OPEN ITEM FAIL the check failed without a failing item that could be read")
+        print("OPEN ITEM FAIL the check failed without a verdict that could be read")
         return 1
     others = sorted(items - set(args.items))
     if others:
