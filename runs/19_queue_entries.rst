@@ -260,12 +260,23 @@ run, ``LOCKSTEP PASS 30 of 30 runs passed against 66f87d2``,
 ``UTILIZATION PASS`` (51.9%), the floorplan check and ``GRADE PASS 2 of 2``.
 Release 3.0 is commit cd34698.
 
+A reading of the change after R8 found that ``scripts/open_item.py`` took
+any line that began ``UTILIZATION FAIL`` for the listed miss, so a
+utilization check that failed for want of a macro's LEF size passed CI as
+open, and a floorplan check that crashed after a ``FAIL  utilization``
+line would have too. The script now reads only the check's verdict on the
+last line of its output, in the two forms that the checks print, and
+fails on anything else. It was seen to fail on a missing LEF size, on a
+crash after a failing item, on a stale row, on a second failing item and
+with the row removed, and to let the listed miss through in both targets.
+Neither the sign-off command nor ``make signoff`` runs it, so R8 stands.
+
 8 Not checked
 =============
 
 The rise of the power by 0.75 mW against S16 was not traced by unit. Run 23
-was rebuilt byte for byte at commit a9dae4a and its power group gave
-31.582 mW again, but ``scripts/power_breakdown.py`` stops on its final
+was rebuilt byte for byte at commit a9dae4a (23z, ``eco.def`` with SHA-256
+``6eb3a96675a2…``) and its power group (P10) gave 31.582 mW again, but ``scripts/power_breakdown.py`` stops on its final
 netlist, whose last chain ends in ``assign scan_out[0] = net21491``, a
 statement that the script refuses in a flat netlist; run 24's netlist has
 none and splits by unit. The

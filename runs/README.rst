@@ -48,7 +48,9 @@ stage on after the supply strap layer was named once in the block's
 settings. 23y rebuilt it byte for byte from an empty build folder, with the
 views and their read-back. Run 24 is the layout of the fifth area
 attempt, the completion queue entries without the length, and the layout
-of release 3.0. From run 17a on, the area is the cell area without fillers
+of release 3.0. 8fs rebuilt release 1.0 for the abstract that run 24's
+pins are compared with, and 23z rebuilt run 23 byte for byte at commit
+a9dae4a for the power group P10. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -142,6 +144,10 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 23y    2026-12-22  d93c661   synthesis to views,  +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`18_slack_for_area`
                              rebuild of 23
 24     2026-12-22  e9c62e1   hold ECO, GDS        +0.770    0        +0.101  0          0      2,333,578      52%    :doc:`19_queue_entries`
+8fs    2026-12-22  4925761   hold ECO, abstract,  +1.030    0        n/r     n/r        n/r    n/r            n/r    :doc:`19_queue_entries`
+                             rebuild of 8f (1.0)
+23z    2026-12-22  a9dae4a   synthesis to GDS,    +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`19_queue_entries`
+                             rebuild of 23
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -200,14 +206,17 @@ B26    2026-12-22  116df0b   CI on a clean clone, only   10 of 10 targets, 6.9 m
                              PATH, empty HOME
 B27    2026-12-22  dd63cf1   CI on a clean clone, only   10 of 10 targets, 6.9 minutes                 :doc:`18_slack_for_area`
                              PATH, empty HOME
-B28    2026-12-22  e143adf   ring_drop, release walks    walk after the head, one cell early and one   :doc:`19_queue_entries`
-                             changed by hand             cell late fail it; the twelve runs pass
+B28    2026-12-22  e143adf   ring_drop, release walks    fails on walks that stop after the head or    :doc:`19_queue_entries`
+                             changed by hand             one cell late (and, on e9c62e1, one cell
+                                                         early); the twelve runs pass on each
 B29    2026-12-22  e9c62e1   bench, coverage, mutants    16 of 16; 99.4% lines, 98.8% branches;        :doc:`19_queue_entries`
                              on the queue entries        26 of 30, 18 of 20 as before
 B30    2026-12-22  59ae0ba   CI on a clean clone, only   8 of 10 targets, 11.6 minutes; the placed     :doc:`19_queue_entries`
                              PATH, empty HOME            design's utilization (50.9%) failed twice
 B31    2026-12-22  cd34698   CI on a clean clone, only   10 of 10 targets, 11.9 minutes beside R8;     :doc:`19_queue_entries`
                              PATH, empty HOME            placed utilization open as listed
+B32    2026-12-22  2d249e2   CI on a clean clone, only   10 of 10 targets, 9.9 minutes                 :doc:`19_queue_entries`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -240,7 +249,8 @@ ran every group on layout run 24 before its pending row and recorded
 figures were renewed, S17 every group but DRC on run 24 with ``--record``,
 and S17b the antenna check by metal level on its GDS. R7, a release run on
 the commit that records S17, was stopped when that commit failed CI, and
-R8 is the release run of release 3.0.
+R8 is the release run of release 3.0. P10 ran the power group on run 23,
+rebuilt as 23z, for a split of the power by unit against run 24.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -360,4 +370,6 @@ R7    2026-12-22  59ae0ba  all, --release,       n/a         n/a             sto
                            clean checkout                                    rebuilt byte for byte
 R8    2026-12-22  cd34698  all, --release,       +0.915      +0.083 (shift)  none; SIGNOFF PASS; own checks   :doc:`19_queue_entries`
                            clean checkout                                    pass
+P10   2026-12-22  a9dae4a  power, on run 23      n/a         n/a             none; 31.58 mW, as S16           :doc:`19_queue_entries`
+                           (rebuild 23z)
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

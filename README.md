@@ -41,7 +41,9 @@ installed `signoff` command signs the block off.
 The targets of the statement of work and of release 3.0 are listed against
 the measured results. Figures come from sign-off run S17 on layout run 24
 (commit e9c62e1), which the release run R8 (commit cd34698) repeated
-figure for figure, unless a row names another run.
+figure for figure, unless a row names another run. Later commits change
+documents, run records and the CI gate `scripts/open_item.py`, which
+neither the sign-off command nor `make signoff` reads.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -103,8 +105,9 @@ Open:
   The start of 52% sized the core at RTL freeze; release 3.0 keeps that core,
   the macros and the pins, and its smaller netlist cannot fill it as 1.0's
   did. No cell is added to reach a size. CI runs both of its checks of the
-  placed design through `scripts/open_item.py`, which passes only this
-  listed item and fails on a stale row.
+  placed design through `scripts/open_item.py`, which reads the check's
+  verdict on its last line, passes only this listed item, and fails on a
+  stale row, on any other failing item and on output it cannot read.
 - The four extra runs of the locked testbench, `reset_full`,
   `late_format_slot5`, `aging_long_period` and `ring_drop`, stand as an
   extra bench in the sign-off configuration, because the design's bench
