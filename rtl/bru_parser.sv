@@ -86,6 +86,7 @@ module bru_parser (
   logic        header_format;
   logic        length_format;
   logic [12:0] pdu_floor;
+  logic        too_short;
 
   assign start_bit     = in_data[7];
   assign end_bit       = in_data[6];
@@ -93,10 +94,14 @@ module bru_parser (
   assign suppressed    = start_bit && end_bit ? in_data[8] : in_data[24];
   assign stream_header = start_bit && !end_bit ? 3'd4 : 3'd2;
 
+  // A stream packet of fewer than two bytes has no fragment ID, so it is
+  // taken as a malformed full PPDU and reaches no context.
+  assign too_short = in_last && (keep_count < 4'd2);
+
   logic [2:0] word_type;
 
   always_comb begin
-    case ({start_bit, end_bit})
+    case ({start_bit || too_short, end_bit || too_short})
       2'b10:   word_type = T_START;
       2'b00:   word_type = T_CONT;
       2'b01:   word_type = T_END;
@@ -123,7 +128,7 @@ module bru_parser (
   assign frag_total_length  = {in_data[22:16], in_data[31:27]};
   assign frag_use_crc       = in_data[23];
   assign frag_header_length = ptype_length + label_length;
-  assign frag_labelled      = start_bit && (label_type[1] == 1'b0);
+  assign frag_labelled      = start_bit && !too_short && (label_type[1] == 1'b0);
   assign frag_label_tag     = tag_count;
 
   // Protocol code from the first ALPDU bytes
@@ -148,7 +153,7 @@ module bru_parser (
                      13'(frag_header_length);
 
   always_comb begin
-    header_format = 1'b0;
+    header_format = too_short;
     if (start_bit) begin
       header_format = (label_type == 2'd3) || (13'(frag_ppdu_length) < 13'(frag_header_length));
       if (end_bit) begin
@@ -236,8 +241,11 @@ module bru_parser (
         last_index <= expect_index;
         last_count <= expect_count;
       end else if (body_take) begin
-        in_frag    <= !in_last;
-        word_index <= word_index + 9'd1;
+        in_frag <= !in_last;
+        // Saturates, so an overlong stream packet never matches the expected index
+        if (word_index != '1) begin
+          word_index <= word_index + 9'd1;
+        end
       end
       if (!freeze) begin
         hold <= inject || (header_take && in_last);
