@@ -1067,12 +1067,15 @@ module bru_ctx_pipe #(
     cells6        <= cells_next;
     crc6          <= crc_next;
     seq_mismatch6 <= seq_mismatch;
+    // A full PPDU takes the default route once, with its first word
     if (info5.is_full) begin
       label_pending6 <= info5.labelled;
       label_tag6     <= info5.tag;
       label_hit6     <= 1'b1;
-      label_beam6    <= cfg_default_beam;
-      label_class6   <= cfg_default_class;
+      if (word5.first) begin
+        label_beam6  <= cfg_default_beam;
+        label_class6 <= cfg_default_class;
+      end
     end else begin
       label_pending6 <= slot_pending[info5.slot];
       label_tag6     <= slot_tag[info5.slot];
