@@ -545,8 +545,10 @@ check-floorplan: $(CHECK_DEF)
 ci-flow: $(BUILD)/3_global.odb $(BUILD)/cells_by_unit.txt
 
 # A miss of the placed design's utilization that signoff/pending lists under
-# placed_utilization is let through, and only that one.
-OPEN_UTILIZATION = $(PYTHON) scripts/open_item.py --key placed_utilization --items utilization --
+# placed_utilization is let through, and only that one: under the bound and
+# within 0.3 points of the figure that the row lists.
+OPEN_UTILIZATION = $(PYTHON) scripts/open_item.py --key placed_utilization --items utilization \
+  --figure 50.9 --below 51.0 --within 0.3 --
 
 ci-floorplan: $(BUILD)/3_global.odb
 	$(OPEN_UTILIZATION) $(FLOORPLAN_CHECK) $(BUILD)/3_global.def

@@ -3,7 +3,8 @@
 # open_item.py : own check with a miss listed as pending
 # ----------------------------------------------------------------------------
 """Run one of the project's own checks and let a failure through only where
-every failing item is one that signoff/pending lists under the given key.
+every failing item is one that signoff/pending lists under the given key, and
+its figure lies on the listed side of the bound and near the listed figure.
 A listed key whose check passes fails, so that its row is removed."""
 
 import argparse
@@ -18,6 +19,9 @@ VERDICTS = [
     (re.compile(r"^floorplan check FAILED: (.+)$"), lambda match: set(match.group(1).split())),
     (re.compile(r"^UTILIZATION FAIL cells and macros fill "), lambda match: {"utilization"}),
 ]
+
+# The figure of a failing item, from its verdict line or its own FAIL line
+FIGURE = re.compile(r"^(?:UTILIZATION FAIL|FAIL +(\S+)) +cells and macros fill (\d+\.\d)% of the core")
 
 
 def pending_reason(path, key):
@@ -40,11 +44,24 @@ def failing_items(output):
     return set()
 
 
+def item_figure(output, item):
+    """Figure that the output gives for the failing item, or None."""
+    figures = []
+    for line in output.strip().splitlines():
+        match = FIGURE.match(line)
+        if match and match.group(1) in (None, item):
+            figures.append(float(match.group(2)))
+    return figures[-1] if len(figures) == 1 else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--key", required=True)
     parser.add_argument("--items", nargs="+", required=True)
+    parser.add_argument("--figure", type=float, required=True, help="listed figure, in percent")
+    parser.add_argument("--below", type=float, required=True, help="bound that the listed figure is under")
+    parser.add_argument("--within", type=float, required=True, help="distance allowed from the listed figure")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -71,6 +88,18 @@ def main():
     if others:
         print(f"OPEN ITEM FAIL {', '.join(others)} failed, which {args.key} does not list")
         return 1
+    if f"{args.figure:.1f}%" not in reason:
+        print(f"OPEN ITEM FAIL the row {args.key} does not give the listed figure {args.figure:.1f}%")
+        return 1
+    for item in sorted(items):
+        figure = item_figure(result.stdout, item)
+        if figure is None:
+            print(f"OPEN ITEM FAIL no single figure of {item} could be read")
+            return 1
+        if not (figure < args.below and abs(figure - args.figure) <= args.within + 1e-9):
+            print(f"OPEN ITEM FAIL {item} reads {figure:.1f}%, where {args.key} lists {args.figure:.1f}% "
+                  f"under {args.below:.1f}%, within {args.within:.1f} points")
+            return 1
     print(f"OPEN {args.key}: {', '.join(sorted(items))} fails as listed in {args.pending}: {reason}")
     return 0
 
