@@ -30,6 +30,10 @@ edge of the outline and its timing budget. The table below lists them. The
 budget is the external input delay and output delay, in nanoseconds after the
 clock edge, that the block must meet in the functional mode.
 
+Cycles are counted on the clock of the port. An output that changes N cycles
+after a handshake changes with the Nth rising edge of its clock after the edge
+on which the handshake completes.
+
 =====================  =====  ==========  ============  ============
 Interface              Edge   Clock       Input         Output
 =====================  =====  ==========  ============  ============
@@ -69,8 +73,9 @@ s_axis_tuser       in     6      terminal ID, taken from the first word
 =================  =====  =====  ==================================================
 
 The source must hold ``tkeep`` at all ones on every word but the last, and on
-the last word the enabled bytes must be contiguous from lane 0. Other patterns
-are outside this specification. ``s_axis_tready`` is registered and backed by
+the last word the enabled bytes must be contiguous from lane 0. A last word
+with no byte enabled carries no byte. Other patterns are outside this
+specification. ``s_axis_tready`` is registered and backed by
 a two-word skid buffer, and the source must accept that it falls at any time.
 It is low while the core domain is in reset or initialising, and otherwise
 falls only for the causes listed below. The first word of a stream packet
@@ -176,8 +181,8 @@ scan_in            in     8      scan chain inputs, chain 7 on pclk
 scan_out           out    8      scan chain outputs, no functional data
 =================  =====  =====  ==================================================
 
-In the scan shift mode both clocks run at 20 MHz with ``scan_en`` and
-``test_mode`` at 1.
+pclk may stop between APB transfers. In the scan shift mode both clocks run
+at 20 MHz with ``scan_en`` and ``test_mode`` at 1.
 
 
 2 Fragment format
@@ -247,8 +252,9 @@ Total_Length counts the whole ALPDU, trailer included, and is at most 4095.
 The PDU length of a fragmented packet is Total_Length less the protocol type,
 label and trailer sizes. The PDU length of a full PPDU is PPDU_Length less the
 protocol type and label sizes. A PDU length of 0 or less is malformed
-(FORMAT). A fragment boundary may fall anywhere in the ALPDU, the trailer
-included, so the trailer is the last 4 bytes (or last byte) of the reassembled
+(FORMAT). A start PPDU must carry the protocol type and label whole, and one
+that ends inside them is malformed (FORMAT). Past them a fragment boundary may
+fall anywhere in the ALPDU, the trailer included, so the trailer is the last 4 bytes (or last byte) of the reassembled
 ALPDU, whichever fragments carried them. The received length of a packet is
 the sum of the PPDU_Length values of its fragments. The descriptor length is the PDU length.
 
@@ -360,16 +366,16 @@ taken nor reserved. If too few are left the packet is dropped whole (NOCELL),
 so the store never blocks the ingress stream. A packet never takes more cells
 than it reserved. The cells of a dropped, aborted or expired packet are
 freed, and those of a delivered or ring-dropped packet are freed as egress
-reads or skips them. STATUS.FREE_CELLS gives the count of cells neither
-taken nor reserved.
+reads or skips them.
 
 3.4 Drops and counters
 ----------------------
 
 Every event below has a 32-bit saturating counter (section 6). A packet that
 is dropped counts exactly one cause. At an end PPDU the causes rank FORMAT,
-LENGTH, CHECK, LABEL. At a full PPDU they rank FORMAT, NOCELL, LABEL. A start
-counts NOCELL when too few cells are free, and its label miss is counted only
+LENGTH, CHECK, LABEL. At a full PPDU they rank FORMAT, NOCELL, LABEL. At a
+start they rank FORMAT, LENGTH, NOCELL. A start counts NOCELL when too few
+cells are free, and its label miss is counted only
 at its end, if the packet gets there.
 
 =====  =================  =======  ===========================================================
@@ -555,7 +561,7 @@ Address        Name          Access  Reset        Content
 0x000          ID            RO      0x42520300   block identity and revision, answered on pclk
 0x004          CTRL          RW      0x00000000   parsing and default route (section 6.2)
 0x008          AGE_PERIOD    RW      0x00800000   tick period in core_clk cycles, 0 = off (section 7.1)
-0x00C          STATUS        RO      0x00000000   initialisation and free cells (section 6.2)
+0x00C          STATUS        RO      0x00000000   initialisation (section 6.2)
 0x100..0x128   counters      RO/WC   0x00000000   one per event (section 3.4)
 0x800..0xFFC   label table   RW      not reset    row (address - 0x800) / 4 (section 4.2)
 =============  ============  ======  ===========  ==========================================
@@ -576,11 +582,10 @@ CTRL      0        PTYPE_COMP     RW      0      1: protocol type is 1 byte when
 CTRL      12:8     DEFAULT_BEAM   RW      0      beam of PPDUs without label
 CTRL      17:16    DEFAULT_CLASS  RW      0      class of PPDUs without label
 STATUS    0        INIT_DONE      RO      0      1 once the context initialisation is over
-STATUS    15:8     FREE_CELLS     RO      0      cells neither taken nor reserved, 0 to 128
+STATUS    15:8     FREE_CELLS     RO      0      not provided, reads 0
 ========  =======  =============  ======  =====  ===================================================
 
-STATUS.FREE_CELLS is optional and may read 0. Where it is provided, it reads
-128 once initialisation is over and no packet is in the store.
+This release does not provide STATUS.FREE_CELLS, which reads 0.
 
 6.3 Access rules
 ----------------
