@@ -51,9 +51,13 @@ max    = 1231190
 # empty, a late format error on the sixth context slot, an age period that
 # sets the upper half of the tick count, and packets of 1 to 32 cells
 # dropped at a full ring, whose release must free the whole chain and no
-# cell past its tail. They stand here because the design's own bench takes
-# at most twelve runs.
+# cell past its tail. Four more check faults found at the ports: stream
+# packets under two bytes, CTRL written during a long full PPDU, the fragment
+# rate of each kind of two-word fragment, and stream packets 512 words or
+# more longer than PPDU_Length. They stand here because the design's own
+# bench takes at most twelve runs.
 [[extra_bench]]
 top      = "bru_tb"
 files    = ["tb/bru_tb.sv"]
-plusargs = ["+test=reset_full", "+test=late_format_slot5", "+test=aging_long_period", "+test=ring_drop"]
+plusargs = ["+test=reset_full", "+test=late_format_slot5", "+test=aging_long_period", "+test=ring_drop",
+            "+test=short_stream", "+test=ctrl_full_write", "+test=kind_rate", "+test=long_stream"]
