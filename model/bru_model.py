@@ -321,11 +321,15 @@ class Bru:
             return self.format_drop(context)
         head = self.head_bytes(label_type, suppressed)
         pdu_length = total - head - (4 if use_crc else 1)
-        if pdu_length <= 0:
+        if pdu_length <= 0 or len(payload) < head:
             return self.format_drop(context)
         if context.state == LIVE:
             self.count("ABORT_RESTART")
             self.abort(context, IDLE)
+        if len(payload) > total:
+            self.count("DROP_LENGTH")
+            context.state = DISCARD
+            return
         need = -(-pdu_length // CELL_BYTES)
         if need > self.free_cells:
             self.count("DROP_NOCELL")
@@ -339,9 +343,6 @@ class Bru:
         context.data = bytearray(payload)
         context.proto = protocol_code(ptype, self.compressed)
         context.route = self.lookup(label_type, label)
-        if context.received > context.total:
-            self.count("DROP_LENGTH")
-            self.abort(context, DISCARD)
 
     def full(self, data, length, low):
         label_type, suppressed = low >> 1, low & 1
