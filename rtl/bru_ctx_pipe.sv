@@ -67,10 +67,10 @@ module bru_ctx_pipe #(
   output logic [6:0]   last_head,
   output logic [6:0]   last_tail,
   // bank writes
-  output logic [3:0]      push_valid,
-  output logic [3:0][8:0] push_addr,
-  output logic [3:0][7:0] push_mask,
-  output logic [63:0]     push_data,
+  output logic [3:0]       push_valid,
+  output logic [3:0][8:0]  push_addr,
+  output logic [3:0][7:0]  push_mask,
+  output logic [3:0][63:0] push_data,
   // completion
   output logic         done_valid,
   output logic         done_end,
@@ -902,6 +902,7 @@ module bru_ctx_pipe #(
   logic [7:0]  low_mask;
   logic [7:0]  high_mask;
   logic [10:0] high_word;
+  logic        hold5;
   logic        low_new;
   logic        high_new;
   logic [6:0]  low_cell;
@@ -969,6 +970,7 @@ module bru_ctx_pipe #(
   // A word never needs two new cells, because its high part starts a cell
   // only when its low part ends the one before
   assign high_word = store_word5 + 11'd1;
+  assign hold5     = (low_mask == '0) && (high_mask != '0) && !word5.last;
   assign low_new    = take5 && (info5.rotate == '0);
   assign high_new   = take5 && (info5.rotate != '0);
   assign take_valid = stage5_go && take5;
@@ -1025,6 +1027,9 @@ module bru_ctx_pipe #(
   logic [3:0][8:0] bank_addr6;
   logic [3:0][7:0] bank_mask6;
   logic [63:0]     rotated6;
+  logic            hold6;
+  logic [3:0]      join6;
+  logic [55:0]     held6;
   logic [6:0]      head6;
   logic [6:0]      tail6;
   logic            cells6;
@@ -1036,15 +1041,23 @@ module bru_ctx_pipe #(
   logic [4:0]      label_beam6;
   logic [1:0]      label_class6;
 
+  // A word that stores only the start of a packet word holds that part back,
+  // and the next word of its fragment writes it with its own low part, which
+  // goes to the same bank, cell and row. The first word of every packet thus
+  // costs bank 0 one write instead of two.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word6_valid <= 1'b0;
       bank_valid6 <= '0;
+      hold6       <= 1'b0;
     end else if (advance) begin
       word6_valid <= word5_valid;
       for (int b = 0; b < 4; b++) begin
-        bank_valid6[b] <= word5_valid && (((low_mask != '0) && (store_word5[1:0] == 2'(b)))
-                                       || ((high_mask != '0) && (high_word[1:0] == 2'(b))));
+        bank_valid6[b] <= word5_valid && ((((low_mask != '0) || hold6) && (store_word5[1:0] == 2'(b)))
+                                       || ((high_mask != '0) && !hold5 && (high_word[1:0] == 2'(b))));
+      end
+      if (word5_valid) begin
+        hold6 <= hold5;
       end
     end
   end
@@ -1054,9 +1067,10 @@ module bru_ctx_pipe #(
     word6_format  <= word5.format;
     rotated6      <= rotated;
     for (int b = 0; b < 4; b++) begin
+      join6[b] <= hold6 && (store_word5[1:0] == 2'(b));
       if (store_word5[1:0] == 2'(b)) begin
         bank_addr6[b] <= {low_cell, store_word5[3:2]};
-        bank_mask6[b] <= low_mask;
+        bank_mask6[b] <= hold6 ? (low_mask | bank_mask6[b]) : low_mask;
       end else begin
         bank_addr6[b] <= {high_cell, high_word[3:2]};
         bank_mask6[b] <= high_mask;
@@ -1085,6 +1099,20 @@ module bru_ctx_pipe #(
     end
   end
 
+  // Held part, in the lanes below the rotation
+  logic held_clk;
+
+  bru_clock_gate u_cg_held (
+    .clk       (clk),
+    .enable    (stage5_go && hold5),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held6 <= rotated[55:0];
+  end
+
   logic info6_clk;
 
   bru_clock_gate u_cg_info6 (
@@ -1111,7 +1139,17 @@ module bru_ctx_pipe #(
   assign push_valid   = advance ? bank_valid6 : 4'd0;
   assign push_addr    = bank_addr6;
   assign push_mask    = bank_mask6;
-  assign push_data    = rotated6;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      push_data[b] = rotated6;
+      for (int i = 0; i < 7; i++) begin
+        if (join6[b] && (3'(i) < info6.rotate)) begin
+          push_data[b][8*i +: 8] = held6[8*i +: 8];
+        end
+      end
+    end
+  end
 
   assign format6      = word6_format || info6.events[EVT_DROP_FORMAT];
   assign finish6      = stage6_go && word6_last && info6.store && !format6;

@@ -205,7 +205,7 @@ module bru_datapath #(
   logic [3:0]           push_valid;
   logic [3:0][8:0]      push_addr;
   logic [3:0][7:0]      push_mask;
-  logic [63:0]          push_data;
+  logic [3:0][63:0]     push_data;
   logic                 done_valid;
   logic                 done_end;
   logic                 done_full;
@@ -377,7 +377,7 @@ module bru_datapath #(
       .scan_en      (scan_en),
       .push_valid   (push_valid[b]),
       .push_addr    (push_addr[b]),
-      .push_data    (push_data),
+      .push_data    (push_data[b]),
       .push_mask    (push_mask[b]),
       .read_valid   (rd_valid && (rd_word[1:0] == 2'(b))),
       .read_addr    ({rd_cell, rd_word[3:2]}),
