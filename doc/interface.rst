@@ -504,6 +504,11 @@ egress stream. Otherwise the packet is sent and given the next packet number.
 Packet numbers count packets given a ring slot, start at 0 after a core reset
 and wrap at 16 bits.
 
+The reader runs up to five words ahead of the words taken on the egress
+stream, three in its output FIFO and two in the output stage. It reserves a
+packet's ring slot, or drops the packet, when it takes the packet from the
+completion queue, and it frees each cell when it reads the cell's last word.
+
 5.2 Descriptor format
 ---------------------
 
@@ -839,9 +844,14 @@ given below, or the order is stated to be free. The result rule of section
        held in bank k mod 4, so egress reads bank 0 in every cycle of such a
        run. Ingress writes to bank 0 then wait in its buffer, and
        ``s_axis_tready`` falls on a body word once exactly ``WB_DEPTH`` words
-       for bank 0 have been taken ahead of the last eight words taken, which
-       are still on their way to the banks. It stays low until egress reads
-       leave bank 0, and rises within the last four cycles of the run.
+       for bank 0 have been taken ahead of the last eight words taken,
+       counting the word taken with the edge that lowers it. The last eight
+       are still on their way to the banks. A word for bank 0 is one that
+       carries bytes of a packet word in bank 0, except that the first word
+       of a fragment whose stored bytes only begin a packet word counts with
+       the fragment's next word, because the two are written together
+       (section 10). ``s_axis_tready`` stays low until egress reads leave
+       bank 0, and rises within the last four cycles of the run.
    * - Packet completion and pending writes
      - A packet enters the completion queue only after every write buffer has
        drained past its last write, so egress never reads a word still in a
@@ -923,10 +933,17 @@ eop_to_sop_cycles           <= 14   worst cycles from the handshake of an end PP
                                     word to the first egress word with tvalid, uncontended
 ==========================  ======  =========================================================
 
+Every kind of two-word fragment (start, continuation, end or full PPDU,
+with or without label) is accepted at one fragment every two cycles. A
+fragment whose stored bytes begin a packet word, as those of every start and
+full PPDU begin word 0 in bank 0, writes that packet word once, together with
+its next word's bytes, so a short packet costs each bank one write and one
+egress read.
+
 Uncontended means an idle egress stream with the sink ready, no bank
 collision, no expiry, no table access and no earlier PPDU still in the block.
 The latency limit applies to end PPDUs, whose label was looked up at their
-start. A full PPDU with a label waits for its lookup, up to 8 cycles after the
+start, and to full PPDUs without a label. A full PPDU with a label waits for its lookup, up to 8 cycles after the
 request, so its latency may reach 22 cycles.
 
 The latency counts from the last word of a PPDU, which the skid buffer can

@@ -88,8 +88,12 @@ lets ``s_axis_tready`` come from a flip-flop. The parser decodes the PPDU
 header, checks the PPDU length against ``tlast`` and ``tkeep``, extracts the
 label, and shifts the payload so that its first byte is in lane 0. Two bytes
 of state carry over between words. A one-word fragment holds the input for one
-extra cycle, so that no fragment takes less than two cycles. After a core
-reset the parser discards the words up to and including the first ``tlast``.
+extra cycle, so that no fragment takes less than two cycles. A stream packet
+of fewer than two bytes has no fragment ID, so it is taken as a malformed full
+PPDU and reaches no context. The word index of a stream packet saturates at
+511, above the longest legal packet of 257 words, so an overlong packet never
+matches its expected last index. After a core reset the parser discards the
+words up to and including the first ``tlast``.
 
 2.3 Context pipeline
 --------------------
@@ -190,6 +194,17 @@ spills, a fragment's payload covers one word more than its input, so the
 aligner emits up to two words per cycle with byte masks. Word k of cell c is
 held in bank k mod 4 at row 4c + k div 4, so two consecutive words never meet
 in one bank.
+
+A stream word that stores bytes only in its high part (the start of a packet
+word) and is not the last of its fragment holds that part in a 56-bit
+register. The next word of the fragment writes it together with its own low
+part, which belongs to the same bank, cell and row, as one masked write. This
+happens at the first stored word of every start and full PPDU and of every
+fragment whose payload begins a packet word. Every packet begins at word 0 of
+a cell in bank 0, so without it a two-word packet would write bank 0 twice and
+egress read it once, three accesses of one single-port bank in the two cycles
+of a fragment. In the body of a fragment every stream word still writes each
+bank that it carries bytes for.
 
 2.7 Data store and write buffers
 --------------------------------
