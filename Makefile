@@ -504,7 +504,10 @@ AGING_CHECK = $(PYTHON) tools/slotcheck/run_slotcheck.py --work build/checks/agi
 # Lockstep simulation of the RTL beside that of release 2.0, which is taken
 # from git, so a checkout without that history fails it. The one difference
 # accepted is the ID that each reads at 0x000. The runs of the sign-off
-# configuration's extra bench are simulated too.
+# configuration's extra bench are simulated too. It held release 3.0 to the
+# function of 2.0. The port fixes change outputs on purpose (short stream
+# packets, CTRL written during a full PPDU, overlong packets, and the cycle
+# in which a first packet word is written), so make signoff no longer runs it.
 LOCKSTEP_REF    ?= 66f87d2
 LOCKSTEP_REF_ID ?= 0x42520200
 LOCKSTEP_NEW_ID ?= 0x42520300
@@ -522,7 +525,6 @@ signoff: $(BUILD)/final.gds
 	$(RESET_CHECK) || status=1; \
 	$(SLOT_CHECK) || status=1; \
 	$(AGING_CHECK) || status=1; \
-	$(LOCKSTEP_CHECK) || status=1; \
 	$(UTIL_CHECK) $(BUILD)/eco.def || status=1; \
 	$(FLOORPLAN_CHECK) $(BUILD)/eco.def || status=1; \
 	$(GRADE_CHECK) --currents $(foreach net,VDD VSS,build/signoff/$(DESIGN)/ir/$(net).current.csv) \
