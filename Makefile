@@ -548,7 +548,8 @@ ci-flow: $(BUILD)/3_global.odb $(BUILD)/cells_by_unit.txt
 
 # A miss of the placed design's utilization that signoff/pending lists under
 # placed_utilization is let through, and only that one: under the bound and
-# within 0.3 points of the figure that the row lists.
+# within 0.3 points of the figure that the row lists. With no such row the
+# checks' own verdicts stand, and the figure below is not read.
 OPEN_UTILIZATION = $(PYTHON) scripts/open_item.py --key placed_utilization --items utilization \
   --figure 50.9 --below 51.0 --within 0.3 --
 
