@@ -394,6 +394,23 @@ Bit    Event              Address  Counted when
 10     EXPIRED            0x128    aging expires a LIVE or DISCARD context
 =====  =================  =======  ===========================================================
 
+A counter follows its events with a delay, so a read that meets an event in
+flight returns the count before or after it (order free). With no other
+traffic in the block the delays are as follows. A drop other than LABEL and
+RING, and ABORT_RESTART, are counted with the 10th rising edge of core_clk
+after the acceptance of the fragment's last word, so a full PPDU's NOCELL,
+for example, is counted after its last word and not at its parse. FRAG is
+counted after the fragment's first word is parsed. DELIVERED is counted with
+the 3rd edge after the last-word handshake on the egress stream. DROP_LABEL
+is counted when the packet completes, after its lookup and its write fence,
+13 edges after the last word of an end PPDU. DROP_RING is counted when egress
+takes the packet from the completion queue (section 5.1), after every packet
+ahead of it. EXPIRED is counted when the expiry's pseudo-fragment leaves the
+context pipeline. Holds of the ingress stream (section 1.2) and fragments
+ahead in the pipeline add to these delays. A read that starts once no word
+has been accepted for 16 cycles, no packet waits for egress or is on the
+egress stream, and no aging pass is in progress returns every event exactly.
+
 
 4 Label lookup
 ==============
@@ -652,7 +669,13 @@ Revision 1.1 is made from 1.0 by a change of the metal layers alone. Release
 2.0 has new base layers, with the function of 1.1 and its own clock gating.
 Release 3.0 has the function of 2.0 in less area. Its context pipeline holds
 six slots instead of seven, and no input can tell the two apart, because no
-input keeps more than five of them busy.
+input keeps more than five of them busy. Release 3.1 mends four faults of 3.0
+at the ports: a stream packet of fewer than two bytes aborted the packet of
+the context named by its unused lane, a full PPDU without label took CTRL as
+it stood at its last word, two-word fragments that begin a packet were taken
+at one every three cycles, and a stream packet a multiple of 4,096 bytes too
+long was taken as good. Its ID is that of 3.0, so software cannot tell the
+two apart by ID.
 
 ========  ==========  =================  ===================================================
 Revision  ID          AGE_PERIOD reset   Tick count
@@ -661,6 +684,7 @@ Revision  ID          AGE_PERIOD reset   Tick count
 1.1       0x42520101  0x00800000         every write restarts it
 2.0       0x42520200  0x00800000         every write restarts it
 3.0       0x42520300  0x00800000         every write restarts it
+3.1       0x42520300  0x00800000         every write restarts it
 ========  ==========  =================  ===================================================
 
 
