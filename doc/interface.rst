@@ -871,10 +871,12 @@ given below, or the order is stated to be free. The result rule of section
        for bank 0 have been taken ahead of the last eight words taken,
        counting the word taken with the edge that lowers it. The last eight
        are still on their way to the banks. A word for bank 0 is one that
-       carries bytes of a packet word in bank 0, except that the first word
-       of a fragment whose stored bytes only begin a packet word counts with
-       the fragment's next word, because the two are written together
-       (section 10). ``s_axis_tready`` stays low until egress reads leave
+       carries bytes of a packet word in bank 0, except that the word that
+       stores a fragment's first bytes counts with the fragment's next word
+       when those bytes only begin a packet word and more words follow,
+       because the two are written together (section 10). Such a word can be
+       the second or third of a start or full PPDU whose header, protocol
+       type and label fill its first word or more. ``s_axis_tready`` stays low until egress reads leave
        bank 0, and rises within the last four cycles of the run.
    * - Packet completion and pending writes
      - A packet enters the completion queue only after every write buffer has
@@ -961,7 +963,7 @@ Every kind of two-word fragment (start, continuation, end or full PPDU,
 with or without label) is accepted at one fragment every two cycles. A
 fragment whose stored bytes begin a packet word, as those of every start and
 full PPDU begin word 0 in bank 0, writes that packet word once, together with
-its next word's bytes, so a short packet costs each bank one write and one
+the bytes of the stream word after the one that stores its first bytes, so a short packet costs each bank one write and one
 egress read.
 
 Uncontended means an idle egress stream with the sink ready, no bank
