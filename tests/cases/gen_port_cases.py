@@ -9,8 +9,9 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases  # noqa: E402
-from gen_cases import (Case, FIG_FRAG, FIG_IN, OP_FIG_BEGIN, OP_FIG_END, OP_WAIT_BEAT, OP_WAIT_CYCLES,  # noqa: E402
-                       OP_WAIT_OUT, OP_WAIT_SENT, SINK_HIGH, closing, interleave, opening)
+from gen_cases import (Case, FIG_FRAG, FIG_IN, OP_COLLISION, OP_FIG_BEGIN, OP_FIG_END, OP_HOLD_CHECK,  # noqa: E402
+                       OP_WAIT_BEAT, OP_WAIT_CYCLES, OP_WAIT_OUT, OP_WAIT_SENT, SINK_HIGH, SINK_LOW, closing,
+                       interleave, opening)
 from bru_model import Alpdu, crc32, fragmented, full_ppdu, ppdu_header  # noqa: E402
 
 # Case files name the generator that wrote them
@@ -232,9 +233,111 @@ def run_long_stream():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Run: held_collision
+# -----------------------------------------------------------------------------
+class HeldCase(Case):
+    """Bank marks as the store writes them. A stream word whose stored bytes all lie in the high
+    part of the rotation, and which is not its fragment's last, is written together with the next
+    word, so its mark moves onto that word."""
+
+    def banks(self, terminal, data):
+        masks = super().banks(terminal, data)
+        if not any(masks):
+            return masks
+        data = bytes(data)
+        start, end = data[0] >> 7, (data[0] >> 6) & 1
+        if start and end:
+            low = data[1] & 7
+            header, offset, head = 2, 0, self.model.head_bytes(low >> 1, low & 1)
+        elif start:
+            header, offset, head = 4, 0, self.model.head_bytes((data[3] >> 1) & 3, data[3] & 1)
+        else:
+            context = self.model.contexts[(terminal << 3) | (data[1] & 7)]
+            header, offset, head = 2, context.received, context.head
+        place = header + max(0, head - offset)
+        pdu = max(0, offset - head)
+        word = place // 8
+
+        # Stored bytes that only fill lanes at or above the wrap come back to a lower lane.
+        if pdu % 8 < place % 8 and word + 1 < len(masks):
+            bank = 1 << ((pdu // 8) % 4)
+            masks[word] &= ~bank
+            masks[word + 1] |= bank
+        return masks
+
+
+def backlog(case, labels):
+    """90 one-word packets with a 3-byte label over 32 rings, waiting for a sink held low."""
+    rng = case.rng
+    case.sink(SINK_LOW)
+    case.send([case.full_frame(index % 64, Alpdu(bytes(rng.randrange(256) for _ in range(rng.randint(1, 8))),
+                                                 labels[index % 32], 1, b""))
+               for index in range(90)])
+
+
+def collide(case, frames):
+    """The first frame comes in while the backlog leaves, and the rest after it."""
+    case.cmd(OP_WAIT_SENT)
+    case.cmd(OP_WAIT_CYCLES, 60)
+    case.sink(SINK_HIGH)
+    case.cmd(OP_COLLISION)
+    case.send(frames)
+    case.settle(60)
+    case.cmd(OP_HOLD_CHECK)
+
+
+def run_held_collision(case_type=None):
+    case = (case_type or HeldCase)("held_collision", 49)
+    opening(case, 0, 13, 0)
+    rng = case.rng
+    labels = [case.load_way0(3, beam, 0) for beam in range(32)]
+    long_labels = [case.load_way0(6, beam, 1) for beam in range(4)]
+
+    def payload(count):
+        return bytes(rng.randrange(256) for _ in range(count))
+
+    # Starts with 9 to 12 bytes of header, protocol type and label, so the
+    # second stream word holds only the start of packet word 0.
+    case.note(1)
+    heads = [(False, labels[0], 1, b"\x08\x00"), (False, long_labels[0], 0, b""),
+             (True, long_labels[1], 0, b"\x0D"), (False, long_labels[2], 0, b"\x86\xDD")]
+    for fragment_id, (compressed, label, kind, ptype) in enumerate(heads):
+        case.ctrl(int(compressed), 13, 0)
+        backlog(case, labels)
+        alpdu = Alpdu(payload(2900), label, kind, ptype)
+        assert 4 + len(alpdu.head()) in range(9, 13)
+        collide(case, [(5, frame) for frame in fragmented(alpdu, fragment_id, [1600], True)])
+
+    # Full PPDUs with a 6-byte label and a 1-byte or 2-byte protocol type
+    case.note(2)
+    for number, (compressed, ptype) in enumerate([(False, b"\x08\x00"), (True, b"\x11")]):
+        case.ctrl(int(compressed), 13, 0)
+        backlog(case, labels)
+        alpdu = Alpdu(payload(1900), long_labels[3 - number], 0, ptype)
+        assert 2 + len(alpdu.head()) in (9, 10)
+        collide(case, [case.full_frame(6, alpdu)])
+
+    # Continuations and an end whose payload begins packet word 4 or 20, both
+    # in bank 0. The start carries the head and the first 32 or 160 bytes.
+    case.note(3)
+    case.ctrl(0, 13, 0)
+    splits = [(32, b"", 2, b"", 2900), (160, labels[1], 1, b"\x08\x00", 2900), (32, labels[2], 1, b"", 1700)]
+    for fragment_id, (stored, label, kind, ptype, length) in enumerate(splits):
+        backlog(case, labels)
+        alpdu = Alpdu(payload(length), label, kind, ptype)
+        sizes = [len(alpdu.head()) + stored] + ([1600] if length > 2047 else [])
+        frames = [(7, frame) for frame in fragmented(alpdu, fragment_id, sizes, True)]
+        case.send(frames[:1])
+        collide(case, frames[1:])
+    closing(case)
+    return case
+
+
 # The case builder's own main writes and reports these runs in place of its own.
 gen_cases.RUNS = {"short_stream": run_short_stream, "ctrl_full_write": run_ctrl_full_write,
-                  "kind_rate": run_kind_rate, "long_stream": run_long_stream}
+                  "kind_rate": run_kind_rate, "long_stream": run_long_stream,
+                  "held_collision": run_held_collision}
 
 if __name__ == "__main__":
     gen_cases.main(sys.argv[1:])
