@@ -54,10 +54,12 @@ max    = 1231190
 # cell past its tail. Four more check faults found at the ports: stream
 # packets under two bytes, CTRL written during a long full PPDU, the fragment
 # rate of each kind of two-word fragment, and stream packets 512 words or
-# more longer than PPDU_Length. They stand here because the design's own
-# bench takes at most twelve runs.
+# more longer than PPDU_Length. One more holds ingress on bank 0 with a
+# first stored word that is written together with the next word. They stand
+# here because the design's own bench takes at most twelve runs.
 [[extra_bench]]
 top      = "bru_tb"
 files    = ["tb/bru_tb.sv"]
 plusargs = ["+test=reset_full", "+test=late_format_slot5", "+test=aging_long_period", "+test=ring_drop",
-            "+test=short_stream", "+test=ctrl_full_write", "+test=kind_rate", "+test=long_stream"]
+            "+test=short_stream", "+test=ctrl_full_write", "+test=kind_rate", "+test=long_stream",
+            "+test=held_collision"]
