@@ -474,3 +474,45 @@ released twice. The findings are listed below.
        cell, so a leaked or doubly released cell changes the count of
        packets dropped for want of cells.
      - Extra bench, ``ring_drop`` (test plan, section 3).
+
+6 Review of the held first word of release 3.1
+==============================================
+
+Release 3.1 holds the part of a stream word that only begins a packet word,
+at the word that stores a fragment's first bytes, and writes it with the
+next word's low part (specification, section 2.6). The change alters the
+data store's write pattern, so it was reviewed against the statement of
+work, the plan, the specification and the RTL by a reviewer who had no part
+in it. The locked and extra runs were simulated at ``WB_DEPTH`` 3, and
+``bank_collision`` with a stress case of the review's own at 2, 4 and 6. The
+stress case held full PPDUs of 1 to 29 bytes with every header form,
+continuations starting at every offset modulo 8 and at cell boundaries,
+ends whose second word carries only the trailer, fragments of one context
+back to back, source bubbles of 25 to 30% and a random sink, so that the
+pipeline froze while a word was held. Holds came at every rotation from 1
+to 7, and every hold was joined by a write. The freeze, expiry, cell
+boundary, lane select, aborts, format and length errors, core reset and
+write fence were worked through the RTL, and no fault was found in the data
+path. The finding is listed below.
+
+.. list-table:: Findings of the review of the held first word
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - A start PPDU with a 2-byte protocol type and a 3-byte label meets
+       one-word packets leaving on bank 0. Its first stream word stores
+       nothing and its second is held, so bank 0 is written once for the
+       second and third words. The interface specification let only a
+       fragment's first word count with the next one, so it put the hold
+       one word for bank 0 too early (4 words counted at ``WB_DEPTH`` 3).
+     - medium
+     - The rule of section 9 names the word that stores a fragment's first
+       bytes, which can be the second or third word of a start or full
+       PPDU with a long head.
+     - Interface specification, section 9; extra run ``held_collision``.

@@ -873,7 +873,8 @@ given below, or the order is stated to be free. The result rule of section
        are still on their way to the banks. A word for bank 0 is one that
        carries bytes of a packet word in bank 0, except that the word that
        stores a fragment's first bytes counts with the fragment's next word
-       when those bytes only begin a packet word and more words follow,
+       when those bytes lie in the lower lanes of one packet word, the next
+       word continues that packet word, and more words follow,
        because the two are written together (section 10). Such a word can be
        the second or third of a start or full PPDU whose header, protocol
        type and label fill its first word or more. ``s_axis_tready`` stays low until egress reads leave
@@ -961,10 +962,11 @@ eop_to_sop_cycles           <= 14   worst cycles from the handshake of an end PP
 
 Every kind of two-word fragment (start, continuation, end or full PPDU,
 with or without label) is accepted at one fragment every two cycles. A
-fragment whose stored bytes begin a packet word, as those of every start and
-full PPDU begin word 0 in bank 0, writes that packet word once, together with
-the bytes of the stream word after the one that stores its first bytes, so a short packet costs each bank one write and one
-egress read.
+fragment whose first stored bytes lie in the lower lanes of one packet word,
+as those of every start and full PPDU do in word 0 of bank 0 unless the PDU
+begins at lane 0 of a stream word, writes that packet word once, together
+with the bytes of the next stream word, so a short packet costs each bank one
+write and one egress read.
 
 Uncontended means an idle egress stream with the sink ready, no bank
 collision, no expiry, no table access and no earlier PPDU still in the block.

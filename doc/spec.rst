@@ -195,12 +195,14 @@ aligner emits up to two words per cycle with byte masks. Word k of cell c is
 held in bank k mod 4 at row 4c + k div 4, so two consecutive words never meet
 in one bank.
 
-A stream word that stores bytes only in its high part (the start of a packet
-word) and is not the last of its fragment holds that part in a 56-bit
-register. The next word of the fragment writes it together with its own low
-part, which belongs to the same bank, cell and row, as one masked write. This
-happens at the first stored word of every start and full PPDU and of every
-fragment whose payload begins a packet word. Every packet begins at word 0 of
+A stream word whose stored bytes all fall in its high part (the lower lanes
+of a packet word that the next stream word continues) and that is not the
+last of its fragment holds that part in a 56-bit register. The next word of
+the fragment writes it together with its own low part, which belongs to the
+same bank, cell and row, as one masked write. Only the word that stores a
+fragment's first bytes can be held so. It is held at every start and full
+PPDU whose PDU does not begin at lane 0 of a stream word, and at every other
+fragment whose first stored bytes fill no packet word to its last lane. Every packet begins at word 0 of
 a cell in bank 0, so without it a two-word packet would write bank 0 twice and
 egress read it once, three accesses of one single-port bank in the two cycles
 of a fragment. In the body of a fragment every stream word still writes each
