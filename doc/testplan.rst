@@ -300,8 +300,7 @@ alone, every case of ``ctrl_full_write`` and ``long_stream`` fails, and so do
 the six cases of ``short_stream`` whose byte 0 is not that of a full PPDU.
 Cases 4 and 8, with byte 0 = 0xC0, pass on release 3.0, since a full PPDU
 reaches no context. The three runs pass on this RTL. ``kind_rate`` fails on
-both at its case 4 (section 4.10) and will pass only when the fragment rate
-is mended.
+release 3.0 at its case 4 (section 4.10) and passes on this RTL.
 
 The bank marks of ``held_collision`` follow section 9 of the interface
 specification. The generator moves the bank-0 mark of a word whose stored
@@ -596,8 +595,12 @@ pass.
 4.8 Lockstep against the reference release
 ------------------------------------------
 
-Release 3.0 must keep the function of release 2.0 at the ports and
-registers, so its RTL is also checked against that of 2.0 itself.
+Release 3.0 had to keep the function of release 2.0 at the ports and
+registers, so its RTL was also checked against that of 2.0 itself. Release
+3.1 changes the function at the ports on purpose, so ``make signoff`` no
+longer runs this check. Against release 3.0, 16 of 34 runs are equal, and
+``short_stream``, ``ctrl_full_write``, ``long_stream`` and every random run
+differ where the port fixes act.
 ``make check-lockstep`` takes the RTL of release 2.0 (commit 66f87d2) from
 the history, runs it beside the RTL of the tree on the same inputs, and
 compares every output port at every falling edge of core_clk, and the APB
@@ -608,7 +611,7 @@ table. The runs are listed below.
 Runs                   Stimulus
 =====================  ========================================================================
 12 bench runs          the twelve runs of ``bru_tb`` with their cases
-8 extra runs           the mutant runs and the port runs of the extra bench (section 3)
+9 extra runs           the mutant runs and the port runs of the extra bench (section 3)
 14 random runs         ``tools/lockstep/random_tb.sv``, seeds 11 to 24, 50,000 or 80,000 cycles
                        each: interleaved fragments with good and bad CRC and sequence
                        trailers, full PPDUs, malformed and stray fragments, bursts of short
@@ -621,10 +624,7 @@ check is given. ``apb_prdata`` holds the data of the last read, so the check
 accepts exactly that pair of values from the cycle in which an ID read
 returns until the next read returns, and counts those pclk cycles in its
 result line. Any other difference fails the run, and the check passes only
-when all 34 pass. Release 2.0 has the faults that short_stream,
-ctrl_full_write and long_stream check, so on this RTL those three runs are
-expected to differ from it, and the check fails on them until its reference
-holds the same mends. The check has not been run with the port runs. With
+when all pass. With
 ``--inject-fault`` the new copy flips one data bit of the last egress word of
 each packet, and every run fails, as it must. Every run also fails when the
 new copy reads a third ID, and in each random run the mismatches then equal
@@ -686,9 +686,10 @@ held_collision 3      continuations of 1,600 bytes after starts of 32 and 160 st
 Each window of ``kind_rate`` is a case. The source is valid in every cycle,
 the sink is ready and the rings are popped as they fill. The fragment window
 spans the case, and the ingress window inside it leaves out its first and last
-four words. Both print their figures with the run's name in front. The
-figures below were measured with one window at a time, the others left
-unmeasured, on this RTL and on release 3.0 alike. Cases 1 to 5 carry no
+four words. Both print their figures with the run's name in front. On this
+RTL every window gives 2.000 and 1.000. The figures of release 3.0 are
+listed below, measured with one window at a time, the others left
+unmeasured. Cases 1 to 5 carry no
 label, cases 6 to 10 carry a 3-byte or 6-byte label, and the other cases
 alternate or mix both.
 
@@ -861,9 +862,9 @@ The following are not checked:
 8 Misses
 ========
 
-Run ``kind_rate`` fails on the design, at case 4 with in_words_per_cycle
-0.796 (152 words in 191 cycles), and cases 5, 8, 9, 10 and 13 fail as well
-when run alone (section 4.10). No other case fails on the design. Case
+No run fails on the design. On release 3.0, ``kind_rate`` fails at case 4
+with in_words_per_cycle 0.796 (152 words in 191 cycles), and cases 5, 8, 9,
+10 and 13 fail as well when run alone (section 4.10). Case
 ``errors`` 15 failed until the sequence end was gated by a nonzero received length: after an empty sequence packet on
 a context never numbered, the next packet was a CHECK drop, because the
 design took the context's last stored byte as the received number.
