@@ -50,7 +50,9 @@ views and their read-back. Run 24 is the layout of the fifth area
 attempt, the completion queue entries without the length, and the layout
 of release 3.0. 8fs rebuilt release 1.0 for the abstract that run 24's
 pins are compared with, and 23z rebuilt run 23 byte for byte at commit
-a9dae4a for the power group P10. From run 17a on, the area is the cell area without fillers
+a9dae4a for the power group P10. Run 25a is the layout of three of the four port
+fixes of release 3.1, before the held first word, and run 25 the layout of
+release 3.1. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -148,6 +150,9 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
                              rebuild of 8f (1.0)
 23z    2026-12-22  a9dae4a   synthesis to GDS,    +0.553    0        +0.101  0          0      2,378,825      53%    :doc:`19_queue_entries`
                              rebuild of 23
+25a    2026-12-23  2504f96   synthesis to GDS,    +0.579    0        +0.100  0          0      2,346,946      52%    :doc:`20_port_fixes`
+                             three port fixes
+25     2026-12-23  f5d7d6e   synthesis to GDS     +0.575    0        +0.100  0          0      2,343,250      52%    :doc:`20_port_fixes`
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
