@@ -219,8 +219,21 @@ sets the tick period again.
 
 The block is closed against the external delays listed below, in the
 functional mode at the slow corner with the space-grade derates. Each delay
-counts from the clock edge at the block's clock pin, and the chip must
-deliver inputs and take outputs within the rest of the period.
+counts from the clock edge at a register near the mean insertion delay of its
+clock (section 6.4), not from the block's clock pin, and the chip must
+deliver inputs and take outputs within the rest of the period. The mean
+arrival at the registers of release 3.1 after the clock pin is listed below
+by corner, from the sign-off sessions of run S18 with the grade's derates.
+A chip that budgets its neighbours from the clock pin must add it to every
+output delay and take it from every input hold margin.
+
+================  ============  ============
+Corner            core_clk      pclk
+================  ============  ============
+slow_1p08V_125C   2.376 ns      0.459 ns
+typ_1p20V_25C     1.552 ns      0.294 ns
+fast_1p32V_m40C   1.053 ns      0.199 ns
+================  ============  ============
 
 =================  ==========  =========  ==========  ======================
 Interface          Clock       Input      Output      Neighbour
