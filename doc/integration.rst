@@ -1033,3 +1033,105 @@ Metal5        25.4%  35% to 60%          13.1%        27.8%  25% to 75%        m
 TopMetal1      8.5%  25% to 70%              -            -  -                 missed
 TopMetal2      0.0%  25% to 70%              -            -  -                 missed
 =========  ========  ===========  ============  ===========  ================  ======
+
+
+14 Release 3.1
+==============
+
+Release 3.1 mends four faults of release 3.0 at the ports, with new base
+layers (:doc:`interface`, section 6.4). A stream packet of fewer than two
+bytes counts DROP_FORMAT and reaches no context, a full PPDU without label
+keeps the default route taken with its first word, every kind of two-word
+fragment is taken at one every two cycles, and a stream packet a multiple
+of 4,096 bytes too long is malformed. ID still reads 0x42520300, so
+software cannot tell 3.1 from 3.0 by ID. This section gives the figures of
+3.1 where they differ from those of section 13, measured on layout run 25 of
+commit f5d7d6e (``eco.def`` with SHA-256 ``fbf7caa1583b…``, ``final.gds``
+with ``93cd759c5e51…``), with the power and IR drop of sign-off run S18 on
+that layout.
+
+14.1 Pins, outline and supplies
+-------------------------------
+
+The outline, macro placement, power grid and pin places are those of
+release 1.0, and ``make compare-pins`` against the abstract of 1.0, built
+again from commit 4925761, gave the line below. The chip's floorplan, its
+TopMetal2 grid and the routes to the block's pins need no change, but the
+chip's antenna check must read the abstract of 3.1.
+
+.. code-block:: text
+
+   PINS PASS outline 4251.84 x 1077.3 um and 356 pins (466 shapes) equal to build/reference/bru_1.0.lef
+
+14.2 Power and IR drop
+----------------------
+
+The power and IR drop at the workload are listed below against release
+3.0, both from sign-off at the typical corner.
+
+================================  ==========  ==========
+Figure                             3.0 (S17)   3.1 (S18)
+================================  ==========  ==========
+Total (mW)                             32.33       31.79
+IR drop, VDD (%)                       0.054       0.052
+IR drop, VSS (%)                       0.045       0.064
+================================  ==========  ==========
+
+14.3 Clock insertion delay
+--------------------------
+
+The insertion delay of 3.1 is listed below by corner, derated and nominal as
+in section 3 (``make check-views``). The mean arrival at the registers,
+which the port budgets count from, is given in section 5.1.
+
+================  ========  ====================  ======  ====================  ======
+Corner            Clock     Derated (ns)          Spread  Nominal (ns)          Spread
+================  ========  ====================  ======  ====================  ======
+slow_1p08V_125C   core_clk  1.406 to 2.658        1.252   1.480 to 2.423        0.943
+slow_1p08V_125C   pclk      0.372 to 0.449        0.077   0.391 to 0.408        0.017
+typ_1p20V_25C     core_clk  0.875 to 1.639        0.764   0.921 to 1.496        0.575
+typ_1p20V_25C     pclk      0.248 to 0.299        0.051   0.261 to 0.272        0.011
+fast_1p32V_m40C   core_clk  0.563 to 1.011        0.448   0.593 to 0.963        0.370
+fast_1p32V_m40C   pclk      0.174 to 0.201        0.027   0.184 to 0.192        0.008
+================  ========  ====================  ======  ====================  ======
+
+14.4 Timing models, parasitics and views
+----------------------------------------
+
+The netlist of 3.1 differs from that of 3.0 in its cells and names, so its
+SPEF and timing models fit only that netlist. Each SPEF holds 59,604 nets.
+The constraints of each mode, committed and as written, leave +0.326 ns of
+setup and +0.240 ns of hold in the model's session at the slow corner
+(``make check-views``), which read the views back:
+
+.. code-block:: text
+
+   VIEWS PASS 13 views present
+   ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/bru/eco.def
+   Largest difference +0.0082 ns: clock to output, late of dsc_nonempty[1] at slow_1p08V_125C
+   MODELS PASS 3 corners and 2 modes within tolerance
+
+14.5 Scan chains and spare cells
+--------------------------------
+
+The chains keep their ports, domains and protocol, and hold 12,092 scan
+registers, 64 more than in 3.0. Their ends are listed below (``make
+scan-chains``). Test patterns must be generated from the netlist of 3.1.
+
+=====  ==========  ======================================================  ======================================================
+Chain  Registers   First register (next to scan_in)                        Last register (drives scan_out)
+=====  ==========  ======================================================  ======================================================
+0           1,708  u_datapath.u_ctx_pipe.g_slot[2].image[113]$_DFFE_PP_    u_rings.u_response.out_data[10]$_DFF_PN0_
+1           1,708  u_datapath.u_aging.live[278]$_DFFE_PN0P_                u_datapath.u_ctx_pipe.read_image[74]$_DFF_P_
+2           1,709  u_datapath.u_aging.live[201]$_DFFE_PN0P_                u_datapath.u_aging.live[138]$_DFFE_PN0P_
+3           1,708  u_datapath.u_aging.live[249]$_DFFE_PN0P_                u_datapath.u_aging.live[78]$_DFFE_PN0P_
+4           1,709  u_regs.g_counter[6].value[15]$_DFFE_PN0P_               u_datapath.u_aging.live[90]$_DFFE_PN0P_
+5           1,708  u_regs.g_counter[1].value[21]$_DFFE_PN0P_               u_regs.read_data[23]$_DFF_P_
+6           1,709  u_datapath.u_ctx_pipe.g_slot[5].image[31]$_DFFE_PP_     u_datapath.u_ctx_pipe.read_image[9]$_DFF_P_
+7             133  u_apb.data_q[21]$_DFF_P_                                u_apb.fresh$_DFFE_PN1P_
+=====  ==========  ======================================================  ======================================================
+
+The spare cells follow the plan of section 8.1 on the new cell count: 114
+groups of five cells at a pitch of 157 um, 14 of them in the I/O channel.
+Every spare cell of 3.1 is free, and no ECO written for an earlier release
+applies to 3.1.
