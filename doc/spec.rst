@@ -224,9 +224,11 @@ ingress is held. Egress reads rotate through the banks one word per cycle and
 stay on one bank only across packet boundaries, because every packet starts at
 word 0 of a cell in bank 0. A run of one-word packets therefore keeps egress
 on bank 0 in every cycle. Ingress writes rotate through the banks as well. A
-fragment takes at least two cycles and writes one bank at most once in four
-of its words, so ingress writes one bank at most once every two cycles on
-average, and twice in consecutive cycles only where two fragments meet. The
+stream word writes at most two banks, and when the payload is rotated each
+packet word is written in two parts by consecutive stream words, so a bank
+takes two writes in consecutive cycles once in every four words of a
+fragment, and more where several short fragments meet on one bank. On
+average ingress writes one bank at most once every two cycles. The
 buffer of a bank that egress reads without a break thus fills at about half
 an entry per cycle, and ``WB_DEPTH`` entries hold between 2 x ``WB_DEPTH`` - 2
 and 2 x ``WB_DEPTH`` cycles of collision. The collision lengths and the
