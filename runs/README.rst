@@ -222,6 +222,11 @@ B31    2026-12-22  cd34698   CI on a clean clone, only   10 of 10 targets, 11.9 
                              PATH, empty HOME            placed utilization open as listed
 B32    2026-12-22  2d249e2   CI on a clean clone, only   10 of 10 targets, 9.9 minutes                 :doc:`19_queue_entries`
                              PATH, empty HOME
+B34    2026-12-23  f24ef68   CI on a clean clone, PATH,  10 of 10 targets, 16.2 minutes beside S18     :doc:`20_port_fixes`
+                             PDK_ROOT, FLOW_HOME, empty
+                             HOME
+B35    2026-12-23  1aabeb5   CI on a clean clone, only   10 of 10 targets, 11.3 minutes                :doc:`20_port_fixes`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -255,7 +260,11 @@ figures were renewed, S17 every group but DRC on run 24 with ``--record``,
 and S17b the antenna check by metal level on its GDS. R7, a release run on
 the commit that records S17, was stopped when that commit failed CI, and
 R8 is the release run of release 3.0. P10 ran the power group on run 23,
-rebuilt as 23z, for a split of the power by unit against run 24.
+rebuilt as 23z, for a split of the power by unit against run 24. S18 ran
+every group on layout run 25 of release 3.1 with ``--record``, the extra DRC
+rule sets included. R9, a release run with ``--record`` on the commit before
+S18's figures were recorded, was stopped after its layout, and R10 is the
+release run of release 3.1.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -377,4 +386,16 @@ R8    2026-12-22  cd34698  all, --release,       +0.915      +0.083 (shift)  non
                            clean checkout                                    pass
 P10   2026-12-22  a9dae4a  power, on run 23      n/a         n/a             none; 31.58 mW, as S16           :doc:`19_queue_entries`
                            (rebuild 23z)
+S18   2026-12-23  f24ef68  all, run 25,          +0.725      +0.082 (fast)   none; SIGNOFF PASS with the      :doc:`20_port_fixes`
+                           --record                                          extra DRC rule sets; figures
+                                                                             recorded
+S18b  2026-12-23  83cea59  antenna by metal      n/a         n/a             none; 0 markers in 31 rules,     :doc:`20_port_fixes`
+                           level on the GDS of                               three controls as expected
+                           run 25
+R9    2026-12-23  1aabeb5  all, --release,       n/a         n/a             stopped in sign-off, since      :doc:`20_port_fixes`
+                           --record, clean                                   its commit held the figures of
+                           checkout                                          3.0
+R10   2026-12-23  a15285c  all, --release,       +0.725      +0.082 (fast)   none; SIGNOFF PASS; own checks   :doc:`20_port_fixes`
+                           clean checkout                                    pass; run 25 rebuilt byte for
+                                                                             byte
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

@@ -6,37 +6,172 @@ and CRC-32 or sequence number, looks up the downlink beam and class of each
 packet's label, and streams the packets out with a descriptor per packet in 32
 per-beam rings. It is built in IHP SG13G2 at 115 MHz for a 15-year space
 mission, as one flat level `bru` on a 4:1 strip with eight SRAM macros. The
-payload processor places four copies. Release 3.0 is an area-recovery respin
-of release 2.0 with new base layers: the same function at the ports and
-registers, ID 0x42520300, six context slots instead of seven, shared tie
-cells, a scan enable tree built by the flow, scan chains stitched by clock
-leaf, synthesis at its highest effort, spare setup slack given back as
-area, and completion queue entries that hold the last byte's offset in the
-tail cell instead of the length. It cuts the cell area from 1,295,990 um2
-to 1,202,708 um2 (7.2%), past its goal of 5%, and ends global routing
-without overflow.
+payload processor places four copies. Release 3.1 mends four faults of
+release 3.0 at the ports, with new base layers: a stream packet of fewer
+than two bytes no longer aborts a packet in progress, a full PPDU without
+label keeps the default route taken at its first word, every kind of
+two-word fragment is taken at one every two cycles, and a stream packet a
+multiple of 4,096 bytes too long is malformed. Its ID stays 0x42520300,
+because the locked testbench of 3.0 reads that value.
 
-![Routed BRU, release 3.0, layout run 24, commit e9c62e1](doc/images/bru_routed.png)
+![Routed BRU, release 3.1, layout run 25, commit f5d7d6e](doc/images/bru_routed.png)
 
-**Status: release 3.0 is signed off at commit cd34698.** Its release run
-R8, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
-commit, rebuilt layout run 24 byte for byte and ended `SIGNOFF PASS bru: 30
+**Status: release 3.1 is signed off at commit a15285c.** Its release run
+R10, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
+commit, rebuilt layout run 25 byte for byte and ended `SIGNOFF PASS bru: 30
 passed`, with the cell area and power goals met and every own check that
-`make signoff` runs passing. Sign-off run S17 on the same layout recorded
-its figures, and run S17t passed DRC with the kit's extra rule sets on the
-same GDS. [signoff/pending](signoff/pending) lists one miss of
-the project's own checks: in CI, the placed design (global placement) fills
-50.9% of the core, under the check's bound of 51.0% for the start of 52%,
-because release 3.0 keeps the core that was frozen at RTL freeze and
-removes 7.2% of 2.0's cell area; the routed layout fills 51.9% and passes
-the same checks. CI lets that one listed item through and fails on any
-other, or once the item passes. Releases 1.0 (commit 4925761),
-1.1 (commit badd833) and 2.0 (commit 66f87d2) were signed off and rebuild
+`make signoff` runs passing. Sign-off run S18 on the same layout recorded
+its figures and passed DRC with the kit's extra rule sets, and
+[signoff/pending](signoff/pending) is empty. Later commits change documents
+and run records only. Releases 1.0 (commit 4925761), 1.1 (commit badd833),
+2.0 (commit 66f87d2) and 3.0 (commit cd34698) were signed off and rebuild
 from their commits. The tools that the build needs are named in
 [tools/README.rst](tools/README.rst), and only a `SIGNOFF PASS` of the
 installed `signoff` command signs the block off.
 
-## Targets and results of release 3.0
+## Targets and results of release 3.1
+
+The targets of the statement of work and of the release are listed against
+the measured results. Figures come from sign-off run S18 on layout run 25
+(commit f5d7d6e, built at commit f24ef68) unless a row names another run.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Cell area (goal kept from 3.0) | at most 1,231,190 um2 | 1,212,364 um2, 18,826 under the goal (1,202,708 in 3.0) | S18 | met |
+| Global-route overflow | no gcell edge over the derated capacity | 0 tracks; 0 violations after detailed routing | run 25 | met |
+| ID | 0x42520300 | 0x42520300, as 3.0; the locked cases read it | S18 `bench` | met |
+| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.725 ns (func), +1.177 ns (shift) | S18 | met |
+| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.082 ns (fast corner, both modes) | S18 | met |
+| pclk | 40 MHz, asynchronous | timed in `func`, crossings bounded at 8.0 ns | S18 | met |
+| Scan shift | 20 MHz, eight chains | shift mode timed; every chain shifted in simulation | S18 | met |
+| Power at the workload (goal kept from 2.0) | at most 33.67 mW | 31.79 mW | S18 | met |
+| Ingress, egress words per cycle | >= 1.0 | 1.0, 1.0 in `workload`; 1.0 in each of the 13 windows of `kind_rate`, one per kind of two-word fragment | bench | met |
+| Cycles per fragment | <= 2.0 | 2.0 in `frag_rate` and in each window of `kind_rate` (3.0 in 3.0 for two-word full PPDUs) | bench | met |
+| End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S18 | met |
+| Clock slew at the typical corner | 150 ps | 131 ps | S18 | met |
+| Static IR drop | 3% per rail | 0.052% (VDD), 0.064% (VSS), fed at the block's TopMetal1 pins | S18 | met |
+| DC current on the grid (grade result 1) | half the LEF limits | 800,702 wire segments and vias within them, worst 49.3% on a Metal1 rail | S18, grade report | met |
+| Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at double width | S18, grade report | met |
+| DRC, LVS | no marker, no waiver | DRC 3 of 3 with the kit's extra rule sets and LVS 12 of 12, on the GDS of run 25 | S18 | met |
+| Antennas | no net over the rule | `antenna` 1 of 1; the kit's antenna deck with its diode test by metal level, on the GDS of run 25, 0 markers in 31 rules after its three controls (`make check-antenna-gds`, S18b) | S18, S18b | met |
+| Utilization | 52% start | 51.1% placed (CI), 52.1% routed | S18, CI | met |
+| Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S18 | met |
+| Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` on run 25 | met |
+| Cells | about 55,000, ceiling 64,000 after synthesis | 48,288 after synthesis | S18 | met |
+| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | S18 | met |
+| Gate-level simulation | every run, random starts | 24 of 24 | S18 | met |
+| Coverage | 90% lines and branches | 99.4% lines, 98.8% branches (99.4%, 98.6% by the design's bench alone) | S18 | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 with the extra bench; 26 of 30 by the design's bench | S18 | met |
+
+## Closed and open
+
+Closed for release 3.1: the four faults at the ports, each with an extra run
+that fails on release 3.0 and passes on 3.1 (`short_stream`,
+`ctrl_full_write`, `kind_rate` and `long_stream`), the held first word and
+its review ([doc/design_review.rst](doc/design_review.rst), section 6) with
+the extra run `held_collision` for its one finding, the windows of every
+kind of two-word fragment, the CI gate of a listed utilization miss, which
+now passes only the listed figure on its side of the bound, and then the
+placed utilization itself (51.1%, so its pending row is removed), and the
+eleven corrections of the interface specification and integration notes.
+The run record is [runs/20_port_fixes.rst](runs/20_port_fixes.rst).
+
+Open:
+
+- ID reads 0x42520300 on release 3.1 as on 3.0, because the locked cases of
+  3.0 read that value, so software cannot tell the two apart by ID.
+- The lockstep check against release 2.0 is no longer run by `make
+  signoff`, because release 3.1 changes the function at the ports on
+  purpose. Against release 3.0, 16 of 34 runs are equal, and every other
+  run differs where a fix acts.
+- At `WB_DEPTH` 2, the bottom of the statement of work's range, the runs
+  `frag_rate`, `kind_rate` and `workload` miss their figures (down to 0.974
+  words per cycle), as the plan records for that depth. The block is built at 3, where every
+  figure is met, and the bank 0 accesses of a short packet fit two cycles at
+  every depth from 2 to 6.
+- The nine extra runs of the locked testbench, `reset_full`,
+  `late_format_slot5`, `aging_long_period`, `ring_drop` and the five port
+  runs, stand as an extra bench in the sign-off configuration, because the
+  design's bench takes no more runs than the locked twelve. A release counts
+  the mutants without them.
+- Survivors 11, 16 and 22 of the draw over all modules are those of 2.0,
+  argued unreachable at the ports in run record 13, section 4.
+- The SRAM input diodes rest on a span rule (150 um) derived from the SRAM's
+  antenna data, because the layout tool's antenna check counts from Metal3
+  where sign-off counts Metal2.
+- The block carries no metal fill, and the kit's density rules were not
+  run, so fill over the block is the chip's (integration notes, section 9).
+- The hand-off views have the known limits given in the integration notes:
+  the SPEF corners scale capacitance only, the timing models keep the
+  `scan_out` arcs, and the fast models rest on the SRAMs' -55 C view.
+
+## Release 3.1
+
+Release 3.0 (commit cd34698) showed four faults at the ports, each against
+a sentence of the interface specification or the statement of work. Release
+3.1 mends each at its cause, and an extra run of the locked testbench fails
+on 3.0 and passes on 3.1 for each
+([runs/20_port_fixes.rst](runs/20_port_fixes.rst)):
+
+| Fault of 3.0 | Cause and mend | Extra run |
+|---|---|---|
+| A stream packet of one byte or none aborted the packet of the context named by its unused lane | The parser took the kind and index from the first word whatever its length. It now takes such a packet as a malformed full PPDU, which reaches no context. | `short_stream` |
+| A full PPDU without label took CTRL as it stood at its last word | Stage 6 loaded the default route with every word. It now loads it with the first word, as a start does. | `ctrl_full_write` |
+| Two-word fragments that begin a packet were taken at one every three cycles (0.667 words per cycle) | Bank 0 was written twice and read once for every packet. The part of the word that stores a fragment's first bytes is now held when it only fills the lower lanes of a packet word, and written with the next word's bytes as one write. | `kind_rate`, `held_collision` |
+| A stream packet 512 words too long was taken as good | The 9-bit word index wrapped. It now saturates. | `long_stream` |
+
+The held write changes the data store's write pattern, so it was reviewed
+before layout by a reviewer who had no part in it. The review worked the
+freeze, cell boundaries, aborts, errors, resets and the write fence through
+the RTL and a stress case at `WB_DEPTH` 2 to 6, found no fault in the data
+path, and found the specification's rule for the write-buffer hold too
+narrow, which `held_collision` now covers. The windows of `kind_rate`, one
+per kind of two-word fragment with and without label, give 2.0 cycles per
+fragment and 1.0 words per cycle on 3.1, where 3.0 missed in six of 13.
+
+Synthesis gives 48,288 cells against 47,641 in 3.0, with 64 more
+flip-flops for the held part. Layout run 25 ran the flow of 3.0 unchanged.
+The figures of 3.1 are listed below against those of 3.0.
+
+| Figure | 3.0 (S17) | 3.1 (S18) |
+|---|---|---|
+| Cell area | 1,202,708 um2 | 1,212,364 um2 |
+| Cells after synthesis | 47,641 | 48,288 |
+| Scan flip-flops | 12,028 | 12,092 |
+| Power at the workload | 32.33 mW | 31.79 mW |
+| Setup slack, func / shift | +0.915 ns / +1.635 ns | +0.725 ns / +1.177 ns |
+| Hold slack | +0.083 ns | +0.082 ns |
+| Utilization, placed / routed | 50.9% / 51.9% | 51.1% / 52.1% |
+| Global-route overflow | 0 | 0 |
+
+The integration notes ([doc/integration.rst](doc/integration.rst), section
+14) say what the chip sees change: the function at the ports, the netlist,
+SPEF and models, the insertion delays, the chains' ends and the spare cells,
+and section 5.1 now says from which register the port budgets count, with
+its arrival at each corner. The interface specification also gives, since
+3.1, the rule for a start that ends inside its head, how cycles after a
+handshake are counted, when each counter counts, when egress reserves a
+slot and frees a cell, and that pclk may stop between transfers.
+
+Release 3.1 is commit a15285c. The release run R10 cloned that commit into
+an empty folder and ran `make signoff SIGNOFF_ARGS=--release` (35.4
+minutes). It rebuilt run 25 byte for byte (`eco.def` with SHA-256
+`fbf7caa1583b…`, `final.gds` with `93cd759c5e51…`), gave the figures of
+S18, and ended:
+
+    SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The scan shift of all eight chains (12,092 scan flops), the four-state reset
+check, the slot check over 22 runs and the aging-default run, the
+utilization (52.1%), the floorplan check and both grade results passed
+after it. The views were built from run 25 with `make views` and read back
+with `make check-views` (VIEWS, ABSTRACT and MODELS PASS), and `make
+compare-pins` found the outline and all 356 pins equal to those of 1.0.
+
+## Release 3.0
+
+### Targets and results of release 3.0
 
 The targets of the statement of work and of release 3.0 are listed against
 the measured results. Figures come from sign-off run S17 on layout run 24
@@ -75,71 +210,7 @@ neither the sign-off command nor `make signoff` reads.
 | Coverage | 90% lines and branches | 99.4% lines, 98.8% branches | S17 | met |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 by the design's bench; 27 of 30, 20 of 20 with the extra bench | S17 | met |
 
-## Closed and open
-
-Closed for release 3.0: the lock copied into the tree with the cases of 3.0,
-the ID of 3.0 in the RTL, the model and the interface specification, the
-breakdown of 2.0's cell area by kind and cause
-([runs/15_area_breakdown.rst](runs/15_area_breakdown.rst)), the area plan and
-its estimate ([doc/spec.rst](doc/spec.rst), section 13) and its review
-([doc/design_review.rst](doc/design_review.rst), section 4), the six context
-slots with the slot model and the slot check at six, the lockstep check
-against the RTL of 2.0, the shared tie cells, the scan enable tree and the
-chains stitched by clock leaf, the layouts of the area recovery
-([runs/16_area_recovery.rst](runs/16_area_recovery.rst)), the crossing fault
-of run 18 and its fix, the fourth area attempt, the narrowed clock trunk of
-run 20, the global-route overflow (ended in run 22 by bands under the supply
-straps) and the antenna fault of run 22, each with its fix
-([runs/18_slack_for_area.rst](runs/18_slack_for_area.rst)), the cell area
-goal, met by the fifth attempt (completion queue entries without the
-length, with its review in [doc/design_review.rst](doc/design_review.rst),
-section 5, and the extra run `ring_drop`), the sign-off of layout run 24
-(S17, S17t) and its release run (R8, `SIGNOFF PASS`), the antenna check by metal level on the GDS of runs 22 to 24
-(S15a, S16a, S17b), the views of 3.0 and the integration notes
-([doc/integration.rst](doc/integration.rst), section 13).
-
-Open:
-
-- The utilization of the placed design in CI (`placed_utilization` in
-  `signoff/pending`): 50.9% of the frozen core against the bound of 51.0%.
-  The start of 52% sized the core at RTL freeze; release 3.0 keeps that core,
-  the macros and the pins, and its smaller netlist cannot fill it as 1.0's
-  did. No cell is added to reach a size. CI runs both of its checks of the
-  placed design through `scripts/open_item.py`, which reads the check's
-  verdict on its last line, passes only this listed item, and fails on a
-  stale row, on any other failing item and on output it cannot read.
-- The four extra runs of the locked testbench, `reset_full`,
-  `late_format_slot5`, `aging_long_period` and `ring_drop`, stand as an
-  extra bench in the sign-off configuration, because the design's bench
-  takes no more runs than the locked twelve; a release counts the mutants
-  without them (26 of 30, 18 of 20). The twelve runs pass on a release walk
-  after a ring-full drop that frees only the head cell of the packet;
-  `ring_drop` fails on it.
-- Survivors 11, 16 and 22 of the draw over all modules are those of 2.0,
-  argued unreachable at the ports in run record 13, section 4.
-- The clock tree of run 24 is later and wider than that of 2.0: mean
-  core_clk arrival 2.422 ns against 2.148 ns at the slow corner, skew
-  0.367 ns against 0.194 ns, clock pin slew 136 ps against 104 ps at the
-  typical corner. The integration notes (section 13.3) give the chip the new
-  insertion delays. Giving slack back as area leaves +0.915 ns of setup
-  against +1.188 ns in 2.0, and a model minimum period of 8.149 ns.
-- The power at the workload rose from 31.58 mW on run 23 to 32.33 mW on
-  run 24, in the clock network and the logic, within the goal of 33.67 mW.
-  The rise was not traced by unit.
-- The SRAM input diodes rest on a span rule (150 um) derived from the
-  SRAM's antenna data, because the layout tool's antenna check counts from
-  Metal3 where sign-off counts Metal2; a net under that span is not
-  repaired by the flow. The antenna check by metal level on the GDS, which
-  reads the SRAMs' own layouts, finds no marker on runs 23 and 24, nor on
-  run 22 whose one SRAM address net sign-off failed (S15a, S16a, S17b), so
-  sign-off's reading of the abstract is the binding one.
-- The block carries no metal fill, and the kit's density rules were not
-  run, so fill over the block is the chip's (integration notes, section 9).
-- The hand-off views have the known limits given in the integration notes:
-  the SPEF corners scale capacitance only, the timing models keep the
-  `scan_out` arcs, and the fast models rest on the SRAMs' -55 C view.
-
-## Release 3.0
+### Changes of release 3.0
 
 Release 2.0 placed 64,896 cells in 1,295,990 um2 (S10), about 15,400 cells
 more than synthesis gave, and run record 15 found their causes: a tie cell
@@ -459,8 +530,9 @@ on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), proves that netlist equal to the RTL, runs
 the early sign-off on the placed DEF, holds the placed design to the floorplan
 and scan targets and to its utilization (a miss that `signoff/pending` lists
-under `placed_utilization` is reported as open and let through, and
-that row fails once the check passes), shifts a pattern through every scan
+under `placed_utilization` would be let through only under the bound and
+near the row's figure, and such a row fails once the check passes; no row
+stands now), shifts a pattern through every scan
 chain, checks that no control output is unknown after reset, and runs the
 reset-period case of AGE_PERIOD. It prints one `N passed, N failed` line.
 
@@ -468,10 +540,7 @@ reset-period case of AGE_PERIOD. It prints one `N passed, N failed` line.
 whole sign-off and then the checks that the sign-off command doesn't make:
 scan shift on the final netlist, four-state reset, the context slot check
 over every testbench run, the extra bench's runs and the stress case, the
-reset-period case, the
-lockstep simulation against the RTL of release 2.0 (which takes commit
-66f87d2 from the git history and accepts the ID read as the only
-difference), utilization, the floorplan and chain check of the final layout,
+reset-period case, utilization, the floorplan and chain check of the final layout,
 and the grade results.
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
 Other targets: `synth`, `floorplan`, `global`, `place`, `cts`, `route`,
@@ -490,7 +559,9 @@ them back against the layout, and `make check-abstract`, `power-table`,
 holds the abstract's pins to those of release 1.0, `make power-breakdown`
 splits a sign-off run's power by unit, register group, clock level and SRAM,
 `make check-duty` counts each register group's load duty at the workload,
-and `make check-lockstep` runs the lockstep simulation alone.
+and `make check-lockstep` runs the lockstep simulation against the RTL of
+release 2.0, which `make signoff` no longer runs since release 3.1 changes
+the function at the ports.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD,
 Yosys, Verilator, KLayout, Python 3, and the synthesis, layout, simulation and
