@@ -392,7 +392,7 @@ S18   2026-12-23  f24ef68  all, run 25,          +0.725      +0.082 (fast)   non
 S18b  2026-12-23  83cea59  antenna by metal      n/a         n/a             none; 0 markers in 31 rules,     :doc:`20_port_fixes`
                            level on the GDS of                               three controls as expected
                            run 25
-R9    2026-12-23  1aabeb5  all, --release,       n/a         n/a             stopped in sign-off, since      :doc:`20_port_fixes`
+R9    2026-12-23  1aabeb5  all, --release,       n/a         n/a             stopped in sign-off, since       :doc:`20_port_fixes`
                            --record, clean                                   its commit held the figures of
                            checkout                                          3.0
 R10   2026-12-23  a15285c  all, --release,       +0.725      +0.082 (fast)   none; SIGNOFF PASS; own checks   :doc:`20_port_fixes`
