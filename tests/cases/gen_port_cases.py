@@ -115,10 +115,15 @@ def measured(case, note, frames):
     case.cmd(OP_FIG_END, FIG_FRAG, 0)
 
 
+def label_for(case, labelled):
+    """Label type and label of a packet, a loaded label or none."""
+    return case.rng.choice(case.label_pool) if labelled else (2, b"")
+
+
 def triple(case, index, labelled):
     """Start, continuation and end of one packet, each two words long."""
     rng = case.rng
-    kind, label = rng.choice(case.label_pool) if labelled else (2, b"")
+    kind, label = label_for(case, labelled)
     first, middle, last = rng.randint(max(len(label) + 1, 5), 12), rng.randint(7, 14), rng.randint(7, 14)
     alpdu = Alpdu(bytes(rng.randrange(256) for _ in range(first + middle + last - len(label) - 4)), label, kind, b"")
     return [(index >> 3, frame) for frame in fragmented(alpdu, index & 7, [first, middle], True)]
@@ -127,7 +132,7 @@ def triple(case, index, labelled):
 def pair(case, index, labelled, head_only=False):
     """Two-word end, after a two-word start or, with head_only, a start that carries the label alone."""
     rng = case.rng
-    kind, label = rng.choice(case.label_pool) if labelled else (2, b"")
+    kind, label = label_for(case, labelled)
     first, last = len(label) if head_only else rng.randint(max(len(label) + 1, 5), 12), rng.randint(7, 14)
     alpdu = Alpdu(bytes(rng.randrange(256) for _ in range(first + last - len(label) - 4)), label, kind, b"")
     if first:
@@ -142,7 +147,7 @@ def pair(case, index, labelled, head_only=False):
 
 def two_word_full(case, labelled):
     rng = case.rng
-    kind, label = rng.choice(case.label_pool) if labelled else (2, b"")
+    kind, label = label_for(case, labelled)
     pdu = bytes(rng.randrange(256) for _ in range(rng.randint(max(1, 7 - len(label)), 14 - len(label))))
     return case.full_frame(rng.randrange(64), Alpdu(pdu, label, kind, b""))
 
