@@ -70,10 +70,11 @@ mixed triples, pairs and full PPDUs               fails, 0.911    2.000, 1.000
 3 Synthesis and layout
 ======================
 
-Synthesis gives 48,288 cells and 2,062,667 um\ :sup:`2` (47,649 and
-2,055,677 with the first two fixes alone, 47,641 in 3.0), with 12,092
-flip-flops. The 64 more are the held part and its state. Run 25a laid out
-the first two fixes and run 25 all four, with the flow of run 24 unchanged,
+Synthesis reports 48,288 cells and 2,062,667 um\ :sup:`2` (47,649 and
+2,055,677 with the first two fixes alone), with 12,092 flip-flops, and the
+sign-off command's size check counts 48,280 cells (47,641 in 3.0). The 64
+flip-flops more than in 3.0 are the held part and its state. Run 25a laid
+out the first three fixes and run 25 all four, with the flow of run 24 unchanged,
 at eight threads, in 5.8 and 7.8 minutes:
 
 .. code-block:: text
@@ -95,10 +96,13 @@ The router's DRC report is empty. ``eco.def`` has SHA-256
 ``fbf7caa1583b…`` and ``final.gds`` ``93cd759c5e51…``. Run 25 places
 1,212,364 um\ :sup:`2` of cells, 9,656 more than run 24 and 18,826 under the
 goal of 1,231,190 um\ :sup:`2`. Run 25a placed 1,216,060 um\ :sup:`2` from a
-netlist 8 cells larger than that of 3.0, so most of the change from run 24
-is the placer's response to a different netlist rather than the fixes' own
+netlist of nearly the size of 3.0's (47,649 cells by synthesis, 8 more than
+sign-off counts for 3.0), so most of the change from run 24 comes from the
+flow's response to a different netlist rather than from the fixes' own
 cells. The placed design in CI fills 51.1% of the core (50.9% in 3.0), so
-the pending row ``placed_utilization`` was removed.
+the pending row ``placed_utilization`` was removed. The abstract of run 25
+has the outline and all 356 pins of release 1.0's, rebuilt from commit
+4925761 as run 8ft (``make compare-pins``).
 
 4 Sign-off
 ==========

@@ -51,8 +51,9 @@ attempt, the completion queue entries without the length, and the layout
 of release 3.0. 8fs rebuilt release 1.0 for the abstract that run 24's
 pins are compared with, and 23z rebuilt run 23 byte for byte at commit
 a9dae4a for the power group P10. Run 25a is the layout of three of the four port
-fixes of release 3.1, before the held first word, and run 25 the layout of
-release 3.1. From run 17a on, the area is the cell area without fillers
+fixes of release 3.1, before the held first word, run 25 the layout of
+release 3.1, and 8ft rebuilt release 1.0 for the abstract that run 25's
+pins are compared with. From run 17a on, the area is the cell area without fillers
 plus the macros' 1,130,886 um2, as the final stage reports it.
 
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
@@ -153,6 +154,8 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 25a    2026-12-23  2504f96   synthesis to GDS,    +0.579    0        +0.100  0          0      2,346,946      52%    :doc:`20_port_fixes`
                              three port fixes
 25     2026-12-23  f5d7d6e   synthesis to GDS     +0.575    0        +0.100  0          0      2,343,250      52%    :doc:`20_port_fixes`
+8ft    2026-12-23  4925761   hold ECO, abstract,  +1.030    0        n/r     n/r        n/r    n/r            n/r    :doc:`20_port_fixes`
+                             rebuild of 8f (1.0)
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.

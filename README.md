@@ -58,7 +58,7 @@ the measured results. Figures come from sign-off run S18 on layout run 25
 | Utilization | 52% start | 51.1% placed (CI), 52.1% routed | S18, CI | met |
 | Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S18 | met |
 | Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` on run 25 | met |
-| Cells | about 55,000, ceiling 64,000 after synthesis | 48,288 after synthesis | S18 | met |
+| Cells | about 55,000, ceiling 64,000 after synthesis | 48,280 after synthesis (`size` 2 of 2); 59,790 placed | S18 | met |
 | Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | S18 | met |
 | Gate-level simulation | every run, random starts | 24 of 24 | S18 | met |
 | Coverage | 90% lines and branches | 99.4% lines, 98.8% branches (99.4%, 98.6% by the design's bench alone) | S18 | met |
@@ -90,6 +90,12 @@ Open:
   words per cycle), as the plan records for that depth. The block is built at 3, where every
   figure is met, and the bank 0 accesses of a short packet fit two cycles at
   every depth from 2 to 6.
+- The delays from a port transfer to its counter given in the interface
+  specification (section 3.4) were measured at rest in simulation on a few
+  isolated fragments, not derived from the RTL, and no run checks them.
+- The rtl check of S18 and R10 passed with 257 of 38,552 compare points,
+  bits of the running CRC, resting on 20,000 random cycles rather than a
+  proof.
 - The nine extra runs of the locked testbench, `reset_full`,
   `late_format_slot5`, `aging_long_period`, `ring_drop` and the five port
   runs, stand as an extra bench in the sign-off configuration, because the
@@ -130,14 +136,14 @@ narrow, which `held_collision` now covers. The windows of `kind_rate`, one
 per kind of two-word fragment with and without label, give 2.0 cycles per
 fragment and 1.0 words per cycle on 3.1, where 3.0 missed in six of 13.
 
-Synthesis gives 48,288 cells against 47,641 in 3.0, with 64 more
+Synthesis gives 48,280 cells by sign-off's count, against 47,641 in 3.0, with 64 more
 flip-flops for the held part. Layout run 25 ran the flow of 3.0 unchanged.
 The figures of 3.1 are listed below against those of 3.0.
 
 | Figure | 3.0 (S17) | 3.1 (S18) |
 |---|---|---|
 | Cell area | 1,202,708 um2 | 1,212,364 um2 |
-| Cells after synthesis | 47,641 | 48,288 |
+| Cells after synthesis, placed | 47,641, 59,618 | 48,280, 59,790 |
 | Scan flip-flops | 12,028 | 12,092 |
 | Power at the workload | 32.33 mW | 31.79 mW |
 | Setup slack, func / shift | +0.915 ns / +1.635 ns | +0.725 ns / +1.177 ns |
