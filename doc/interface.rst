@@ -73,10 +73,11 @@ s_axis_tuser       in     6      terminal ID, taken from the first word
 =================  =====  =====  ==================================================
 
 The source must hold ``tkeep`` at all ones on every word but the last, and on
-the last word the enabled bytes must be contiguous from lane 0. A last word
-with no byte enabled carries no byte. Other patterns are outside this
-specification. ``s_axis_tready`` is registered and backed by
-a two-word skid buffer, and the source must accept that it falls at any time.
+the last word the enabled bytes must be contiguous from lane 0. A stream
+packet whose last word has no byte enabled is malformed (FORMAT). Other
+patterns are outside this specification. ``s_axis_tready`` is registered and
+backed by a two-word skid buffer, and the source must accept that it falls at
+any time.
 It is low while the core domain is in reset or initialising, and otherwise
 falls only for the causes listed below. The first word of a stream packet
 carries the PPDU header, and the later words are its body.

@@ -821,6 +821,10 @@ The following are not checked:
   specification leaves free. Both are accepted, and the design was seen to
   return empty in the commit cycle and the descriptor in the next.
 * Scan shift, which is simulated by a script of its own.
+* A stream packet of whole words followed by a last word with no byte
+  enabled, which the interface specification (section 1.2) makes malformed.
+  The model takes a stream packet as its bytes and would take such a packet
+  as good, and only the one-word form is sent (short_stream 5 to 8).
 * Whether the rate cases of bank_collision 1 collide, which depends on the
   phase of the two streams inside the design. Case 2 is shown to.
 * A label lookup answering at its 8-cycle limit, which cannot be forced from
