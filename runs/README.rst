@@ -230,6 +230,8 @@ B34    2026-12-23  f24ef68   CI on a clean clone, PATH,  10 of 10 targets, 16.2 
                              HOME
 B35    2026-12-23  1aabeb5   CI on a clean clone, only   10 of 10 targets, 11.3 minutes                :doc:`20_port_fixes`
                              PATH, empty HOME
+B36    2026-12-23  694765f   CI on a clean clone, only   10 of 10 targets, 5.3 minutes                 :doc:`20_port_fixes`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
