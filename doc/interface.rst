@@ -77,10 +77,9 @@ the last word the enabled bytes must be contiguous from lane 0. A stream
 packet whose last word has no byte enabled is malformed (FORMAT). Other
 patterns are outside this specification. ``s_axis_tready`` is registered and
 backed by a two-word skid buffer, and the source must accept that it falls at
-any time.
-It is low while the core domain is in reset or initialising, and otherwise
-falls only for the causes listed below. The first word of a stream packet
-carries the PPDU header, and the later words are its body.
+any time. It is low while the core domain is in reset or initialising, and
+otherwise falls only for the causes listed below. The first word of a stream
+packet carries the PPDU header, and the later words are its body.
 
 ==============================================  ==============  ====================================
 Cause                                           Words held      Until

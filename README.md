@@ -98,8 +98,7 @@ Open:
   proof.
 - No run sends a stream packet of whole words followed by a last word with
   no byte enabled, which the interface specification (section 1.2) makes
-  malformed, as the parser does. The model takes a stream packet as its
-  bytes and would take it as good (testplan, section 7).
+  malformed and the model cannot express (testplan, section 7).
 - The nine extra runs of the locked testbench, `reset_full`,
   `late_format_slot5`, `aging_long_period`, `ring_drop` and the five port
   runs, stand as an extra bench in the sign-off configuration, because the
