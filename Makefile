@@ -128,7 +128,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan global place picture views check-floorplan equiv ci-flow ci-equiv \
         ci-early ci-floorplan ci-signoff ci-generated ci ci-scan ci-utilization \
-        check-scan check-reset-x check-utilization grade-report signoff model grade clean
+        check-scan check-clock-slew check-reset-x check-utilization grade-report signoff model grade clean
 
 all: gds views
 
@@ -478,8 +478,22 @@ RESET_CHECK = $(PYTHON) tools/xcheck/run_xcheck.py --work build/checks/xcheck
 UTIL_CHECK  = $(PYTHON) scripts/check_utilization.py --lef $(CELL_LEF) $(SRAM_LEF) --def
 GRADE_CHECK = $(PYTHON) scripts/grade_report.py --lef $(LEF_FILES) --out $(REPORTS)/grade_results.txt
 
+# Clock network transition, timed on sign-off's layout and parasitics with
+# the Liberty views that sign-off reads, in each mode and corner. Sign-off's
+# own slew check does not apply the SDC's limit on clock paths.
+CLOCK_SLEW_LIMIT ?= 0.4
+SIGNOFF_RUN      ?= build/signoff/$(DESIGN)
+CLOCK_SLEW_ROLES := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
+CLOCK_SLEW_LIBS   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(wordlist 2,$(words $(LIB_$(1))),$(LIB_$(1)))
+CLOCK_SLEW_CHECK  = $(PYTHON) scripts/check_clock_slew.py --run $(SIGNOFF_RUN) --limit $(CLOCK_SLEW_LIMIT) --threads $(THREADS) \
+  --mode func $(SDC_FUNC) --mode shift $(SDC_SHIFT) \
+  $(foreach pair,$(CLOCK_SLEW_ROLES),--corner $(subst :, ,$(pair)) $(call CLOCK_SLEW_LIBS,$(firstword $(subst :, ,$(pair)))))
+
 check-scan: $(SCAN_NETLIST)
 	$(SCAN_CHECK) $<
+
+check-clock-slew:
+	$(CLOCK_SLEW_CHECK)
 
 check-reset-x:
 	$(RESET_CHECK)
@@ -525,6 +539,7 @@ signoff: $(BUILD)/final.gds
 	$(RESET_CHECK) || status=1; \
 	$(SLOT_CHECK) || status=1; \
 	$(AGING_CHECK) || status=1; \
+	$(CLOCK_SLEW_CHECK) || status=1; \
 	$(UTIL_CHECK) $(BUILD)/eco.def || status=1; \
 	$(FLOORPLAN_CHECK) $(BUILD)/eco.def || status=1; \
 	$(GRADE_CHECK) --currents $(foreach net,VDD VSS,build/signoff/$(DESIGN)/ir/$(net).current.csv) \
