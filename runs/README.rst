@@ -156,6 +156,18 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 25     2026-12-23  f5d7d6e   synthesis to GDS     +0.575    0        +0.100  0          0      2,343,250      52%    :doc:`20_port_fixes`
 8ft    2026-12-23  4925761   hold ECO, abstract,  +1.030    0        n/r     n/r        n/r    n/r            n/r    :doc:`20_port_fixes`
                              rebuild of 8f (1.0)
+26a    2026-12-24  (trial)   clock tree only,     n/r       n/r      n/r     n/r        n/r    n/r            n/r    :doc:`21_clock_slew`
+                             clock-path limit
+                             0.30 ns in the tree
+                             builder's session
+26b    2026-12-24  (trial)   clock tree to hold   +0.523    0        +0.100  0          0      2,341,686      52%    :doc:`21_clock_slew`
+                             ECO, trunk span
+                             1,000 um, clock
+                             stage at seven
+                             threads
+26     2026-12-24  5718b1e   clock tree to GDS    +0.523    0        +0.100  0          0      2,341,686      52%    :doc:`21_clock_slew`
+8fu    2026-12-24  4925761   hold ECO, abstract,  n/r       n/r      n/r     n/r        n/r    n/r            n/r    :doc:`21_clock_slew`
+                             rebuild of 8f (1.0)
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================
 
 Runs of the testbench that decided something are listed below.
@@ -269,7 +281,10 @@ rebuilt as 23z, for a split of the power by unit against run 24. S18 ran
 every group on layout run 25 of release 3.1 with ``--record``, the extra DRC
 rule sets included. R9, a release run with ``--record`` on the commit before
 S18's figures were recorded, was stopped after its layout, and R10 is the
-release run of release 3.1.
+release run of release 3.1. E26 ran the electrical group on layout run 25,
+rebuilt, for the clock network check's first run, Q26 the same on trial
+26b, Q26a the timing groups on run 26, and S19 every group on run 26 with
+``--record``.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -403,4 +418,15 @@ R9    2026-12-23  1aabeb5  all, --release,       n/a         n/a             sto
 R10   2026-12-23  a15285c  all, --release,       +0.725      +0.082 (fast)   none; SIGNOFF PASS; own checks   :doc:`20_port_fixes`
                            clean checkout                                    pass; run 25 rebuilt byte for
                                                                              byte
+E26   2026-12-24  720b3d4  electrical, on run    n/a         n/a             none; own clock network check    :doc:`21_clock_slew`
+                           25 rebuilt                                        fails, 4 pins over 0.4 ns
+Q26   2026-12-24  (trial)  electrical, on run    n/a         n/a             none; own clock network check    :doc:`21_clock_slew`
+                           26b                                               passes, worst 0.298 ns
+Q26a  2026-12-24  5718b1e  slack, clocks,        +0.715      +0.077 (fast)   none; own clock network check    :doc:`21_clock_slew`
+                           electrical,                                       passes, worst 0.298 ns
+                           parasitics, corners,
+                           on run 26
+S19   2026-12-24  5718b1e  all, run 26,          +0.715      +0.077 (fast)   none; SIGNOFF PASS with the      :doc:`21_clock_slew`
+                           --record                                          extra DRC rule sets; figures
+                                                                             recorded
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

@@ -3,19 +3,19 @@ bru,bench_eop_to_sop_cycles,14
 bru,bench_frag_cycles,2
 bru,bench_in_words_per_cycle,1
 bru,bench_out_words_per_cycle,1
-bru,cell_area_um2,1.21236e+06
+bru,cell_area_um2,1.2108e+06
 bru,core_area_um2,4.4999e+06
 bru,die_area_um2,4.58051e+06
 bru,excepted_endpoints,7060
 bru,exceptions,12
-bru,hold_slack_ns,0.081999
+bru,hold_slack_ns,0.077062
 bru,max_delays_ns,8
 bru,period_ns,8.6956
-bru,power_mw,31.787
-bru,setup_slack_ns,0.724802
+bru,power_mw,31.8593
+bru,setup_slack_ns,0.714563
 bru,synth_cells,48280
 bru,timed_endpoints,57696
-bru,wire_length_um,4.3826e+06
+bru,wire_length_um,4.38529e+06
 bru_eco1,bench_eop_to_sop_cycles,14
 bru_eco1,bench_frag_cycles,2
 bru_eco1,bench_in_words_per_cycle,1
