@@ -222,17 +222,17 @@ functional mode at the slow corner with the space-grade derates. Each delay
 counts from the clock edge at a register near the mean insertion delay of its
 clock (section 6.4), not from the block's clock pin, and the chip must
 deliver inputs and take outputs within the rest of the period. The mean
-arrival at the registers of release 3.1 after the clock pin is listed below
-by corner, from the sign-off sessions of run S18 with the grade's derates.
+arrival at the registers of release 3.2 after the clock pin is listed below
+by corner, from the sign-off sessions of run S19 with the grade's derates.
 A chip that budgets its neighbours from the clock pin must add it to every
 output delay and take it from every input hold margin.
 
 ================  ============  ============
 Corner            core_clk      pclk
 ================  ============  ============
-slow_1p08V_125C   2.376 ns      0.459 ns
-typ_1p20V_25C     1.552 ns      0.294 ns
-fast_1p32V_m40C   1.053 ns      0.199 ns
+slow_1p08V_125C   2.609 ns      0.481 ns
+typ_1p20V_25C     1.629 ns      0.306 ns
+fast_1p32V_m40C   1.061 ns      0.206 ns
 ================  ============  ============
 
 =================  ==========  =========  ==========  ======================
@@ -1135,3 +1135,112 @@ The spare cells follow the plan of section 8.1 on the new cell count: 114
 groups of five cells at a pitch of 157 um, 14 of them in the I/O channel.
 Every spare cell of 3.1 is free, and no ECO written for an earlier release
 applies to 3.1.
+
+
+15 Release 3.2
+==============
+
+Release 3.2 keeps the function, netlist, placement, outline and pins of
+release 3.1 and rebuilds its clock tree, with the tree's cells at most
+1,000 um apart (:doc:`spec`, section 6.6), so that every pin of the clock
+network meets the 0.4 ns limit on clock nets at every corner. ID still reads
+0x42520300. This section gives the figures of 3.2 where they differ from
+those of section 14, measured on layout run 26 of commit 5718b1e
+(``eco.def`` with SHA-256 ``03377e2d5cda…``, ``final.gds`` with
+``c9b6094f977c…``), with the power and IR drop of sign-off run S19 on that
+layout.
+
+15.1 Pins, outline and supplies
+-------------------------------
+
+``make compare-pins`` against the abstract of release 1.0, built again from
+commit 4925761, gave the line below. The chip's floorplan, its TopMetal2
+grid and the routes to the block's pins need no change.
+
+.. code-block:: text
+
+   PINS PASS outline 4251.84 x 1077.3 um and 356 pins (466 shapes) equal to build/reference/bru_1.0.lef
+
+15.2 Power and IR drop
+----------------------
+
+The power and IR drop at the workload are listed below against release
+3.1, both from sign-off at the typical corner. The clock network takes
+5.45 mW of the 31.86 mW.
+
+================================  ==========  ==========
+Figure                             3.1 (S18)   3.2 (S19)
+================================  ==========  ==========
+Total (mW)                             31.79       31.86
+IR drop, VDD (%)                       0.052       0.044
+IR drop, VSS (%)                       0.064       0.044
+================================  ==========  ==========
+
+15.3 Clock insertion delay
+--------------------------
+
+The tree of 3.2 is two levels deeper than that of 3.1, and its registers are
+clocked about 0.23 ns later at the slow corner. The insertion delay is
+listed below by corner, derated and nominal as in section 3 (``make
+check-views``), and the mean arrival at the registers, which the port
+budgets count from, is given in section 5.1.
+
+================  ========  ====================  ======  ====================  ======
+Corner            Clock     Derated (ns)          Spread  Nominal (ns)          Spread
+================  ========  ====================  ======  ====================  ======
+slow_1p08V_125C   core_clk  1.725 to 3.086        1.361   1.816 to 2.810        0.995
+slow_1p08V_125C   pclk      0.393 to 0.472        0.079   0.414 to 0.429        0.015
+typ_1p20V_25C     core_clk  1.049 to 1.880        0.830   1.105 to 1.713        0.609
+typ_1p20V_25C     pclk      0.261 to 0.313        0.052   0.275 to 0.285        0.010
+fast_1p32V_m40C   core_clk  0.663 to 1.138        0.474   0.698 to 1.084        0.385
+fast_1p32V_m40C   pclk      0.182 to 0.211        0.028   0.192 to 0.201        0.008
+================  ========  ====================  ======  ====================  ======
+
+15.4 Timing models, parasitics and views
+----------------------------------------
+
+The netlist of 3.2 holds the cells of 3.1 and the clock and hold cells of
+its own tree, so its SPEF and timing models fit only that netlist. Each SPEF
+holds 59,943 nets. The constraints of each mode, committed and as written,
+leave +0.251 ns of setup and +0.223 ns of hold in the model's session at the
+slow corner. ``make check-views`` read the views back and failed on the
+timing models:
+
+.. code-block:: text
+
+   VIEWS PASS 13 views present
+   ABSTRACT PASS outline, 356 pins and 6 obstructed layers match build/bru/eco.def
+   Largest difference +0.0067 ns: clock to output, late of m_axis_tdata[55] at slow_1p08V_125C
+   MODELS FAIL 42 faults in 3 corners
+
+The 42 faults are early clock-to-output arcs of the slow corner's model,
+which come up to 6.5 ps earlier than the block's own timing (at most 5 ps is
+allowed), on ``m_axis_*`` and ``dsc_nonempty`` outputs. The same arcs
+without derates agree within 1.2 ps, and the typical and fast models are
+within 2 ps. An early arc that is too early makes the chip's hold check of
+that output pessimistic by the difference, so the model is on the safe side,
+but it does not meet its tolerance, and the cause was not found.
+
+15.5 Scan chains and spare cells
+--------------------------------
+
+The chains keep their ports, domains, protocol and 12,092 scan registers.
+They are stitched again by clock leaf after the tree, so some ends differ
+from 3.1's. Their ends are listed below (``make scan-chains``). Test
+patterns must be generated from the netlist of 3.2.
+
+=====  ==========  ======================================================  ======================================================
+Chain  Registers   First register (next to scan_in)                        Last register (drives scan_out)
+=====  ==========  ======================================================  ======================================================
+0           1,708  u_datapath.u_ctx_pipe.g_slot[2].image[113]$_DFFE_PP_    u_rings.u_response.out_data[9]$_DFF_PN0_
+1           1,708  u_datapath.u_aging.live[278]$_DFFE_PN0P_                u_datapath.u_ctx_pipe.read_image[74]$_DFF_P_
+2           1,709  u_datapath.u_aging.live[201]$_DFFE_PN0P_                u_datapath.u_aging.live[138]$_DFFE_PN0P_
+3           1,708  u_datapath.u_aging.live[249]$_DFFE_PN0P_                u_datapath.u_aging.live[78]$_DFFE_PN0P_
+4           1,709  u_regs.g_counter[6].value[15]$_DFFE_PN0P_               u_datapath.u_aging.live[90]$_DFFE_PN0P_
+5           1,708  u_regs.g_counter[1].value[20]$_DFFE_PN0P_               u_regs.read_data[8]$_DFF_P_
+6           1,709  u_label.row[26]$_DFF_P_                                 u_datapath.u_ctx_pipe.read_image[9]$_DFF_P_
+7             133  u_apb.data_q[31]$_DFF_P_                                u_apb.prdata[19]$_DFFE_PN0P_
+=====  ==========  ======================================================  ======================================================
+
+The spare cells and their places are those of 3.1 and every one is free.
+

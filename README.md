@@ -11,25 +11,163 @@ release 3.0 at the ports, with new base layers: a stream packet of fewer
 than two bytes no longer aborts a packet in progress, a full PPDU without
 label keeps the default route taken at its first word, every kind of
 two-word fragment is taken at one every two cycles, and a stream packet a
-multiple of 4,096 bytes too long is malformed. Its ID stays 0x42520300,
-because the locked testbench of 3.0 reads that value.
+multiple of 4,096 bytes too long is malformed. Release 3.2 rebuilds the
+clock tree of 3.1, whose longest trunk net exceeded the 0.4 ns limit on clock
+nets at the slow corner, and keeps its function, netlist and placement. The
+ID stays 0x42520300, because the locked testbench of 3.0 reads that value.
 
-![Routed BRU, release 3.1, layout run 25, commit f5d7d6e](doc/images/bru_routed.png)
+![Routed BRU, release 3.2, layout run 26, commit 5718b1e](doc/images/bru_routed.png)
 
-**Status: release 3.1 is signed off at commit a15285c.** Its release run
-R10, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
-commit, rebuilt layout run 25 byte for byte and ended `SIGNOFF PASS bru: 30
-passed`, with the cell area and power goals met and every own check that
-`make signoff` runs passing. Sign-off run S18 on the same layout recorded
-its figures and passed DRC with the kit's extra rule sets, and
-[signoff/pending](signoff/pending) is empty. Later commits change documents
-and run records only. Releases 1.0 (commit 4925761), 1.1 (commit badd833),
-2.0 (commit 66f87d2) and 3.0 (commit cd34698) were signed off and rebuild
-from their commits. The tools that the build needs are named in
-[tools/README.rst](tools/README.rst), and only a `SIGNOFF PASS` of the
-installed `signoff` command signs the block off.
+**Status: release 3.2 is signed off by sign-off run S19 at commit
+5718b1e.** S19, `make signoff SIGNOFF_ARGS=--record` on layout run 26,
+ended `SIGNOFF PASS bru: 29 passed`, with DRC run with the kit's extra rule
+sets, the cell area and power goals met, and every own check that `make
+signoff` runs passing, the new clock network check among them.
+[signoff/pending](signoff/pending) is empty. Releases 1.0 (commit 4925761),
+1.1 (commit badd833), 2.0 (commit 66f87d2), 3.0 (commit cd34698) and 3.1
+(commit a15285c) were signed off and rebuild from their commits. The tools
+that the build needs are named in [tools/README.rst](tools/README.rst), and
+only a `SIGNOFF PASS` of the installed `signoff` command signs the block
+off.
 
-## Targets and results of release 3.1
+## Targets and results of release 3.2
+
+The targets of the statement of work and of the release are listed against
+the measured results. Figures come from sign-off run S19 on layout run 26
+(commit 5718b1e) unless a row names another run.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Cell area (goal kept from 3.0) | at most 1,231,190 um2 | 1,210,800 um2, 20,390 under the goal (1,212,364 in 3.1) | S19 | met |
+| Global-route overflow | no gcell edge over the derated capacity | 0 tracks; 0 violations after detailed routing | run 26 | met |
+| ID | 0x42520300 | 0x42520300, as 3.0; the locked cases read it | S19 `bench` | met |
+| core_clk setup, slow corner, OCV + aging derate, extracted | 115 MHz (8.6956 ns) | WNS +0.715 ns (func), +1.253 ns (shift) | S19 | met |
+| Hold, slow and fast corners, both modes | >= 0 with 50 ps uncertainty | +0.077 ns (fast corner, shift), +0.081 ns (fast corner, func) | S19 | met |
+| pclk | 40 MHz, asynchronous | timed in `func`, crossings bounded at 8.0 ns | S19 | met |
+| Scan shift | 20 MHz, eight chains | shift mode timed; every chain shifted in simulation | S19 | met |
+| Power at the workload (goal kept from 2.0) | at most 33.67 mW | 31.86 mW | S19 | met |
+| Ingress, egress words per cycle | >= 1.0 | 1.0, 1.0 in `workload`; 1.0 in each of the 13 windows of `kind_rate` | bench | met |
+| Cycles per fragment | <= 2.0 | 2.0 in `frag_rate` and in each window of `kind_rate` | bench | met |
+| End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
+| Maximum transition on data nets, capacitance, fanout | 0.8 ns, the Liberty limits, fanout 8 | no violation (`electrical` 19 of 19); worst data pin 0.730 ns | S19 | met |
+| Maximum transition on clock nets | 0.4 ns at every corner, both modes | 0.298 ns at the slow corner, on all 17,647 pins of the clock network (`make check-clock-slew`, own check); 0.478 ns in 3.1 | S19 | met |
+| Clock slew at the typical corner | 150 ps | 139 ps | S19 | met |
+| Static IR drop | 3% per rail | 0.044% (VDD), 0.044% (VSS), fed at the block's TopMetal1 pins | S19 | met |
+| DC current on the grid (grade result 1) | half the LEF limits | 799,499 wire segments and vias within them, worst 43.4% on a Metal1 rail | S19, grade report | met |
+| Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at double width | S19, grade report | met |
+| DRC, LVS | no marker, no waiver | DRC 3 of 3 with the kit's extra rule sets and LVS 12 of 12, on the GDS of run 26 | S19 | met |
+| Antennas | no net over the rule | `antenna` 1 of 1 | S19 | met |
+| Utilization | 52% start | 51.1% placed (CI; placement as 3.1), 52.0% routed | S19, CI | met |
+| Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S19 | met |
+| Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` on run 26 | met |
+| Cells | about 55,000, ceiling 64,000 after synthesis | 48,280 after synthesis (`size` 2 of 2); 60,127 placed | S19 | met |
+| Equivalence | proved | placed netlist EQUIVALENT (CI); final netlist `equiv` and `rtl` pass | S19 | met |
+| Gate-level simulation | every run, random starts | 24 of 24 | S19 | met |
+| Coverage | 90% lines and branches | 99.4% lines, 98.8% branches | S19 | met |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 with the extra bench | S19 | met |
+
+## Closed and open
+
+Closed for release 3.2: the clock network's transition at the slow corner.
+Four pins of one trunk net of 3.1 reached 0.478 ns against the 0.4 ns limit
+on clock nets, and the tree is now built with its cells at most 1,000 um
+apart (worst pin 0.298 ns). Sign-off's electrical check holds every pin to
+the 0.8 ns data limit and does not apply the constraints' clock-path limit,
+so it passed 3.1. The own check `make check-clock-slew` stands in for that
+part, and `make signoff` runs it. The run record is
+[runs/21_clock_slew.rst](runs/21_clock_slew.rst).
+
+Closed for release 3.1: the four faults at the ports, each with an extra run
+that fails on release 3.0 and passes on 3.1 (`short_stream`,
+`ctrl_full_write`, `kind_rate` and `long_stream`), the held first word and
+its review ([doc/design_review.rst](doc/design_review.rst), section 6) with
+the extra run `held_collision` for its one finding, the windows of every
+kind of two-word fragment, the CI gate of a listed utilization miss, which
+now passes only the listed figure on its side of the bound, and then the
+placed utilization itself (51.1%, so its pending row is removed), and the
+eleven corrections of the interface specification and integration notes.
+The run record is [runs/20_port_fixes.rst](runs/20_port_fixes.rst).
+
+Open:
+
+- ID reads 0x42520300 on releases 3.1 and 3.2 as on 3.0, because the
+  locked cases of 3.0 read that value, so software cannot tell them apart by
+  ID.
+- Sign-off's electrical check does not hold clock network pins to the
+  constraints' 0.4 ns clock-path limit. `make check-clock-slew` covers that
+  limit on sign-off's own layout and parasitics, and no layout stage measures
+  it, so a tree that misses it shows only at sign-off.
+- The lockstep check against release 2.0 is no longer run by `make
+  signoff`, because release 3.1 changes the function at the ports on
+  purpose. Against release 3.0, 16 of 34 runs are equal, and every other
+  run differs where a fix acts.
+- At `WB_DEPTH` 2, the bottom of the statement of work's range, the runs
+  `frag_rate`, `kind_rate` and `workload` miss their figures (down to 0.974
+  words per cycle), as the plan records for that depth. The block is built at 3, where every
+  figure is met, and the bank 0 accesses of a short packet fit two cycles at
+  every depth from 2 to 6.
+- The delays from a port transfer to its counter given in the interface
+  specification (section 3.4) were measured at rest in simulation on a few
+  isolated fragments, not derived from the RTL, and no run checks them.
+- The rtl check of S19 passed with 257 of 38,552 compare points,
+  bits of the running CRC, resting on 20,000 random cycles rather than a
+  proof.
+- No run sends a stream packet of whole words followed by a last word with
+  no byte enabled, which the interface specification (section 1.2) makes
+  malformed and the model cannot express (testplan, section 7).
+- The nine extra runs of the locked testbench, `reset_full`,
+  `late_format_slot5`, `aging_long_period`, `ring_drop` and the five port
+  runs, stand as an extra bench in the sign-off configuration, because the
+  design's bench takes no more runs than the locked twelve. A release counts
+  the mutants without them.
+- Survivors 11, 16 and 22 of the draw over all modules are those of 2.0,
+  argued unreachable at the ports in run record 13, section 4.
+- The SRAM input diodes rest on a span rule (150 um) derived from the SRAM's
+  antenna data, because the layout tool's antenna check counts from Metal3
+  where sign-off counts Metal2.
+- The block carries no metal fill, and the kit's density rules were not
+  run, so fill over the block is the chip's (integration notes, section 9).
+- `make check-views` fails on the timing models of 3.2: 42 early
+  clock-to-output arcs of the slow corner's model come up to 6.5 ps before
+  the block's own timing, over the check's 5 ps tolerance, on the side that
+  makes the chip's hold checks of those outputs pessimistic (integration
+  notes, section 15.4). The cause was not found.
+- The hand-off views have the known limits given in the integration notes:
+  the SPEF corners scale capacitance only, the timing models keep the
+  `scan_out` arcs, and the fast models rest on the SRAMs' -55 C view.
+
+## Release 3.2
+
+Release 3.2 changes only the clock tree of release 3.1 and the layout stages
+after it. In 3.1 one buffer drove a 3,210 um trunk net of core_clk along the
+strip, and four of its loads reached 0.42 to 0.48 ns at the slow corner on
+sign-off's parasitics, because the tree builder's wire estimate is low for the
+routed double-width trunks. The tree is now built with its cells at most
+1,000 um apart ([doc/spec.rst](doc/spec.rst), section 6.6), which made it two
+levels deeper and the registers' clock about 0.23 ns later at the slow
+corner. The figures that changed are listed below.
+
+| Figure | 3.1 (S18) | 3.2 (S19) |
+|---|---|---|
+| Worst clock network pin, slow corner | 0.478 ns | 0.298 ns |
+| Clock buffers of core_clk, path depth | 2,359, 8 to 11 | 2,390, 10 to 13 |
+| Mean register clock arrival, slow corner | 2.376 ns | 2.609 ns |
+| Clock pin slew at the typical corner | 131 ps | 139 ps |
+| Hold cells | 568 | 809 |
+| Cell area | 1,212,364 um2 | 1,210,800 um2 |
+| Placed cells | 59,790 | 60,127 |
+| Setup slack, func / shift | +0.725 ns / +1.177 ns | +0.715 ns / +1.253 ns |
+| Hold slack | +0.082 ns | +0.077 ns |
+| Power at the workload | 31.79 mW | 31.86 mW |
+| IR drop, VDD / VSS | 0.052% / 0.064% | 0.044% / 0.044% |
+
+The later clock moves every port budget's reference, so the chip must take
+the mean arrivals of 3.2 from the integration notes (section 5.1), which also
+give the new insertion delays, models and chain ends (section 15).
+
+## Release 3.1
+
+### Targets and results of release 3.1
 
 The targets of the statement of work and of the release are listed against
 the measured results. Figures come from sign-off run S18 on layout run 25
@@ -48,7 +186,7 @@ the measured results. Figures come from sign-off run S18 on layout run 25
 | Ingress, egress words per cycle | >= 1.0 | 1.0, 1.0 in `workload`; 1.0 in each of the 13 windows of `kind_rate`, one per kind of two-word fragment | bench | met |
 | Cycles per fragment | <= 2.0 | 2.0 in `frag_rate` and in each window of `kind_rate` (3.0 in 3.0 for two-word full PPDUs) | bench | met |
 | End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
-| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S18 | met |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation on data nets (`electrical` 19 of 19); on clock nets 0.478 ns at four pins of one trunk net at the slow corner, which `electrical` does not judge (`make check-clock-slew` on the sign-off data of run 25, rebuilt) | S18, run record 21 | **missed** (clock), mended in 3.2 |
 | Clock slew at the typical corner | 150 ps | 131 ps | S18 | met |
 | Static IR drop | 3% per rail | 0.052% (VDD), 0.064% (VSS), fed at the block's TopMetal1 pins | S18 | met |
 | DC current on the grid (grade result 1) | half the LEF limits | 800,702 wire segments and vias within them, worst 49.3% on a Metal1 rail | S18, grade report | met |
@@ -64,58 +202,8 @@ the measured results. Figures come from sign-off run S18 on layout run 25
 | Coverage | 90% lines and branches | 99.4% lines, 98.8% branches (99.4%, 98.6% by the design's bench alone) | S18 | met |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 with the extra bench; 26 of 30 by the design's bench | S18 | met |
 
-## Closed and open
+### Changes of release 3.1
 
-Closed for release 3.1: the four faults at the ports, each with an extra run
-that fails on release 3.0 and passes on 3.1 (`short_stream`,
-`ctrl_full_write`, `kind_rate` and `long_stream`), the held first word and
-its review ([doc/design_review.rst](doc/design_review.rst), section 6) with
-the extra run `held_collision` for its one finding, the windows of every
-kind of two-word fragment, the CI gate of a listed utilization miss, which
-now passes only the listed figure on its side of the bound, and then the
-placed utilization itself (51.1%, so its pending row is removed), and the
-eleven corrections of the interface specification and integration notes.
-The run record is [runs/20_port_fixes.rst](runs/20_port_fixes.rst).
-
-Open:
-
-- ID reads 0x42520300 on release 3.1 as on 3.0, because the locked cases of
-  3.0 read that value, so software cannot tell the two apart by ID.
-- The lockstep check against release 2.0 is no longer run by `make
-  signoff`, because release 3.1 changes the function at the ports on
-  purpose. Against release 3.0, 16 of 34 runs are equal, and every other
-  run differs where a fix acts.
-- At `WB_DEPTH` 2, the bottom of the statement of work's range, the runs
-  `frag_rate`, `kind_rate` and `workload` miss their figures (down to 0.974
-  words per cycle), as the plan records for that depth. The block is built at 3, where every
-  figure is met, and the bank 0 accesses of a short packet fit two cycles at
-  every depth from 2 to 6.
-- The delays from a port transfer to its counter given in the interface
-  specification (section 3.4) were measured at rest in simulation on a few
-  isolated fragments, not derived from the RTL, and no run checks them.
-- The rtl check of S18 and R10 passed with 257 of 38,552 compare points,
-  bits of the running CRC, resting on 20,000 random cycles rather than a
-  proof.
-- No run sends a stream packet of whole words followed by a last word with
-  no byte enabled, which the interface specification (section 1.2) makes
-  malformed and the model cannot express (testplan, section 7).
-- The nine extra runs of the locked testbench, `reset_full`,
-  `late_format_slot5`, `aging_long_period`, `ring_drop` and the five port
-  runs, stand as an extra bench in the sign-off configuration, because the
-  design's bench takes no more runs than the locked twelve. A release counts
-  the mutants without them.
-- Survivors 11, 16 and 22 of the draw over all modules are those of 2.0,
-  argued unreachable at the ports in run record 13, section 4.
-- The SRAM input diodes rest on a span rule (150 um) derived from the SRAM's
-  antenna data, because the layout tool's antenna check counts from Metal3
-  where sign-off counts Metal2.
-- The block carries no metal fill, and the kit's density rules were not
-  run, so fill over the block is the chip's (integration notes, section 9).
-- The hand-off views have the known limits given in the integration notes:
-  the SPEF corners scale capacitance only, the timing models keep the
-  `scan_out` arcs, and the fast models rest on the SRAMs' -55 C view.
-
-## Release 3.1
 
 Release 3.0 (commit cd34698) showed four faults at the ports, each against
 a sentence of the interface specification or the statement of work. Release
@@ -202,7 +290,7 @@ neither the sign-off command nor `make signoff` reads.
 | Ingress, egress words per cycle | >= 1.0 | 1.0, 1.0 | bench `workload` | met |
 | Cycles per fragment | <= 2.0 | 2.0 | bench `frag_rate` | met |
 | End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
-| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S17 | met |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation on data nets (`electrical` 19 of 19); clock nets not measured against 0.4 ns, because `electrical` does not judge them | S17 | met (data); clock not measured |
 | Clock slew at the typical corner | 150 ps | 136 ps | S17 | met |
 | Static IR drop | 3% per rail | 0.054% (VDD), 0.045% (VSS), fed at the block's TopMetal1 pins | S17 | met |
 | DC current on the grid (grade result 1) | half the LEF limits | 795,580 wire segments and vias within them | S17, grade report | met |
@@ -374,7 +462,7 @@ of release 2.0. Figures come from sign-off run S10 on layout run 16 (commit
 | Ingress, egress words per cycle | >= 1.0 | 1.0, 1.0 | bench `workload` | met |
 | Cycles per fragment | <= 2.0 | 2.0 | bench `frag_rate` | met |
 | End fragment to first egress word | <= 14 cycles | 14 | bench `latency` | met |
-| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation (`electrical` 19 of 19) | S10 | met |
+| Maximum transition, capacitance, fanout | 0.8 ns data, 0.4 ns clock, fanout 8 | no violation on data nets (`electrical` 19 of 19); clock nets not measured against 0.4 ns, because `electrical` does not judge them | S10 | met (data); clock not measured |
 | Clock slew at the typical corner | 150 ps | 104 ps | S10 | met |
 | Static IR drop | 3% per rail | 0.043%, fed at the block's TopMetal1 pins | S10 | met |
 | DC current on the grid (grade result 1) | half the LEF limits | 854,455 wire segments and vias within them | R3, grade report | met |
@@ -550,7 +638,9 @@ whole sign-off and then the checks that the sign-off command doesn't make:
 scan shift on the final netlist, four-state reset, the context slot check
 over every testbench run, the extra bench's runs and the stress case, the
 reset-period case, utilization, the floorplan and chain check of the final layout,
-and the grade results.
+the grade results, and the transition at every pin of the clock network
+against the 0.4 ns limit on clock nets, in both modes at the three corners
+on sign-off's own layout and parasitics (`make check-clock-slew` alone).
 `make signoff SIGNOFF_ARGS=--release` applies the release bars.
 Other targets: `synth`, `floorplan`, `global`, `place`, `cts`, `route`,
 `final`, `gds`, `picture`, `equiv`, `grade` (the space grade from the kit),
