@@ -1140,8 +1140,8 @@ applies to 3.1.
 15 Release 3.2
 ==============
 
-Release 3.2 keeps the function, netlist, placement, outline and pins of
-release 3.1 and rebuilds its clock tree, with the tree's cells at most
+Release 3.2 keeps the function, synthesized netlist, placement, outline and
+pins of release 3.1 and rebuilds its clock tree, with the tree's cells at most
 1,000 um apart (:doc:`spec`, section 6.6), so that every pin of the clock
 network meets the 0.4 ns limit on clock nets at every corner. ID still reads
 0x42520300. This section gives the figures of 3.2 where they differ from

@@ -179,11 +179,31 @@ The difference is on the safe side for the chip's hold checks, but it is
 over the check's tolerance, and its cause was not found, so the fault
 stands as an open item.
 
-7 Not checked
+7 CI and release run
+====================
+
+CI ran on a clean clone of commit cf9fe15 with only ``PATH`` and an empty
+home folder (B37), with 10 of 10 targets in 6.6 minutes. The GDS antenna
+check by metal level (``make check-antenna-gds``, S19b) found 0 markers in
+31 rules on the GDS of run 26, after its three controls gave the markers
+expected, in 20.5 minutes.
+
+R11 cloned commit cf9fe15, which holds the figures of S19, into an empty
+folder and ran ``make signoff SIGNOFF_ARGS=--release`` (23.0 minutes). It
+rebuilt layout run 26 byte for byte (``eco.def`` ``03377e2d5cda…``,
+``final.gds`` ``c9b6094f977c…``), gave the figures of S19 with DRC 3 of 3
+and LVS 12 of 12, and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check that ``make signoff`` runs passed again, as in S19.
+
+8 Not checked
 =============
 
 No layout stage measures the clock network's transition on extracted wires
 at the slow corner's capacitance, so a tree that misses the limit is found
-only by ``make check-clock-slew`` after sign-off. The GDS antenna check by
-metal level (``make check-antenna-gds``) was not run on run 26. The kit's
-density rules were not run, and the block carries no fill, as in 3.1.
+only by ``make check-clock-slew`` after sign-off. The kit's density rules
+were not run, and the block carries no fill, as in 3.1.

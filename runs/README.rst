@@ -244,6 +244,8 @@ B35    2026-12-23  1aabeb5   CI on a clean clone, only   10 of 10 targets, 11.3 
                              PATH, empty HOME
 B36    2026-12-23  694765f   CI on a clean clone, only   10 of 10 targets, 5.3 minutes                 :doc:`20_port_fixes`
                              PATH, empty HOME
+B37    2026-12-24  cf9fe15   CI on a clean clone, only   10 of 10 targets, 6.6 minutes beside R11      :doc:`21_clock_slew`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
@@ -284,7 +286,8 @@ S18's figures were recorded, was stopped after its layout, and R10 is the
 release run of release 3.1. E26 ran the electrical group on layout run 25,
 rebuilt, for the clock network check's first run, Q26 the same on trial
 26b, Q26a the timing groups on run 26, and S19 every group on run 26 with
-``--record``.
+``--record``, S19b the antenna check by metal level on its GDS, and R11 is
+the release run of release 3.2.
 
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================
 Run   Date        Commit   Groups                Setup slow  Hold (worst)    Failed                           Record
@@ -429,4 +432,10 @@ Q26a  2026-12-24  5718b1e  slack, clocks,        +0.715      +0.077 (fast)   non
 S19   2026-12-24  5718b1e  all, run 26,          +0.715      +0.077 (fast)   none; SIGNOFF PASS with the      :doc:`21_clock_slew`
                            --record                                          extra DRC rule sets; figures
                                                                              recorded
+S19b  2026-12-24  cf9fe15  antenna by metal      n/a         n/a             none; 0 markers in 31 rules,     :doc:`21_clock_slew`
+                           level on the GDS of                               three controls as expected
+                           run 26
+R11   2026-12-24  cf9fe15  all, --release,       +0.715      +0.077 (fast)   none; SIGNOFF PASS; own checks   :doc:`21_clock_slew`
+                           clean checkout                                    pass; run 26 rebuilt byte for
+                                                                             byte
 ====  ==========  =======  ====================  ==========  ==============  ===============================  =========================

@@ -13,21 +13,23 @@ label keeps the default route taken at its first word, every kind of
 two-word fragment is taken at one every two cycles, and a stream packet a
 multiple of 4,096 bytes too long is malformed. Release 3.2 rebuilds the
 clock tree of 3.1, whose longest trunk net exceeded the 0.4 ns limit on clock
-nets at the slow corner, and keeps its function, netlist and placement. The
+nets at the slow corner, and keeps its function, synthesis and placement. The
 ID stays 0x42520300, because the locked testbench of 3.0 reads that value.
 
 ![Routed BRU, release 3.2, layout run 26, commit 5718b1e](doc/images/bru_routed.png)
 
-**Status: release 3.2 is signed off by sign-off run S19 at commit
-5718b1e.** S19, `make signoff SIGNOFF_ARGS=--record` on layout run 26,
-ended `SIGNOFF PASS bru: 29 passed`, with DRC run with the kit's extra rule
-sets, the cell area and power goals met, and every own check that `make
-signoff` runs passing, the new clock network check among them.
-[signoff/pending](signoff/pending) is empty. Releases 1.0 (commit 4925761),
-1.1 (commit badd833), 2.0 (commit 66f87d2), 3.0 (commit cd34698) and 3.1
-(commit a15285c) were signed off and rebuild from their commits. The tools
-that the build needs are named in [tools/README.rst](tools/README.rst), and
-only a `SIGNOFF PASS` of the installed `signoff` command signs the block
+**Status: release 3.2 is signed off at commit cf9fe15.** Its release run
+R11, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
+commit, rebuilt layout run 26 byte for byte and ended `SIGNOFF PASS bru: 30
+passed`, with the cell area and power goals met and every own check that
+`make signoff` runs passing, the new clock network check among them.
+Sign-off run S19 on the same layout recorded its figures and passed DRC with
+the kit's extra rule sets, and [signoff/pending](signoff/pending) is empty.
+Later commits change documents and run records only. Releases 1.0 (commit
+4925761), 1.1 (commit badd833), 2.0 (commit 66f87d2), 3.0 (commit cd34698)
+and 3.1 (commit a15285c) were signed off and rebuild from their commits. The
+tools that the build needs are named in [tools/README.rst](tools/README.rst),
+and only a `SIGNOFF PASS` of the installed `signoff` command signs the block
 off.
 
 ## Targets and results of release 3.2
@@ -56,7 +58,7 @@ the measured results. Figures come from sign-off run S19 on layout run 26
 | DC current on the grid (grade result 1) | half the LEF limits | 799,499 wire segments and vias within them, worst 43.4% on a Metal1 rail | S19, grade report | met |
 | Clock trunks (grade result 2) | Metal4 and Metal5, double width | every trunk wire on Metal4 or Metal5 at double width | S19, grade report | met |
 | DRC, LVS | no marker, no waiver | DRC 3 of 3 with the kit's extra rule sets and LVS 12 of 12, on the GDS of run 26 | S19 | met |
-| Antennas | no net over the rule | `antenna` 1 of 1 | S19 | met |
+| Antennas | no net over the rule | `antenna` 1 of 1; the kit's antenna deck with its diode test by metal level, on the GDS of run 26, 0 markers in 31 rules after its three controls (`make check-antenna-gds`, S19b) | S19, S19b | met |
 | Utilization | 52% start | 51.1% placed (CI; placement as 3.1), 52.0% routed | S19, CI | met |
 | Outline | die at most 4,590,000 um2 | 4251.84 um x 1077.30 um, 4,580,507 um2, as 1.0 | S19 | met |
 | Abstract pins | equal to release 1.0's | outline and 356 pins equal | `make compare-pins` on run 26 | met |
@@ -164,6 +166,21 @@ corner. The figures that changed are listed below.
 The later clock moves every port budget's reference, so the chip must take
 the mean arrivals of 3.2 from the integration notes (section 5.1), which also
 give the new insertion delays, models and chain ends (section 15).
+
+Release 3.2 is commit cf9fe15. The release run R11 cloned that commit into
+an empty folder and ran `make signoff SIGNOFF_ARGS=--release` (23.0
+minutes). It rebuilt run 26 byte for byte (`eco.def` with SHA-256
+`03377e2d5cda…`, `final.gds` with `c9b6094f977c…`), gave the figures of
+S19, and ended:
+
+    SIGNOFF PASS bru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The scan shift of all eight chains, the four-state reset check, the slot
+check, the utilization (52.0%), the floorplan check, both grade results and
+the clock network check (worst pin 0.298 ns) passed after it. The views were
+built from run 26 with `make views`, `make compare-pins` found the outline
+and all 356 pins equal to those of 1.0, and `make check-views` failed on the
+timing models as listed under Open.
 
 ## Release 3.1
 
