@@ -1215,11 +1215,14 @@ timing models:
 
 The 42 faults are early clock-to-output arcs of the slow corner's model,
 which come up to 6.5 ps earlier than the block's own timing (at most 5 ps is
-allowed), on ``m_axis_*`` and ``dsc_nonempty`` outputs. The same arcs
-without derates agree within 1.2 ps, and the typical and fast models are
-within 2 ps. An early arc that is too early makes the chip's hold check of
-that output pessimistic by the difference, so the model is on the safe side,
-but it does not meet its tolerance, and the cause was not found.
+allowed), on ``m_axis_*`` and ``dsc_nonempty`` outputs. The typical and
+fast models are within 2 ps. Timed once more without derates on either side,
+outside the check, the early arcs still differ by up to 6.9 ps while the
+late ones agree within 0.9 ps, so the difference lies in the model's early
+arcs themselves and not in the derates. An early arc that is too early makes
+the chip's hold check of that output pessimistic by the difference, so the
+model is on the safe side, but it does not meet its tolerance, and why the
+model writer gives these arcs early was not found.
 
 15.5 Scan chains and spare cells
 --------------------------------

@@ -174,10 +174,13 @@ failed on the timing models of the slow corner:
 
 The 42 early clock-to-output arcs of ``m_axis_*`` and ``dsc_nonempty`` come
 up to 6.5 ps earlier in the model than in the block's own timing, where run
-25's stayed within 5 ps. The same arcs without derates agree within 1.2 ps.
-The difference is on the safe side for the chip's hold checks, but it is
-over the check's tolerance, and its cause was not found, so the fault
-stands as an open item.
+25's stayed within 5 ps. Sessions of the check with an early figure added
+and the derates removed on both sides, run once outside make, gave up to
+6.9 ps early against 0.9 ps late, so the difference lies in the model
+writer's early arcs and not in the derates. It is on the safe side for the
+chip's hold checks, but it is over the check's tolerance, and why the
+writer gives these arcs early was not found, so the fault stands as an open
+item.
 
 7 CI and release run
 ====================

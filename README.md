@@ -133,7 +133,8 @@ Open:
   clock-to-output arcs of the slow corner's model come up to 6.5 ps before
   the block's own timing, over the check's 5 ps tolerance, on the side that
   makes the chip's hold checks of those outputs pessimistic (integration
-  notes, section 15.4). The cause was not found.
+  notes, section 15.4). The difference stays without derates, so it lies
+  in the model writer's early arcs; why was not found.
 - The hand-off views have the known limits given in the integration notes:
   the SPEF corners scale capacitance only, the timing models keep the
   `scan_out` arcs, and the fast models rest on the SRAMs' -55 C view.
