@@ -70,9 +70,11 @@ the measured results. Figures come from sign-off run S19 on layout run 26
 
 ## Closed and open
 
-Closed for release 3.2: the clock network's transition at the slow corner.
-Four pins of one trunk net of 3.1 reached 0.478 ns against the 0.4 ns limit
-on clock nets, and the tree is now built with its cells at most 1,000 um
+Closed for release 3.2: the clock network's transition at the slow corner
+(`bru:electrical:slew/func/slow_1p08V_125C` and
+`bru:electrical:slew/shift/slow_1p08V_125C` for the clock nets). Four pins
+of one trunk net of 3.1 reached 0.478 ns against the 0.4 ns limit on clock
+nets, and the tree is now built with its cells at most 1,000 um
 apart (worst pin 0.298 ns). Sign-off's electrical check holds every pin to
 the 0.8 ns data limit and does not apply the constraints' clock-path limit,
 so it passed 3.1. The own check `make check-clock-slew` stands in for that
