@@ -543,12 +543,12 @@ lowest 38.8 um of each macro.
 
 Both clocks enter at the west edge. The core_clk trunk runs on Metal5 east
 along the band and branches on Metal4 north and south towards the SRAM rows,
-at double width, on tracks that the Metal5 straps leave free. The cells of
-the tree stand at most 1,000 um apart, because one trunk net of 3,210 um
-from a single buffer reached 0.48 ns at the slow corner, over the 0.4 ns
-limit on clock nets of section 7. The SRAM clock pins are given an early
-arrival for the read paths of section 3. The pclk tree is local to the APB
-slave at the west end.
+at double width, on tracks that the Metal5 straps leave free. The cells of the
+tree stand at most 1,000 um apart, so that every trunk net stays within the
+0.4 ns limit on clock nets of section 7 at the slow corner, which the tree
+builder's own wire estimate does not ensure. The SRAM clock pins are given an
+early arrival for the read paths of section 3. The pclk tree is local to the
+APB slave at the west end.
 
 The known congestion risk of the floorplan is Metal5, where the grid straps,
 the clock trunk, the bank crossbar and the 64-bit streams between the long

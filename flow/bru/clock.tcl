@@ -14,11 +14,10 @@ set leaf_slew   0.22
 set tree_skew   0.15
 
 # Cells of the tree stand at most 1,000 um apart. The tree builder's wire
-# estimate is low for the routed trunks, and in release 3.1 it drove one
-# 3,210 um net across the strip from a buf_8 to four buffers, which reached
-# 0.48 ns at the slow corner on extracted wires against the 0.4 ns limit on
-# clock nets. A buf_16 drove a 1,250 um trunk net with six buffer loads at
-# 0.19 ns there.
+# estimate is low for the routed double-width trunks at the slow corner, so
+# a longer net from one buffer can pass its estimate and still exceed the
+# 0.4 ns limit on clock nets once extracted. At that corner a buf_16 drives
+# a 1,250 um trunk net with six buffer loads at 0.19 ns.
 set trunk_span  1000
 source $::env(PNR_HOOKS)/clock_tree.tcl
 
