@@ -21,9 +21,9 @@ every pin to the 0.8 ns data limit and reports the worst data pin:
 
 The new own check ``make check-clock-slew`` times sign-off's layout and
 parasitics with sign-off's Liberty views in each mode and corner, and holds
-every pin of the clock network to 0.4 ns. On the sign-off data of run 25 it
-fails on run 25, rebuilt at commit 720b3d4 with the ``eco.def`` of 3.1
-(SHA-256 ``fbf7caa1583b…``):
+every pin of the clock network to 0.4 ns. It fails on the sign-off data
+(E26) of run 25, rebuilt at commit 720b3d4 as run 25r with the ``eco.def``
+of 3.1 (SHA-256 ``fbf7caa1583b…``):
 
 .. code-block:: text
 
@@ -96,6 +96,10 @@ Setup, slow (flow)          +0.575 ns       +0.523 ns
 Hold, fast (flow)           +0.101 ns       +0.100 ns
 ==========================  ==============  ==============
 
+Sign-off's slack, clocks, electrical, parasitics and corners groups passed
+on run 26 (Q26a, 3.2 minutes) with the setup and hold of S19 below, before
+the whole run was started.
+
 The deeper tree moves the registers about 0.23 ns later at the slow corner,
 and the hold repair took 241 more cells. Global routing ended with
 no overflow and the router's DRC report is empty. ``eco.def`` has SHA-256
@@ -164,7 +168,9 @@ clock network check among them (section 4):
 ``make views`` built the hand-off views from run 26, ``make
 compare-pins`` found the outline and all 356 pins equal to those of release
 1.0 (rebuilt from commit 4925761 as run 8fu), and ``make scan-chains``
-listed the chains (integration notes, section 15). ``make check-views``
+listed the chains (integration notes, section 15). No spare cell output of
+``eco.def`` drives a load, so every spare cell is free, as in 3.1. ``make
+check-views``
 failed on the timing models of the slow corner:
 
 .. code-block:: text
@@ -203,10 +209,18 @@ and LVS 12 of 12, and ended:
 
 Every own check that ``make signoff`` runs passed again, as in S19.
 
+Commit f260a69 later changed a comment of the block's clock script, which
+reruns the layout from the clock stage; that rebuild, run 26r, gave the
+``eco.def`` and ``final.gds`` of run 26 byte for byte.
+
 8 Not checked
 =============
 
 No layout stage measures the clock network's transition on extracted wires
 at the slow corner's capacitance, so a tree that misses the limit is found
-only by ``make check-clock-slew`` after sign-off. The kit's density rules
-were not run, and the block carries no fill, as in 3.1.
+only by ``make check-clock-slew`` after sign-off. The check takes the 0.4 ns
+limit from the Makefile and the corners' roles from its own list, beside
+the same figures in the grade's constraints and the views' settings. Trial
+26a was built from scripts outside the repository and cannot be rebuilt
+from it; trial 26b gave run 26's layout. The kit's density rules were not
+run, and the block carries no fill, as in 3.1.

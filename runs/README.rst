@@ -156,6 +156,8 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
 25     2026-12-23  f5d7d6e   synthesis to GDS     +0.575    0        +0.100  0          0      2,343,250      52%    :doc:`20_port_fixes`
 8ft    2026-12-23  4925761   hold ECO, abstract,  +1.030    0        n/r     n/r        n/r    n/r            n/r    :doc:`20_port_fixes`
                              rebuild of 8f (1.0)
+25r    2026-12-24  720b3d4   synthesis to GDS,    +0.575    0        +0.100  0          0      2,343,250      52%    :doc:`21_clock_slew`
+                             rebuild of 25
 26a    2026-12-24  (trial)   clock tree only,     n/r       n/r      n/r     n/r        n/r    n/r            n/r    :doc:`21_clock_slew`
                              clock-path limit
                              0.30 ns in the tree
@@ -166,6 +168,9 @@ E1d    2026-12-21  (trial)   ECO on 8f, stopped   n/a       n/a      n/a     n/a
                              stage at seven
                              threads
 26     2026-12-24  5718b1e   clock tree to GDS    +0.523    0        +0.100  0          0      2,341,686      52%    :doc:`21_clock_slew`
+26r    2026-12-24  f260a69   clock tree to GDS,   +0.523    0        +0.100  0          0      2,341,686      52%    :doc:`21_clock_slew`
+                             rebuild of 26 after
+                             a comment change
 8fu    2026-12-24  4925761   hold ECO, abstract,  n/r       n/r      n/r     n/r        n/r    n/r            n/r    :doc:`21_clock_slew`
                              rebuild of 8f (1.0)
 =====  ==========  ========  ===================  ========  =======  ======  =========  =====  =============  =====  ==================================

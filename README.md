@@ -25,7 +25,8 @@ passed`, with the cell area and power goals met and every own check that
 `make signoff` runs passing, the new clock network check among them.
 Sign-off run S19 on the same layout recorded its figures and passed DRC with
 the kit's extra rule sets, and [signoff/pending](signoff/pending) is empty.
-Later commits change documents and run records only. Releases 1.0 (commit
+Later commits change documents, run records and one comment of the clock
+script, after which the layout rebuilt byte for byte (run 26r). Releases 1.0 (commit
 4925761), 1.1 (commit badd833), 2.0 (commit 66f87d2), 3.0 (commit cd34698)
 and 3.1 (commit a15285c) were signed off and rebuild from their commits. The
 tools that the build needs are named in [tools/README.rst](tools/README.rst),
