@@ -251,6 +251,8 @@ B36    2026-12-23  694765f   CI on a clean clone, only   10 of 10 targets, 5.3 m
                              PATH, empty HOME
 B37    2026-12-24  cf9fe15   CI on a clean clone, only   10 of 10 targets, 6.6 minutes beside R11      :doc:`21_clock_slew`
                              PATH, empty HOME
+B38    2026-12-24  3d00666   CI on a clean clone, only   10 of 10 targets, 6.2 minutes                 :doc:`21_clock_slew`
+                             PATH, empty HOME
 =====  ==========  ========  ==========================  ============================================  ==================================
 
 Sign-off runs are listed below. S1, S4 and S5 are whole runs in both modes. S2
